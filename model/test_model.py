@@ -112,13 +112,12 @@ class PixelWordTest(unittest.TestCase):
     def test_reserved_mode(self):
         for mode in (5, 6, 7):
             pixel = wm.decode_pixel(wm.pixel_word(mode=mode, conversion=1, overprint=1))
-            self.assertEqual(pixel.mode, wm.MODE_NORMAL)
-            self.assertEqual((pixel.conversion, pixel.overprint), (1, 1))
+            self.assertEqual((pixel.mode, pixel.conversion, pixel.overprint), (wm.MODE_NORMAL, 0, 0))
             self.assertTrue(pixel.reserved)
 
     def test_reserved_cc(self):
         pixel = wm.decode_pixel(wm.pixel_word(mode=wm.MODE_SCREEN, cc=15))
-        self.assertEqual((pixel.mode, pixel.conversion, pixel.overprint), (wm.MODE_SCREEN, 0, 0))
+        self.assertEqual((pixel.mode, pixel.conversion, pixel.overprint), (wm.MODE_NORMAL, 0, 0))
         self.assertTrue(pixel.reserved)
         for cc in range(15):
             self.assertFalse(wm.decode_pixel(wm.pixel_word(cc=cc)).reserved)
@@ -190,7 +189,7 @@ class CompositeTest(unittest.TestCase):
         self.cmp.table_write(0, 0x00, entry((0x7777,) * 8))
         after = self.apply(tints=(0x0001,) * 8, mode=7, mask=0x01, conversion=1,
                            overprint=wm.OVERPRINT_OPM0)
-        self.assertEqual(after, [0x7777] + self.before[1:])
+        self.assertEqual(after, [0x0001] + [0] * 7)
         self.assertEqual(self.cmp.code_error, 1)
 
         self.cmp.code_error = 0

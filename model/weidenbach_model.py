@@ -154,15 +154,13 @@ def decode_pixel(word):
     mode_code = field(word, *FIELD_MODE)
     cc = field(word, *FIELD_CC)
 
-    # Reserved codes map field by field: a reserved mode becomes Normal and
-    # leaves the colour control alone, cc 15 becomes no conversion with
-    # overprint off and leaves the mode alone.
-    mode_reserved = mode_code > MODE_LIGHTEN
-    cc_reserved = cc == CC_RESERVED
-    mode = MODE_NORMAL if mode_reserved else mode_code
-    if cc_reserved:
-        conversion, overprint = 0, OVERPRINT_OFF
+    # A reserved mode or colour-control code replaces both fields, whichever
+    # was reserved, so such a pixel is Normal, unconverted and overprint off.
+    reserved = mode_code > MODE_LIGHTEN or cc == CC_RESERVED
+    if reserved:
+        mode, conversion, overprint = MODE_NORMAL, 0, OVERPRINT_OFF
     else:
+        mode = mode_code
         conversion, overprint = divmod(cc, 3)
 
     return Pixel(
@@ -173,7 +171,7 @@ def decode_pixel(word):
         conversion=conversion,
         overprint=overprint,
         address=field(word, *FIELD_ADDRESS),
-        reserved=mode_reserved or cc_reserved,
+        reserved=reserved,
     )
 
 

@@ -1,0 +1,146 @@
+============================
+Weidenbach-CMP Design Review
+============================
+
+1 Findings
+==========
+
+Before design work the plan was reviewed by working concrete cases through
+it, and only faults that could be shown with a failing case were kept.
+Findings R1 to R9 come from the review of the architecture, and S1 and S2 from
+a second reading of the plan. Each finding is fixed in the Weidenbach-CMP
+Block Implementation Specification and the Weidenbach-CMP Interface
+Specification, and no requirement was eased. Later work that changes the
+architecture is reviewed in the same way.
+
+The findings are listed in the following table. A test named test=NAME is a
+run of the self-checking top-level testbench. None of the covering tests or
+runs has been run yet, and their results will be recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1 Beat lost under back-pressure
+     - The flush read one pixel per cycle into a two-entry skid buffer with a
+       registered ready and cleared it behind the read. With tile_ready low for
+       two cycles, the beat read in the second cycle arrived with both entries
+       full and was dropped after its pixel had been cleared, so the tile left
+       with 511 beats.
+     - serious
+     - Reads of whole words are issued against the free entries of a
+       four-word output buffer, counting reads in flight. A word is cleared
+       only after it has been read into the buffer, and tile_ready loads only
+       the output stage.
+     - test=backpressure, with tile_ready low for one, two and three cycles
+       at beats 0, 1, 510 and 511 and random back-pressure over whole tiles,
+       checking all 512 beats
+   * - R2 Nonzero overprint test on the unconverted tint
+     - A converted spot in overprint state 2 had an own tint of 0 in channel 1
+       and a table tint of 0x6000 there. Deciding the action at E1 from the own
+       tints left channel 1 untouched, so magenta was lost, and painted
+       channel 0 with the table's zero, so cyan was knocked out.
+     - serious
+     - Each lane tests s = 0 at E2 on the s it blends, the converted one for a
+       converted spot, and applies the action at the result select.
+     - test=spot, with overprint state 2 and conversion where the own and the
+       table tint differ in being zero, in both directions
+   * - R3 Gap between tiles over the limit
+     - With the flush waiting for the pipeline to drain, the last write came
+       at E9, pixel 511 was read at E521 and cleared at E522, and the next
+       tile started at E523, eleven cycles over the 512 of the specification.
+     - serious
+     - The flush starts at once, reads a word only when no pixel in the
+       pipeline still writes it, runs ahead of the stream into the buffer and
+       clears behind its reads. The limit on tile_stall_cycles is 512, and the
+       plan's worst case gives 510.
+     - test=workload, tile_stall_cycles against the limit, with tiles whose
+       last pixels write words 0 and 1
+   * - R4 Overprint mode fixed for a whole tile
+     - The nonzero overprint mode was a core register. Two objects of one
+       tile sent back to back, black with OPM 0 and then text with OPM 1, had
+       the text's first pixels decoded with the old mode, unless the stream
+       stopped in the middle of the tile.
+     - serious
+     - Bits 158:155 hold one colour-control code, 3 x conversion plus the
+       overprint state, so the mode travels with each pixel. The register
+       field was removed.
+     - test=blend, with objects of each overprint state back to back in one
+       tile, checked pixel by pixel against the model
+   * - R5 Transfer accepted as a reset begins
+     - rst_core_n fell just after an edge. pix_ready, a flop with a
+       synchronous reset, stayed high to the next edge, where the rasterizer
+       retired a pixel that the input register then dropped. reg_ack and
+       tile_valid behaved in the same way.
+     - serious
+     - The second stage of each reset synchronizer forces the
+       handshake outputs of its domain low from the edge before the logic enters reset
+       until the logic has left it.
+     - test=reset_core and test=reset_reg, with each reset asserted one cycle
+       before a handshake edge on each interface and an access in the first
+       cycle after each reset ends
+   * - R6 Reset assertion split across the core state
+     - An asynchronously asserted reset reached the synchronous reset inputs
+       of the table write-enable and address-select flops at different edges.
+       The table was written with the command's data at the pixel port's
+       address, and nothing reported it.
+     - serious
+     - Assertion and release are both synchronized by three plain flops in
+       each domain, and no flop has an asynchronous reset, so all control
+       flops reset at one edge.
+     - test=reset_core, with rst_core_n asserted in each cycle of a tint-table
+       write command and the table read back afterwards
+   * - R7 Outline sized from another netlist
+     - Sizing the core from the first synthesis with eight blend lanes and
+       then setting seven gave 50.7 % utilization. Sizing before scan and then
+       replacing 5,000 flops with SDFHx1 gave 54.3 %.
+     - serious
+     - BLEND_CHANNELS is set first, and the outline is fixed from the
+       scan-inserted netlist at that setting.
+     - Utilization check of the floorplan check script on the placed
+       scan-inserted design, failing off 53 %
+   * - R8 Macro pin edge misstated
+     - The plan put the macro pins on a short edge, while the LEF views put
+       all signal pins on the long west edge (210 over 31.8 um on a plane,
+       267 over 83.5 um on a table).
+     - minor
+     - The plan was corrected, and the pin channels are sized from those
+       counts.
+     - Macro orientation check of the floorplan check script
+   * - R9 Stage budget rests on LVT flops
+     - With RVT scan flops (clock-to-QN 93 to 114 ps at SS) a stage has about
+       770 ps for logic at 1.0 GHz, not 810 ps, which would leave the whole
+       step to 1.0 GHz to the ECO.
+     - minor
+     - Flops and clock buffers are LVT.
+     - Placed timing at SS at 1.0417 ns and at 1.000 ns, recorded in runs/
+   * - S1 Core leaves reset before the request is cleared
+     - With a core minimum of 16 clk_core cycles and both resets at their
+       minimum lengths, the core left reset at about 21 ns, while the
+       register side's request flop was cleared only at 30 to 40 ns. The core
+       executed a stale or random command, which could set ENABLE.
+     - serious
+     - The core minimum is 64 clk_core cycles. Whenever both domains are
+       reset, power-up included, rst_core_n stays low until at least five
+       clk_reg cycles after rst_reg_n falls.
+     - test=reset_both, with both resets at their minimum lengths from a
+       random start state and an outstanding write of CTRL.ENABLE
+   * - S2 Paint mask of a converted spot
+     - The mask was defined as naming channel c. A converted spot names no
+       device channel, so a rasterizer built to that definition sends mask 0,
+       and the object is knocked out in overprint state 0 or not printed in
+       states 1 and 2.
+     - serious
+     - For a converted spot, the mask marks the device channels that its
+       conversion paints. For conversion 0 the definition is unchanged.
+     - test=spot, with converted spots whose mask is set to the painted
+       separations, and the reference model following the same rule
+
+The register map and the command semantics of the Weidenbach-CMP Interface
+Specification, Register port, are covered by test=registers, which answers no
+single finding.

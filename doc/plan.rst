@@ -1,0 +1,501 @@
+=================================================
+Weidenbach-CMP Block Implementation Specification
+=================================================
+
+1 Design
+========
+
+Weidenbach-CMP is the separation overprint compositor of an industrial inkjet
+print-engine controller. The controller carries four of them, one for each
+print-bar group. The block takes source pixels from the rasterizer at one
+pixel per cycle, composites them into eight tile planes (one per device
+separation) and streams each finished 32 x 16 tile to the screening block, one
+pixel per cycle, clearing the planes behind the stream.
+
+Each source pixel carries eight 16-bit device tints, an opacity, a blend mode,
+a paint mask, a colour-control code and a tile address. For every channel the
+pixel paints, knocks out to zero or leaves the plane untouched, as the
+overprint state and the paint mask decide. A spot colorant that the press does
+not print directly is converted through one of four tint tables into device
+separations. A painted channel is blended with the current value of the plane
+in tint space, and the result is mixed with that value by the opacity.
+
+The block is one flat ASAP7 implementation, top module weidenbach_cmp, of
+about 50,000 cells and twelve SRAM macros. The datapath runs on clk_core and
+the register port on clk_reg at 100 MHz, asynchronous to clk_core. The base
+revision closes at 960 MHz. The ECO revision raises clk_core to 1.0 GHz by
+timing ECO on the routed base database, and both revisions are delivered.
+
+What is seen at the ports and registers, with the bit-exact arithmetic, is
+specified in the Weidenbach-CMP Interface Specification. The figures in this
+document are derived from the plan and from the library data of the kit and
+the macros. None of them is the result of a run, and run results are kept in
+runs/.
+
+2 Targets
+=========
+
+The block is held to the following targets. They are the specification's
+limits, and none of them is relaxed.
+
+======================================  =============================================================
+Target                                  Value
+======================================  =============================================================
+clk_core, base revision                 960 MHz (1.0417 ns)
+clk_core, ECO revision                  1.0 GHz (1.000 ns), every other target unchanged
+clk_reg and scan shift                  100 MHz (10 ns)
+Setup corner                            SS, 0.63 V, 100 C, extracted parasitics, 5 % OCV
+Hold corners                            SS and FF
+Setup and hold uncertainty              3 % of the period, 10 ps
+Size                                    about 50,000 cells, 12 SRAM macros
+Outline                                 rectangle, 1.4:1 east-west, 53 % utilization
+Process-monitor keep-out                12 x 12 um, centred at 60 % of the width and 45 % of the height
+Routing layers                          signals M1 to M7, power only on M8 and M9
+Static IR drop                          3 % on each rail
+SLVT share                              at most 32 % of cells, before and after ECO
+ECO disturbance                         at most 4 % of instances added, resized or moved, all rounds
+Gap between tiles (tile_stall_cycles)   at most 512 cycles
+Stalls inside a tile                    0 cycles (inner_stall_cycles)
+======================================  =============================================================
+
+The port budgets are given in section 8.
+
+3 Units
+=======
+
+The block has five units, each one module, plus the register block and
+wrappers for the macros, clock gates and synchronizers. The shares in the
+following table are estimates of the 50,000 cells, to be checked against the
+first synthesis.
+
+================  ===========================  ===============================================================  =====
+Unit              Module                       Function                                                         Share
+================  ===========================  ===============================================================  =====
+Input decoder     cmp_decoder                  Input register, pix_ready, overprint rules, tile end, command    4 %
+                                               slot, per-lane copies of the control fields
+Tint transform    cmp_tint                     Tint-table address at E0, table select, distribution of s        4 %
+Blender lanes     cmp_lane (8)                 Blend and opacity math, paint or knock-out only at or above      76 %
+                                               BLEND_CHANNELS
+Plane controller  cmp_planes                   Read slot select, write replication and mask, clear after reset  4 %
+Flush unit        cmp_flush                    Word reads during the drain, four-word output buffer, clear      6 %
+                                               behind the reads
+Register block    cmp_regs, cmp_core_cmd       Registers on clk_reg, the crossing, core-side commands           6 %
+================  ===========================  ===============================================================  =====
+
+The wrappers are cmp_plane_ram and cmp_table_ram (one macro each),
+cmp_clock_gate (one ICGx1_ASAP7_75t_L), cmp_sync (plain flops, STAGES deep)
+and cmp_reset_sync (three plain flops with stage-2 and stage-3 outputs). The
+behavioural models of both macros written for the project are in rtl/models/,
+because the models in the kit are missing or merge writes.
+
+4 Arithmetic and overprint rules
+================================
+
+Tints and opacity are unsigned 16-bit fractions of 65535. Each product is
+rounded to the nearest value by one exact integer form, so the lanes need no
+divider and the reference model fixes all result bits. The blend result B
+depends on the mode (Normal, Multiply, Screen, Darken or Lighten) and is mixed
+with the plane value d by the opacity, so that the result always lies between
+d and B. Channels at or above BLEND_CHANNELS write s without blend or opacity,
+at the same latency. The exact formulas, the colour-control codes and the
+action table are given in the Weidenbach-CMP Interface Specification,
+Compositing. The RTL may restructure the arithmetic only where the reference
+model's result is kept for all inputs.
+
+For a converted spot, s of each channel comes from the selected tint table,
+and otherwise it is the tint that the pixel carries. The test for s = 0 that
+overprint state 2 needs is made in the lane on the s it blends, which is the
+table value for a converted spot. The decoder therefore passes the action code
+to the lane unresolved (code 3, paint unless s = 0), and the lane applies it
+at the result select.
+
+Each lane computes mul(s, d) and mul(a, abs(B - d)) with 16 x 16 multipliers.
+Each multiply is split over two stages, with the partial products registered
+between them. B and the sign of B - d are formed in one stage between the two
+multiplies, and the final stage adds or subtracts the product and selects the
+action.
+
+5 Pipeline
+==========
+
+The pixel pipeline never stalls, and an empty cycle moves through it like a
+pixel. A pixel is accepted at edge E0 and written to its planes at edge E9.
+The following table gives the work done up to each edge.
+
+==========  ==========================================================================================
+Edge        Work
+==========  ==========================================================================================
+E0          Input register. Tint-table read, address and enable taken from the port through one mux
+            that also carries the register command
+E1          Per-lane copies of action, mode, opacity, own tint, convert flag and slot. Plane read
+            address (tile address bits 8:2) sampled by the plane macros. Table data selected and
+            registered in cmp_tint
+E2          s and d registered at the lane (d is the 16-bit field of the slot in the 64-bit word), with
+            the flag s = 0
+E2 to E4    mul(s, d), two stages
+E4 to E5    B, and B - d with its sign
+E5 to E7    mul(a, abs(B - d)), two stages
+E7 to E8    d plus or minus the product, action select, result register
+E9          Plane write with the 16-bit mask of the slot, captured by the macro from the E8 registers
+==========  ==========================================================================================
+
+5.1 The eight-pixel rule
+------------------------
+
+The rasterizer never returns to a tile address within eight accepted pixels. A
+pixel accepted at E0 writes its address at E9, and the next pixel at that
+address is accepted at E9 or later, so it reads the plane at E10 or later and
+sees the write. The block has no bypass from the write stage to the read, so
+this rule alone keeps the planes coherent. The read at E1 and the write at E9
+therefore bound the read-to-write loop to eight cycles, and both multiplies
+must fit inside it. Extra pipelining cannot absorb the arithmetic, because
+each added stage moves the write past E9.
+
+The rule binds only the same address. Other pixels of the same 64-bit word may
+follow back to back. Such a pixel can read the word in the cycle in which a
+masked write to another slot of it is captured. The plane model returns
+unknown bits in the written slot for such a read and the old value elsewhere,
+and the lane uses only its own slot, so no result depends on the unknown bits.
+
+5.2 Stage budget
+----------------
+
+Each stage holds one flop-to-flop path at SS. The time left for logic is the
+period less the setup uncertainty and the setup of the capture flop, divided
+by the 5 % derate, less the clock-to-QN of the launch flop. The flop figures
+are those of SDFHx1 in LVT at SS for ordinary slews and loads (clock-to-QN 70
+to 87 ps, setup about 30 ps), and the worst clock-to-QN is used. The
+derivation is shown in the following table (all values in ps).
+
+===================================================  =========  =========
+Term                                                 960 MHz    1.0 GHz
+===================================================  =========  =========
+Period                                               1041.7     1000.0
+Setup uncertainty, 3 %                               31.3       30.0
+Setup of SDFHx1, LVT                                 30         30
+Left for clock-to-QN and logic                       980.4      940.0
+After the 5 % derate (divided by 1.05)               933.7      895.2
+Clock-to-QN of SDFHx1, LVT                           87         87
+Logic per stage                                      847        808
+===================================================  =========  =========
+
+A stage thus has about 850 ps for logic at 960 MHz and about 810 ps at
+1.0 GHz. With RVT flops (clock-to-QN 93 to 114 ps and setup about 40 ps) the
+same sum gives about 770 ps at 1.0 GHz, which would leave the whole step to
+1.0 GHz to the ECO. Flops and clock buffers are therefore LVT (see the
+Weidenbach-CMP Design Review, R9).
+
+The stages that start or end at a macro have their own budgets, which the
+floorplan must respect. The macros give data 218 ps after the clock, counted
+as 240 ps with their 10 % derate, and need 50 ps of setup (55 ps derated).
+
+* From E1 to E2 the plane data leaves 705 ps at 960 MHz and 667 ps at 1.0 GHz
+  for the slot select and the wire, so the d register of each lane is placed
+  within reach of its plane.
+* From E0 the table address comes from the west pins. The port budget leaves
+  60 % of the period inside the block, so 513 ps at 960 MHz and 490 ps at
+  1.0 GHz remain for the input buffer, the command mux and the wire to the
+  table pins.
+* From E0 to E1 the table data has the same 705 ps and 667 ps for the table
+  select and the register in cmp_tint. The 128-bit selected output fans out to
+  eight lanes from that register, so the long wires to the lanes, which detour
+  around the keep-out, get the whole E1 to E2 stage.
+
+Opacity and mode feed sixteen multipliers. Each lane therefore keeps its own
+register copies from E1, and synthesis must keep equal registers apart.
+
+6 Memories
+==========
+
+The block holds twelve macros, none of which is reset. They are listed in the
+following table.
+
+==========================================  =====  ==================  =============  =================================
+Use                                         Count  Cell                Size (um)      Port
+==========================================  =====  ==================  =============  =================================
+Tile plane, 512 x 16 bits as 128 x 64       8      fakeregfile_128x64  8.36 x 33.6    1R1W with write mask, rclk and
+                                                                                      wclk on clk_core
+Tint table, 256 entries of 8 tints          4      fakeram_256x128     16.72 x 84.0   single port
+==========================================  =====  ==================  =============  =================================
+
+The eight planes occupy 2,247 um2 and the four tables 5,618 um2, 7,865 um2 in
+all. All signal pins are on M4 along the long west edge in R0 (210 pins over
+31.8 um on a plane, 267 over 83.5 um on a table), and the macros block M1 to
+M4. Read data is valid after the clock edge that samples the address, with the
+clock-to-data time given in section 5.2. The Liberty views of both macros are
+typical only, so any figure that rests on them, in this plan and in the
+sign-off reports, is an estimate.
+
+Because the planes are not reset, the plane controller writes zero to all
+words of all planes after a core reset (128 cycles) before pix_ready can rise.
+The tint tables keep their contents through all resets and must be loaded
+through the register port before CTRL.ENABLE is set.
+
+7 Tile flow and throughput
+==========================
+
+pix_ready falls after the pixel with pix_last is accepted, and the flush
+starts at once, without waiting for the pipeline to drain. It reads whole
+64-bit words, one from each of the eight planes together, in address order 0
+to 127 into an output buffer of four words (16 beats) at the east edge, and
+streams one pixel per beat. A word is read only when no pixel still in the
+pipeline will write it. The flush compares the word with the word addresses of
+the stages that have not yet written, which delays at most the first words,
+until E10 of the last pixel.
+
+Reads run ahead of the stream and are issued against the free entries of the
+buffer, counting reads in flight, so tile_ready low never drops a beat. Only
+the output stage of the buffer, which drives tile_data, is loaded by
+tile_ready, because the tile_ready input has only half a period inside the
+block. Each word is cleared by a full-mask write of zero to all planes after
+it has been read. A clear that meets a lane write on the write port waits for
+the next free write cycle. pix_ready rises once the last word has been
+cleared, while the buffer may still be streaming.
+
+7.1 Gap between tiles
+---------------------
+
+The gap is counted from the edge at which the tile's last pixel is accepted
+(edge L) to the edge at which the next tile's first pixel is accepted, with
+pixels offered every cycle and tile_ready always high. The timing of the flush
+is as follows. A word read is sampled by the planes at edge R, the data is
+registered into a buffer entry at R + 1, and the tile's first beat is loaded
+into the output stage at R + 2. The output stage is loaded with beat k + 1 at
+the edge that transfers beat k. An entry is freed when its fourth beat is
+loaded into the output stage, the free count is registered at that edge, and a
+read can be issued against it at the next edge. A clear is written one edge
+after the read of the word at the earliest, because a write at the same edge
+as a read of the word would make the read data unknown.
+
+The worst case is a tile whose last pixels write words 0 and 1, the last pixel
+on word 0 and the one before it on word 1. Word 0 is written at L + 9, so its
+read waits until L + 10, and word 1, written at L + 8, follows in order at
+L + 11. The following table traces the flush from there.
+
+====================================================================  ========
+Event                                                                 Edge
+====================================================================  ========
+Last pixel accepted (its E0)                                          L
+Last write to word 0 (its E9)                                         L + 9
+Word 0 read                                                           L + 10
+Words 1, 2 and 3 read, buffer full                                    L + 11 to L + 13
+Beat 0 loaded into the output stage                                   L + 12
+Beat k transferred                                                    L + 13 + k
+Beat 495, the last of word 123, loaded (at the transfer of beat 494)  L + 507
+Word 127 read into the freed entry                                    L + 508
+Word 127 cleared                                                      L + 509
+pix_ready high, next tile's first pixel accepted                      L + 510
+Beat 511 transferred with tile_last                                   L + 524
+====================================================================  ========
+
+The gap is 510 cycles against the limit of 512. With a four-word buffer, word
+127 waits only for word 123 to leave. A three-word buffer would make it wait
+for word 124, four beats later, and give a gap of 514 cycles, over the limit.
+If the last two pixels write the two words in the other order, word 0 is read
+at L + 9 and the gap is 509 cycles. In all other cases the first read comes
+earlier still, the clears that wait behind lane writes are done long before
+word 127, and the gap is smaller. Once the stream has started, one read per
+cycle refills the buffer four times faster than the stream drains it, so the
+output never runs empty inside a tile.
+
+Inside a tile, pix_ready is low only for a tint-table command or while
+CTRL.ENABLE is 0, so with neither during the workload no cycle inside a tile
+stalls. The figures of the workload run and how they are counted are given in
+the Weidenbach-CMP Interface Specification, Throughput.
+
+8 Clocks, modes and constraints
+===============================
+
+The block has two clocks, asynchronous to each other in both modes, with the
+periods and uncertainties given in the following table.
+
+=========  ============================================  ============  =======================
+Clock      Functional period                             Shift period  Setup, hold uncertainty
+=========  ============================================  ============  =======================
+clk_core   1.0417 ns (1.000 ns in the ECO revision)      10 ns         3 % of the period, 10 ps
+clk_reg    10 ns                                         10 ns         3 % of the period, 10 ps
+=========  ============================================  ============  =======================
+
+There are two modes, func and shift. In func, scan_en is 0 by case analysis.
+In shift, scan_en is 1 and both clocks run at 100 MHz.
+
+A port budget is the share of the clock period of the port taken outside the
+block, counted from the mean clock arrival at the block's registers. The
+minimum input and output delay is 0, and each port is driven by
+BUFx4_ASAP7_75t_R and loaded with 5 fF, except the tile outputs, which cross a
+channel and are loaded with 10 fF. The following table gives the budget of
+each edge and the time left inside the block for a registered port, after the
+setup uncertainty.
+
+================  ======  ========  ================  ===================  ===================
+Interface         Edge    Clock     Outside budget    Inside, 960 MHz      Inside, 1.0 GHz
+================  ======  ========  ================  ===================  ===================
+Pixel input       west    clk_core  40 % each way     594 ps               570 ps
+Tile output       east    clk_core  50 % each way     490 ps               470 ps
+Register port     north   clk_reg   40 % each way     5.7 ns               5.7 ns
+Scan, shift mode  south   both      40 % each way     5.7 ns               5.7 ns
+================  ======  ========  ================  ===================  ===================
+
+Setup is checked at SS and hold at SS and FF, both with a 5 % OCV derate on
+cells and wires. The macro arcs carry a further 10 % derate, because their
+Liberty is typical only. The reset pins are asynchronous and reach only the
+first stage of their synchronizers, so the paths from them are not timed. The
+command bundle and reply paths between the clocks are held stable for at least
+two edges of the receiving clock before they are copied, and they are
+constrained to a maximum delay of one clk_core period.
+
+9 Resets
+========
+
+Each reset pin is synchronized, assertion and release alike, by three plain
+flops in its own domain (cmp_reset_sync), and no flop in the block has an
+asynchronous reset, because ASAP7 has no scan flop with one. Control flops
+take the stage-3 output synchronously, so all control flops of a domain enter
+and leave reset at the same edge. Datapath flops have no reset and are
+qualified by valid bits. The stage-2 output forces the handshake outputs of
+the domain low (pix_ready and tile_valid, or reg_ack) from the edge before the
+logic enters reset until it has left it, so no transfer is accepted at the
+edge of a reset.
+
+The minimum lengths, and what each reset does, are given in the Weidenbach-CMP
+Interface Specification, Resets. They are derived here.
+
+* rst_reg_n, 4 clk_reg cycles. A low pulse of four periods spans four rising
+  edges of clk_reg. If the first and the last of them are marginal, the first
+  stage still samples a clean low at two, so the logic is held for at least
+  two edges, one more than the synchronous clear of the request and access
+  state needs.
+* Ordering when both domains are reset, 5 clk_reg cycles. Let rst_reg_n fall
+  at time 0. The synchronized reset reaches the request flop of the register
+  side at the third clk_reg edge, or the fourth if the first stage resolves
+  late, so the request is low between 30 and 40 ns. The two-flop synchronizer
+  in the core passes the low request within three clk_core periods (3.1 ns at
+  960 MHz). The core logic runs at the earliest three clk_core periods after
+  rst_core_n rises. With rst_core_n low until 50 ns, the first active edge of
+  the core comes after 53 ns, while the request is seen low by 43 ns, which
+  leaves about one clk_reg period of margin. With four clk_reg cycles both
+  times fall near 43 ns, and the core could execute a stale or random command.
+* rst_core_n, 64 clk_core cycles. The core itself needs little. Its
+  synchronizer takes three edges, and the pipeline, flush and command state
+  are cleared at one edge by their valid and state bits. The length is set by
+  the ordering rule instead. Sixty-four cycles last 66.7 ns at 960 MHz and
+  64 ns at 1.0 GHz, both over 50 ns, so when both pins fall together (as they
+  usually do at power-up) the core minimum alone meets the ordering rule. An
+  earlier minimum of 16 cycles let the core leave reset at about 21 ns (see
+  the Weidenbach-CMP Design Review, S1).
+
+10 Clock-domain crossing
+========================
+
+All traffic between the domains uses one four-phase request and acknowledge
+pair, each through a two-flop synchronizer (cmp_sync). The register side
+places a core-side access in a command bundle (operation, table, entry, 32-bit
+word and 128-bit data), held in clk_reg registers that are not reset, and then
+raises the request. The core copies the bundle only after the synchronized
+request, executes the command and returns the reply (32-bit word and 128-bit
+table data) with the acknowledge. The register side completes the access on
+the port when it sees the synchronized acknowledge, lowers the request, and
+starts no new command until the synchronized acknowledge is low again. After a
+register reset it therefore waits for the core to finish the handshake of an
+abandoned command before it starts the next one.
+
+Each command is idempotent, so a command executed again after a reset of
+either side is harmless. Configuration (CTRL.ENABLE) lives in core registers
+written by command, so no static signal crosses between the domains. A
+tint-table command takes one cycle of the pixel input, in which the table port
+serves the command.
+
+11 Scan and clock gating
+========================
+
+Scan is full. Placement stitches nine chains, eight on clk_core and one on
+clk_reg, so no chain mixes clocks. Chains 0 to 7 are on clk_core and chain 8
+is on clk_reg. The scan flops are SDFH, whose QN output makes each chain
+invert from flop to flop. The reset synchronizers are ordinary scan flops, and
+no chain ends on the first stage of a synchronizer, because that flop samples
+an asynchronous input.
+
+Clock gates are ICG cells behind cmp_clock_gate, with the SE pin of the cell
+on scan_en. The data registers of each lane stage are gated by its valid bit,
+and so are the flush buffer, the command bundle and the register bundle.
+
+12 Floorplan
+============
+
+The outline is a rectangle, 1.4:1 east-west, at 53 % utilization, where
+utilization is standard cells plus macros over the core area. It is defined on
+the scan-inserted netlist placed before the clock tree, at the chosen
+BLEND_CHANNELS. The first estimate of 7,000 um2 of cells and 7,865 um2 of
+macros gives a core area near 28,000 um2 (198 x 142 um) and a die near
+200 x 143 um. The outline is fixed from the scan-inserted netlist and frozen
+at RTL freeze. The detailed derivation, pin pitches and channel widths are in
+the Weidenbach-CMP Floorplan.
+
+The data flows west to east, and the macros are placed by that flow.
+
+* The input register and decoder sit in a strip on the west edge against the
+  pixel pins.
+* The four tint tables form a row along the south-west, as two face-to-face
+  pairs that each share one pin channel.
+* The eight lanes lie in bands across the middle in the order of the planes.
+* The planes stand in two columns of four near the east edge with their pins
+  facing west, and the plane controller sits in front of each column.
+* The flush unit and its output buffer are on the east edge against the tile
+  pins.
+* The register block is under the north pins, away from the lanes.
+
+The pins are placed by edge. The pixel input is on the west edge, the tile
+output on the east, the register port with clk_reg and rst_reg_n on the north,
+and clk_core, rst_core_n and the scan ports on the south.
+
+The process-monitor keep-out is 12 x 12 um, centred at 60 % of the die width
+from the west edge and 45 % of the height from the south edge. It is a hard
+placement blockage and a routing blockage on M1 to M4, power rails included,
+so nothing is placed or routed below M5 there. The buses between the lanes and
+the planes pass over it on M5 to M7 or route around it. Macros stay unrotated
+(R0, MY, MX or R180), on the placement grid, with halos, and each pin edge
+faces a channel.
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid runs from the
+M1 and M2 rails through straps on M5 to M7, over the macros too, to an M8 and
+M9 mesh that holds the supply pins of the block. The static IR drop is at most
+3 % on each rail. The analysis adds 5 mW for each plane and 7 mW for each
+table (68 mW for the twelve macros) to the cells' power from the workload
+activity.
+
+13 Timing closure and the ECO revision
+======================================
+
+Paths are met at SS (0.63 V, 100 C) with extracted parasitics and 5 % OCV, and
+hold is met at FF as well. Synthesis maps to RVT and LVT, and SLVT enters only
+through repair, so that the base revision keeps its SLVT share near 24 %,
+against the limit of 32 %. The layout flow repairs setup against a 1.0 GHz
+target while the base sign-off stays at 960 MHz, so that the ECO revision has
+little left to change.
+
+After netlist freeze the RTL, the netlist function, the floorplan, the macros,
+the pins, the power grid and the clock tree are frozen. Each ECO round is a
+script on the routed base database and follows these rules.
+
+* It may resize cells, swap their Vt, and insert or move cells.
+* It adds no flops.
+* It is proved equivalent to the frozen netlist.
+* It is signed off again with the same limits.
+
+All rounds together add, resize or move at most 4 % of the instances of the
+block, and the SLVT share stays at or below 32 %. The ECO revision has its own
+sign-off configuration (weidenbach_cmp_eco) with the same limits and the
+frozen items listed. The block is flat, so its own sign-off run gives the flat
+timing of the whole design, and no separate check across a hierarchy is
+needed.
+
+14 Sizing
+=========
+
+BLEND_CHANNELS sets how many lanes have full blend math. It takes the values 6
+to 8, with 8 as the default. The channels at or above it (white is channel 6,
+varnish channel 7) only paint or knock out, at the same latency and
+throughput. The value is set after the first synthesis to come nearest 50,000
+cells, before the outline is fixed, because a change of one blend lane moves
+utilization by more than two points (see the Weidenbach-CMP Design Review,
+R7). The chosen value is set in the synthesis record in runs/.
