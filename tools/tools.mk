@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Command lines of the synthesis, layout and check tools
+# ----------------------------------------------------------------------------
+
+SYNTHESIS   := gatesyn
+ROUTER      := laypnr
+SIMULATOR   := poppy
+EQUIVALENCE := eqcheck
+
+TOOL_VERSIONS := $(SYNTHESIS) --version; $(ROUTER) -version; $(SIMULATOR) --version; $(EQUIVALENCE) --version
+
+# Stage stamps carry the version of the tool that runs the stage
+SYNTHESIS_VERSION   = $(shell $(SYNTHESIS) --version)
+ROUTER_VERSION      = $(shell $(ROUTER) -version)
+EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE) --version)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+define run_synthesis
+	SYNTH_DIR=$(SYNTH_DIR) BLEND_CHANNELS=$(BLEND_CHANNELS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=constraints/func.sdc RTL_FILES="$(SYNTH_RTL)" \
+	$(SYNTHESIS) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# $(1): stage script, run from the project root
+define run_layout
+	mkdir -p $(FLOW_DIR)/logs
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
+	$(ROUTER) -exit -no_init $(1) > $(FLOW_DIR)/logs/$(basename $(notdir $(1))).log 2>&1 \
+	  || { tail -40 $(FLOW_DIR)/logs/$(basename $(notdir $(1))).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The reference is the RTL without the scan outputs, which the chains drive
+# only in the netlist. $(1): folder of the check, $(2): netlist to prove.
+define run_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	@echo "equivalence: reference from the RTL, job for $(2)"
+	@$(SYNTHESIS) ref --top weidenbach_cmp -G BLEND_CHANNELS=$(BLEND_CHANNELS) \
+	  $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(SYNTH_RTL) > $(1)/reference.log 2>&1 \
+	  || { tail -30 $(1)/reference.log; exit 1; }
+	@python3 tools/equivalence_job.py --netlist $(2) --folder $(1) --clocks clk_core clk_reg \
+	  --budget $(EQUIVALENCE_BUDGET) --threads $(EQUIVALENCE_THREADS) $(EQUIVALENCE_LIBS)
+	cd -P $(1) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; \
+	  tail -5 check.log; [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }
+endef
