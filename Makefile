@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, layout and checks of weidenbach_cmp
+# ----------------------------------------------------------------------------
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+# In a checkout without the build link, build/ is a plain folder
+$(shell test -e build || mkdir build)
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+BLEND_CHANNELS      ?= 8
+SYNTH_THREADS       := 4
+LAYOUT_THREADS      ?= 8
+EQUIVALENCE_THREADS := 4
+EQUIVALENCE_BUDGET  := 1800
+
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF_CONFIG := signoff/weidenbach_cmp.toml
+
+SYNTH_DIR       := build/synth
+FLOW_DIR        := build/flow
+EQUIVALENCE_DIR := build/eqcheck
+
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_RTL  := $(filter-out rtl/models/%,$(RTL_FILES))
+SDC_FILES  := $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOW_FILES := $(wildcard flow/*.tcl tools/hooks/*.tcl)
+
+# Every flavour that placement may use, and the macros' typical views
+EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the sums of a stage's inputs and settings, and is rewritten
+# only when they change, so a stage reruns on new content and not on new dates.
+# $(1): input files, $(2): settings
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/weidenbach_cmp.v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(SYNTH_RTL) $(SYNTH_SCRIPT) tools/tools.mk constraints/func.sdc constraints/clocks.tcl constraints/interfaces.tcl,BLEND_CHANNELS=$(BLEND_CHANNELS) $(SYNTHESIS_VERSION))
+
+$(SYNTH_DIR)/weidenbach_cmp.v: $(SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+# ----------------------------------------------------------------------------
+# Layout through global placement
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan place
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/3_place.def
+
+$(FLOW_DIR)/1_synth.v: $(SYNTH_DIR)/weidenbach_cmp.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_DIR)/floorplan.sha256: $(FLOW_DIR)/1_synth.v FORCE
+	$(call stamp,$(FLOW_DIR)/1_synth.v $(SDC_FILES) $(FLOW_FILES) tools/tools.mk,LAYOUT_THREADS=$(LAYOUT_THREADS) $(ROUTER_VERSION))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
+	$(call run_layout,flow/floorplan.tcl)
+
+$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_FILES) tools/tools.mk,LAYOUT_THREADS=$(LAYOUT_THREADS) $(ROUTER_VERSION))
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/place.sha256
+	$(call run_layout,flow/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-place check-floorplan eqcheck early bench mutants
+
+check-place: $(FLOW_DIR)/3_place.def
+	$(call run_layout,scripts/check_place.tcl)
+	cat $(FLOW_DIR)/reports/check_place.txt
+
+check-floorplan: $(FLOW_DIR)/3_place.def
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py
+
+$(EQUIVALENCE_DIR).sha256: $(FLOW_DIR)/3_place.def FORCE
+	$(call stamp,$(FLOW_DIR)/3_place.v $(SYNTH_DIR)/weidenbach_cmp.v $(RTL_FILES) tools/equivalence_job.py tools/tools.mk,BLEND_CHANNELS=$(BLEND_CHANNELS) $(EQUIVALENCE_VERSION))
+
+$(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_DIR).sha256
+	$(call run_equivalence,$(EQUIVALENCE_DIR),$(FLOW_DIR)/3_place.v)
+	cp $< $@
+
+eqcheck: $(EQUIVALENCE_DIR)/proved
+
+early: $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci clean versions
+
+ci: bench synth place check-place eqcheck early check-floorplan
+
+versions:
+	$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(EQUIVALENCE_DIR).sha256
