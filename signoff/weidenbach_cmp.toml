@@ -75,10 +75,10 @@ reason = "four-phase command request and acknowledge, two plain flops each way"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.command_op", "u_regs.command_word", "u_regs.table_sel", "u_regs.g_table_data*"]
+from   = ["u_regs.command_op", "u_regs.command_bit", "u_regs.table_sel", "u_regs.g_table_data*"]
 reason = "command bundle, held while the request is high and copied by the core only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core_cmd.reply_word", "u_core_cmd.reply_data"]
+from   = ["u_core_cmd.reply_flags", "u_core_cmd.reply_data"]
 reason = "reply, held while the acknowledge is high and taken by the register side only after the synchronized acknowledge"

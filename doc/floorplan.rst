@@ -1,0 +1,226 @@
+========================
+Weidenbach-CMP Floorplan
+========================
+
+1 Outline
+=========
+
+The block is a rectangle, 1.4:1 east-west, sized so that standard cells plus
+macros fill 53 % of the core. The figure is taken on the scan-inserted netlist
+as it is placed before the clock tree, so the floorplan stage first swaps every
+DFFHQN flop for its SDFH twin (0.3645 against 0.2916 um2 for x1) and then
+measures the cell area. Taps and setup repair add about 6.5 % more by the end
+of placement, and the outline is sized for that. The placed utilization is then
+held to 53 % within 1.5 points.
+
+The die height h follows from the core area A and the core margin m on every
+side:
+
+    (1.4 h - 2 m) (h - 2 m) = A,  A = (1.065 cells + macros) / 0.53
+
+The margin m is 2.16 um, which is 8 rows, 40 sites and 45 M4 tracks, so a macro
+set flush with the core edge lies on the placement grid with its pins on
+track. Core width and height are then rounded to whole sites (0.054 um) and
+rows (0.270 um).
+
+The table gives the outline at the first estimate of the plan and at the
+netlist that the layout was last run on.
+
+==========================  ================  ===================
+Figure                      First estimate    Netlist of 26,411
+==========================  ================  ===================
+Cells after the scan swap   7,000 um2         4,595 um2
+Macros                      7,865 um2         7,865 um2
+Core                        202.3 x 143.4 um  184.46 x 130.41 um
+Die                         206.6 x 147.7 um  188.78 x 134.73 um
+Utilization after placing   53 %              53.0 %
+==========================  ================  ===================
+
+The placed design holds 4,895 um2 of cells. The macro arrangement of Section 2
+fits this outline, so the outline follows the utilization target alone.
+
+2 Macros
+========
+
+All signal pins of both macros lie on M4 along the west edge in R0 (268 on a
+tint table over 83.5 um, 210 on a plane over 31.8 um), and the macros block M1
+to M4. Every macro is unrotated, on the placement grid, and has its pin edge
+facing a channel of at least 14 um of rows, since shorter rows beside a macro
+can miss their taps. Each macro carries a hard placement halo of 1.08 um to
+the sides and 0.54 um above and below.
+
+The four tint tables (16.72 x 84.0 um) stand flush with the south edge from
+the west corner, as two face-to-face pairs. The first table of each pair is
+mirrored (MY), so both pin edges of the pair face one common channel, and the
+pairs stand back to back. A channel carries 2 x 268 = 536 pins. The vertical
+layers M3, M5 and M7 give 64 tracks per micron, and half of them are left for
+the cells in the channel and for the grid, so the channel is 536 / 32 = 16.8
+um, rounded to 17.28 um (320 sites). The row of tables ends 103.7 um from the
+west die edge.
+
+The eight tile planes (8.36 x 33.6 um, 155 sites wide) stand near the east
+edge, east of the keep-out (Section 5). Their arrangement is set by the space
+that the keep-out leaves there. On the current die the core ends 67.35 um
+east of the keep-out, and 66.27 um remain after the halo of the next column.
+Above the keep-out the core is 65.94 um tall. Columns stack on a pitch of
+34.56 um, which is 128 rows and 720 M4 tracks, so every plane has its pins on
+track, and a column of n planes is (n - 1) x 34.56 + 33.6 um tall. The table
+compares the arrangements that were considered, with channels of 16.20 um,
+back-to-back columns 2.16 um apart and the flush strip of 15.12 um.
+
+=====================================  ==========  ===========  =====================
+Arrangement                            Width (um)  Height (um)  Result
+=====================================  ==========  ===========  =====================
+Two columns of four, pins west         64.26       137.28       taller than the core
+Two face-to-face pairs of columns      83.16       68.16        wider than 66.27 and
+of two                                                          taller than 65.94
+Three columns of 3, 3 and 2, pins      88.83       102.72       wider than 66.27
+west
+Face-to-face pair of columns of        58.59       102.72       fits
+three, and a column of two facing
+the flush strip
+=====================================  ==========  ===========  =====================
+
+The last arrangement is used. Row r from the north holds planes 3r, 3r + 1
+and 3r + 2 from west to east, so that the planes follow the lane bands in
+order and the east column holds planes 2 and 5. The west column is mirrored
+(MY) and faces the middle column (R0) across one shared channel, in which the
+plane controller muxes the lane and flush accesses of six planes. The east
+column is mirrored as well and faces the strip at the east edge, which holds
+the flush unit, its output buffer and the tile pins. The middle and east
+columns stand back to back, their halos touching. The columns stand flush
+with the north edge of the core on the macro step, and the free slot below
+plane 5 adds to the room of the flush unit.
+
+The west column stands against the halo of the keep-out, and the shared
+channel takes the 7.68 um that the arrangement leaves, which makes it 23.87
+um wide after rounding to sites. The floorplan stage stops if the channel
+would fall under 16.20 um. In one plane row the shared channel carries
+2 x 210 = 420 pins, which need 420 / 32 = 13.1 um by the rule of the table
+channels. The flush strip carries 210 pins in each row of the east column,
+which need 6.6 um. In both the tap rule of 14 um of rows decides.
+
+The table lists the channels and their rows inside the halos.
+
+=========================  ==========  ===========  ============================
+Channel                    Width (um)  Rows (um)    Holds
+=========================  ==========  ===========  ============================
+Table pair                 17.28       15.12        table pins, table read mux
+Shared plane channel       23.87       21.71        plane controller
+East strip                 15.12       14.04        flush unit, tile pins
+=========================  ==========  ===========  ============================
+
+3 Units
+=======
+
+The data flows west to east. The units are placed by the timing-driven placer
+alone, without regions, since the netlist meets the ECO period at placement
+without them. The table gives where the placer put each unit on the last run,
+as the range that holds the middle 80 % of its cells.
+
+===================  ===============  ===============
+Unit                 x (um)           y (um)
+===================  ===============  ===============
+Decoder              25 to 108        45 to 106
+Tint transform       31 to 72         3 to 87
+Lane 0               58 to 75         100 to 127
+Lane 1               98 to 139        114 to 128
+Lane 2               76 to 94         94 to 125
+Lane 3               107 to 120       6 to 36
+Lane 4               94 to 114        53 to 97
+Lane 5               134 to 151       6 to 36
+Lane 6               73 to 83         28 to 65
+Lane 7               131 to 147       68 to 93
+Plane controller     105 to 130       49 to 113
+Flush unit           131 to 178       27 to 109
+Register block       39 to 53         90 to 110
+===================  ===============  ===============
+
+Lanes 0 to 2 stand in the band above the tables, in front of the top plane
+row, and lane 7 stands in the shared channel. The placer moved lanes 3 and 5
+into the free band south of the plane columns and lane 6 into the channel of
+the second table pair. The flush unit fills the east strip and the east half
+of the shared channel. The register block stands above the tables in the
+west half, about 25 um below the north edge.
+
+The figures of this document come from the floorplan and place stages on the
+netlist of 26,411 cells. The clock tree, hold repair and routing were not run
+on this arrangement.
+
+4 Pins
+======
+
+The table gives the edge and layer of each group of ports. The pins are
+placed by wire length within their edge, two tracks apart at least and clear
+of the corners by the core margin.
+
+=================================================  =======  =====  ===========================
+Ports                                              Edge     Layer  Span
+=================================================  =======  =====  ===========================
+pix_valid, pix_data[167:0], pix_last, pix_ready    West     M4     above the tables
+tile_valid, tile_data[127:0], tile_last,           East     M4     whole edge
+tile_ready
+reg_*, clk_reg, rst_reg_n                          North    M5     whole edge
+clk_core, rst_core_n, scan_en                      South    M5     whole edge
+scan_in[i], scan_out[i]                            South    M5     one pair for each chain
+=================================================  =======  =====  ===========================
+
+The pixel pins stay above the tables because the tables' obstruction covers
+M4 along the lower 86 um of the west edge. The scan pins stand in pairs 0.96
+um apart: pair i (i = 0 to 7) at the centre of the i-th eighth of the south
+edge, and pair 8 at a quarter of the first eighth.
+
+5 Process-monitor keep-out
+==========================
+
+The keep-out is 12 x 12 um, centred at 60 % of the die width from the west
+edge and 45 % of the height from the south edge, (113.27, 60.63) um on the
+current die. It holds a hard placement blockage and routing obstructions on
+M1 to M4. The rows are cut at its edges before the taps go in, so taps and end
+caps stand at its sides, and the grid leaves out the M1 and M2 rails and their
+vias inside it. A row piece left between the keep-out and a macro halo that is
+shorter than 14 um is cut away as well, because it would get no tap. On the
+current die this removes the 2.51 um between the last tint table and the
+keep-out.
+
+The tint tables and their halo end at 104.76 um, west of the keep-out at
+107.27 um, and the floorplan stage stops if they would reach it. The straps on M5 to M9 pass over it, and so may signals on M5
+to M7.
+
+6 Power grid
+============
+
+The grid runs from the M1 and M2 rails to straps on M5 to M7, over the macros
+too, and to an M8 and M9 mesh that holds the VDD and VSS pins on M9. The
+macros' M4 supply pins join the M5 straps above them. The table gives the
+straps, each a pair of VDD and VSS.
+
+=======  ==========  ============  ==========  ==============================
+Layer    Width (um)  Spacing (um)  Pitch (um)  Vias to the layer below
+=======  ==========  ============  ==========  ==============================
+M1, M2   0.018       rails         0.54        M1 to M2
+M5       0.120       0.072         5.40        M2 to M5, M4 to M5 on macros
+M6       0.288       0.096         5.40        M5 to M6
+M7       0.544       0.544         10.80       M6 to M7, cut pitch 0.34 x 0.08
+M8       1.600       1.600         21.60       M7 to M8
+M9       1.600       1.600         21.60       M8 to M9, cut pitch 0.114
+=======  ==========  ============  ==========  ==============================
+
+The explicit cut pitches keep the V6 and V8 cuts at the spacing of the rules.
+Taps (TAPCELL_ASAP7_75t_R) stand every 25 um in a checkerboard and at both
+ends of every row piece, so no site lies more than 25 um from a tap in its
+own row. Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry
+power only.
+
+7 Scan chains
+=============
+
+After the first global placement nine chains are stitched by location: eight
+on clk_core, of equal length within one flop, and one on clk_reg. A flop
+belongs to the clock that its clock pin reaches through buffers and clock
+gates. Each chain takes one vertical slice of its flops and runs through it
+in four columns, up and down, so that it starts and ends near the south edge.
+A synchronizer's first stage (a flop whose D comes from a reset pin or from a
+flop on the other clock) never ends a chain. scan_in[i] drives the first SI
+and the last QN drives scan_out[i]. scan_en reaches every SE pin through a
+buffer tree built by the repair steps.

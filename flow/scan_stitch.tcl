@@ -1,0 +1,189 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl  Stitch the scan chains by placement, one clock each
+# ----------------------------------------------------------------------------
+
+set block       [ord::get_db_block]
+set scan_enable [$block findNet $scan_enable_port]
+
+# ----------------------------------------------------------------------------
+# Clock of each scan flop
+# ----------------------------------------------------------------------------
+
+# Follow a pin's net back to its driver through buffers, inverters and clock
+# gates. Returns the input port reached, or an empty string.
+proc trace_to_port {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [$inst getName]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [trace_to_port [[$inst findITerm CLK] getNet]]
+  if {![info exists scan_chains($clock)]} {
+    error "scan stitch: [$inst getName] is clocked from '$clock', which has no chain"
+  }
+  lappend flops_of($clock) $inst
+  set clock_of([$inst getName]) $clock
+}
+
+# ----------------------------------------------------------------------------
+# Synchronizer first stages
+# ----------------------------------------------------------------------------
+
+# A first stage takes D from an asynchronous input or from a flop on the other
+# clock. It must not end a chain, where its QN would reach a port.
+set first_stages {}
+foreach clock $scan_clock_order {
+  foreach inst $flops_of($clock) {
+    set source [trace_to_port [[$inst findITerm D] getNet]]
+    if {$source in $asynchronous_inputs} {
+      lappend first_stages [$inst getName]
+    } elseif {[info exists clock_of($source)] && $clock_of($source) ne $clock} {
+      lappend first_stages [$inst getName]
+    }
+  }
+}
+puts "scan stitch: [llength $first_stages] synchronizer first stages"
+
+proc can_end_chain {inst} {
+  if {[$inst getName] in $::first_stages} {
+    return 0
+  }
+  return [expr {[llength [[[$inst findITerm QN] getNet] getBTerms]] == 0}]
+}
+
+# ----------------------------------------------------------------------------
+# Order by location
+# ----------------------------------------------------------------------------
+
+# Split a list of {x y inst} into count slices of nearly equal size by x
+proc slices_by_x {points count} {
+  set points [lsort -real -index 0 $points]
+  set slices {}
+  set total [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {($i * $total) / $count}]
+    set last  [expr {(($i + 1) * $total) / $count - 1}]
+    lappend slices [lrange $points $first $last]
+  }
+  return $slices
+}
+
+set chain_index 0
+set chain_lengths {}
+foreach clock $scan_clock_order {
+  set points {}
+  foreach inst $flops_of($clock) {
+    lassign [$inst getLocation] x y
+    lappend points [list $x $y $inst]
+  }
+
+  foreach slice [slices_by_x $points $scan_chains($clock)] {
+    # A serpentine with an even number of passes starts and ends in the south
+    set order {}
+    set pass 0
+    foreach column [slices_by_x $slice $scan_chain_passes] {
+      set column [lsort -real -index 1 $column]
+      if {$pass % 2} {
+        set column [lreverse $column]
+      }
+      foreach point $column {
+        lappend order [lindex $point 2]
+      }
+      incr pass
+    }
+
+    # The nearest flop that may end the chain moves to its end, and a first
+    # stage at its start moves one place in
+    if {![can_end_chain [lindex $order end]]} {
+      for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
+        if {[can_end_chain [lindex $order $k]]} {
+          set order [linsert [lreplace $order $k $k] end [lindex $order $k]]
+          break
+        }
+      }
+    }
+    if {[[lindex $order 0] getName] in $first_stages} {
+      set order [linsert [lrange $order 1 end] 1 [lindex $order 0]]
+    }
+    if {![can_end_chain [lindex $order end]]} {
+      error "scan stitch: chain $chain_index must not end on [[lindex $order end] getName]"
+    }
+
+    # ------------------------------------------------------------------------
+    # Connect
+    # ------------------------------------------------------------------------
+
+    set scan_in  [$block findBTerm "$scan_in_port\[$chain_index\]"]
+    set scan_out [$block findBTerm "$scan_out_port\[$chain_index\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan stitch: no port pair for chain $chain_index"
+    }
+
+    set previous [$scan_in getNet]
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    # The RTL ties scan_out low: a tie cell left without a load goes.
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    set tied_pins [$tied getITerms]
+    if {[llength [$tied getBTerms]] == 0 && [llength $tied_pins] <= 1} {
+      foreach iterm $tied_pins {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbNet_destroy $tied
+    }
+
+    lappend chain_lengths [llength $order]
+    incr chain_index
+  }
+}
+
+# Every SI now belongs to a chain
+foreach iterm [$scan_enable getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    error "scan stitch: [[$iterm getInst] getName] is left out of every chain"
+  }
+}
+puts "scan stitch: $chain_index chains of [join $chain_lengths {, }] flops"
