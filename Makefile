@@ -121,6 +121,12 @@ eqcheck: $(EQUIVALENCE_DIR)/proved
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
+# The README's placement picture, generated from the placed DEF
+.PHONY: picture
+picture: $(FLOW_DIR)/3_place.def
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=doc/images/placement.png \
+	  openroad -no_init -exit scripts/render_layout.tcl > $(FLOW_DIR)/logs/render_layout.log 2>&1
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
