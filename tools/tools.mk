@@ -59,3 +59,15 @@ define run_equivalence
 	cd -P $(1) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; \
 	  tail -5 check.log; [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIMULATION_VERSION = $(shell $(SIMULATOR) --version)
+SIMULATION_SEED   ?= 1
+
+# Four-state runs, called as $SIMULATE -f LIST --top TOP by the test scripts.
+# Gate netlists run from all-X state without their specify blocks.
+SIMULATE       := $(SIMULATOR) sim --seed $(SIMULATION_SEED) --timescale 1ns/1ps
+SIMULATE_GATES := $(SIMULATE) -nospecify
