@@ -134,6 +134,35 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants
 
 # ----------------------------------------------------------------------------
+# Scan shift and unknown-state checks
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-shift xprop
+
+DFT_DIR      := build/dft
+SCAN_NETLIST := $(FLOW_DIR)/3_place.v
+CELL_LIBERTY := $(filter-out %/fakeregfile_128x64.lib %/fakeram_256x128.lib,$(EQUIVALENCE_LIBS))
+
+scan-shift: $(DFT_DIR)/scan_shift.passed
+xprop: $(DFT_DIR)/xprop.passed
+
+$(DFT_DIR)/scan_shift.sha256: $(FLOW_DIR)/3_place.def FORCE
+	$(call stamp,$(SCAN_NETLIST) $(wildcard tests/scan/*.*) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x128.sv tools/tools.mk,$(SIMULATION_VERSION))
+
+$(DFT_DIR)/scan_shift.passed: $(DFT_DIR)/scan_shift.sha256
+	SIMULATE_GATES='$(SIMULATE_GATES)' NETLIST=$(SCAN_NETLIST) CELL_LIBERTY='$(CELL_LIBERTY)' \
+	DFT_DIR=$(DFT_DIR) tests/scan/run_scan_shift.sh
+	cp $< $@
+
+$(DFT_DIR)/xprop.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tests/xprop/*.*) tests/scan/cell_models.py tools/tools.mk,$(SIMULATION_VERSION))
+
+$(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
+	SIMULATE='$(SIMULATE)' RTL_FILES='$(RTL_FILES)' CELL_LIBERTY='$(CELL_LIBERTY)' \
+	DFT_DIR=$(DFT_DIR) tests/xprop/run_xprop.sh
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

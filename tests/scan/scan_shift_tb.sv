@@ -1,0 +1,185 @@
+// ----------------------------------------------------------------------------
+// scan_shift_tb.sv  Flush test of every scan chain of the netlist
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module scan_shift_tb;
+
+  `include "scan_chains.svh"
+
+  localparam real PERIOD_NS     = 10.0;
+  localparam int  MARKER_WINDOW = 64;
+  localparam int  RUN_PERIOD    = 72;
+  localparam int  EXTRA_CYCLES  = 200;
+
+  // ----------------------------------------------------------------------------
+  // Ports of the block
+  // ----------------------------------------------------------------------------
+
+  logic         clk_core   = 1'b0;
+  logic         clk_reg    = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_reg_n  = 1'b0;
+  logic         pix_valid  = 1'b0;
+  logic [167:0] pix_data   = '0;
+  logic         pix_last   = 1'b0;
+  logic         tile_ready = 1'b0;
+  logic         reg_req    = 1'b0;
+  logic         reg_write  = 1'b0;
+  logic [5:0]   reg_addr   = '0;
+  logic [31:0]  reg_wdata  = '0;
+  logic         scan_en    = 1'b1;
+  logic [8:0]   scan_in    = 'x;
+  wire          pix_ready;
+  wire          tile_valid;
+  wire  [127:0] tile_data;
+  wire          tile_last;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  wire  [8:0]   scan_out;
+
+  weidenbach_cmp dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .pix_valid  (pix_valid),
+    .pix_data   (pix_data),
+    .pix_last   (pix_last),
+    .pix_ready  (pix_ready),
+    .tile_valid (tile_valid),
+    .tile_data  (tile_data),
+    .tile_last  (tile_last),
+    .tile_ready (tile_ready),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Both clocks shift at the same rate and phase
+  always #(PERIOD_NS / 2) clk_core = ~clk_core;
+  always #(PERIOD_NS / 2) clk_reg  = ~clk_reg;
+
+  // ----------------------------------------------------------------------------
+  // Pattern
+  // ----------------------------------------------------------------------------
+
+  // Each chain sees zeros with one marker bit at a place of its own, then
+  // alternating runs of ones and zeros of lengths 1 to 8, rotated by chain.
+  function automatic int marker_cycle(input int chain);
+    return 8 + 5 * chain;
+  endfunction
+
+  function automatic bit pattern(input int chain, input int cycle);
+    int phase;
+    int run;
+    if (cycle < MARKER_WINDOW) begin
+      return cycle == marker_cycle(chain);
+    end
+    phase = (cycle - MARKER_WINDOW + 11 * chain) % RUN_PERIOD;
+    for (run = 1; phase >= 2 * run; run++) begin
+      phase -= 2 * run;
+    end
+    return phase < run;
+  endfunction
+
+  function automatic int longest_chain();
+    int longest = 0;
+    foreach (CHAIN_LENGTH[i]) begin
+      if (CHAIN_LENGTH[i] > longest) begin
+        longest = CHAIN_LENGTH[i];
+      end
+    end
+    return longest;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Shift and compare
+  // ----------------------------------------------------------------------------
+
+  localparam int SHIFT_CYCLES = longest_chain() + MARKER_WINDOW + RUN_PERIOD + EXTRA_CYCLES;
+
+  // Every chain starts with its first flop's output unknown and shifts in the
+  // pattern from cycle 0. Inputs change and outputs are read at the falling
+  // edge, half a period away from the shifting edge.
+  int  first_known   [SCAN_CHAINS];
+  bit  first_value   [SCAN_CHAINS];
+  int  marker_seen   [SCAN_CHAINS];
+  int  mismatches    [SCAN_CHAINS];
+  int  unknowns      [SCAN_CHAINS];
+  int  compared      [SCAN_CHAINS];
+  int  failures;
+
+  initial begin
+    foreach (first_known[i]) begin
+      first_known[i] = -1;
+      marker_seen[i] = -1;
+    end
+
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+      @(negedge clk_core);
+
+      // Measure
+      for (int i = 0; i < SCAN_CHAINS; i++) begin
+        if (first_known[i] < 0 && !$isunknown(scan_out[i])) begin
+          first_known[i] = cycle;
+          first_value[i] = scan_out[i];
+        end else if (first_known[i] >= 0 && marker_seen[i] < 0 && scan_out[i] !== first_value[i]) begin
+          marker_seen[i] = cycle;
+        end
+      end
+
+      // Compare against the traced length
+      for (int i = 0; i < SCAN_CHAINS; i++) begin
+        if (cycle >= CHAIN_LENGTH[i]) begin
+          compared[i]++;
+          if ($isunknown(scan_out[i])) begin
+            unknowns[i]++;
+          end else if (scan_out[i] !== (pattern(i, cycle - CHAIN_LENGTH[i]) ^ CHAIN_INVERTS[i])) begin
+            mismatches[i]++;
+          end
+        end
+      end
+
+      for (int i = 0; i < SCAN_CHAINS; i++) begin
+        scan_in[i] = pattern(i, cycle);
+      end
+    end
+
+    // ----------------------------------------------------------------------------
+    // Report
+    // ----------------------------------------------------------------------------
+
+    $display("chain  traced  measured  inverts  compared  mismatches  unknown");
+    failures = 0;
+    for (int i = 0; i < SCAN_CHAINS; i++) begin
+      int  measured;
+      bit  inverts;
+      measured = (marker_seen[i] < 0) ? -1 : marker_seen[i] - marker_cycle(i);
+      inverts  = first_value[i] ^ pattern(i, 0);
+      $display("%5d  %6d  %8d  %7d  %8d  %10d  %7d", i, CHAIN_LENGTH[i], measured, inverts,
+               compared[i], mismatches[i], unknowns[i]);
+      if (measured != CHAIN_LENGTH[i] || inverts != CHAIN_INVERTS[i] || mismatches[i] != 0
+          || unknowns[i] != 0 || compared[i] == 0) begin
+        $error("scan chain %0d: traced %0d flops, measured %0d, %0d mismatches, %0d unknown",
+               i, CHAIN_LENGTH[i], measured, mismatches[i], unknowns[i]);
+        failures++;
+      end
+    end
+
+    if (failures == 0) begin
+      $display("PASS scan_shift_tb: %0d chains, %0d shift cycles", SCAN_CHAINS, SHIFT_CYCLES);
+    end else begin
+      $display("FAIL scan_shift_tb: %0d of %0d chains", failures, SCAN_CHAINS);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_xprop.sh  Four-state reset run of the RTL
+# ----------------------------------------------------------------------------
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+: "${SIMULATE:?the simulator command comes from the make include}"
+: "${RTL_FILES:?RTL_FILES lists the design sources}"
+: "${CELL_LIBERTY:?CELL_LIBERTY lists the cell libraries}"
+build=${DFT_DIR:-$root/build/dft}/xprop
+limit=${XPROP_SECONDS:-300}
+
+fail() {
+  echo "FAIL xprop: $1"
+  exit 1
+}
+
+rm -rf "$build"
+mkdir -p "$build"
+
+# Cell models
+# The clock gate is the one kit cell that the RTL instantiates.
+# shellcheck disable=SC2086
+python3 "$root/tests/scan/cell_models.py" --output "$build/cells.v" $CELL_LIBERTY \
+  || fail "no cell models"
+
+# Simulate
+{
+  echo "$build/cells.v"
+  for file in $RTL_FILES; do
+    [[ $file = /* ]] && echo "$file" || echo "$root/$file"
+  done
+  echo "$root/tests/xprop/xprop_tb.sv"
+} > "$build/files.f"
+
+log=$build/xprop.log
+set +e
+# shellcheck disable=SC2086
+timeout "$limit" $SIMULATE -f "$build/files.f" --top xprop_tb > "$log" 2>&1
+status=$?
+set -e
+cat "$log"
+
+[[ $status -ne 124 ]] || fail "no result within $limit s"
+[[ $status -eq 0 ]] || fail "simulator exit status $status"
+grep -q '^PASS xprop_tb' "$log" || fail "no pass line in $log"
