@@ -97,6 +97,65 @@ $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/place.sha256
 	$(call run_layout,flow/place.tcl)
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+.PHONY: cts route final gds clock-report
+cts:   $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.def
+gds:   $(FLOW_DIR)/6_final.gds
+
+PYTHON_EXE    ?= python3
+LATE_FILES    := flow/settings.tcl flow/report.tcl $(wildcard tools/hooks/*.tcl) $(SDC_FILES) tools/tools.mk
+LATE_SETTINGS  = LAYOUT_THREADS=$(LAYOUT_THREADS) $(ROUTER_VERSION)
+
+GDS_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_CELLS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_TECH       := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Neither macro has a layout in the kit, so both stream as empty cells
+GDS_EMPTY      := fake.*
+
+CLOCK_CORNERS  := SS TT FF
+
+$(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/3_place.def FORCE
+	$(call stamp,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(LATE_FILES),$(LATE_SETTINGS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256
+	$(call run_layout,flow/cts.tcl)
+
+$(FLOW_DIR)/route.sha256: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/route.tcl $(LATE_FILES),$(LATE_SETTINGS))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha256
+	$(call run_layout,flow/route.tcl)
+
+$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/5_route.odb flow/finish.tcl $(LATE_FILES),$(LATE_SETTINGS))
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/final.sha256
+	$(call run_layout,flow/finish.tcl)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(GDS_TECH) --top weidenbach_cmp \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	  --allow-empty '$(GDS_EMPTY)' -o $@ > $(FLOW_DIR)/logs/merge_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
+	tail -1 $(FLOW_DIR)/logs/merge_gds.log
+
+# One session per corner, so that no corner's libraries stand in for another's
+clock-report: $(foreach corner,$(CLOCK_CORNERS),clock-report-$(corner))
+	cat $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/reports/clock_report_$(corner).txt) \
+	  | tee $(FLOW_DIR)/reports/clock_report.txt
+
+clock-report-%: export CLOCK_CORNER = $*
+clock-report-%: $(FLOW_DIR)/6_final.def
+	$(call run_layout,scripts/clock_report.tcl)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

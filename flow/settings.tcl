@@ -189,3 +189,88 @@ proc run_hook {name} {
     uplevel #0 [list source $path]
   }
 }
+
+# ============================================================================
+# Clock tree, routing and finishing
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Typical corner
+# ----------------------------------------------------------------------------
+
+# Sign-off judges the clock-pin slew at the typical corner
+set libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
+  lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
+  lappend libs $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
+  lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+  lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
+}
+set corner_libs(TT) [concat $libs $macro_libs]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The macros' clock pins stay off the tree while it is built. Each macro then
+# gets a leaf buffer of its own, fed from the ungated tree.
+set macro_clock_pins($plane_master) {rclk wclk}
+set macro_clock_pins($table_master) {clk}
+
+# The trunk from the south-edge root crosses the die on M5, whose resistance
+# per micron is well under the platform's estimate for clock wires.
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_port_buffer      BUFx12_ASAP7_75t_L
+set clock_macro_buffer     BUFx12_ASAP7_75t_L
+set macro_buffer_sizes     {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_feed_candidates  6
+
+# A lane band is about 15 um high, so a leaf cluster stays within one band
+#                          um
+set clock_cluster_size     24
+set clock_cluster_diameter 20.0
+set clock_buffer_distance  60.0
+
+#                          ps
+set macro_clock_lead       15.0
+set macro_buffer_delay     15.0
+set clock_max_skew         25.0
+set clock_max_slew         50.0
+set clock_report_slew      60.0
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# The layout's timing already allows for crosstalk as sign-off reads it, so
+# a margin of a few picoseconds covers the rest. Each table input needs 50 ps
+# of hold, which the tree's lead at the macros only partly gives.
+#                          ps
+set cts_hold_margin        5.0
+set route_hold_margin      5.0
+
+# Scan links from QN straight to SI and the table inputs take most of the
+# hold cells, more than the default cap of a fifth of the cells allows.
+set hold_buffer_percent    40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+#                          layer share
+set route_adjustment       {M2 0.40 M3 0.30 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set route_iterations       64
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Each flavour has fillers of its own implant
+set fill_masters           {}
+foreach flavour {L R SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set extraction_rules       $platform_dir/rcx_patterns.rules

@@ -11,7 +11,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/weidenbach_cmp.v"
-def   = "build/flow/3_place.def"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

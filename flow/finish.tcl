@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# finish.tcl  Fill, checks, final views and parasitics
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/report.tcl
+set_thread_count $::env(THREADS)
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $corner_libs(SS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $corner_libs(FF) {
+  read_liberty -corner fast $lib
+}
+
+read_db $flow_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+run_hook constraints
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+foreach net [list $power_net $ground_net] {
+  check_power_grid -net $net -error_file $report_dir/6_final_grid_$net.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Rule check
+# ----------------------------------------------------------------------------
+
+drt::check_drc -output_file $report_dir/6_final_drc.rpt
+set markers [count_markers $report_dir/6_final_drc.rpt]
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# The database and DEF are written before extraction, which drops the
+# router's patches from the design it reads.
+write_db      $flow_dir/6_final.odb
+write_def     $flow_dir/6_final.def
+write_verilog -remove_cells $fill_masters $flow_dir/6_final.v
+write_sdc     $flow_dir/6_final.sdc
+
+# ASAP7's extraction rules hold one model, so one file serves every corner
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $flow_dir/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_stage 6_final [list read_spef $flow_dir/6_final.spef] \
+  [list [list "rule markers" $markers ""]]
+report_design_area
