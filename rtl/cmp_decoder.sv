@@ -71,13 +71,19 @@ module cmp_decoder (
                     & ~(accept & pix_last)
                     & ~slot_next;
 
+  logic ready_held;
+
   always_ff @(posedge clk) begin
     if (rst_early || rst) begin
-      pix_ready <= 1'b0;
+      ready_held <= 1'b0;
     end else begin
-      pix_ready <= ready_next;
+      ready_held <= ready_next;
     end
   end
+
+  // The second reset stage also masks the port at once, so that no pixel is
+  // taken at the edge where the third stage puts the logic into reset.
+  assign pix_ready = ready_held & ~rst_early;
 
   always_ff @(posedge clk) begin
     if (rst) begin

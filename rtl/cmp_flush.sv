@@ -186,15 +186,20 @@ module cmp_flush (
   logic [127:0] skid_data;
   logic         skid_last;
 
-  assign load = ~tile_valid | tile_ready;
+  logic         valid_held;
+
+  assign load = ~valid_held | tile_ready;
 
   always_ff @(posedge clk) begin
     if (rst_early || rst) begin
-      tile_valid <= 1'b0;
+      valid_held <= 1'b0;
     end else if (load) begin
-      tile_valid <= skid_valid | push;
+      valid_held <= skid_valid | push;
     end
   end
+
+  // Masked by the second reset stage at once, as pix_ready is
+  assign tile_valid = valid_held & ~rst_early;
 
   always_ff @(posedge clk) begin
     if (rst) begin

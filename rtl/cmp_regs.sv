@@ -68,9 +68,11 @@ module cmp_regs (
     .q   (ack_seen)
   );
 
+  logic ack_held;
+
   // No access starts while either reset stage is asserted, so none completes
   // without its acknowledge.
-  assign start = reg_req & ~reg_ack & ~command_request & ~rst_early & ~rst;
+  assign start = reg_req & ~ack_held & ~command_request & ~rst_early & ~rst;
 
   always_comb begin
     core_access = 1'b1;
@@ -101,13 +103,17 @@ module cmp_regs (
 
   always_ff @(posedge clk) begin
     if (rst_early || rst) begin
-      reg_ack <= 1'b0;
+      ack_held <= 1'b0;
     end else if (!reg_req) begin
-      reg_ack <= 1'b0;
+      ack_held <= 1'b0;
     end else if (local_done || reply_done) begin
-      reg_ack <= 1'b1;
+      ack_held <= 1'b1;
     end
   end
+
+  // Masked by the second reset stage at once, so that no access completes at
+  // the edge where the register logic enters reset
+  assign reg_ack = ack_held & ~rst_early;
 
   always_ff @(posedge clk) begin
     if (rst) begin
