@@ -48,7 +48,7 @@ runs has been run yet, and their results will be recorded in runs/.
      - serious
      - Each lane tests s = 0 at E2 on the s it blends, the converted one for a
        converted spot, and applies the action at the result select.
-     - test=spot, with overprint state 2 and conversion where the own and the
+     - test=convert, with overprint state 2 and conversion where the own and the
        table tint differ in being zero, in both directions
    * - R3 Gap between tiles over the limit
      - With the flush waiting for the pipeline to drain, the last write came
@@ -81,7 +81,7 @@ runs has been run yet, and their results will be recorded in runs/.
      - The second stage of each reset synchronizer forces the
        handshake outputs of its domain low from the edge before the logic enters reset
        until the logic has left it.
-     - test=reset_core and test=reset_reg, with each reset asserted one cycle
+     - test=core_reset and test=reg_reset, with each reset asserted one cycle
        before a handshake edge on each interface and an access in the first
        cycle after each reset ends
    * - R6 Reset assertion split across the core state
@@ -93,7 +93,7 @@ runs has been run yet, and their results will be recorded in runs/.
      - Assertion and release are both synchronized by three plain flops in
        each domain, and no flop has an asynchronous reset, so all control
        flops reset at one edge.
-     - test=reset_core, with rst_core_n asserted in each cycle of a tint-table
+     - test=core_reset, with rst_core_n asserted in each cycle of a tint-table
        write command and the table read back afterwards
    * - R7 Outline sized from another netlist
      - Sizing the core from the first synthesis with eight blend lanes and
@@ -128,7 +128,7 @@ runs has been run yet, and their results will be recorded in runs/.
      - The core minimum is 64 clk_core cycles. Whenever both domains are
        reset, power-up included, rst_core_n stays low until at least five
        clk_reg cycles after rst_reg_n falls.
-     - test=reset_both, with both resets at their minimum lengths from a
+     - test=both_resets, with both resets at their minimum lengths from a
        random start state and an outstanding write of CTRL.ENABLE
    * - S2 Paint mask of a converted spot
      - The mask was defined as naming channel c. A converted spot names no
@@ -138,7 +138,7 @@ runs has been run yet, and their results will be recorded in runs/.
      - serious
      - For a converted spot, the mask marks the device channels that its
        conversion paints. For conversion 0 the definition is unchanged.
-     - test=spot, with converted spots whose mask is set to the painted
+     - test=convert, with converted spots whose mask is set to the painted
        separations, and the reference model following the same rule
 
 The register map and the command semantics of the Weidenbach-CMP Interface
