@@ -159,7 +159,7 @@ clock-report-%: $(FLOW_DIR)/6_final.def
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-place check-floorplan eqcheck early bench mutants
+.PHONY: check-place check-floorplan eqcheck early bench mutants coverage
 
 check-place: $(FLOW_DIR)/3_place.def
 	$(call run_layout,scripts/check_place.tcl)
@@ -186,11 +186,15 @@ picture: $(FLOW_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=doc/images/placement.png \
 	  openroad -no_init -exit scripts/render_layout.tcl > $(FLOW_DIR)/logs/render_layout.log 2>&1
 
+# Each partial run gets its own folder, since a run empties the one it writes
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 # ----------------------------------------------------------------------------
 # Scan shift and unknown-state checks
@@ -227,7 +231,7 @@ $(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
 
 .PHONY: ci clean versions
 
-ci: bench synth place check-place eqcheck early check-floorplan
+ci: bench mutants synth place check-place eqcheck early check-floorplan
 
 versions:
 	$(TOOL_VERSIONS)

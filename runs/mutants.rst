@@ -1,0 +1,46 @@
+=====================================
+Weidenbach-CMP Mutant Run M1
+=====================================
+
+1 Run
+=====
+
+Run M1 is the sign-off command's mutant check on the RTL with the eight
+testbench runs, made with ``make mutants`` after the handshake masking fix
+(the second reset stage now masks pix_ready, tile_valid and reg_ack at once).
+It took 177 s on this machine and passed both bars.
+
+The verdict lines of the run are::
+
+    PASS  mutants      2 of 2 items passed, 174 s
+    note: survivors were not tried for differences that no output uses: the design is too large
+
+2 Survivors
+===========
+
+Two mutants survived. Neither can be seen at the block's ports by any input
+that the specification allows, so no test can be added for them. They are
+listed here as known weaknesses of the mutant score, and the design was not
+changed for them.
+
+===========================================  ===============================================
+Mutant                                       Why no legal input shows it
+===========================================  ===============================================
+cmp_lane.sv:309, lane 2, action7[1] stuck    It makes an untouched channel's data zero, but
+at 1 in the knock-out compare                untouched channels raise no write, so only the
+                                             data pins of an idle plane write port change
+cmp_lane.sv:51, lane 5, stage_valid not      The stage valid bits empty in six cycles while
+reset                                        the write enable is held low by its own reset,
+                                             and a core reset lasts at least 64 cycles
+===========================================  ===============================================
+
+The sign-off command sets such mutants aside by itself on smaller designs. On
+this one it noted that the analysis was not tried, so they count as survivors.
+
+3 Earlier attempt
+=================
+
+Before the masking fix, four of the eight runs failed on a handshake output
+that was still high at the edge where the logic enters reset, so the check
+could not judge the mutants. The reset runs then led to the fix recorded in
+the commit that masks the handshake outputs.
