@@ -9,3 +9,13 @@ set reg_period  10000.0
 source [file join [file dirname [info script]] clocks.tcl]
 
 source [file join [file dirname [info script]] interfaces.tcl]
+
+# ----------------------------------------------------------------------------
+# Scan enable into the register domain
+# ----------------------------------------------------------------------------
+
+# scan_en is held during functional operation and changes only between shift
+# bursts at 100 MHz, so its paths into the clk_reg chain get one clk_reg
+# period here, as in shift mode, in place of the one-core-period bound of the
+# clock crossing. Sign-off holds scan_en by case analysis in both modes.
+set_max_delay -ignore_clock_latency $reg_period -from [get_ports scan_en] -to [get_clocks clk_reg]

@@ -55,8 +55,11 @@ mirrored (MY), so both pin edges of the pair face one common channel, and the
 pairs stand back to back. A channel carries 2 x 268 = 536 pins. The vertical
 layers M3, M5 and M7 give 64 tracks per micron, and half of them are left for
 the cells in the channel and for the grid, so the channel is 536 / 32 = 16.8
-um, rounded to 17.28 um (320 sites). The row of tables ends 103.7 um from the
-west die edge.
+um, rounded to 17.28 um (320 sites). The obstruction of a table covers M4
+over the whole macro and counts as wide metal, which must keep 0.072 um from
+other M4. The two pairs therefore stand 0.074 um apart, which is that spacing
+rounded up to whole sites. The row of tables ends 103.7 um from the west die
+edge.
 
 The eight tile planes (8.36 x 33.6 um, 155 sites wide) stand near the east
 edge, east of the keep-out (Section 5). Their arrangement is set by the space
@@ -176,16 +179,21 @@ edge, and pair 8 at a quarter of the first eighth.
 The keep-out is 12 x 12 um, centred at 60 % of the die width from the west
 edge and 45 % of the height from the south edge, (113.27, 60.63) um on the
 current die. It holds a hard placement blockage and routing obstructions on
-M1 to M4. The rows are cut at its edges before the taps go in, so taps and end
-caps stand at its sides, and the grid leaves out the M1 and M2 rails and their
-vias inside it. A row piece left between the keep-out and a macro halo that is
-shorter than 14 um is cut away as well, because it would get no tap. On the
-current die this removes the 2.51 um between the last tint table and the
-keep-out.
+M1 to M4. Its edges lie off the row grid, so a rail along its north edge would
+keep its via stack 0.049 um from the M4 obstruction, where 0.072 um are
+needed. Every row that the keep-out touches, and the row on either side,
+which shares a rail with them, is therefore cut across the width of the
+keep-out before the taps go in. A second hard placement blockage covers these
+rows (54.27 to 66.96 um on the current die). The rails follow the rows, so no
+rail or rail via is left within 0.3 um of the keep-out, and taps and end caps
+stand at its sides. A row piece left between the keep-out and a macro halo
+that is shorter than 14 um is cut away as well, because it would get no tap.
+On the current die this removes the 2.45 um between the last tint table and
+the keep-out.
 
-The tint tables and their halo end at 104.76 um, west of the keep-out at
-107.27 um, and the floorplan stage stops if they would reach it. The straps on M5 to M9 pass over it, and so may signals on M5
-to M7.
+The tint tables and their halo end at 104.79 um, west of the keep-out at
+107.27 um, and the floorplan stage stops if they would reach it. The straps
+on M5 to M9 pass over the keep-out, and so may signals on M5 to M7.
 
 6 Power grid
 ============

@@ -6,6 +6,7 @@ source flow/settings.tcl
 source flow/report.tcl
 set_thread_count $::env(THREADS)
 file mkdir $report_dir
+file delete -force {*}[glob -nocomplain $report_dir/4_*]
 
 # ----------------------------------------------------------------------------
 # Design

@@ -90,6 +90,20 @@ foreach layer_name $keepout_layers {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$keepout_box
 }
 
+# The keep-out's edges lie off the row grid, so a rail along its north edge
+# would keep a via stack 0.049 um from the M4 blockage, where 0.072 um are
+# needed. Every row that the keep-out touches is therefore cleared over its
+# width, and so is the row on either side, which shares a rail with them.
+# The rails follow the rows, so they and their vias go too.
+set row_step     [ord::microns_to_dbu $row_height]
+set core_y       [[$block getCoreArea] yMin]
+set cleared_low  [expr {$core_y + (($keepout_y1 - $core_y) / $row_step - 1) * $row_step}]
+set cleared_high [expr {$core_y + (($keepout_y2 - $core_y + $row_step - 1) / $row_step + 1) * $row_step}]
+odb::dbBlockage_create $block $keepout_x1 $cleared_low $keepout_x2 $cleared_high
+puts [format "floorplan: keep-out from %.3f to %.3f um high, rows cleared from %.3f to %.3f um" \
+  [ord::dbu_to_microns $keepout_y1] [ord::dbu_to_microns $keepout_y2] \
+  [ord::dbu_to_microns $cleared_low] [ord::dbu_to_microns $cleared_high]]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -133,12 +147,13 @@ foreach {first second} $tables {
   place_macro -macro_name $first  -location [list $x $core_bottom] -orientation MY -exact
   set x [expr {$x + [sites_up $table_width] + $table_channel}]
   place_macro -macro_name $second -location [list $x $core_bottom] -orientation R0 -exact
-  set x [expr {$x + [sites_up $table_width]}]
+  set tables_east [expr {$x + $table_width}]
+  set x [expr {$x + [sites_up [expr {$table_width + $table_pair_gap}]]}]
 }
 set table_top [expr {$core_bottom + $table_height}]
-if {$x + $macro_halo > $keepout_x} {
+if {$tables_east + $macro_halo > $keepout_x} {
   error [format "floorplan: tables and halo end at %.2f um, east of the keep-out at %.2f um" \
-    [expr {$x + $macro_halo}] $keepout_x]
+    [expr {$tables_east + $macro_halo}] $keepout_x]
 }
 
 # Tile planes in three columns between the keep-out and the flush strip,
@@ -184,14 +199,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rows are cut at the keep-out before the taps go in, so that taps and
-# end caps stand at its edges and none inside. A piece left between the
-# keep-out and a macro's halo that is under the minimum row width would get
-# no taps, so it is cut away too.
+# Rows are cut over the cleared band before the taps go in, so that taps
+# and end caps stand at the keep-out's sides and none inside. A piece left
+# between the keep-out and a macro's halo that is under the minimum row width
+# would get no taps, so it is cut away too.
 set min_row [ord::microns_to_dbu $min_row_width]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y1 || [$box yMin] >= $keepout_y2 ||
+  if {[$box yMax] <= $cleared_low || [$box yMin] >= $cleared_high ||
       [$box xMax] <= $keepout_x1 || [$box xMin] >= $keepout_x2} {
     continue
   }

@@ -15,8 +15,9 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # Core grid
 # ----------------------------------------------------------------------------
 
-# The keep-out's obstructions on M1 to M4 cut the rails and the rail vias
-# there, while the straps from M5 up pass over it.
+# The rails follow the rows, which the floorplan cuts over the keep-out and
+# the rows beside it, so no rail or rail via comes near its M4 blockage. The
+# straps from M5 up pass over it.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layers
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins

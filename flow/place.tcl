@@ -5,6 +5,7 @@
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 file mkdir $report_dir
+file delete -force {*}[glob -nocomplain $report_dir/3_*]
 
 # ----------------------------------------------------------------------------
 # Design

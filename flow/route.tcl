@@ -7,6 +7,10 @@ source flow/report.tcl
 set_thread_count $::env(THREADS)
 file mkdir $report_dir
 
+# Reports of the last run go first, since a clean route may write no rule
+# report
+file delete -force {*}[glob -nocomplain $report_dir/5_*]
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------

@@ -90,6 +90,11 @@ set macro_y_step       2.16
 # the channel's own cells and the grid: 536 / 32 = 16.8 um.
 set table_channel      17.28
 
+# The tables' obstruction covers M4 over the whole macro, and M4 wider than
+# 0.025 um keeps 0.072 um from other metal. The two table pairs, which stand
+# back to back, are at least that far apart, rounded up to whole sites.
+set table_pair_gap     0.072
+
 # Rows under 14 um beside a macro can miss their taps, so every channel in
 # front of a pin edge keeps at least that much inside its halos. The shared
 # plane channel takes the width east of the keep-out that the columns leave,

@@ -5,6 +5,10 @@
 source flow/settings.tcl
 file mkdir $report_dir
 
+# Reports of the last run go first, since the grid check writes its report
+# only on a fault
+file delete -force $report_dir/check_place.txt {*}[glob -nocomplain $report_dir/power_grid_*.rpt]
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
