@@ -83,3 +83,12 @@ reason = "command bundle, held while the request is high and copied by the core 
 scheme = "qualified"
 from   = ["u_core_cmd.reply_flags", "u_core_cmd.reply_data"]
 reason = "reply, held while the acknowledge is high and taken by the register side only after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "cmp_core_cmd"
+text   = ["default: begin"]
+reason = "state code 7 is unused, since the synchronous reset loads STATE_IDLE and no transition leads to code 7"

@@ -32,15 +32,16 @@ task automatic run_traffic();
   end
 endtask
 
+// traffic source
+initial
+  forever begin
+    wait (traffic_on);
+    run_traffic();
+  end
+
 task automatic stop_traffic(input int limit_cycles);
   traffic_on = 1'b0;
   wait_tiles_done(limit_cycles);
-endtask
-
-// Reset lands at the age of three sampled edges, so the source drops the lost tile then.
-task automatic drop_at_core_reset();
-  wait (core_reset_age >= 3);
-  drop_source();
 endtask
 
 // ============================================================================
@@ -345,10 +346,7 @@ task automatic test_core_reset();
   while (!(pix_valid && pix_ready))
     @(posedge clk_core);
   #(core_period_ns * 0.1);
-  fork
-    core_reset_pulse(CORE_RESET_CYCLES);
-    drop_at_core_reset();
-  join
+  core_reset_pulse(CORE_RESET_CYCLES, 1'b1);
   repeat (3) put_random_rect(0, 20);
   put_random_rect(0, 20);
   send_tile(ready_always);
@@ -369,10 +367,7 @@ task automatic test_core_reset();
       while (!(tile_valid && tile_ready))
         @(posedge clk_core);
     #(core_period_ns * 0.1);
-    fork
-      core_reset_pulse(CORE_RESET_CYCLES);
-      drop_at_core_reset();
-    join
+    core_reset_pulse(CORE_RESET_CYCLES, 1'b1);
     put_random_rect(0, 20);
     send_tile(ready_always);
     recover_after_core_reset();
@@ -380,27 +375,23 @@ task automatic test_core_reset();
   end
 
   // commands issued during the reset run after it
-  fork
-    core_reset_pulse(CORE_RESET_CYCLES);
-    begin
-      wait (core_reset_age >= 8);
-      set_enable(1'b1);
-      if (rst_core_n == 1'b0)
-        fail("CTRL write completed during the core reset");
-    end
-  join
+  core_reset_assert();
+  wait (core_reset_age >= 8);
+  reg_access_start(1'b1, ADDR_CTRL, 32'h1);
+  core_reset_release(CORE_RESET_CYCLES);
+  if (requests_finished == requests_started)
+    fail("CTRL write completed during the core reset");
+  reg_write_finish();
   read_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
   value = entry_value(1, 77, 8'h00);
   reg_write_word(ADDR_TABLE_SEL, {22'h0, 2'd1, 8'd77});
   for (int k = 0; k < 4; k++)
     reg_write_word(ADDR_TABLE_DATA + 6'(k), value[32*k +: 32]);
-  fork
-    core_reset_pulse(CORE_RESET_CYCLES);
-    begin
-      wait (core_reset_age >= 8);
-      reg_write_word(ADDR_TABLE_CMD, CMD_TABLE_WRITE);
-    end
-  join
+  core_reset_assert();
+  wait (core_reset_age >= 8);
+  reg_access_start(1'b1, ADDR_TABLE_CMD, CMD_TABLE_WRITE);
+  core_reset_release(CORE_RESET_CYCLES);
+  reg_write_finish();
   check_entry(1, 77);
   set_enable(1'b1);
 
@@ -425,15 +416,12 @@ task automatic test_core_reset();
     reg_write_word(ADDR_TABLE_SEL, {22'h0, 2'd2, 8'(entry)});
     for (int j = 0; j < 4; j++)
       reg_write_word(ADDR_TABLE_DATA + 6'(j), value[32*j +: 32]);
-    fork
-      reg_write_word(ADDR_TABLE_CMD, CMD_TABLE_WRITE);
-      begin
-        wait (reg_req);
-        repeat (k) @(posedge clk_core);
-        #(core_period_ns * 0.1);
-        core_reset_pulse(CORE_RESET_CYCLES);
-      end
-    join
+    reg_access_start(1'b1, ADDR_TABLE_CMD, CMD_TABLE_WRITE);
+    wait (reg_req);
+    repeat (k) @(posedge clk_core);
+    #(core_period_ns * 0.1);
+    core_reset_pulse(CORE_RESET_CYCLES, 1'b0);
+    reg_write_finish();
     sweep_entries.push_back(entry);
   end
   source_park = 1'b0;
@@ -494,11 +482,8 @@ task automatic test_reg_reset();
 
   load_tables(3);
   set_enable(1'b1);
-  traffic_on   = 1'b1;
   traffic_plan = '{1, 80};
-  fork
-    run_traffic();
-  join_none
+  traffic_on   = 1'b1;
 
   kinds = '{'{1'b1, ADDR_TABLE_DATA + 6'd2, 32'h0, 10'h0},
             '{1'b0, ADDR_ID,               32'h0, 10'h0},
@@ -523,15 +508,12 @@ task automatic test_reg_reset();
       wdata = kind_wdata(kinds[i]);
       // odd offsets keep reg_req high through the reset, so the access completes after it
       host_hold_in_reset = (k % 2 == 1);
-      fork
-        reg_access(kinds[i].write, kinds[i].address, wdata, rdata, completed);
-        begin
-          wait (reg_req);
-          repeat (k) @(posedge clk_reg);
-          #(0.3);
-          reg_reset_pulse(REG_RESET_CYCLES);
-        end
-      join
+      reg_access_start(kinds[i].write, kinds[i].address, wdata);
+      wait (reg_req);
+      repeat (k) @(posedge clk_reg);
+      #(0.3);
+      reg_reset_pulse(REG_RESET_CYCLES);
+      reg_access_finish(rdata, completed);
       host_hold_in_reset = 1'b0;
 
       // first access in the first cycle after the reset
@@ -573,11 +555,8 @@ task automatic test_both_resets();
 
   load_tables(3);
   set_enable(1'b1);
-  traffic_on   = 1'b1;
   traffic_plan = '{1, 70};
-  fork
-    run_traffic();
-  join_none
+  traffic_on   = 1'b1;
 
   kinds = '{'{1'b1, ADDR_CTRL,      32'h1,           10'h0},
             '{1'b1, ADDR_TABLE_CMD, CMD_TABLE_WRITE, {2'd3, 8'd252}},
@@ -594,17 +573,11 @@ task automatic test_both_resets();
       wait_core_cycles($urandom_range(1500, 100));
       prepare_access(kinds[i]);
       jitter = real'($urandom_range(99)) * REG_PERIOD_NS / 100.0;
-      fork
-        reg_access(kinds[i].write, kinds[i].address, kinds[i].wdata, rdata, completed);
-        begin
-          wait (reg_req);
-          #(offset + jitter);
-          fork
-            both_reset_pulse(real'($urandom_range(30)) / 10.0);
-            drop_at_core_reset();
-          join
-        end
-      join
+      reg_access_start(kinds[i].write, kinds[i].address, kinds[i].wdata);
+      wait (reg_req);
+      #(offset + jitter);
+      both_reset_pulse(real'($urandom_range(30)) / 10.0, 1'b1);
+      reg_access_finish(rdata, completed);
       steps++;
 
       // state after both resets
@@ -669,7 +642,7 @@ task automatic test_registers();
   read_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF);
 
   // STATUS during the clear after a core reset
-  core_reset_pulse(CORE_RESET_CYCLES);
+  core_reset_pulse(CORE_RESET_CYCLES, 1'b0);
   host_launch_now = 1'b1;
   read_expect(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF);
   if (core_edge >= core_release_edge + CLEAR_CYCLES)

@@ -738,18 +738,26 @@ module weidenbach_cmp_tb;
   int          requests_started;
   int          requests_finished;
 
+  function automatic void reg_access_start(input bit write, input logic [5:0] address, input logic [31:0] wdata);
+    request_write   = write;
+    request_address = address;
+    request_wdata   = wdata;
+    requests_started++;
+  endfunction
+
+  task automatic reg_access_finish(output logic [31:0] rdata, output bit completed);
+    wait (requests_finished == requests_started);
+    rdata     = result_rdata;
+    completed = result_completed;
+  endtask
+
   task automatic reg_access(input  bit          write,
                             input  logic [5:0]  address,
                             input  logic [31:0] wdata,
                             output logic [31:0] rdata,
                             output bit          completed);
-    request_write   = write;
-    request_address = address;
-    request_wdata   = wdata;
-    requests_started++;
-    wait (requests_finished == requests_started);
-    rdata     = result_rdata;
-    completed = result_completed;
+    reg_access_start(write, address, wdata);
+    reg_access_finish(rdata, completed);
   endtask
 
   // An access abandoned by a register reset returns completed = 0.
@@ -845,13 +853,18 @@ module weidenbach_cmp_tb;
     end
   end
 
-  task automatic reg_write_word(input logic [5:0] address, input logic [31:0] wdata);
+  task automatic reg_write_finish();
     logic [31:0] rdata;
     bit          completed;
 
-    reg_access(1'b1, address, wdata, rdata, completed);
+    reg_access_finish(rdata, completed);
     if (!completed)
-      fail($sformatf("write to 0x%02h was not completed", address));
+      fail($sformatf("write to 0x%02h was not completed", request_address));
+  endtask
+
+  task automatic reg_write_word(input logic [5:0] address, input logic [31:0] wdata);
+    reg_access_start(1'b1, address, wdata);
+    reg_write_finish();
   endtask
 
   task automatic reg_read_word(input logic [5:0] address, output logic [31:0] rdata);
@@ -898,12 +911,29 @@ module weidenbach_cmp_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
-  task automatic core_reset_pulse(input int cycles);
+  // A fork inside a task does not compile in the simulator's coverage build, so the reset tasks
+  // run in the caller's process, count edges through the monitors' counters and leave the
+  // register side of a double reset to a process of its own.
+  longint core_reset_start_edge;
+  bit     reg_pulse_request;
+
+  function automatic void core_reset_assert();
     rst_core_n = 1'b0;
     resets_applied++;
-    repeat (cycles) @(posedge clk_core);
+    core_reset_start_edge = core_edge;
+  endfunction
+
+  task automatic core_reset_release(input int cycles);
+    wait (core_edge >= core_reset_start_edge + cycles);
     #(core_period_ns * 0.2);
     rst_core_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(input int cycles, input bit drop);
+    core_reset_assert();
+    if (drop)
+      drop_at_core_reset();
+    core_reset_release(cycles);
   endtask
 
   task automatic reg_reset_pulse(input int cycles);
@@ -914,28 +944,33 @@ module weidenbach_cmp_tb;
     rst_reg_n = 1'b1;
   endtask
 
+  // register side of both resets
+  initial
+    forever begin
+      wait (reg_pulse_request);
+      repeat (REG_RESET_CYCLES) @(posedge clk_reg);
+      #(0.4);
+      rst_reg_n = 1'b1;
+      repeat (BOTH_RESET_GAP - REG_RESET_CYCLES) @(posedge clk_reg);
+      reg_pulse_request = 1'b0;
+    end
+
   // Both resets at their minimum lengths, rst_core_n held until BOTH_RESET_GAP clk_reg cycles after rst_reg_n falls.
-  task automatic both_reset_pulse(input real core_skew_ns);
-    fork
-      reg_reset_pulse(REG_RESET_CYCLES);
-      begin
-        if (core_skew_ns > 0.0)
-          #(core_skew_ns);
-        rst_core_n = 1'b0;
-      end
-    join_none
-    fork
-      repeat (BOTH_RESET_GAP) @(posedge clk_reg);
-      begin
-        if (core_skew_ns > 0.0)
-          #(core_skew_ns);
-        #0.01;
-        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
-      end
-    join
+  task automatic both_reset_pulse(input real core_skew_ns, input bit drop);
+    rst_reg_n = 1'b0;
+    resets_applied++;
+    reg_pulse_request = 1'b1;
+    if (core_skew_ns > 0.0)
+      #(core_skew_ns);
+    rst_core_n = 1'b0;
+    #0.01;
+    core_reset_start_edge = core_edge;
+    if (drop)
+      drop_at_core_reset();
+
+    wait (core_edge >= core_reset_start_edge + CORE_RESET_CYCLES && !reg_pulse_request);
     #(core_period_ns * 0.2);
     rst_core_n = 1'b1;
-    wait (rst_reg_n);
   endtask
 
   // ==========================================================================
@@ -1143,24 +1178,32 @@ module weidenbach_cmp_tb;
     recent.delete();
   endtask
 
+  // Reset lands at the age of three sampled edges, so the source drops the lost tile then.
+  task automatic drop_at_core_reset();
+    wait (core_reset_age >= 3);
+    drop_source();
+  endtask
+
   // ==========================================================================
   // Power-up and tables
   // ==========================================================================
+  // power-up release
+  initial begin
+    repeat (REG_RESET_CYCLES) @(posedge clk_reg);
+    #(0.4);
+    rst_reg_n = 1'b1;
+  end
+
+  initial begin
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    while ($realtime < REG_PHASE_NS + BOTH_RESET_GAP * REG_PERIOD_NS)
+      @(posedge clk_core);
+    #(core_period_ns * 0.2);
+    rst_core_n = 1'b1;
+  end
+
   task automatic power_up();
-    fork
-      begin
-        repeat (REG_RESET_CYCLES) @(posedge clk_reg);
-        #(0.4);
-        rst_reg_n = 1'b1;
-      end
-      begin
-        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
-        while ($realtime < REG_PHASE_NS + BOTH_RESET_GAP * REG_PERIOD_NS)
-          @(posedge clk_core);
-        #(core_period_ns * 0.2);
-        rst_core_n = 1'b1;
-      end
-    join
+    wait (rst_reg_n && rst_core_n);
     wait_core_cycles(4);
   endtask
 
