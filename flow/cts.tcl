@@ -28,6 +28,7 @@ read_db $flow_dir/3_place.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook constraints
 
@@ -252,7 +253,9 @@ estimate_parasitics -placement
 foreach name [concat [lsort [array names pins_of]] [lsort [array names pins_of]]] {
   set iterms $pins_of($name)
   set buffer [[[lindex $iterms 0] getNet] getFirstDriverInst]
-  set target [expr {[mean_register_arrival $port_of($name)] - $macro_clock_lead}]
+  set master_name [[[lindex $iterms 0] getInst] getMaster]
+  set lead $macro_clock_lead([$master_name getName])
+  set target [expr {[mean_register_arrival $port_of($name)] - $lead}]
   lassign [iterm_centre [lindex $iterms 0]] pin_x pin_y
 
   # A net that arrives later than a buffer stage before the target is left out

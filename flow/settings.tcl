@@ -44,6 +44,12 @@ foreach corner {SS FF} {
 # Repairs take no scan flop, clock gate or Q-output flop of their own, and
 # none of the platform's fractional drives.
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Hold repair may take the RVT and LVT hold buffers, which the pattern above
+# bars with the fractional drives. Each gives the delay of three or four
+# plain buffers, so the scan links need far fewer cells.
+set hold_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                   HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set slvt_pattern  {*_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
@@ -240,7 +246,11 @@ set clock_cluster_diameter 20.0
 set clock_buffer_distance  60.0
 
 #                          ps
-set macro_clock_lead       15.0
+# The tables take pix_data straight from the port, with no minimum input
+# delay, against 50 ps of hold, so they are clocked well ahead of the
+# registers. Their read data has the whole cycle less 240 ps to the E1 register.
+set macro_clock_lead($plane_master) 15.0
+set macro_clock_lead($table_master) 60.0
 set macro_buffer_delay     15.0
 set clock_max_skew         25.0
 set clock_max_slew         50.0
