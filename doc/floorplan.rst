@@ -200,21 +200,26 @@ on M5 to M9 pass over the keep-out, and so may signals on M5 to M7.
 
 The grid runs from the M1 and M2 rails to straps on M5 to M7, over the macros
 too, and to an M8 and M9 mesh that holds the VDD and VSS pins on M9. The
-macros' M4 supply pins join the M5 straps above them. The table gives the
-straps, each a pair of VDD and VSS.
+macros' M4 supply pins run across each macro, so every macro has M5 straps
+of its own at a 1.08 um pitch, joined to its M4 pins below and to the M6
+straps above. The table gives the straps, each a pair of VDD and VSS.
 
-=======  ==========  ============  ==========  ==============================
-Layer    Width (um)  Spacing (um)  Pitch (um)  Vias to the layer below
-=======  ==========  ============  ==========  ==============================
-M1, M2   0.018       rails         0.54        M1 to M2
-M5       0.120       0.072         5.40        M2 to M5, M4 to M5 on macros
-M6       0.288       0.096         5.40        M5 to M6
-M7       0.544       0.544         10.80       M6 to M7, cut pitch 0.34 x 0.08
-M8       1.600       1.600         21.60       M7 to M8
-M9       1.600       1.600         21.60       M8 to M9, cut pitch 0.114
-=======  ==========  ============  ==========  ==============================
+========  ==========  ============  ==========  ==============================
+Layer     Width (um)  Spacing (um)  Pitch (um)  Vias to the layer below
+========  ==========  ============  ==========  ==============================
+M1, M2    0.018       rails         0.54        M1 to M2
+M5        0.120       0.072         5.40        M2 to M5
+M5 macro  0.120       0.072         1.08        M4 to M5, and M6 above
+M6        0.288       0.096         5.40        M5 to M6
+M7        0.544       0.544         10.80       M6 to M7, cut pitch 0.34 x 0.08
+M8        1.600       1.600         10.80       M7 to M8
+M9        1.600       1.600         10.80       M8 to M9, cut pitch 0.114
+========  ==========  ============  ==========  ==============================
 
 The explicit cut pitches keep the V6 and V8 cuts at the spacing of the rules.
+The macro straps and the 10.8 um mesh pitch come from the first whole
+sign-off run, in which the core straps alone crossed each plane only once or
+twice and the static drop at plane 2 was 3.70 % on VDD (runs/signoff.rst).
 Taps (TAPCELL_ASAP7_75t_R) stand every 25 um in a checkerboard and at both
 ends of every row piece, so no site lies more than 25 um from a tap in its
 own row. Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry

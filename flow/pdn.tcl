@@ -40,9 +40,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch(M8_M9)
 # Macro grid
 # ----------------------------------------------------------------------------
 
-# The macros' supply pins run along M4 and meet the M5 straps above them.
+# The macros' supply pins run along M4 across their width. The core straps
+# cross a plane only once or twice, so each macro gets M5 straps of its own
+# at a fine pitch, tied to the M6 straps above.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo_rows $macro_halo $macro_halo_rows] -default
+lassign $macro_strap(M5) width spacing pitch offset
+add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

@@ -47,6 +47,11 @@ write_db $flow_dir/3_1_global.odb
 # Electrical repair
 # ----------------------------------------------------------------------------
 
+# Every switching port gets its own buffer beside the pin. Both direction
+# flags are given, because without them the sign-off aim leaves out ports
+# whose outside the constraints describe.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

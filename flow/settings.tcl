@@ -147,8 +147,9 @@ set rail_pitch         0.54
 set strap(M5)         {0.120  0.072    5.40   0.300}
 set strap(M6)         {0.288  0.096    5.40   0.513}
 set strap(M7)         {0.544  0.544   10.80   1.000}
-set strap(M8)         {1.600  1.600   21.60   2.000}
-set strap(M9)         {1.600  1.600   21.60   2.000}
+set strap(M8)         {1.600  1.600   10.80   2.000}
+set strap(M9)         {1.600  1.600   10.80   2.000}
+set macro_strap(M5)   {0.120  0.072    1.08   0.300}
 
 set cut_pitch(M6_M7)  {0.34 0.08}
 set cut_pitch(M8_M9)  0.114
@@ -249,8 +250,10 @@ set clock_buffer_distance  60.0
 # The tables take pix_data straight from the port, with no minimum input
 # delay, against 50 ps of hold, so they are clocked well ahead of the
 # registers. Their read data has the whole cycle less 240 ps to the E1 register.
+# The lead is measured at SS, where the gated branches stretch the register
+# mean more than at FF, so 100 ps at SS keeps the tables ahead at FF too.
 set macro_clock_lead($plane_master) 15.0
-set macro_clock_lead($table_master) 60.0
+set macro_clock_lead($table_master) 100.0
 set macro_buffer_delay     15.0
 set clock_max_skew         25.0
 set clock_max_slew         50.0

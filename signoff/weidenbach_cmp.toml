@@ -63,12 +63,6 @@ modes  = ["func"]
 reason = "each reset pin enters only its own three-flop synchronizer, assertion and release alike"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_reg_n"]
-modes  = ["shift"]
-reason = "in shift every synchronizer flop takes its scan input, so the reset pins load no flop"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.command_request", "u_core_cmd.command_ack"]
 stages = 2
