@@ -159,7 +159,7 @@ clock-report-%: $(FLOW_DIR)/6_final.def
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-place check-floorplan eqcheck early bench mutants coverage
+.PHONY: check-place check-floorplan check-final eqcheck early bench mutants coverage
 
 check-place: $(FLOW_DIR)/3_place.def
 	$(call run_layout,scripts/check_place.tcl)
@@ -167,6 +167,10 @@ check-place: $(FLOW_DIR)/3_place.def
 
 check-floorplan: $(FLOW_DIR)/3_place.def
 	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py
+
+# The same targets on the final layout, utilization aside
+check-final: $(FLOW_DIR)/6_final.def
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --routed --def $<
 
 $(EQUIVALENCE_DIR).sha256: $(FLOW_DIR)/3_place.def FORCE
 	$(call stamp,$(FLOW_DIR)/3_place.v $(SYNTH_DIR)/weidenbach_cmp.v $(RTL_FILES) tools/equivalence_job.py tools/tools.mk,BLEND_CHANNELS=$(BLEND_CHANNELS) $(EQUIVALENCE_VERSION))
@@ -203,13 +207,13 @@ coverage:
 .PHONY: scan-shift xprop
 
 DFT_DIR      := build/dft
-SCAN_NETLIST := $(FLOW_DIR)/3_place.v
+SCAN_NETLIST := $(FLOW_DIR)/6_final.v
 CELL_LIBERTY := $(filter-out %/fakeregfile_128x64.lib %/fakeram_256x128.lib,$(EQUIVALENCE_LIBS))
 
 scan-shift: $(DFT_DIR)/scan_shift.passed
 xprop: $(DFT_DIR)/xprop.passed
 
-$(DFT_DIR)/scan_shift.sha256: $(FLOW_DIR)/3_place.def FORCE
+$(DFT_DIR)/scan_shift.sha256: $(FLOW_DIR)/6_final.def FORCE
 	$(call stamp,$(SCAN_NETLIST) $(wildcard tests/scan/*.*) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x128.sv tools/tools.mk,$(SIMULATION_VERSION))
 
 $(DFT_DIR)/scan_shift.passed: $(DFT_DIR)/scan_shift.sha256
@@ -231,7 +235,19 @@ $(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
 
 .PHONY: ci clean versions
 
-ci: bench mutants synth place check-place eqcheck early check-floorplan
+ci: bench mutants coverage synth place check-place eqcheck early check-floorplan
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off command, then the project's own checks of what it does
+# not measure: scan shift on the final netlist, unknowns after reset, clock
+# slew and skew per corner, and the floorplan, keep-out and SLVT targets.
+.PHONY: signoff
+signoff: final gds
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) clock-report scan-shift xprop check-floorplan check-final
 
 versions:
 	$(TOOL_VERSIONS)

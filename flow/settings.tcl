@@ -52,6 +52,10 @@ set hold_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R H
                    HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set slvt_pattern  {*_ASAP7_75t_SL}
 
+# The base revision keeps SLVT to about 24 % of the cells, so that the ECO
+# revision has room below the specification's 32 %.
+set slvt_share_limit 0.24
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

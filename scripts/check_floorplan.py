@@ -23,7 +23,7 @@ SETTINGS = [
     "site_width", "row_height", "min_row_width", "macro_pin_edge", "macro_halo",
     "signal_layers", "grid_pin_layers",
     "scan_in_port", "scan_out_port", "asynchronous_inputs",
-    "tech_lef", "cell_lefs", "macro_lefs", "flow_dir",
+    "tech_lef", "cell_lefs", "macro_lefs", "flow_dir", "slvt_share_limit",
 ]
 
 
@@ -230,6 +230,12 @@ def route_shapes(statement, scale):
         points, last = [], None
         i = 1
         while i < len(words):
+            # A patch is a rectangle relative to the last point, not a point
+            if words[i] == "RECT" and last is not None and i + 6 < len(words) and words[i + 1] == "(":
+                dx1, dy1, dx2, dy2 = (int(v) / scale for v in words[i + 2:i + 6])
+                shapes.append((layer, (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)))
+                i += 7
+                continue
             if words[i] == "(":
                 x = last[0] if words[i + 1] == "*" else int(words[i + 1]) / scale
                 y = last[1] if words[i + 2] == "*" else int(words[i + 2]) / scale
@@ -277,7 +283,7 @@ class Report:
             self.failures += 1
 
 
-def check_outline(design, masters, settings, report):
+def check_outline(design, masters, settings, report, routed):
     x1, y1, x2, y2 = design["die"]
     width, height = x2 - x1, y2 - y1
     aspect = width / height
@@ -302,9 +308,15 @@ def check_outline(design, masters, settings, report):
     utilization = (cell_area + macro_area) / core_area
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_band"])
+    detail = (f"{100 * utilization:.1f} % (cells {cell_area:.0f}, macros {macro_area:.0f}, "
+              f"core {core_area:.0f} um2)")
+    # The target holds on the design placed before the clock tree, so a routed
+    # design's figure, with tree and hold cells, is printed and not judged.
+    if routed:
+        print(f"NOTE  {'utilization':<22} {detail}, not judged after the clock tree")
+        return
     report.result("utilization", abs(utilization - target) <= tolerance,
-                  f"{100 * utilization:.1f} % (cells {cell_area:.0f}, macros {macro_area:.0f}, "
-                  f"core {core_area:.0f} um2) against {100 * target:.1f} +- {100 * tolerance:.1f} %")
+                  f"{detail} against {100 * target:.1f} +- {100 * tolerance:.1f} %")
 
 
 def keepout_box(design, settings):
@@ -440,6 +452,24 @@ def check_macros(design, masters, settings, report):
     report.result("macros", not problems and len(macros) > 0,
                   f"{len(macros)} macros in R0, MY, MX or R180, on the grid, pins facing at least "
                   f"{min_channel} um of rows" + (f"; {problems[0]}" if problems else ""))
+
+
+def check_slvt(design, masters, settings, report):
+    cells = slvt = 0
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None or not master["class"].startswith("CORE"):
+            continue
+        if master["class"].startswith("CORE SPACER") or re.match(r"(FILLER|DECAP|TAPCELL)", component["master"]):
+            continue
+        cells += 1
+        if component["master"].endswith("_ASAP7_75t_SL"):
+            slvt += 1
+    if cells == 0:
+        raise CheckError("no standard cells to count")
+    limit = float(settings["slvt_share_limit"])
+    report.result("SLVT share", slvt / cells <= limit,
+                  f"{100 * slvt / cells:.1f} % of {cells} cells (at most {100 * limit:.0f} %)")
 
 
 def check_layers(design, settings, report):
@@ -586,6 +616,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--def", dest="def_file", help="placed DEF (default: FLOW_DIR/3_place.def)")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is the final layout: every check but utilization")
     args = parser.parse_args()
 
     report = Report()
@@ -600,11 +632,12 @@ def main():
         masters["__vias__"] = vias
         design = read_def(args.def_file or os.path.join(settings["flow_dir"], "3_place.def"))
 
-        check_outline(design, masters, settings, report)
+        check_outline(design, masters, settings, report, args.routed)
         check_keepout(design, masters, settings, report)
         check_pins(design, settings, report)
         check_macros(design, masters, settings, report)
         check_layers(design, settings, report)
+        check_slvt(design, masters, settings, report)
         check_chains(design, masters, settings, report)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL  cannot check: {type(error).__name__}: {error}")

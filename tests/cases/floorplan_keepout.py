@@ -12,7 +12,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write a copy of a placed DEF that breaks a floorplan rule.")
     parser.add_argument("source", help="placed DEF")
     parser.add_argument("target", help="DEF to write")
-    parser.add_argument("--fault", choices=["cell", "rail", "macro"], default="cell")
+    parser.add_argument("--fault", choices=["cell", "rail", "macro", "wire"], default="cell")
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -36,6 +36,14 @@ def main():
             west = min(mirrored, key=lambda match: int(match.group(1)))
             text = text[:west.start(2)] + "N" + text[west.end(2):]
             count = 1
+    elif args.fault == "wire":
+        # The first routed signal net gets an M3 wire across the keep-out
+        count = 0
+        nets = text.find("\nNETS ")
+        if nets >= 0:
+            head, tail = text[:nets], text[nets:]
+            tail, count = re.subn(r"(\+ ROUTED )", rf"\g<1>M3 ( {x} {y1 - 1000} ) ( * {y2 + 1000} )\n      NEW ", tail, count=1)
+            text = head + tail
     else:
         # A rail of the ground net is drawn across the keep-out on M1
         text, count = re.subn(r"(\n\s*- VSS \(.*?\+ ROUTED )",

@@ -35,6 +35,8 @@ class Netlist:
         self.loads = defaultdict(list)
         self.alias = {}
         self.widths = {}
+        self.outputs = set()
+        self.scan_out = "scan_out"
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(), flags=re.S)
         body = text[text.index(";") + 1:]
         for statement in body.split(";"):
@@ -43,6 +45,11 @@ class Netlist:
             if port:
                 low, high = sorted(int(bound or 0) for bound in port.group(2, 3))
                 self.widths[port.group(4)] = high - low + 1
+                if port.group(1) == "output":
+                    if port.group(2) is None:
+                        self.outputs.add(port.group(4))
+                    else:
+                        self.outputs.update(f"{port.group(4)}[{bit}]" for bit in range(low, high + 1))
                 continue
             if not statement or statement.startswith(("wire", "endmodule")):
                 continue
@@ -69,8 +76,14 @@ class Netlist:
         for pin, net in pins.items():
             self.loads[net].append((name, pin))
 
+    # A port is driven through an assign, or directly when a cell output
+    # carries the port's own name, as a scan output does after port buffering.
+    # Functional outputs that a chain flop also drives are no chain ends.
     def driven_ports(self, net):
-        return [port for port, source in self.alias.items() if source == net]
+        ports = [port for port, source in self.alias.items() if source == net]
+        if net in self.outputs and net.split("[")[0] == self.scan_out:
+            ports.append(net)
+        return ports
 
 
 # ----------------------------------------------------------------------------
@@ -133,6 +146,7 @@ def main():
 
     try:
         netlist = Netlist(args.netlist)
+        netlist.scan_out = args.scan_out
         count = netlist.widths.get(args.scan_in, 0)
         if count == 0 or netlist.widths.get(args.scan_out) != count:
             raise ChainError(f"no matching ports {args.scan_in} and {args.scan_out}")
