@@ -190,6 +190,13 @@ picture: $(FLOW_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=doc/images/placement.png \
 	  openroad -no_init -exit scripts/render_layout.tcl > $(FLOW_DIR)/logs/render_layout.log 2>&1
 
+# The README's routed picture, signal layers only
+.PHONY: picture-routed
+picture-routed: $(FLOW_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=doc/images/routed.png \
+	  LAYOUT_DEF=$< LAYOUT_LAYERS="M2 M3 M4 M5 M6 M7" \
+	  openroad -no_init -exit scripts/render_layout.tcl > $(FLOW_DIR)/logs/render_routed.log 2>&1
+
 # Each partial run gets its own folder, since a run empties the one it writes
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench

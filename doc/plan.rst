@@ -438,8 +438,11 @@ The data flows west to east, and the macros are placed by that flow.
 * The four tint tables form a row along the south-west, as two face-to-face
   pairs that each share one pin channel.
 * The eight lanes lie in bands across the middle in the order of the planes.
-* The planes stand in two columns of four near the east edge with their pins
-  facing west, and the plane controller sits in front of each column.
+* The planes stand east of the keep-out as a face-to-face pair of columns of
+  three, sharing one pin channel that holds the plane controller, and a
+  mirrored column of two that faces the flush strip. Two columns of four,
+  the first cut, are taller than the core of the 53 % outline
+  (runs/placement.rst).
 * The flush unit and its output buffer are on the east edge against the tile
   pins.
 * The register block is under the north pins, away from the lanes.
@@ -498,4 +501,14 @@ varnish channel 7) only paint or knock out, at the same latency and
 throughput. The value is set after the first synthesis to come nearest 50,000
 cells, before the outline is fixed, because a change of one blend lane moves
 utilization by more than two points (see the Weidenbach-CMP Design Review,
-R7). The chosen value is set in the synthesis record in runs/.
+R7). The first synthesis gave 22,364, 24,290 and 26,444 cells at 6, 7 and 8,
+so BLEND_CHANNELS is 8, with every channel blending (runs/synthesis.rst).
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit d6a077e, the last commit that changed rtl/, after
+the whole sign-off run F2 passed on the routed design (runs/signoff.rst). The
+die is then 188.78 x 134.73 um and the core 184.46 x 130.41 um. A later change
+of the RTL needs a reason from a sign-off report, a review or a failing test,
+and the ECO revision changes no RTL.

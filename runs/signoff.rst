@@ -1,0 +1,108 @@
+===========================================
+Weidenbach-CMP Sign-off Runs
+===========================================
+
+1 Runs
+======
+
+Each run is the whole sign-off command on the routed design of the named
+layout run, in both modes (func and shift), at the slow, typical and fast
+corners, started by ``signoff run signoff/weidenbach_cmp.toml --record`` from
+a checkout after ``make final gds``. The block is flat, so this run gives its
+flat timing. Figures that rest on the macros' typical-only Liberty (paths
+through the planes and tables, their power and the IR drop) are estimates.
+
+2 Run F1 on layout R3
+=====================
+
+F1 took 11 min 34 s on eight cores. Its verdict was SIGNOFF FAIL. Ten checks
+failed only because their rows in signoff/pending, written before the layout
+was routed, no longer covered a failure (routing, antenna, parasitics, slack,
+clocks, power, drc, lvs, record, and the electrical and IR rows that stayed
+open). Three real misses remained:
+
+::
+
+    fail other/rst_core_n: rst_core_n, rst_reg_n: matches no crossing that an earlier entry has not taken
+    fail port_buffers: 27 ports meet logic with no buffer or pad between: pix_data[10], pix_data[11], ...
+    fail drop/VDD: 3.6999 % (at most 3), 25.9 mV at u_planes.g_plane[2].u_ram.u_macro (167.314, 114.144)
+    fail drop/VSS: 3.6311 % (at most 3), 25.4 mV at u_planes.g_plane[2].u_ram.u_macro (167.314, 113.76)
+
+Everything else passed, among it slack in both modes at every corner (setup
+slack 105.5 ps at 1.0417 ns, hold slack 10.0 ps), clocks, electrical limits
+but the port buffers, equivalence with the synthesized netlist, the RTL
+comparison, crossings in func mode, gate-level simulation of all eight runs
+on both netlists, coverage, mutants, the grid, routing, DRC and LVS. Power on
+the workload was 128.1 mW at TT.
+
+3 Diagnosis and fixes
+=====================
+
+The crossing entry for the reset pins in shift mode matched nothing, because
+the shift mode only shifts the chains and is not searched, so the entry was
+removed. The 27 ports had no buffer because the placement's sign-off aim
+leaves out ports whose outside the constraints describe, so the place stage
+now calls the port buffering with both direction flags. The static drop was
+highest at the planes of the north-east column. Their M4 supply pins run
+across the macro, and the core's M5 straps, at a 5.4 um pitch, crossed each
+8.36 um plane only once or twice. Each macro now has M5 straps of its own at
+a 1.08 um pitch, tied to its pins and to the M6 straps, and the M8 and M9 mesh
+pitch was halved to 10.8 um. A scratch layout with these fixes read 1.38 % on
+both rails.
+
+The port buffers added hold at the tint tables' inputs, which repair then
+left 21 ps short at FF, because the tables' 60 ps lead, set at SS, shrinks to
+almost nothing at FF. The lead was raised to 100 ps, which met hold again.
+
+4 Run F2 on layout R4
+=====================
+
+F2 ran on layout R4 with no pending rows and gave::
+
+    SIGNOFF PASS weidenbach_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took about 11 minutes on eight cores. The kit has no antenna rules, no
+view is rebuilt, nothing is frozen, no block is hardened and no fault is
+planted, so those checks do not apply. The record check wrote the figures to
+runs/signoff.csv, and later runs compare with them. The figures of F2 by mode
+and corner are given in the following table (setup at 1.0417 ns, shift at
+10 ns).
+
+======  ======  ==========  =========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  =========
+func    SS      +127.5      +32.7
+func    TT      +245.3      +17.6
+func    FF      +301.7      +10.5
+shift   SS      +4,353.3    +32.7
+shift   TT      +4,455.7    +17.6
+shift   FF      +4,512.1    +10.5
+======  ======  ==========  =========
+
+The other main figures of F2 are these:
+
+==================================  ==========================================
+Figure                              F2
+==================================  ==========================================
+Static IR drop                      1.378 % on VSS, 1.376 % on VDD (limit 3 %)
+Power on the workload, TT           128.2 mW, 121.3 mW of it in the macros
+Clock skew, latency, slew           30.2 ps, 329.8 ps, 24.0 ps at the registers
+Port skew                           19.3 ps
+Utilization after routing           56.2 %
+Die and core                        25,435 and 24,056 um2
+Cells in the synthesized netlist    26,554
+Placed cells, fill aside            37,932
+==================================  ==========================================
+
+The power and IR figures rest on the macros' Liberty and on the
+specification's 5 mW for each plane and 7 mW for each table, and the DRC ran
+on 54 of the die's 266 windows, as the command samples them on a die of this
+size. Setup at 1.000 ns is not judged by this run, whose constraints are the
+base revision's. The layout's own report of R4 gives +17.9 ps there at SS.
+
+The project's own checks after F2 (``make clock-report scan-shift xprop
+check-floorplan check-final``) all passed: clock-pin slew at TT at most
+37.6 ps, all nine chains flushed on the final netlist with their traced
+lengths, no handshake or scan output unknown after reset, and the floorplan,
+keep-out and SLVT targets (12.5 % of cells) on the placed and the final
+layout.
