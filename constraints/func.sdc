@@ -3,6 +3,11 @@
 # ----------------------------------------------------------------------------
 
 set core_period 1041.7
+
+# The ECO revision's period, 1000 ps, is read from CORE_PERIOD where it is set
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 set reg_period  10000.0
 source [file join [file dirname [info script]] clocks.tcl]
 

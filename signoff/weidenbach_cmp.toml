@@ -5,6 +5,10 @@
 include = "signoff/weidenbach_cmp.limits.toml"
 design  = "design.json"
 
+# The clk_core period in ps; -D core_period_ps=1000 times the ECO revision
+[vars]
+core_period_ps = "1041.7"
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -21,6 +25,7 @@ gds   = "build/flow/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
