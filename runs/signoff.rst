@@ -106,3 +106,32 @@ check-floorplan check-final``) all passed: clock-pin slew at TT at most
 lengths, no handshake or scan output unknown after reset, and the floorplan,
 keep-out and SLVT targets (12.5 % of cells) on the placed and the final
 layout.
+
+5 Run F2e: the base layout at 1.0 GHz
+=====================================
+
+F2e times the same layout R4 at the ECO revision's period with
+``signoff run signoff/weidenbach_cmp.toml --only slack,sdc -D
+core_period_ps=1000``. Its slack check passed in both modes at every corner,
+as the following table gives (shift stays at 10 ns).
+
+======  ======  ==========  =========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  =========
+func    SS      +103.5      +32.7
+func    TT      +225.7      +17.6
+func    FF      +282.1      +10.5
+shift   SS      +4,353.3    +32.7
+shift   TT      +4,455.7    +17.6
+shift   FF      +4,512.1    +10.5
+======  ======  ==========  =========
+
+Its sdc check failed, as it must under the base revision's limits::
+
+    fail uncertainty/func: clk_core setup: 0.03 ns (above 0 and at least 0.03125)
+
+The base limits ask for 3 % of 1.0417 ns, and 3 % of 1.000 ns is less, so
+F2e is no sign-off of the ECO revision. That revision needs its own
+configuration with the 1.0 GHz limits, which is not written yet. The layout's
+own timer read +17.9 ps at SS for the same layout, so it is more pessimistic
+than the sign-off timer by about 85 ps here; the difference was not traced.
