@@ -21,6 +21,10 @@ LAYOUT_THREADS      ?= 8
 EQUIVALENCE_THREADS := 4
 EQUIVALENCE_BUDGET  := 1800
 
+# The machine's install locations, where the environment does not name them
+FLOW_HOME      ?= /opt/orfs/flow
+PYTHON_EXE     ?= /opt/eda/bin/python3
+
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
 SIGNOFF_CONFIG := signoff/weidenbach_cmp.toml
