@@ -249,6 +249,32 @@ $(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
 ci: bench mutants coverage synth place check-place eqcheck early check-floorplan
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEW_CORNERS := SS TT FF
+HANDOFF_DIR  := build/handoff
+
+.PHONY: views handoff
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/weidenbach_cmp_$(corner).lib)
+
+# One session a corner, so that each view holds its own corner's delays
+$(FLOW_DIR)/views/weidenbach_cmp_%.lib: $(FLOW_DIR)/6_final.def flow/views.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	VIEW_CORNER=$* FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
+	$(ROUTER) -exit -no_init flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -40 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+
+# GDS, LEF, Liberty per corner, netlist, parasitics and constraints
+handoff: views gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/weidenbach_cmp.gds
+	cp $(FLOW_DIR)/views/weidenbach_cmp.lef $(FLOW_DIR)/views/weidenbach_cmp_*.lib $(HANDOFF_DIR)/
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/weidenbach_cmp.v
+	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/weidenbach_cmp.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/clocks.tcl constraints/interfaces.tcl $(HANDOFF_DIR)/
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -9,7 +9,11 @@
 set_load 5  [all_outputs]
 set_load 10 [get_ports {tile_valid tile_data[*] tile_last}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with ideal drivers (IDEAL_PORT_DRIVE
+# set), because a driving cell would be counted into every arc of the model.
+if {![info exists ::env(IDEAL_PORT_DRIVE)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets
