@@ -26,6 +26,7 @@ R4     routed      +51.2 / +17.9    0 / 0        +5.5       0           0       
 F1     sign-off    +105.5           0            +10.0      0           0         \-     SIGNOFF FAIL on R3
 F2     sign-off    +127.5           0            +10.5      0           0         56.2   SIGNOFF PASS on R4
 F2e    slack       +103.5 (1 GHz)   0            +10.5      \-          \-        \-     slack at 1.000 ns on R4
+F3     sign-off    +127.5           0            +10.5      0           0         56.2   make signoff, clean clone
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then

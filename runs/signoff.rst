@@ -135,3 +135,23 @@ F2e is no sign-off of the ECO revision. That revision needs its own
 configuration with the 1.0 GHz limits, which is not written yet. The layout's
 own timer read +17.9 ps at SS for the same layout, so it is more pessimistic
 than the sign-off timer by about 85 ps here; the difference was not traced.
+
+6 Run F3: make signoff from a clean checkout
+============================================
+
+F3 is ``make signoff`` in a fresh clone with an empty HOME. It rebuilt every
+stage from synthesis to GDS, ran the whole sign-off command and then the
+project's own checks, in 12 min 39 s on this machine. The layout came out
+equal to R4 (setup +51.2 ps at 1.0417 ns by the layout's timer, 0 markers,
+37,932 cells), and the command's record check found every main figure within
+2 % of runs/signoff.csv, as written by F2::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS weidenbach_cmp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS scan_shift_tb: 9 chains, 1160 shift cycles
+    PASS xprop_tb: 1134 clk_core and 118 clk_reg edges
+    PASS  floorplan: 0 of the checks missed
+
+The lock check does not apply in a clone outside the project's workspace,
+where the locked files it compares with are absent. In the project's own
+checkout F2 passed it.
