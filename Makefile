@@ -31,7 +31,7 @@ SIGNOFF_CONFIG := signoff/weidenbach_cmp.toml
 
 SYNTH_DIR       := build/synth
 FLOW_DIR        := build/flow
-EQUIVALENCE_DIR := build/eqcheck
+EQUIVALENCE_DIR := build/equivalence
 
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_RTL  := $(filter-out rtl/models/%,$(RTL_FILES))
@@ -163,7 +163,7 @@ clock-report-%: $(FLOW_DIR)/6_final.def
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-place check-floorplan check-final eqcheck early bench mutants coverage
+.PHONY: check-place check-floorplan check-final equivalence early bench mutants coverage
 
 check-place: $(FLOW_DIR)/3_place.def
 	$(call run_layout,scripts/check_place.tcl)
@@ -183,7 +183,7 @@ $(EQUIVALENCE_DIR)/proved: $(EQUIVALENCE_DIR).sha256
 	$(call run_equivalence,$(EQUIVALENCE_DIR),$(FLOW_DIR)/3_place.v)
 	cp $< $@
 
-eqcheck: $(EQUIVALENCE_DIR)/proved
+equivalence: $(EQUIVALENCE_DIR)/proved
 
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -246,7 +246,7 @@ $(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
 
 .PHONY: ci clean versions
 
-ci: bench mutants coverage synth place check-place eqcheck early check-floorplan
+ci: bench mutants coverage synth place check-place equivalence early check-floorplan
 
 # ----------------------------------------------------------------------------
 # Hand-off views
