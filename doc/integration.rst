@@ -97,15 +97,16 @@ allow for.
 6 Hand-off views
 ================
 
-The Makefile builds the views in the following table from the signed-off
-database of each revision.
+``make handoff`` builds the views in the following table from the signed-off
+database and gathers them in build/handoff. The base revision's views exist
+now, and the ECO revision's follow it.
 
 ==========  ====================================================================
 View        Content
 ==========  ====================================================================
 GDS         Layout of the block
 LEF         Abstract of the block with its pins and obstructions
-Liberty     Timing model at SS and FF, for each revision
+Liberty     Timing model at SS, TT and FF, each written in its own session
 Netlist     Routed Verilog netlist with the scan chains stitched
 SPEF        Extracted parasitics of the routed block
 SDC         Constraints for the func and shift modes, with the port budgets of
@@ -118,7 +119,7 @@ that start or end at a macro is an estimate.
 7 Power
 =======
 
-The supply pins of the block are on the M8 and M9 mesh. For IR-drop analysis
+The supply pins of the block are the full-length M9 straps of the mesh. For IR-drop analysis
 the macros are counted at 5 mW for each of the eight planes and 7 mW for each
 of the four tables, 68 mW in all, and the cells' power comes from the activity
 of the workload run, recorded in runs/. The static IR drop inside the block is
