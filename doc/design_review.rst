@@ -14,8 +14,11 @@ Specification, and no requirement was eased. Later work that changes the
 architecture is reviewed in the same way.
 
 The findings are listed in the following table. A test named test=NAME is a
-run of the self-checking top-level testbench. None of the covering tests or
-runs has been run yet, and their results will be recorded in runs/.
+run of the self-checking top-level testbench. Every covering test and run
+has been run and passes: the eight testbench runs in the sign-off runs F2 and
+F3, the floorplan check on the placed designs P2 and R4, and the placed and
+signed-off timing of R9 at both periods (runs/placement.rst,
+runs/signoff.rst).
 
 .. list-table::
    :header-rows: 1
