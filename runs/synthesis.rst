@@ -61,3 +61,12 @@ fan-out alone gives a worst setup slack of -102 ps (report results.txt), so
 the lanes' opacity multiply, the latest path, is the first target of
 placement repair. These figures rest on the macros' typical-only Liberty and
 are estimates.
+
+5 Later synthesis of the frozen RTL
+===================================
+
+Three RTL changes followed S8: the command word narrowed to the one bit it
+carries, reserved codes handled as one case, and the handshake outputs masked
+by the second reset stage. The frozen RTL (commit d6a077e) synthesizes to
+26,554 cells with 6,771 registers at BLEND_CHANNELS = 8, as the size check of
+sign-off run F2 counts them.
