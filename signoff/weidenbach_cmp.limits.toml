@@ -77,3 +77,10 @@ max = 512                           # 512 cycles of flush per tile
 [[goal]]
 figure = "bench_inner_stall_cycles"
 max = 0                             # one source pixel per cycle inside a tile
+
+# Outline, added at RTL freeze: 1.4:1 east-west at 53 % utilization of the
+# scan-inserted design placed before the clock tree (188.78 x 134.73 um)
+[[goal]]
+figure = "die_area_um2"
+min = 25300
+max = 25570                         # 53 % +- 0.25 points
