@@ -40,6 +40,14 @@ define run_layout
 	  || { tail -40 $(FLOW_DIR)/logs/$(basename $(notdir $(1))).log; exit 1; }
 endef
 
+# $(1): script, $(2): log name, $(3): settings, for sessions side by side
+define run_layout_as
+	mkdir -p $(FLOW_DIR)/logs
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(TIMING_THREADS) $(3) \
+	$(ROUTER) -exit -no_init $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -40 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+endef
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -58,6 +66,20 @@ define run_equivalence
 	  --budget $(EQUIVALENCE_BUDGET) --threads $(EQUIVALENCE_THREADS) $(EQUIVALENCE_LIBS)
 	cd -P $(1) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; \
 	  tail -5 check.log; [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }
+endef
+
+# An ECO round against the frozen netlist, register by register, with the
+# scan chains in both and the macros compared at their pins. $(1): folder of
+# the check, $(2): frozen netlist, $(3): netlist to prove.
+define run_netlist_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/reference.v
+	cp $(3) $(1)/in/netlist.v
+	cd -P $(1) && $(EQUIVALENCE) in/reference.v in/netlist.v --top weidenbach_cmp \
+	  $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --paired --clock clk_core --clock clk_reg \
+	  --threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_BUDGET) --report report.json --log eqcheck.log \
+	  > check.log 2>&1; status=$$?; tail -4 check.log; \
+	  [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
