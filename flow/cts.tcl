@@ -106,7 +106,9 @@ foreach clock_port {clk_core clk_reg} {
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 
-# Port budgets now count from the registers' mean clock arrival
+# Port budgets now count from the registers' mean clock arrival, taken
+# with the tree's wires
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 run_hook constraints
@@ -296,6 +298,13 @@ foreach name [concat [lsort [array names pins_of]] [lsort [array names pins_of]]
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Tree checkpoint
 # ----------------------------------------------------------------------------
 
@@ -322,7 +331,7 @@ check_placement -verbose
 # Reports and database
 # ----------------------------------------------------------------------------
 
-report_stage 4_cts {estimate_parasitics -placement}
+report_stage 4_cts "1.000 ns" {estimate_parasitics -placement}
 report_design_area
 
 write_db  $flow_dir/4_cts.odb
