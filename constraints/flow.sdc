@@ -5,6 +5,11 @@
 # scan_en has no case analysis here, so the layout times the chains at the
 # functional period and repairs hold on them; sign-off holds it per mode.
 set core_period 1041.7
+
+# The ECO rounds read these constraints at 1000 ps from CORE_PERIOD
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 set reg_period  10000.0
 source [file join [file dirname [info script]] clocks.tcl]
 

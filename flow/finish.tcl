@@ -28,10 +28,7 @@ foreach lib $corner_libs(FF) {
 }
 
 read_db $flow_dir/5_route.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-run_hook constraints
 
 # ----------------------------------------------------------------------------
 # Fill and supplies
@@ -61,16 +58,22 @@ set markers [count_markers $report_dir/6_final_drc.rpt]
 write_db      $flow_dir/6_final.odb
 write_def     $flow_dir/6_final.def
 write_verilog -remove_cells $fill_masters $flow_dir/6_final.v
-write_sdc     $flow_dir/6_final.sdc
 
 # ASAP7's extraction rules hold one model, so one file serves every corner
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $flow_dir/6_final.spef
 
+# The constraints are read once the parasitics are there, so that the port
+# budgets count from the mean clock arrival on the extracted wires
+set ::clock_tree_built 1
+read_sdc $sdc_file
+run_hook constraints
+write_sdc $flow_dir/6_final.sdc
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-report_stage 6_final [list read_spef $flow_dir/6_final.spef] \
+report_stage 6_final "1.0417 ns" [list read_spef $flow_dir/6_final.spef] \
   [list [list "rule markers" $markers ""]]
 report_design_area

@@ -7,9 +7,12 @@
 # ----------------------------------------------------------------------------
 
 # The ECO revision differs from the base only in the clk_core period, so its
-# constraints are the base files read at that period. Parasitics are redone
-# after each read, because the output loads are timed wrongly until then.
+# constraints are the base files read at that period. The port budgets count
+# from the registers' mean clock arrival, which is computed as the
+# constraints are read, so parasitics come first. They are redone after the
+# read, because the output loads are timed wrongly until then.
 proc read_constraints {revision parasitics} {
+  uplevel #0 $parasitics
   if {$revision eq "eco"} {
     set ::core_period $::eco_core_period
     set ::reg_period  $::eco_reg_period
@@ -119,22 +122,20 @@ proc count_markers {path} {
 # ----------------------------------------------------------------------------
 
 # Writes STAGE_summary.rpt with the figures of the stage, and the paths,
-# clock skew and insertion behind them. Extra lines are {label value unit}.
-proc report_stage {stage parasitics {extra {}}} {
+# clock skew and insertion behind them, under the constraints in effect
+# (label). The constraints are not read again here: a second read of the
+# same files at another period left up to 4 ps of the first. Sign-off's
+# modes are timed on the final layout by timing.tcl, a session each.
+# Extra lines are {label value unit}.
+proc report_stage {stage label parasitics {extra {}}} {
   set prefix $::report_dir/$stage
   set lines {}
 
-  read_constraints eco $parasitics
-  lassign [scene_slack slow max] eco_wns eco_tns
-  tee -file ${prefix}_timing_eco.rpt -quiet {
-    report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1
-  }
-
-  read_constraints base $parasitics
-  lassign [scene_slack slow max] base_wns base_tns
+  uplevel #0 $parasitics
+  lassign [scene_slack slow max] setup_wns setup_tns
   lassign [scene_slack fast min] fast_hold fast_hold_tns
   lassign [scene_slack slow min] slow_hold slow_hold_tns
-  tee -file ${prefix}_timing_base.rpt -quiet {
+  tee -file ${prefix}_timing.rpt -quiet {
     report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1
   }
   tee -file ${prefix}_hold.rpt -quiet {
@@ -157,10 +158,9 @@ proc report_stage {stage parasitics {extra {}}} {
   lassign [cell_figures] cells cell_area macro_area utilization slvt_share
 
   set summary [open ${prefix}_summary.rpt w]
-  puts $summary [format "%-32s %10.1f ps"  "setup WNS at SS, 1.0417 ns"  $base_wns]
-  puts $summary [format "%-32s %10.1f ps"  "setup TNS at SS, 1.0417 ns"  $base_tns]
-  puts $summary [format "%-32s %10.1f ps"  "setup WNS at SS, 1.000 ns"   $eco_wns]
-  puts $summary [format "%-32s %10.1f ps"  "setup TNS at SS, 1.000 ns"   $eco_tns]
+  puts $summary "Layout constraints at $label"
+  puts $summary [format "%-32s %10.1f ps"  "setup WNS at SS"             $setup_wns]
+  puts $summary [format "%-32s %10.1f ps"  "setup TNS at SS"             $setup_tns]
   puts $summary [format "%-32s %10.1f ps"  "hold WNS at FF"              $fast_hold]
   puts $summary [format "%-32s %10.1f ps"  "hold TNS at FF"              $fast_hold_tns]
   puts $summary [format "%-32s %10.1f ps"  "hold WNS at SS"              $slow_hold]

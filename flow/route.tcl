@@ -61,7 +61,7 @@ optimize_mirroring
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
 
-report_stage 5_1_global {estimate_parasitics -global_routing}
+report_stage 5_1_global "1.000 ns" {estimate_parasitics -global_routing}
 write_db $flow_dir/5_1_global.odb
 
 # ----------------------------------------------------------------------------
@@ -80,7 +80,7 @@ detailed_route \
 # Reports and database
 # ----------------------------------------------------------------------------
 
-report_stage 5_route [list extract_parasitics -for_timing -ext_model_file $extraction_rules] \
+report_stage 5_route "1.000 ns" [list extract_parasitics -for_timing -ext_model_file $extraction_rules] \
   [list [list "router violations" [count_markers $report_dir/5_route_drc.rpt] ""]]
 
 write_db $flow_dir/5_route.odb

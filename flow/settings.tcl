@@ -267,15 +267,17 @@ set clock_report_slew      60.0
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
-# The layout's timing already allows for crosstalk as sign-off reads it, so
-# a margin of a few picoseconds covers the rest. Each table input needs 50 ps
-# of hold, which the tree's lead at the macros only partly gives.
+# The tree stage repairs hold on placement estimates and keeps 5 ps in
+# hand, of which the routes take about 2 ps. Routing then mends misses
+# only: the router pads narrowly met ends for crosstalk unless the margin
+# is just under zero, and sign-off times no crosstalk. The timer reads hold
+# within about 1 ps of sign-off on the final layout.
 #                          ps
 set cts_hold_margin        5.0
-set route_hold_margin      5.0
+set route_hold_margin     -0.1
 
-# Scan links from QN straight to SI and the table inputs take most of the
-# hold cells, more than the default cap of a fifth of the cells allows.
+# The cap on hold cells stays far above the few percent that repair adds,
+# so that repair never stops short of the margin.
 set hold_buffer_percent    40
 
 # ----------------------------------------------------------------------------

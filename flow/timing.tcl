@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# timing.tcl  Final layout timed as sign-off times one mode
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+
+# One mode and corner a session, with the constraints read once: a second
+# read of the same files at another period left up to 4 ps of the first.
+set mode      $::env(TIMING_MODE)
+set corner    $::env(TIMING_CORNER)
+set label     $::env(TIMING_LABEL)
+set out_dir   $::env(TIMING_DIR)
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $corner_libs($corner) {
+  read_liberty $lib
+}
+read_db $::env(TIMING_DB)
+
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints compute as they are read, so the parasitics come first. They
+# are read again afterwards, since the output loads are timed wrongly until
+# then.
+source $platform_dir/setRC.tcl
+read_spef $::env(TIMING_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+run_hook constraints
+read_spef $::env(TIMING_SPEF)
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+
+set channel [open $out_dir/${label}_$corner.slack w]
+puts $channel [format "setup %.2f %.2f hold %.2f %.2f" $setup_wns $setup_tns $hold_wns $hold_tns]
+close $channel
+
+# ----------------------------------------------------------------------------
+# Endpoints and worst paths
+# ----------------------------------------------------------------------------
+
+foreach {side name} {max setup min hold} {
+  report_checks -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+    -format end -digits 2 > $out_dir/${label}_${corner}_$name.ends
+  report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 2 > $out_dir/${label}_${corner}_$name.rpt
+}
+puts [format "timing %s %s: setup %.1f ps, hold %.1f ps" $label $corner $setup_wns $hold_wns]
