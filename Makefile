@@ -36,7 +36,8 @@ EQUIVALENCE_DIR := build/equivalence
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_RTL  := $(filter-out rtl/models/%,$(RTL_FILES))
 SDC_FILES  := $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_FILES := $(wildcard flow/*.tcl tools/hooks/*.tcl)
+FLOW_FILES := $(addprefix flow/,settings.tcl report.tcl floorplan.tcl pdn.tcl scan_swap.tcl \
+                place.tcl scan_rules.tcl scan_stitch.tcl) $(wildcard tools/hooks/*.tcl)
 
 # Every flavour that placement may use, and the macros' typical views
 EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,\
@@ -126,7 +127,7 @@ GDS_EMPTY      := fake.*
 CLOCK_CORNERS  := SS TT FF
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/3_place.def FORCE
-	$(call stamp,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(LATE_FILES),$(LATE_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/scan_rules.tcl flow/scan_reorder.tcl $(LATE_FILES),$(LATE_SETTINGS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256
 	$(call run_layout,flow/cts.tcl)
@@ -143,12 +144,17 @@ $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/5_route.odb FORCE
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/final.sha256
 	$(call run_layout,flow/finish.tcl)
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(GDS_TECH) --top weidenbach_cmp \
+# $(1): DEF, $(2): GDS, $(3): log name
+define merge_gds
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(1) --tech $(GDS_TECH) --top weidenbach_cmp \
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
-	  --allow-empty '$(GDS_EMPTY)' -o $@ > $(FLOW_DIR)/logs/merge_gds.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
-	tail -1 $(FLOW_DIR)/logs/merge_gds.log
+	  --allow-empty '$(GDS_EMPTY)' -o $(2) > $(FLOW_DIR)/logs/$(3).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/$(3).log; exit 1; }
+	tail -1 $(FLOW_DIR)/logs/$(3).log
+endef
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
+	$(call merge_gds,$<,$@,merge_gds)
 
 # One session per corner, so that no corner's libraries stand in for another's
 clock-report: $(foreach corner,$(CLOCK_CORNERS),clock-report-$(corner))
@@ -158,6 +164,43 @@ clock-report: $(foreach corner,$(CLOCK_CORNERS),clock-report-$(corner))
 clock-report-%: export CLOCK_CORNER = $*
 clock-report-%: $(FLOW_DIR)/6_final.def
 	$(call run_layout,scripts/clock_report.tcl)
+
+# ----------------------------------------------------------------------------
+# Final timing by mode, period and corner
+# ----------------------------------------------------------------------------
+
+# Each session reads one mode's constraints once, as sign-off does. The
+# runs are func_base (1.0417 ns), func_eco (1.000 ns) and shift.
+.PHONY: timing
+TIMING_DIR     := $(FLOW_DIR)/timing
+TIMING_THREADS ?= 4
+TIMING_RUNS    := func_base func_eco shift
+TIMING_FILES   := $(foreach run,$(TIMING_RUNS),$(foreach corner,$(CLOCK_CORNERS),$(TIMING_DIR)/$(run)_$(corner).slack))
+empty          :=
+space          := $(empty) $(empty)
+timing_label    = $(subst $(space),_,$(filter-out $(CLOCK_CORNERS),$(subst _, ,$(1))))
+timing_corner   = $(lastword $(subst _, ,$(1)))
+timing_period   = $(if $(filter func_eco,$(1)),1000,1041.7)
+
+timing: $(TIMING_DIR)/summary.rpt
+
+$(TIMING_DIR)/%.slack: $(FLOW_DIR)/6_final.def flow/timing.tcl $(LATE_FILES)
+	$(call run_layout_as,flow/timing.tcl,timing_$*,\
+	  TIMING_MODE=$(if $(filter shift,$(call timing_label,$*)),shift,func) TIMING_CORNER=$(call timing_corner,$*) \
+	  TIMING_LABEL=$(call timing_label,$*) TIMING_DIR=$(TIMING_DIR) CORE_PERIOD=$(call timing_period,$(call timing_label,$*)) \
+	  TIMING_DB=$(FLOW_DIR)/6_final.odb TIMING_SPEF=$(FLOW_DIR)/6_final.spef)
+
+$(TIMING_DIR)/summary.rpt: $(TIMING_FILES) scripts/correlate.py
+	python3 scripts/correlate.py --layout $(TIMING_DIR) --report $@
+
+# Hold endpoints at FF before repair, on the tree checkpoint, and the hold
+# cells of the final layout, by class
+.PHONY: hold-report
+hold-report: $(FLOW_DIR)/6_final.def
+	$(call run_layout_as,scripts/hold_report.tcl,hold_tree,\
+	  HOLD_DB=$(FLOW_DIR)/4_1_tree.odb HOLD_REPORT=$(FLOW_DIR)/reports/hold_tree.txt)
+	$(call run_layout_as,scripts/hold_report.tcl,hold_final,\
+	  HOLD_DB=$(FLOW_DIR)/6_final.odb HOLD_SPEF=$(FLOW_DIR)/6_final.spef HOLD_REPORT=$(FLOW_DIR)/reports/hold_final.txt)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -232,6 +275,13 @@ $(DFT_DIR)/scan_shift.passed: $(DFT_DIR)/scan_shift.sha256
 	DFT_DIR=$(DFT_DIR) tests/scan/run_scan_shift.sh
 	cp $< $@
 
+# The testbench runs again with RTL assertions bound inside the design,
+# which the sign-off bench may not hold
+.PHONY: bound-checks
+bound-checks:
+	SIMULATE='$(SIMULATE)' RTL_FILES='$(RTL_FILES)' CELL_LIBERTY='$(CELL_LIBERTY)' BOUND_DIR=build/bound \
+	tb/run_bound_checks.sh
+
 $(DFT_DIR)/xprop.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard tests/xprop/*.*) tests/scan/cell_models.py tools/tools.mk,$(SIMULATION_VERSION))
 
@@ -246,7 +296,7 @@ $(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
 
 .PHONY: ci clean versions
 
-ci: bench mutants coverage synth place check-place equivalence early check-floorplan
+ci: bench mutants coverage bound-checks synth place check-place equivalence early check-floorplan
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -273,6 +323,67 @@ handoff: views gds
 	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/weidenbach_cmp.v
 	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/weidenbach_cmp.spef
 	cp constraints/func.sdc constraints/shift.sdc constraints/clocks.tcl constraints/interfaces.tcl $(HANDOFF_DIR)/
+
+# ----------------------------------------------------------------------------
+# ECO revision at 1.0 GHz
+# ----------------------------------------------------------------------------
+
+# Each round starts from the one before it, round 1 from the frozen base
+# layout, and the last round is the revision's final layout.
+.PHONY: eco eco-equivalence eco-change eco-timing
+ECO_DIR        := build/eco
+ECO_ROUNDS     := 1
+ECO_LAST       := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
+ECO_FILES      := eco/repair.tcl eco/settings.tcl
+ECO_SIGNOFF    := signoff/weidenbach_cmp_eco.toml
+
+eco_start_db    = $(if $(filter 1,$(1)),$(FLOW_DIR)/6_final.odb,$(ECO_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp.odb)
+eco_start_spef  = $(if $(filter 1,$(1)),$(FLOW_DIR)/6_final.spef,$(ECO_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp.spef)
+
+define eco_round_rule
+$(ECO_DIR)/round$(1).sha256: $(call eco_start_db,$(1)) FORCE
+	$$(call stamp,$(call eco_start_db,$(1)) $(call eco_start_spef,$(1)) eco/round$(1).tcl $(ECO_FILES) $(LATE_FILES),$(LATE_SETTINGS))
+
+$(ECO_DIR)/round$(1)/weidenbach_cmp.odb: $(ECO_DIR)/round$(1).sha256
+	$$(call run_layout_as,eco/round$(1).tcl,eco_round$(1),\
+	  ECO_START_DB=$(call eco_start_db,$(1)) ECO_START_SPEF=$(call eco_start_spef,$(1)) ECO_DIR=$(ECO_DIR)/round$(1))
+
+$(ECO_DIR)/round$(1)/weidenbach_cmp.gds: $(ECO_DIR)/round$(1)/weidenbach_cmp.odb scripts/merge_gds.py
+	$$(call merge_gds,$(ECO_DIR)/round$(1)/weidenbach_cmp.def,$$@,eco_round$(1)_gds)
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round_rule,$(round))))
+
+ECO_FINAL := $(addprefix $(ECO_DIR)/final/weidenbach_cmp.,odb def v spef gds)
+
+eco: $(ECO_DIR)/final/weidenbach_cmp.gds
+
+$(ECO_DIR)/final/weidenbach_cmp.%: $(ECO_LAST)/weidenbach_cmp.%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Every round against the frozen netlist, with the scan chains in both
+$(ECO_DIR)/round%/proved: $(ECO_DIR)/round%/weidenbach_cmp.odb $(FLOW_DIR)/6_final.def tools/equivalence_job.py
+	$(call run_netlist_equivalence,$(ECO_DIR)/round$*/equivalence,$(FLOW_DIR)/6_final.v,$(ECO_DIR)/round$*/weidenbach_cmp.v)
+	touch $@
+
+eco-equivalence: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round)/proved)
+
+# Instances changed against the frozen layout, and the SLVT share
+eco-change: $(ECO_FINAL)
+	python3 scripts/eco_change.py --frozen $(FLOW_DIR)/6_final.def \
+	  $(foreach round,$(ECO_ROUNDS),--round $(ECO_DIR)/round$(round)/weidenbach_cmp.def) \
+	  --max-share 4 --max-slvt 32 --report $(ECO_DIR)/eco_change.rst
+
+# The revision's final layout in both modes at the sign-off corners
+ECO_TIMING_FILES := $(foreach run,func_eco shift,$(foreach corner,$(CLOCK_CORNERS),$(ECO_DIR)/timing/$(run)_$(corner).slack))
+
+eco-timing: $(ECO_TIMING_FILES)
+
+$(ECO_DIR)/timing/%.slack: $(ECO_DIR)/final/weidenbach_cmp.odb $(ECO_DIR)/final/weidenbach_cmp.spef flow/timing.tcl $(LATE_FILES)
+	$(call run_layout_as,flow/timing.tcl,eco_timing_$*,\
+	  TIMING_MODE=$(if $(filter shift,$(call timing_label,$*)),shift,func) TIMING_CORNER=$(call timing_corner,$*) \
+	  TIMING_LABEL=$(call timing_label,$*) TIMING_DIR=$(ECO_DIR)/timing CORE_PERIOD=1000 \
+	  TIMING_DB=$(ECO_DIR)/final/weidenbach_cmp.odb TIMING_SPEF=$(ECO_DIR)/final/weidenbach_cmp.spef)
 
 # ----------------------------------------------------------------------------
 # Sign-off
