@@ -760,6 +760,17 @@ module weidenbach_cmp_tb;
     reg_access_finish(rdata, completed);
   endtask
 
+  // The block samples the port at the rising clk_reg edge, so a host output that changes at that
+  // edge races it. Host outputs change 0.4 ns after such an edge, as a real host's do.
+  task automatic leave_reg_edge();
+    real phase;
+
+    phase = $realtime - REG_PHASE_NS - REG_PERIOD_NS / 2.0;
+    phase = phase - REG_PERIOD_NS * $floor(phase / REG_PERIOD_NS + 0.5);
+    if (phase > -0.001 && phase < 0.001)
+      #(0.4);
+  endtask
+
   // An access abandoned by a register reset returns completed = 0.
   task automatic host_access();
     bit          write;
@@ -783,6 +794,7 @@ module weidenbach_cmp_tb;
     else if (!host_launch_now)
       @(negedge clk_reg);
     host_launch_now = 1'b0;
+    leave_reg_edge();
 
     // request phase
     reg_write      = write;
@@ -820,8 +832,7 @@ module weidenbach_cmp_tb;
       access_abandoned(write, address, wdata);
 
     // release phase
-    if (completed)
-      @(negedge clk_reg);
+    @(negedge clk_reg);
     reg_req = 1'b0;
     if (completed) begin
       waited = 0;
@@ -835,6 +846,7 @@ module weidenbach_cmp_tb;
           break;
         end
       end
+      leave_reg_edge();
     end
     reg_addr  = 6'($urandom);
     reg_wdata = $urandom;
@@ -1170,12 +1182,14 @@ module weidenbach_cmp_tb;
     repeat (cycles) @(posedge clk_core);
   endtask
 
+  // Clear the address history before the queue is dropped, not after it. A tile queued between the
+  // drop and a later clear would be followed by one built with no record of its last addresses.
   task automatic drop_source();
+    build.delete();
+    recent.delete();
     source_drop = 1'b1;
     @(negedge clk_core);
     @(negedge clk_core);
-    build.delete();
-    recent.delete();
   endtask
 
   // Reset lands at the age of three sampled edges, so the source drops the lost tile then.

@@ -1,0 +1,153 @@
+=====================================
+Weidenbach-CMP Testbench Run B1
+=====================================
+
+1 Run
+=====
+
+The testbench feeds the pixel port from a queue that a stimulus generator
+fills with whole tiles, and drives the register port from a host model that
+runs the four-phase protocol on clk_reg. Run B1 is a seed sweep of the two
+reset tests, both_resets and reg_reset, over seeds 1 to 20 at the clk_core
+periods of 1.0417 ns and 1.000 ns. Every point was run in the simulator of
+the make include (four-state, one thread) and in Verilator (``--binary
+--timing``, ``--x-initial unique``, ``--x-assign unique``), 80 runs in each.
+
+The sweep found two defects of the testbench itself, and no fault of the
+block. The committed bench failed the seeds in the following table before the
+fix. The Verilator column matches the failures listed in the coverage record
+C1, section 6.
+
+===========  =======  ==============================  ==========================
+Test         Period   Simulator, seeds that failed    Verilator, seeds that failed
+===========  =======  ==============================  ==========================
+both_resets  1.0417   7 of 20: 1 2 4 10 14 19 20      8 of 20: 2 5 6 9 10 14 16 20
+both_resets  1.000    8 of 20: 1 2 4 7 10 14 19 20    3 of 20: 6 7 14
+reg_reset    1.0417   0 of 20                         1 of 20: 19
+reg_reset    1.000    0 of 20                         1 of 20: 7
+===========  =======  ==============================  ==========================
+
+Seed 7 of both_resets is the bench's own run, which failed at 1.000 ns in
+both simulators and passed at 1.0417 ns.
+
+2 Pixel addresses across a core reset
+=====================================
+
+The rasterizer never returns to a tile address within eight accepted pixels
+(Weidenbach-CMP Interface Specification, section 7.2). The generator keeps the
+last eight addresses that it queued and inserts untouched filler pixels to
+keep that distance, and the pixel monitor checks the rule on the accepted
+pixels. A core reset drops the pipeline, so both histories are cleared.
+
+At a core reset in mid-traffic, the source dropped its queue at the next
+falling clk_core edge, but the generator's history was cleared only one cycle
+later. The background traffic refills the queue whenever it holds fewer than
+64 pixels, so a tile built in that cycle was queued after the drop with the
+old history, and the history was then cleared. The next tile was built with
+no record of the queued tile's last addresses. At seed 7 and 1.000 ns in the
+simulator, a tile ending on addresses 505 to 511 was queued in that cycle, and
+the tile after it took 510 and 511 as its seventh and eighth pixels::
+
+    ERROR at 31098.500 ns, core edge 31099: stimulus returned to address 510 within 8 pixels
+    ERROR at 31099.500 ns, core edge 31100: stimulus returned to address 511 within 8 pixels
+
+The fix clears the history before the source is asked to drop the queue. A
+tile built in between is dropped with the queue, and the first tile that the
+block accepts after the reset is built from an empty history. The monitor and
+its check are unchanged.
+
+3 Register host at the clk_reg edge
+===================================
+
+The host samples reg_ack and rst_reg_n at the rising clk_reg edge. When it saw
+rst_reg_n low there, it abandoned the access and, in the same time step,
+lowered reg_req and set reg_addr, reg_wdata and reg_write to random idle
+values. The block samples the port at that same edge, so the outcome depended
+on the order in which the simulator ran the processes. At seed 7 and 1.000 ns
+in Verilator, the host abandoned a TABLE_DATA2 write at 3698.7 ns, and at that
+edge the block took a TABLE_SEL write of the new idle word (write, address
+0x04, data 0x850C_F3DE). Every later TABLE_SEL read then failed::
+
+    ERROR at 3818.700 ns, core edge 3819: read of address 0x04: expected 000001fa got 000003de (mask 000003ff)
+
+A count of host output changes on the committed bench found the same hazard
+in two more places. After an access held through a register reset had
+completed, the next access was launched at the edge where the host saw
+reg_ack low. In both_resets at 1.000 ns, rst_core_n is released 0.2 clk_core
+periods after a clk_core edge. For one clk_core edge in ten that instant is a
+rising clk_reg edge, and the first access after the reset was launched there.
+The idle values after a completed access also changed at the edge where the
+host saw reg_ack low, although reg_req was low by then.
+
+The host now lowers reg_req at the falling clk_reg edge after it abandons an
+access, as it already did after a completed one, and sets its idle values
+there. A launch or idle change that would fall on a rising clk_reg edge waits
+0.4 ns, the offset that the bench already uses to release the resets. The
+block can therefore still see the abandoned request at the edge where the
+host gives it up, as it would see a real host's output. The bench already
+treats an abandoned access as possibly executed, so the registers that it
+writes are unknown until the test restarts it. In 112 runs after the fix (the
+eight tests, seeds 1 to 7, both periods, in the simulator) no host output
+changed at a rising clk_reg edge.
+
+Each fix was also applied alone. The results, in failing seeds out of 20 per
+test and period, are given in the following table.
+
+==================  ================================  ================================
+Bench               both_resets (1.0417, 1.000 ns)    reg_reset (1.0417, 1.000 ns)
+==================  ================================  ================================
+Address fix alone   Simulator 0, 0. Verilator 0, 0    Simulator 0, 0. Verilator 1, 1
+Host fix alone      Simulator 7, 8. Verilator 6, 8    Simulator 0, 0. Verilator 0, 0
+==================  ================================  ================================
+
+4 Results after the fix
+=======================
+
+All 80 runs passed in each simulator. The eight runs of the sign-off bench,
+in the simulator at both periods, gave the same counts of pixels, tiles,
+beats, register reads and resets as before the fix, except both_resets, whose
+stimulus changed. The sign-off runs and the bound assertion run gave the
+results in the following table.
+
+============================  ======  ===============================================
+Run                           Result  Figures
+============================  ======  ===============================================
+``make bench``                pass    lock 2 of 2, design 14 of 14, bench 12 of 12,
+                                      tile_stall_cycles 512, inner_stall_cycles 0
+``make coverage``             pass    lines 355 of 357 (99.44 %), branches 187 of
+                                      188 (99.47 %), as in run C1
+tb/run_bound_checks.sh        pass    8 runs at 1.0417 ns
+============================  ======  ===============================================
+
+The bound assertion judged the reply decisions given in the following table.
+Only reg_reset changed (70 before the fix). The same runs built in Verilator
+with the assertion also passed at both periods. The two simulators draw
+different random streams, so their counts are not compared.
+
+============================  =========
+Run                           Decisions
+============================  =========
+test=workload                 13
+test=backpressure,seed=2      9
+test=blend,seed=3             29
+test=convert,seed=4           61
+test=core_reset,seed=5        216
+test=reg_reset,seed=6         74
+test=both_resets,seed=7       125
+test=registers                55
+============================  =========
+
+5 Not run, and faults seen
+==========================
+
+The mutant check and the gate-level runs were not run after this change. The
+other six tests were not swept over 20 seeds. In the 112 runs of section 3,
+blend failed on seeds 1, 6 and 7 at both periods with a count of its own
+stimulus, for example::
+
+    ERROR at 15139.100 ns, core edge 14529: pixels of reserved mode 6: 0, expected at least 1
+
+The committed bench fails these seeds in the same way. On them the random
+overlay draws too few pixels of a reserved mode, so the test's stimulus falls
+short of what it demands. That is not fixed here. The bench's own seed 3
+passes.
