@@ -156,14 +156,16 @@ endef
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
 	$(call merge_gds,$<,$@,merge_gds)
 
-# One session per corner, so that no corner's libraries stand in for another's
-clock-report: $(foreach corner,$(CLOCK_CORNERS),clock-report-$(corner))
-	cat $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/reports/clock_report_$(corner).txt) \
-	  | tee $(FLOW_DIR)/reports/clock_report.txt
+# One session per corner and mode, so that no corner's libraries stand in
+# for another's and each mode's constraints are read once
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shift,$(FLOW_DIR)/reports/clock_report_$(corner)_$(mode).txt))
 
-clock-report-%: export CLOCK_CORNER = $*
-clock-report-%: $(FLOW_DIR)/6_final.def
-	$(call run_layout,scripts/clock_report.tcl)
+clock-report: $(CLOCK_REPORTS)
+	cat $(CLOCK_REPORTS) | tee $(FLOW_DIR)/reports/clock_report.txt
+
+$(FLOW_DIR)/reports/clock_report_%.txt: $(FLOW_DIR)/6_final.def scripts/clock_report.tcl
+	$(call run_layout_as,scripts/clock_report.tcl,clock_report_$*,\
+	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)))
 
 # ----------------------------------------------------------------------------
 # Final timing by mode, period and corner
@@ -193,6 +195,27 @@ $(TIMING_DIR)/%.slack: $(FLOW_DIR)/6_final.def flow/timing.tcl $(LATE_FILES)
 $(TIMING_DIR)/summary.rpt: $(TIMING_FILES) scripts/correlate.py
 	python3 scripts/correlate.py --layout $(TIMING_DIR) --report $@
 
+# The layout's timer against the last sign-off run of each revision, worst
+# endpoints within 10 ps at SS setup and FF hold
+.PHONY: correlate
+correlate: timing eco-timing
+	python3 scripts/correlate.py --layout $(TIMING_DIR) --runs func_base shift \
+	  --signoff build/signoff/weidenbach_cmp --report $(TIMING_DIR)/correlation.rst
+	python3 scripts/correlate.py --layout $(ECO_DIR)/timing --runs func_eco shift \
+	  --signoff build/signoff/weidenbach_cmp_eco --report $(ECO_DIR)/timing/correlation.rst
+
+# Worst path of each path group at SS, timed by the open timer on sign-off's
+# parasitics: the layout's timer reads some complex-gate arcs up to 15 ps
+# slower, and the record gives sign-off's figures.
+.PHONY: path-groups
+path-groups: $(FLOW_DIR)/6_final.def
+	$(foreach period,1041.7 1000,FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PATH_DEF=$(FLOW_DIR)/6_final.def \
+	  PATH_SPEF=build/signoff/weidenbach_cmp/parasitics/SS.spef CORE_PERIOD=$(period) \
+	  PATH_REPORT=$(FLOW_DIR)/reports/path_groups_$(period).txt \
+	  openroad -exit -no_init scripts/path_groups.tcl > $(FLOW_DIR)/logs/path_groups_$(period).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/path_groups_$(period).log; exit 1; };)
+	cat $(FLOW_DIR)/reports/path_groups_*.txt
+
 # Hold endpoints at FF before repair, on the tree checkpoint, and the hold
 # cells of the final layout, by class
 .PHONY: hold-report
@@ -200,7 +223,7 @@ hold-report: $(FLOW_DIR)/6_final.def
 	$(call run_layout_as,scripts/hold_report.tcl,hold_tree,\
 	  HOLD_DB=$(FLOW_DIR)/4_1_tree.odb HOLD_REPORT=$(FLOW_DIR)/reports/hold_tree.txt)
 	$(call run_layout_as,scripts/hold_report.tcl,hold_final,\
-	  HOLD_DB=$(FLOW_DIR)/6_final.odb HOLD_SPEF=$(FLOW_DIR)/6_final.spef HOLD_REPORT=$(FLOW_DIR)/reports/hold_final.txt)
+	  HOLD_DB=$(FLOW_DIR)/6_final.odb HOLD_SPEF=$(FLOW_DIR)/6_final.spef HOLD_MARGIN=0 HOLD_REPORT=$(FLOW_DIR)/reports/hold_final.txt)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -296,33 +319,7 @@ $(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
 
 .PHONY: ci clean versions
 
-ci: bench mutants coverage bound-checks synth place check-place equivalence early check-floorplan
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-VIEW_CORNERS := SS TT FF
-HANDOFF_DIR  := build/handoff
-
-.PHONY: views handoff
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/weidenbach_cmp_$(corner).lib)
-
-# One session a corner, so that each view holds its own corner's delays
-$(FLOW_DIR)/views/weidenbach_cmp_%.lib: $(FLOW_DIR)/6_final.def flow/views.tcl
-	mkdir -p $(FLOW_DIR)/logs
-	VIEW_CORNER=$* FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
-	$(ROUTER) -exit -no_init flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
-	  || { tail -40 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
-
-# GDS, LEF, Liberty per corner, netlist, parasitics and constraints
-handoff: views gds
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/weidenbach_cmp.gds
-	cp $(FLOW_DIR)/views/weidenbach_cmp.lef $(FLOW_DIR)/views/weidenbach_cmp_*.lib $(HANDOFF_DIR)/
-	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/weidenbach_cmp.v
-	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/weidenbach_cmp.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/clocks.tcl constraints/interfaces.tcl $(HANDOFF_DIR)/
+ci: bench mutants coverage bound-checks eco-change-cases synth place check-place equivalence early check-floorplan
 
 # ----------------------------------------------------------------------------
 # ECO revision at 1.0 GHz
@@ -355,18 +352,28 @@ $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round_rule,$(round))))
 
 ECO_FINAL := $(addprefix $(ECO_DIR)/final/weidenbach_cmp.,odb def v spef gds)
 
-eco: $(ECO_DIR)/final/weidenbach_cmp.gds
+eco: $(ECO_FINAL)
 
 $(ECO_DIR)/final/weidenbach_cmp.%: $(ECO_LAST)/weidenbach_cmp.%
 	mkdir -p $(@D)
 	cp $< $@
 
 # Every round against the frozen netlist, with the scan chains in both
-$(ECO_DIR)/round%/proved: $(ECO_DIR)/round%/weidenbach_cmp.odb $(FLOW_DIR)/6_final.def tools/equivalence_job.py
+$(ECO_DIR)/round%/proved: $(ECO_DIR)/round%/weidenbach_cmp.odb $(FLOW_DIR)/6_final.def tools/tools.mk
 	$(call run_netlist_equivalence,$(ECO_DIR)/round$*/equivalence,$(FLOW_DIR)/6_final.v,$(ECO_DIR)/round$*/weidenbach_cmp.v)
 	touch $@
 
 eco-equivalence: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round)/proved)
+
+# The chains of the revision's final netlist, flushed as on the base
+.PHONY: eco-scan-shift
+eco-scan-shift: $(ECO_FINAL)
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/final/weidenbach_cmp.v DFT_DIR=$(ECO_DIR)/dft
+
+# The change measure passes good rounds and fails bad ones
+.PHONY: eco-change-cases
+eco-change-cases:
+	python3 tests/cases/eco_change.py
 
 # Instances changed against the frozen layout, and the SLVT share
 eco-change: $(ECO_FINAL)
@@ -386,16 +393,70 @@ $(ECO_DIR)/timing/%.slack: $(ECO_DIR)/final/weidenbach_cmp.odb $(ECO_DIR)/final/
 	  TIMING_DB=$(ECO_DIR)/final/weidenbach_cmp.odb TIMING_SPEF=$(ECO_DIR)/final/weidenbach_cmp.spef)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEW_CORNERS := SS TT FF
+HANDOFF_DIR  := build/handoff
+
+.PHONY: views handoff handoff-base handoff-eco
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/weidenbach_cmp_$(corner).lib)
+
+# One session a corner, so that each view holds its own corner's delays
+$(FLOW_DIR)/views/weidenbach_cmp_%.lib: $(FLOW_DIR)/6_final.def flow/views.tcl
+	$(call run_layout_as,flow/views.tcl,views_$*,\
+	  VIEW_CORNER=$* VIEW_DB=$(FLOW_DIR)/6_final.odb VIEW_SPEF=$(FLOW_DIR)/6_final.spef VIEW_DIR=$(FLOW_DIR)/views)
+
+$(ECO_DIR)/views/weidenbach_cmp_%.lib: $(ECO_DIR)/final/weidenbach_cmp.odb flow/views.tcl
+	$(call run_layout_as,flow/views.tcl,eco_views_$*,\
+	  VIEW_CORNER=$* VIEW_DB=$(ECO_DIR)/final/weidenbach_cmp.odb VIEW_SPEF=$(ECO_DIR)/final/weidenbach_cmp.spef \
+	  VIEW_DIR=$(ECO_DIR)/views CORE_PERIOD=1000)
+
+# Each revision gets its GDS, abstract LEF, Liberty per corner, netlist,
+# SPEF per corner (ASAP7 has one set of extraction rules, so the three are
+# one extraction) and the constraints of each mode as timed. The ECO
+# revision also carries its round scripts and their figures.
+# $(1): folder, $(2): DEF, GDS, netlist and SPEF stem, $(3): views, $(4): timing
+define handoff_set
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(2).def $(1)/weidenbach_cmp.def
+	cp $(2).gds $(1)/weidenbach_cmp.gds
+	cp $(2).v $(1)/weidenbach_cmp.v
+	$(foreach corner,$(VIEW_CORNERS),cp $(2).spef $(1)/weidenbach_cmp_$(corner).spef;)
+	cp $(3)/weidenbach_cmp.lef $(1)/
+	$(foreach corner,$(VIEW_CORNERS),cp $(3)/weidenbach_cmp_$(corner).lib $(1)/;)
+	cp $(4)/$(if $(findstring eco,$(4)),func_eco,func_base).sdc $(1)/weidenbach_cmp_func.sdc
+	cp $(4)/shift.sdc $(1)/weidenbach_cmp_shift.sdc
+endef
+
+handoff: handoff-base handoff-eco
+
+handoff-base: views gds timing
+	$(call handoff_set,$(HANDOFF_DIR)/base,$(FLOW_DIR)/6_final,$(FLOW_DIR)/views,$(TIMING_DIR))
+	cp $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/base/weidenbach_cmp.odb
+
+handoff-eco: $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/weidenbach_cmp_$(corner).lib) eco eco-timing eco-change
+	$(call handoff_set,$(HANDOFF_DIR)/eco,$(ECO_DIR)/final/weidenbach_cmp,$(ECO_DIR)/views,$(ECO_DIR)/timing)
+	cp $(ECO_DIR)/final/weidenbach_cmp.odb $(HANDOFF_DIR)/eco/weidenbach_cmp.odb
+	mkdir -p $(HANDOFF_DIR)/eco/rounds
+	cp eco/*.tcl $(ECO_DIR)/eco_change.rst $(HANDOFF_DIR)/eco/rounds/
+	$(foreach round,$(ECO_ROUNDS),cp $(ECO_DIR)/round$(round)/before.rpt $(HANDOFF_DIR)/eco/rounds/round$(round)_before.rpt; \
+	  cp $(ECO_DIR)/round$(round)/after.rpt $(HANDOFF_DIR)/eco/rounds/round$(round)_after.rpt; \
+	  cp $(ECO_DIR)/round$(round)/changes.rpt $(HANDOFF_DIR)/eco/rounds/round$(round)_changes.rpt;)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # The whole sign-off command, then the project's own checks of what it does
 # not measure: scan shift on the final netlist, unknowns after reset, clock
 # slew and skew per corner, and the floorplan, keep-out and SLVT targets.
-.PHONY: signoff
-signoff: final gds
+.PHONY: signoff signoff-base signoff-eco
+signoff: final gds eco
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) clock-report scan-shift xprop check-floorplan check-final
+	signoff run $(ECO_SIGNOFF)
+	$(MAKE) clock-report scan-shift xprop bound-checks check-floorplan check-final
+	$(MAKE) eco-equivalence eco-change eco-scan-shift correlate
 
 versions:
 	$(TOOL_VERSIONS)

@@ -14,9 +14,22 @@ registers and timing of all interfaces are specified in the Weidenbach-CMP
 Interface Specification. These notes list what the chip must provide and what
 the block delivers.
 
-Two revisions are delivered. The base revision signs off at 960 MHz. The ECO
-revision is the same design raised to 1.0 GHz by timing ECO on the routed base
-database, with all other targets unchanged.
+Two revisions are delivered, which the following table compares. Both have
+the same ports, pins, outline, clock tree and power grid, so either fits the
+same place in the chip.
+
+=============  =====================  ==========================================
+Revision       clk_core               Use
+=============  =====================  ==========================================
+Base           960 MHz (1.0417 ns)    Speed grades up to 960 MHz
+ECO            1.0 GHz (1.000 ns)     Speed grades up to 1.0 GHz, and any slower
+=============  =====================  ==========================================
+
+The ECO revision is the base design raised to 1.0 GHz by timing ECO on the
+frozen base database. Its first round found nothing to repair at 1.000 ns,
+so its layout equals the base layout, signed off under the 1.0 GHz limits
+(runs/eco.rst). The chip should take the ECO revision's views where it runs
+clk_core at 1.0 GHz, because only those are signed off at that period.
 
 2 Clocks and resets
 ===================
@@ -92,36 +105,84 @@ partial tile.
 scan_en must be 0 in functional mode. The block holds nine scan chains, chains
 0 to 7 on clk_core and chain 8 on clk_reg, on scan_in[8:0] and scan_out[8:0].
 Each chain inverts from one flop to the next, which the test patterns must
-allow for.
+allow for. Shift runs at 100 MHz on both clocks. The chains are ordered along
+the clock tree, and their lengths and inversions are traced from the final
+netlist by the scan shift test (``make scan-shift``), which the test
+patterns should take as the reference.
 
-6 Hand-off views
+6 Port budgets
+==============
+
+The port budgets are shares of the clock period, counted from the mean clock
+arrival at the registers, as the Weidenbach-CMP Interface Specification,
+Ports, sets them. The following table gives them at both periods, for the
+time that the chip may spend outside the block.
+
+===========================  =====  ============  =============  ==============
+Ports                        Share  Clock         Base, 960 MHz  ECO, 1.0 GHz
+===========================  =====  ============  =============  ==============
+pix_valid, pix_data,         40 %   clk_core      416.7 ps       400.0 ps
+pix_last, pix_ready
+tile_valid, tile_data,       50 %   clk_core      520.8 ps       500.0 ps
+tile_last, tile_ready
+reg_*                        40 %   clk_reg       4.0 ns         4.0 ns
+scan_en, scan_in[7:0],       40 %   clk_core      416.7 ps       400.0 ps
+scan_out[7:0]                       (10 ns shift)
+scan_in[8], scan_out[8]      40 %   clk_reg       4.0 ns         4.0 ns
+===========================  =====  ============  =============  ==============
+
+Every minimum delay is 0, so the chip must not make an input arrive earlier
+than the mean clock arrival. Inputs are timed with a BUFx4 driver and
+outputs with a 5 fF load, 10 fF on the tile port.
+
+7 Hand-off views
 ================
 
-``make handoff`` builds the views in the following table from the signed-off
-database and gathers them in build/handoff. The base revision's views exist
-now, and the ECO revision's follow it.
+``make handoff`` builds the views in the following table for each revision,
+from its signed-off database, in build/handoff/base and build/handoff/eco.
 
 ==========  ====================================================================
 View        Content
 ==========  ====================================================================
+Database    The signed-off database and its DEF
 GDS         Layout of the block
 LEF         Abstract of the block with its pins and obstructions
-Liberty     Timing model at SS, TT and FF, each written in its own session
+Liberty     Timing model at SS, TT and FF at the revision's constraints, each
+            written in its own session
 Netlist     Routed Verilog netlist with the scan chains stitched
-SPEF        Extracted parasitics of the routed block
-SDC         Constraints for the func and shift modes, with the port budgets of
-            the Weidenbach-CMP Interface Specification, Ports
+SPEF        Extracted parasitics for SS, TT and FF. ASAP7 has one set of
+            extraction rules, so the three files hold one extraction.
+SDC         Constraints of the func and shift modes as timed, every value
+            resolved
+Rounds      ECO revision only: the round scripts, each round's figures and the
+            change measure
 ==========  ====================================================================
 
 The Liberty views of the macros are typical only, so the timing of the paths
-that start or end at a macro is an estimate.
+that start or end at a macro is an estimate at SS and FF, as are the power
+and the IR drop.
 
-7 Power
+8 Power
 =======
 
-The supply pins of the block are the full-length M9 straps of the mesh. For IR-drop analysis
+The supply pins of the block, VDD and VSS, are the full-length M9 straps of
+the mesh, 17 for each net. For IR-drop analysis
 the macros are counted at 5 mW for each of the eight planes and 7 mW for each
 of the four tables, 68 mW in all, and the cells' power comes from the activity
 of the workload run, recorded in runs/. The static IR drop inside the block is
 at most 3 % on each rail. The drop in the chip grid down to the supply pins of
 the block adds to it, so the chip budget must leave that share to the block.
+
+The figures of both revisions are given in the following table, each from
+its sign-off run (runs/signoff.rst). Power is the workload's at TT.
+
+============================  ====================  ====================
+Figure                        Base (960 MHz)        ECO (1.0 GHz)
+============================  ====================  ====================
+Power on the workload         127.9 mW              130.5 mW
+of which in the macros        121.3 mW              123.4 mW
+Static IR drop, worse rail    1.38 %                1.41 %
+============================  ====================  ====================
+
+The chip grid must keep its own drop to the supply pins within the share of
+the 3 % budget that the block leaves, about 1.6 % of the supply.

@@ -410,7 +410,9 @@ serves the command.
 
 Scan is full. Placement stitches nine chains, eight on clk_core and one on
 clk_reg, so no chain mixes clocks. Chains 0 to 7 are on clk_core and chain 8
-is on clk_reg. The scan flops are SDFH, whose QN output makes each chain
+is on clk_reg. Once the clock tree is built, each chain is reordered along
+the tree, leaf by leaf, so that most links join flops under one leaf buffer
+and need no hold cell (runs/hold.rst). The scan flops are SDFH, whose QN output makes each chain
 invert from flop to flop. The reset synchronizers are ordinary scan flops, and
 no chain ends on the first stage of a synchronizer, because that flop samples
 an asynchronous input.
@@ -471,26 +473,60 @@ activity.
 
 Paths are met at SS (0.63 V, 100 C) with extracted parasitics and 5 % OCV, and
 hold is met at FF as well. Synthesis maps to RVT and LVT, and SLVT enters only
-through repair, so that the base revision keeps its SLVT share near 24 %,
-against the limit of 32 %. The layout flow repairs setup against a 1.0 GHz
-target while the base sign-off stays at 960 MHz, so that the ECO revision has
-little left to change.
+through repair, so that the base revision keeps its SLVT share well under
+24 %, against the limit of 32 %. The layout flow repairs setup against a
+1.0 GHz target while the base sign-off stays at 960 MHz, so that the ECO
+revision has little left to change. The layout's own timer reads the Liberty
+tables as sign-off does, and its worst slacks lie within 10 ps of sign-off's
+(runs/timing.rst).
+
+13.1 ECO rules
+--------------
 
 After netlist freeze the RTL, the netlist function, the floorplan, the macros,
 the pins, the power grid and the clock tree are frozen. Each ECO round is a
-script on the routed base database and follows these rules.
+script under eco/ that runs as a stage on the routed database of the round
+before it, round 1 on the frozen base database, and follows these rules.
 
 * It may resize cells, swap their Vt, and insert or move cells.
-* It adds no flops.
-* It is proved equivalent to the frozen netlist.
-* It is signed off again with the same limits.
+* It adds no flops, and touches no clock-tree cell, macro, pin or supply wire.
+* It legalizes only new and resized cells and routes only the nets that
+  changed.
+* It is proved equivalent to the frozen netlist, register by register.
+* It is signed off again with the ECO revision's configuration
+  (weidenbach_cmp_eco), whose limits differ from the base only in the
+  clk_core period of 1.000 ns and its 30 ps setup uncertainty, and whose
+  frozen items the sign-off command checks against the frozen base layout.
 
-All rounds together add, resize or move at most 4 % of the instances of the
-block, and the SLVT share stays at or below 32 %. The ECO revision has its own
-sign-off configuration (weidenbach_cmp_eco) with the same limits and the
-frozen items listed. The block is flat, so its own sign-off run gives the flat
-timing of the whole design, and no separate check across a hierarchy is
-needed.
+All rounds together add, resize or move at most 4 % of the counted
+instances, and the SLVT share stays at or below 32 %. The counted instances
+are all components of the frozen database except fill, tap and decap cells,
+so the 12 macros count. An instance is changed when it is added or removed,
+or when it keeps its name and takes another master (Vt swaps included),
+location or orientation. Each changed instance counts once over all rounds,
+also where a later round undoes the change. The SLVT share is taken over the
+standard cells of the last round. ``make eco-change`` measures both and fails
+over either limit.
+
+13.2 ECO results
+----------------
+
+Round 1 timed the frozen layout R7 at 1.000 ns and found no setup, hold or
+electrical violation, so it changed no cell (runs/eco.rst). The ECO revision
+is therefore the frozen layout, signed off at 1.000 ns. The following table
+gives its measured change against the limits.
+
+======================================  ======================  ========
+Figure                                  Measured                Limit
+======================================  ======================  ========
+Instances changed, all rounds           0 of 29,511 (0.0 %)     4 %
+SLVT share of cells                     7.3 %                   32 %
+Setup slack at SS, 1.000 ns (sign-off)  +22.2 ps                >= 0
+Hold slack at FF (sign-off)             +5.2 ps                 >= 0
+======================================  ======================  ========
+
+The block is flat, so its own sign-off run gives the flat timing of the whole
+design, and no separate check across a hierarchy is needed.
 
 14 Sizing
 =========
@@ -512,3 +548,12 @@ the whole sign-off run F2 passed on the routed design (runs/signoff.rst). The
 die is then 188.78 x 134.73 um and the core 184.46 x 130.41 um. A later change
 of the RTL needs a reason from a sign-off report, a review or a failing test,
 and the ECO revision changes no RTL.
+
+16 Netlist freeze
+=================
+
+The base netlist is frozen at the commit named in runs/signoff.rst, section
+"Netlist freeze", from which ``make`` builds the frozen base database. From
+then on the RTL, the netlist function, the floorplan, the macros, the pins,
+the power grid and the clock tree of the base stay as they are, and the
+1.0 GHz revision is made only by ECO rounds on that database.

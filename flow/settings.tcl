@@ -261,7 +261,6 @@ set macro_clock_lead($table_master) 100.0
 set macro_buffer_delay     15.0
 set clock_max_skew         25.0
 set clock_max_slew         50.0
-set clock_report_slew      60.0
 
 # ----------------------------------------------------------------------------
 # Repair after the tree

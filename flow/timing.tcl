@@ -37,6 +37,11 @@ read_sdc constraints/$mode.sdc
 run_hook constraints
 read_spef $::env(TIMING_SPEF)
 
+# The constraints as timed, with every value resolved, for the hand-off
+if {$corner eq "SS"} {
+  write_sdc $out_dir/$label.sdc
+}
+
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------

@@ -6,9 +6,11 @@ source flow/settings.tcl
 set_thread_count $::env(THREADS)
 
 # One corner a session, named by VIEW_CORNER (SS, TT or FF), because with
-# several corners loaded every view takes the slow clock-to-output.
-set corner $::env(VIEW_CORNER)
-set view_dir $flow_dir/views
+# several corners loaded every view takes the slow clock-to-output. The
+# revision's database, parasitics and folder come from VIEW_DB, VIEW_SPEF
+# and VIEW_DIR, and its clk_core period from CORE_PERIOD.
+set corner   $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
 read_lef $tech_lef
@@ -18,17 +20,21 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $corner_libs($corner) {
   read_liberty $lib
 }
-read_db $flow_dir/6_final.odb
+read_db $::env(VIEW_DB)
 
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
-# The base revision's constraints, with ideal drivers at the inputs
+# The functional constraints, with ideal drivers at the inputs, read between
+# two reads of the parasitics, since the port budgets count from the mean
+# clock arrival
+source $platform_dir/setRC.tcl
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 set ::env(IDEAL_PORT_DRIVE) 1
 read_sdc constraints/func.sdc
-read_spef $flow_dir/6_final.spef
+read_spef $::env(VIEW_SPEF)
 
 # ----------------------------------------------------------------------------
 # Views

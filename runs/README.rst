@@ -27,12 +27,23 @@ F1     sign-off    +105.5           0            +10.0      0           0       
 F2     sign-off    +127.5           0            +10.5      0           0         56.2   SIGNOFF PASS on R4
 F2e    slack       +103.5 (1 GHz)   0            +10.5      \-          \-        \-     slack at 1.000 ns on R4
 F3     sign-off    +127.5           0            +10.5      0           0         56.2   make signoff, clean clone
+R5     routed      +56.3 / +15.9    0 / 0        +7.3       0           0         53.8   30,455 cells
+R6     routed      +57.1 / +16.7    0 / 0        +6.2       0           0         53.5   5,015 (29,498 cells)
+R7     routed      +56.4 / +16.0    0 / 0        +6.1       0           0         53.5   5,015 (29,499 cells)
+F4     sign-off    +62.5            0            +7.1       0           0         \-     SIGNOFF FAIL on R5 (bench)
+F5     sign-off    +62.7            0            +5.2       0           0         53.5   SIGNOFF PASS on R7
+F5E    sign-off    +22.2 (1 GHz)    0            +5.2       0           0         53.5   ECO revision, round 1 on R7
+E1     ECO round   +16.0 (1 GHz)    0            +6.1       \-          0         53.5   nothing to repair, 0 changed
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
 at the ECO period of 1.000 ns, from the layout's own timer after extraction.
-The sign-off runs F1 and F2 time the base period only, at every corner in
-both modes, and give the worst setup slack at SS and hold slack at FF. Synthesis reports its own ideal-clock slack before any
+The sign-off runs F1 to F5 time the base period, at every corner in both
+modes, and give the worst setup slack at SS and hold slack at FF; F5E times
+the ECO revision at 1.000 ns. From R5 on, the layout's timer aims at the
+Liberty tables as sign-off does, and its figures for R7 come from ``make
+timing``, one session for each mode and corner (runs/timing.rst). The hold
+figure of R5 to R7 is at FF in func mode. Synthesis reports its own ideal-clock slack before any
 repair. The hold figure of the placed runs is before the clock tree and hold
 repair, which come after placement.
 
@@ -47,6 +58,12 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1, F2: the whole sign-off runs and their fixes
+signoff.rst        F1 to F5E: the whole sign-off runs, their fixes, netlist freeze
 mutants.rst        M1: the mutant check and its two survivors
+timing.rst         T1: the layout's timer against sign-off, term by term
+hold.rst           H1: hold endpoints and hold cells by class, R4 against R7
+paths.rst          W1: the worst path of each path group at SS, both periods
+eco.rst            E1: the ECO procedure and round 1, the repair path at 960 ps
+coverage.rst       C1: the uncovered reply arm and its bound assertion
+bench.rst          B1: seed sweep of the reset tests, two testbench defects fixed
 =================  ==========================================================

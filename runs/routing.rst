@@ -101,7 +101,18 @@ has a buffer, each macro has M5 straps of its own, the M8 and M9 mesh pitch is
 SS. Setup at 1.000 ns fell from +25.0 to +17.9 ps, the cost of the port
 buffers on the pixel inputs.
 
-7 Not run
+7 R5 to R7
+==========
+
+R5 took the timing aim on the Liberty tables and the scan chains in tree
+order, R6 repaired only hold misses while routing, and R7 read the parasitics
+before the constraints, so that the port budgets count from the mean clock
+arrival on real wires. R7 routed with 0 router violations and 0 rule
+markers, 29,499 cells and 489 hold cells, at 53.5 % utilization. The hold
+cells of R4 and R7 are counted and traced by class in runs/hold.rst, and the
+timer terms in runs/timing.rst.
+
+8 Not run
 =========
 
 Static IR drop, power and the deck checks are judged only by the whole

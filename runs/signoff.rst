@@ -155,3 +155,75 @@ equal to R4 (setup +51.2 ps at 1.0417 ns by the layout's timer, 0 markers,
 The lock check does not apply in a clone outside the project's workspace,
 where the locked files it compares with are absent. In the project's own
 checkout F2 passed it.
+
+7 Run F4 on layout R5
+=====================
+
+F4 was the whole sign-off command on layout R5, the first layout with the
+timing aim on the Liberty tables and the scan chains in tree order. Its
+verdict was SIGNOFF FAIL, on one check only::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/cmp_tb_checks.svh:31 bind cmp_core_cmd
+
+A bound assertion had been tried inside the sign-off bench while the run
+read it. The assertion now runs outside that bench (``make bound-checks``,
+runs/coverage.rst). Every other check passed, with setup +62.5 ps at SS and
+hold +7.1 ps at FF.
+
+8 Run F5 on layout R7
+=====================
+
+F5 ran on layout R7, which also reads the parasitics before the constraints
+and repairs only hold misses while routing, and gave::
+
+    SIGNOFF PASS weidenbach_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote its figures to runs/signoff.csv. The slacks of F5 by mode and corner
+are given in the following table (func at 1.0417 ns, shift at 10 ns).
+
+======  ======  ==========  =========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  =========
+func    SS      +62.7       +23.0
+func    TT      +228.4      +11.3
+func    FF      +291.9      +5.2
+shift   SS      +4,324.7    +23.0
+shift   TT      +4,438.8    +11.3
+shift   FF      +4,502.3    +5.2
+======  ======  ==========  =========
+
+Power on the workload was 127.9 mW at TT (121.3 mW in the macros), the static
+IR drop 1.38 % on each rail, and the wire length 221,790 um. Against F2 on R4,
+setup at SS fell from +127.5 to +62.7 ps, because repair no longer works
+against the pessimism of the old timing aim (runs/timing.rst), and hold at
+FF from +10.5 to +5.2 ps, because routing no longer pads ends that meet hold
+(runs/hold.rst).
+
+9 Run F5E: the ECO revision at 1.0 GHz
+======================================
+
+F5E is the whole sign-off command with signoff/weidenbach_cmp_eco.toml on the
+final layout of ECO round 1, which equals R7 (runs/eco.rst). It checks the
+[frozen] items against the frozen base layout. A first attempt failed the
+power and IR checks, because the workload ran clk_core at the base period:
+the configuration now passes the bench +period_ns=1.000 for the workload.
+The run with that setting gave the figures in the following table (func at
+1.000 ns, shift at 10 ns).
+
+======  ======  ==========  =========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  =========
+func    SS      +22.2       +23.0
+func    TT      +208.8      +11.3
+func    FF      +272.3      +5.2
+shift   SS      +4,324.7    +23.0
+shift   TT      +4,438.8    +11.3
+shift   FF      +4,502.3    +5.2
+======  ======  ==========  =========
+
+It ended in SIGNOFF PASS for weidenbach_cmp_eco, 29 checks passed, the
+[frozen] check among them (ports, logic, clock tree, pins, pin order, outline
+and the V7 to M9 layers unchanged from the frozen base layout). Power on the
+workload at 1.0 GHz was 130.5 mW at TT (123.4 mW in the macros) and the static
+IR drop 1.41 % on the worse rail. The command wrote its figures to
+runs/signoff.csv under weidenbach_cmp_eco.

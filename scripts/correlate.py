@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-RUNS = [("func_base", "func"), ("func_eco", "func"), ("shift", "shift")]
+MODES = {"func_base": "func", "func_eco": "func", "shift": "shift"}
 CORNERS = ["SS", "TT", "FF"]
 
 # Setup is compared at the slow corner and hold at the fast one
@@ -84,7 +84,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", type=Path, required=True)
     parser.add_argument("--signoff", type=Path)
-    parser.add_argument("--signoff-eco", type=Path)
+    parser.add_argument("--runs", nargs="+", choices=sorted(MODES), default=["func_base", "func_eco", "shift"])
     parser.add_argument("--count", type=int, default=50)
     parser.add_argument("--limit", type=float, default=10.0)
     parser.add_argument("--report", type=Path, required=True)
@@ -95,7 +95,7 @@ def main():
              "=========  ======  ==========  =========",
              "Run        Corner  Setup (ps)  Hold (ps)",
              "=========  ======  ==========  ========="]
-    for label, _ in RUNS:
+    for label in args.runs:
         for corner in CORNERS:
             slack = read_slack(args.layout / f"{label}_{corner}.slack")
             lines.append(f"{label:<9}  {corner:<6}  {slack['setup']:>10.1f}  {slack['hold']:>9.1f}")
@@ -108,13 +108,10 @@ def main():
                   "=========  ======  =====  ========  ========  ======  ======  ==========",
                   "Run        Corner  Check  Sign-off  Layout    Delta   Common  Worst gap",
                   "=========  ======  =====  ========  ========  ======  ======  =========="]
-        for label, mode in RUNS:
-            folder = args.signoff_eco if label == "func_eco" else args.signoff
-            if folder is None:
-                fail(f"no sign-off run given for {label}")
+        for label in args.runs:
             for corner, check in COMPARED:
                 layout = read_ends(args.layout / f"{label}_{corner}_{check}.ends")
-                signoff = read_signoff(folder, mode, corner, check)
+                signoff = read_signoff(args.signoff, MODES[label], corner, check)
                 layout_worst = worst(layout, args.count)
                 signoff_worst = worst(signoff, args.count)
                 common = len(set(layout_worst) & set(signoff_worst))

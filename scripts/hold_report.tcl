@@ -5,8 +5,13 @@
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 
+# Endpoints are counted under the tree stage's margin unless HOLD_MARGIN
+# names another
 set out_path $::env(HOLD_REPORT)
-set margin   $route_hold_margin
+set margin   $cts_hold_margin
+if {[info exists ::env(HOLD_MARGIN)]} {
+  set margin $::env(HOLD_MARGIN)
+}
 
 # ----------------------------------------------------------------------------
 # Design

@@ -27,6 +27,14 @@ gds   = "build/eco/final/weidenbach_cmp.gds"
 start = "build/flow/6_final.def"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload runs clk_core at the revision's period
+[power]
+workload = "test=workload +period_ns=1.000"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
