@@ -552,8 +552,8 @@ and the ECO revision changes no RTL.
 16 Netlist freeze
 =================
 
-The base netlist is frozen at the commit named in runs/signoff.rst, section
-"Netlist freeze", from which ``make`` builds the frozen base database. From
+The base netlist is frozen at commit d910229, from which ``make`` builds the
+frozen base database (layout R7) bit for bit (runs/signoff.rst, run F6). From
 then on the RTL, the netlist function, the floorplan, the macros, the pins,
 the power grid and the clock tree of the base stay as they are, and the
 1.0 GHz revision is made only by ECO rounds on that database.

@@ -5,7 +5,8 @@ Weidenbach-CMP Release Notes, 1.0
 1 Release
 =========
 
-Release 1.0 of Weidenbach-CMP delivers the eight-channel overprint
+Release 1.0 of Weidenbach-CMP is the commit whose README states it. It
+delivers the eight-channel overprint
 compositor as one flat ASAP7 hard block in two revisions: the base revision,
 signed off at 960 MHz, and the ECO revision, signed off at 1.0 GHz. Both have
 the same ports, pins, outline, clock tree and power grid. The ECO revision is
@@ -36,7 +37,8 @@ share of each revision.
 =========
 
 The main figures are given in the following table, each from the sign-off
-run named (runs/signoff.rst).
+run named (runs/signoff.rst). The clean-clone run F6 on the frozen commit
+d910229 reproduced them within the record check's 2 %.
 
 ==============================  =====================  =====================
 Figure                          Base, 960 MHz (F5)     ECO, 1.0 GHz (F5E)

@@ -227,3 +227,45 @@ and the V7 to M9 layers unchanged from the frozen base layout). Power on the
 workload at 1.0 GHz was 130.5 mW at TT (123.4 mW in the macros) and the static
 IR drop 1.41 % on the worse rail. The command wrote its figures to
 runs/signoff.csv under weidenbach_cmp_eco.
+
+10 Netlist freeze and run F6
+============================
+
+The base netlist is frozen at commit d910229. ``make`` builds the frozen base
+database, layout R7, from that commit, and the ECO revision is made only by
+ECO rounds on it. F6 is ``make signoff`` in a fresh clone of d910229 with an
+empty HOME. It rebuilt both revisions from synthesis to GDS, the ECO round
+included, ran the whole sign-off command on both configurations and then the
+project's own checks, in 22 min 35 s. The rebuilt base DEF is bit for bit
+the one that F5 signed off. The verdicts were::
+
+    SIGNOFF PASS weidenbach_cmp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check does not apply in a clone that has no locked files beside it.
+Both record checks found every main figure within 2 % of runs/signoff.csv,
+so the figures of F5 and F5E stand for F6. The project's own checks all
+passed:
+
+* scan shift on both final netlists, 9 chains in 1,160 shift cycles;
+* the four-state reset run, and the bound assertion in all 8 bench runs;
+* the floorplan and scan targets on the placed and the final layout (SLVT
+  6.4 % placed and 7.3 % final, against the project's 24 %);
+* the ECO round's proof against the frozen netlist, and the change measure
+  (0 of 29,511 instances, SLVT 7.3 %);
+* the correlation of the layout's timer with both sign-off runs (worst
+  slacks within 6.3 ps).
+
+The clock report gives insertion and skew per corner and mode at the clock
+pins of the registers, macros and clock gates. It no longer judges the
+clock-pin slew, which sign-off checks, and the constraints set no clock-path
+transition limit for it to measure. Func and shift give the same figures.
+The clk_core registers are given in the following table.
+
+======  ==================  =========  ===============
+Corner  Insertion (ps)      Skew (ps)  Worst slew (ps)
+======  ==================  =========  ===============
+SS      321.2 to 347.1      25.9       38.8
+TT      230.3 to 251.3      21.0       27.3
+FF      179.0 to 197.9      18.9       21.3
+======  ==================  =========  ===============
