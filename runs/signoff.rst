@@ -269,3 +269,25 @@ SS      321.2 to 347.1      25.9       38.8
 TT      230.3 to 251.3      21.0       27.3
 FF      179.0 to 197.9      18.9       21.3
 ======  ==================  =========  ===============
+
+11 Run F7: release 1.0
+======================
+
+F7 is ``make signoff`` in a fresh clone of commit 862cc1c, which states
+release 1.0 and changes only records and documents against the frozen commit
+d910229, followed in the same clone by ``signoff run --release`` on both
+configurations. All of it took 41 min. The verdicts were::
+
+    SIGNOFF PASS weidenbach_cmp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+for ``make signoff``, whose project checks all passed as in F6, and the same
+two lines for the release runs. The clone has no locked files beside it, so
+the release runs were made once more in the project's own checkout at the
+same commit, where the lock check applies::
+
+    SIGNOFF PASS weidenbach_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was pending in either configuration. Commit 862cc1c is therefore
+release 1.0.
