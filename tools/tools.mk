@@ -93,3 +93,5 @@ SIMULATION_SEED   ?= 1
 # Gate netlists run from all-X state without their specify blocks.
 SIMULATE       := $(SIMULATOR) sim --seed $(SIMULATION_SEED) --timescale 1ns/1ps
 SIMULATE_GATES := $(SIMULATE) -nospecify
+# One thread a run, for sweeps that run many side by side
+SIMULATE_ONE_THREAD := $(SIMULATE) --threads 1 --build-threads 1
