@@ -305,6 +305,19 @@ bound-checks:
 	SIMULATE='$(SIMULATE)' RTL_FILES='$(RTL_FILES)' CELL_LIBERTY='$(CELL_LIBERTY)' BOUND_DIR=build/bound \
 	tb/run_bound_checks.sh
 
+# Every test of the bench list over seeds SEEDS (1-20, or a list) at the
+# clk_core periods of both revisions, in the four-state simulator and in
+# Verilator; not part of CI or sign-off
+SEEDS         ?= 1-20
+SWEEP_PERIODS := 1.0417 1.000
+SWEEP_JOBS    ?= 12
+SWEEP_DIR     ?= build/sweep
+.PHONY: seed-sweep
+seed-sweep:
+	SIMULATE='$(SIMULATE_ONE_THREAD)' RTL_FILES='$(RTL_FILES)' CELL_LIBERTY='$(CELL_LIBERTY)' \
+	PERIODS='$(SWEEP_PERIODS)' SEEDS='$(SEEDS)' SWEEP_JOBS=$(SWEEP_JOBS) SWEEP_DIR=$(SWEEP_DIR) \
+	$(if $(SWEEP_TESTS),SWEEP_TESTS='$(SWEEP_TESTS)') tb/run_seed_sweep.sh
+
 $(DFT_DIR)/xprop.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard tests/xprop/*.*) tests/scan/cell_models.py tools/tools.mk,$(SIMULATION_VERSION))
 
