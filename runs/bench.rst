@@ -1,6 +1,9 @@
-=====================================
-Weidenbach-CMP Testbench Run B1
-=====================================
+=======================================
+Weidenbach-CMP Testbench Runs B1 and B2
+=======================================
+
+Run B1 (sections 1 to 5) swept the two reset tests over seeds. Run B2
+(sections 6 to 10) swept all eight tests.
 
 1 Run
 =====
@@ -151,3 +154,108 @@ The committed bench fails these seeds in the same way. On them the random
 overlay draws too few pixels of a reserved mode, so the test's stimulus falls
 short of what it demands. That is not fixed here. The bench's own seed 3
 passes.
+
+6 Run B2
+========
+
+Run B2 is ``make seed-sweep`` (tb/run_seed_sweep.sh), which runs each of the
+eight tests of the sign-off bench list (workload, backpressure, blend,
+convert, core_reset, reg_reset, both_resets and registers) at seeds 1 to 20
+and at clk_core periods of 1.0417 ns and 1.000 ns, in two simulators:
+
+* the four-state simulator of the make include, one thread a run, build
+  included;
+* Verilator, built once with ``--binary --timing --x-initial unique
+  --x-assign unique`` and run with ``+verilator+rand+reset+2`` and
+  ``+verilator+seed+N``, where N is the test's seed, so that initial and X
+  values are drawn at random per seed. B1 ran Verilator without
+  ``+verilator+rand+reset+2``, which leaves the unique initial values at
+  zero.
+
+That is 640 runs, twelve at a time, one thread each. A run passes only with
+exit status 0, a BENCH PASS line and no ERROR line, and the target fails if
+any run fails or gives no result within 300 s. The sweep took 1 min 29 s,
+of which about one minute is the Verilator build. It is not part of CI or
+of ``make signoff``.
+
+7 Before the fix
+================
+
+On the committed bench (commit e678bd7, release 1.0 plus records) the sweep
+failed 26 of 640 runs, all of them test=blend. The failing seeds, out of 20,
+are given in the following table. Every other test passed all 20 seeds at
+both periods in both simulators.
+
+=====  =======  ====================================  ==============================
+Test   Period   Four-state simulator, failing seeds   Verilator, failing seeds
+=====  =======  ====================================  ==============================
+blend  1.0417   8 of 20: 1 6 7 11 12 13 17 18         6 of 20: 2 7 11 14 17 20
+blend  1.000    8 of 20: 1 6 7 11 12 13 17 18         4 of 20: 13 15 17 20
+=====  =======  ====================================  ==============================
+
+The two simulators draw different random streams, so their failing seeds
+differ. The runs gave two distinct error lines, at the test's final counts.
+Seventeen runs failed on mode 6 and ten on mode 5 (Verilator seed 15 at
+1.000 ns on both)::
+
+    ERROR at 15139.100 ns, core edge 14529: pixels of reserved mode 6: 0, expected at least 1
+    ERROR at 14969.100 ns, core edge 14366: pixels of reserved mode 5: 0, expected at least 1
+
+The first line is the four-state run at seed 1 and 1.0417 ns; the target
+printed it as::
+
+    fourstate blend 1.0417 1 FAIL no BENCH PASS: ERROR at 15139.100 ns, core edge 14529: pixels of reserved mode 6: 0, expected at least 1
+    FAIL seed sweep: 2 of 4 runs failed
+
+in a first run limited to test=blend at seed 1 (``make seed-sweep SEEDS=1
+SWEEP_TESTS=blend``), and ``FAIL seed sweep: 26 of 640 runs failed`` on the
+full sweep.
+
+8 Cause and fix
+===============
+
+All 26 failures are in the testbench's stimulus. The second tile of
+test=blend is an overlay with reserved codes (put_overlay with 8 %
+reserved): each object is reserved with a chance of 8 %, half of those by a
+mode drawn from 5 to 7 and half by colour control 15. A tile of 512 pixels
+in runs of one to six pixels holds about 146 objects, so it draws about 5.8
+objects of a reserved mode, about two of each. By that estimate a given
+reserved mode is missing from the tile on about one seed in seven, and mode
+5 or mode 6 on about one in four; 26 of the 80 blend runs failed. Mode 7
+also comes from the single reserved pixel at the end of the fourth part of
+the test, so only modes 5 and 6 can end at zero. The test then demands at
+least one pixel of each reserved mode, and fails its own count. In these
+runs the bench's checks of the output beats, tiles and registers printed no
+error, so no fault of the block was seen.
+
+The fix is in the stimulus alone. An overlay with reserved codes now holds a
+quota of four objects: one of each of the modes 5, 6 and 7 and one of colour
+control 15, at four different object numbers drawn at random among the
+first 85 objects (TILE_PIXELS / 6), which every tile holds since a run is at
+most six pixels. The random draw of reserved objects is kept as it was. No
+count was lowered, no check changed, and the eight sign-off runs keep their
+seeds. The extra draws shift the random stream of test=blend, so its
+sign-off run (seed 3) now sees different pixels.
+
+9 After the fix
+===============
+
+The sweep passed all 640 runs::
+
+    PASS seed sweep: 640 runs, seeds 1-20, periods 1.0417 1.000, simulators fourstate verilator
+
+A further sweep of seeds 21 to 100 (``make seed-sweep SEEDS=21-100
+SWEEP_JOBS=8``, 2,560 runs) also passed, with no failing run.
+
+The sign-off bench (``make bench``) passed 12 of 12 items with the same
+figures as before (tile_stall_cycles 512, inner_stall_cycles 0); the eight
+runs took 1.84 s of simulation together, against the bench's limit of 40 s.
+The bound assertion run (``make bound-checks``) passed with the same reply
+decisions per run as in section 4, test=blend at seed 3 included (29).
+
+10 Not run
+==========
+
+The sweep runs the RTL only; the gate-level runs and the mutant check use
+the sign-off runs and seeds, and were run again in the sign-off run that
+follows this change (runs/signoff.rst). Seeds above 100 were not run.

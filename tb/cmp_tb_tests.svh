@@ -119,11 +119,32 @@ always @(posedge clk_core)
 // ============================================================================
 // 3. Blend modes and overprint cases
 // ============================================================================
+// An overlay with reserved codes also holds a quota of one object of each
+// reserved mode (5, 6 and 7) and one of colour control 15, at object numbers
+// drawn at random, apart, among the first TILE_PIXELS / 6 objects, which
+// every tile holds since a run is at most six pixels. The random draw alone
+// left a reserved mode out of a tile on some seeds.
+localparam int QUOTA_OBJECTS = 4;
+
 task automatic put_overlay(input int reserved_percent, input bit cycle_states);
   int      address;
   int      run;
   int      serial;
+  int      quota_serial [QUOTA_OBJECTS];
+  bit      taken;
   object_t object;
+
+  for (int k = 0; k < QUOTA_OBJECTS; k++) begin
+    quota_serial[k] = -1;
+    if (reserved_percent > 0)
+      do begin
+        quota_serial[k] = $urandom_range(TILE_PIXELS / 6 - 1);
+        taken = 1'b0;
+        for (int j = 0; j < k; j++)
+          if (quota_serial[j] == quota_serial[k])
+            taken = 1'b1;
+      end while (taken);
+  end
 
   address = 0;
   serial  = 0;
@@ -139,6 +160,13 @@ task automatic put_overlay(input int reserved_percent, input bit cycle_states);
       else
         object.colour_control = 4'd15;
     end
+    for (int k = 0; k < QUOTA_OBJECTS; k++)
+      if (serial == quota_serial[k]) begin
+        if (k < 3)
+          object.mode = 3'(5 + k);
+        else
+          object.colour_control = 4'd15;
+      end
     run = $urandom_range(6, 1);
     for (int i = 0; i < run && address < TILE_PIXELS; i++) begin
       put_pixel(object_pixel(object, address));
