@@ -469,7 +469,17 @@ signoff: final gds eco
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF)
 	$(MAKE) clock-report scan-shift xprop bound-checks check-floorplan check-final
-	$(MAKE) eco-equivalence eco-change eco-scan-shift correlate
+	$(MAKE) eco-equivalence eco-change eco-scan-shift correlate layout-digest
+
+# The layouts and netlists of both revisions against the digests of
+# release 1.0 (runs/release-1.0.digest), since later releases change the
+# testbench only; a GDS is compared with its time stamps set to zero
+LAYOUT_FILES := base.def=$(FLOW_DIR)/6_final.def base.gds=$(FLOW_DIR)/6_final.gds base.v=$(FLOW_DIR)/6_final.v \
+  eco.def=$(ECO_DIR)/final/weidenbach_cmp.def eco.gds=$(ECO_DIR)/final/weidenbach_cmp.gds \
+  eco.v=$(ECO_DIR)/final/weidenbach_cmp.v
+.PHONY: layout-digest
+layout-digest:
+	python3 scripts/layout_digest.py $(LAYOUT_FILES) --compare runs/release-1.0.digest
 
 versions:
 	$(TOOL_VERSIONS)
