@@ -118,18 +118,18 @@ arrival at the registers, as the Weidenbach-CMP Interface Specification,
 Ports, sets them. The following table gives them at both periods, for the
 time that the chip may spend outside the block.
 
-===========================  =====  ============  =============  ==============
-Ports                        Share  Clock         Base, 960 MHz  ECO, 1.0 GHz
-===========================  =====  ============  =============  ==============
-pix_valid, pix_data,         40 %   clk_core      416.7 ps       400.0 ps
+===========================  =====  =============  =============  ==============
+Ports                        Share  Clock          Base, 960 MHz  ECO, 1.0 GHz
+===========================  =====  =============  =============  ==============
+pix_valid, pix_data,         40 %   clk_core       416.7 ps       400.0 ps
 pix_last, pix_ready
-tile_valid, tile_data,       50 %   clk_core      520.8 ps       500.0 ps
+tile_valid, tile_data,       50 %   clk_core       520.8 ps       500.0 ps
 tile_last, tile_ready
-reg_*                        40 %   clk_reg       4.0 ns         4.0 ns
-scan_en, scan_in[7:0],       40 %   clk_core      416.7 ps       400.0 ps
+reg_*                        40 %   clk_reg        4.0 ns         4.0 ns
+scan_en, scan_in[7:0],       40 %   clk_core       416.7 ps       400.0 ps
 scan_out[7:0]                       (10 ns shift)
-scan_in[8], scan_out[8]      40 %   clk_reg       4.0 ns         4.0 ns
-===========================  =====  ============  =============  ==============
+scan_in[8], scan_out[8]      40 %   clk_reg        4.0 ns         4.0 ns
+===========================  =====  =============  =============  ==============
 
 Every minimum delay is 0, so the chip must not make an input arrive earlier
 than the mean clock arrival. Inputs are timed with a BUFx4 driver and

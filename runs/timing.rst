@@ -76,16 +76,16 @@ union of both timers' worst 50 endpoints, are given in the following table.
 Delta is the layout's timer minus sign-off, so a negative value is the
 layout's pessimism.
 
-=========  ======  =====  ==============  ===========  =======  ===========  =========
-Mode       Corner  Check  Period          Sign-off     Layout   Delta        Worst gap
-=========  ======  =====  ==============  ===========  =======  ===========  =========
-func       SS      setup  1.0417 ns (F5)  +62.7 ps     +56.4    -6.3 ps      26.1 ps
-func       FF      hold   1.0417 ns (F5)  +5.2 ps      +6.1     +0.9 ps      7.3 ps
-func       SS      setup  1.000 ns (F5E)  +22.2 ps     +16.0    -6.2 ps      26.1 ps
-func       FF      hold   1.000 ns (F5E)  +5.2 ps      +6.1     +0.9 ps      7.3 ps
-shift      SS      setup  10 ns (F5)      +4,324.7 ps  +4,323.5 -1.2 ps      35.7 ps
-shift      FF      hold   10 ns (F5)      +5.2 ps      +6.1     +0.9 ps      7.3 ps
-=========  ======  =====  ==============  ===========  =======  ===========  =========
+=========  ======  =====  ==============  ===========  ========  ===========  =========
+Mode       Corner  Check  Period          Sign-off     Layout    Delta        Worst gap
+=========  ======  =====  ==============  ===========  ========  ===========  =========
+func       SS      setup  1.0417 ns (F5)  +62.7 ps     +56.4     -6.3 ps      26.1 ps
+func       FF      hold   1.0417 ns (F5)  +5.2 ps      +6.1      +0.9 ps      7.3 ps
+func       SS      setup  1.000 ns (F5E)  +22.2 ps     +16.0     -6.2 ps      26.1 ps
+func       FF      hold   1.000 ns (F5E)  +5.2 ps      +6.1      +0.9 ps      7.3 ps
+shift      SS      setup  10 ns (F5)      +4,324.7 ps  +4,323.5  -1.2 ps      35.7 ps
+shift      FF      hold   10 ns (F5)      +5.2 ps      +6.1      +0.9 ps      7.3 ps
+=========  ======  =====  ==============  ===========  ========  ===========  =========
 
 Both worst slacks agree within 10 ps in every mode, at both periods, at SS
 and FF. Over all 15,503 setup endpoints the median gap is -1.0 ps, with 1 %
