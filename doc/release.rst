@@ -1,6 +1,9 @@
-====================================
-Weidenbach-CMP Release Notes, 1.0
-====================================
+===========================================
+Weidenbach-CMP Release Notes, 1.0 and 1.0.1
+===========================================
+
+Sections 1 to 5 are the notes of release 1.0; section 6 gives what release
+1.0.1 changes.
 
 1 Release
 =========
@@ -64,9 +67,6 @@ The following items are known and are not closed.
   (runs/coverage.rst). Coverage is 99.4 % of lines and 99.5 % of branches.
 * Two of the 30 drawn mutants survive, which no legal input can show
   (runs/mutants.rst).
-* test=blend fails on seeds 1, 6 and 7, whose stimulus draws too few
-  reserved-mode pixels for the test's own count. The sign-off seed passes
-  (runs/bench.rst).
 * The layout's own timer reads up to 26 ps more pessimistic than sign-off on
   single setup endpoints. Its worst slacks agree within 6.3 ps
   (runs/timing.rst).
@@ -80,3 +80,70 @@ macros) and the IR drop are therefore estimates. Sign-off carries a 10 %
 derate on the macros for this. The IR drop also rests on the specification's
 5 mW for each plane and 7 mW for each table. The Liberty views of the block
 inherit the same limitation for macro paths.
+
+6 Release 1.0.1
+===============
+
+Release 1.0.1 is the commit whose README states it. It changes the
+testbench only, and delivers the databases of release 1.0.
+
+6.1 What changed
+----------------
+
+* The testbench: the overlay with reserved codes in test=blend now holds a
+  quota of one object of each reserved mode (5, 6 and 7) and one of colour
+  control 15, at random object numbers (runs/bench.rst, B2). Its random
+  stimulus had left mode 5 or 6 out of the tile on about one seed in four,
+  so the test failed its own count. No count or check changed, and the eight
+  sign-off runs keep their seeds.
+* ``make seed-sweep`` runs every bench test over seeds (1 to 20 by default)
+  at both clk_core periods in the four-state simulator and in Verilator,
+  outside CI and sign-off. Before the change it failed 26 of 640 runs, all
+  test=blend; after it, all 640 pass, and so do seeds 21 to 100.
+* ``make signoff`` also compares the layouts and netlists of both revisions
+  with the digests of release 1.0 (runs/release-1.0.digest, ``make
+  layout-digest``).
+* Records and documents: run records B2, M2 and F8, and two tables that did
+  not parse.
+
+No RTL, constraint, layout script, ECO script or sign-off configuration
+changed: ``git diff 862cc1c`` touches only the testbench, the Makefile
+targets above, scripts/layout_digest.py, the tool layer's notes and its
+one-thread simulator command, records and documents.
+
+6.2 Same databases
+------------------
+
+The clean-clone sign-off run F8 rebuilt both revisions from synthesis to
+GDS. Its DEF, netlist and GDS of each revision have the digests of the
+clean-clone build of release 1.0 (run F7), given in the following table
+(first 16 hex digits of SHA-256; GDS with the stream's time stamps set to
+zero, since each write stamps its time there).
+
+=============  =====================  =====================
+File           Release 1.0 (F7)       Release 1.0.1 (F8)
+=============  =====================  =====================
+Base DEF       abb0331a7b5c116d       abb0331a7b5c116d
+Base netlist   1ae1d9798d9ccbd1       1ae1d9798d9ccbd1
+Base GDS       16c6deda5beda959       16c6deda5beda959
+ECO DEF        e228133370f3e768       e228133370f3e768
+ECO netlist    1ae1d9798d9ccbd1       1ae1d9798d9ccbd1
+ECO GDS        16c6deda5beda959       16c6deda5beda959
+=============  =====================  =====================
+
+``make layout-digest`` compares all 64 digits with runs/release-1.0.digest
+and passed in F8. The base and ECO GDS, and the two netlists, have the same
+digests, since the ECO round changed no cell. The two DEF files differ only
+in the 900 clock-tree buffers and clock gates, which the ECO round holds in
+place and so writes as FIXED where the base DEF has PLACED, at the same
+locations. Both configurations gave SIGNOFF PASS in F8 with the figures of
+section 3, every project check passing (runs/signoff.rst, section 12).
+
+6.3 Listed misses
+-----------------
+
+The misses of section 4 stand. Release 1.0 also listed test=blend as
+failing on seeds 1, 6 and 7; the sweep passes, so that item is closed and
+no longer listed. The mutant score is 28 of 30 with the same two survivors (run
+M2 and F8), and coverage is 99.4 % of lines and 99.5 % of branches with the
+same uncovered arm.

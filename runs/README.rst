@@ -36,6 +36,7 @@ F5E    sign-off    +22.2 (1 GHz)    0            +5.2       0           0       
 E1     ECO round   +16.0 (1 GHz)    0            +6.1       \-          0         53.5   nothing to repair, 0 changed
 F6     sign-off    +62.7 / +22.2    0            +5.2       0           0         53.5   make signoff, clean clone, both
 F7     sign-off    +62.7 / +22.2    0            +5.2       0           0         53.5   release 1.0, clean clone, --release
+F8     sign-off    +62.7 / +22.2    0            +5.2       0           0         53.5   bench change (B2), clean clone
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -60,12 +61,13 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F7: the whole sign-off runs, their fixes, freeze, release
-mutants.rst        M1: the mutant check and its two survivors
+signoff.rst        F1 to F8: the whole sign-off runs, their fixes, freeze, releases
+mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7
 paths.rst          W1: the worst path of each path group at SS, both periods
 eco.rst            E1: the ECO procedure and round 1, the repair path at 960 ps
 coverage.rst       C1: the uncovered reply arm and its bound assertion
-bench.rst          B1: seed sweep of the reset tests, two testbench defects fixed
+bench.rst          B1: seed sweep of the reset tests, two testbench defects fixed;
+                   B2: sweep of all eight tests, the blend stimulus fixed
 =================  ==========================================================

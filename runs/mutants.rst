@@ -1,6 +1,6 @@
-=====================================
-Weidenbach-CMP Mutant Run M1
-=====================================
+=======================================
+Weidenbach-CMP Mutant Runs M1 and M2
+=======================================
 
 1 Run
 =====
@@ -44,3 +44,23 @@ Before the masking fix, four of the eight runs failed on a handshake output
 that was still high at the edge where the logic enters reset, so the check
 could not judge the mutants. The reset runs then led to the fix recorded in
 the commit that masks the handshake outputs.
+
+4 Run M2
+========
+
+Run M2 is ``make mutants`` after the testbench change of release 1.0.1 (a
+quota of reserved codes in the blend overlay, runs/bench.rst, B2), at commit
+a1605cc. It took 171 s and passed both bars::
+
+    PASS  mutants      2 of 2 items passed, 168 s
+    all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The score is that of M1, and the two survivors are the two of section 2::
+
+    survivor 0 (all): rtl/cmp_lane.sv:309: g_lane[2].u_lane.action7[1] stuck at 1 in 'action7 == ACTION_KNOCKOUT'
+    survivor 18 (all): rtl/cmp_lane.sv:51: u_core_reset.stage_n[2] stuck at 1 as the condition of 'stage_valid <= '0;'
+
+The reasoning of section 2 is unchanged, since the change touched only the
+pixels that test=blend draws. The mutant check of the clean-clone sign-off
+run F8 gave the same result (runs/signoff.rst).

@@ -291,3 +291,54 @@ same commit, where the lock check applies::
 
 Nothing was pending in either configuration. Commit 862cc1c is therefore
 release 1.0.
+
+12 Run F8: the testbench change of release 1.0.1
+================================================
+
+F8 is ``make signoff`` in a fresh clone of commit 1e4d1db, which carries the
+testbench change of runs/bench.rst (B2, a quota of reserved codes in the
+blend overlay), the seed sweep target and the layout digest check, against
+release 1.0. It rebuilt both revisions from synthesis to GDS, the ECO round
+included, ran the whole sign-off command on both configurations and then
+the project's own checks, in 22 min 32 s. The verdicts were::
+
+    SIGNOFF PASS weidenbach_cmp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The figures are those of F5 and F5E to the last digit, since the layouts are
+the same. Both record checks passed (17 of 17), so runs/signoff.csv was not
+renewed. The checks that use the testbench gave the figures in the following
+table.
+
+=======================  ===================================================
+Check                    F8, both configurations
+=======================  ===================================================
+bench                    12 of 12; tile gap 512 cycles, 0 inner stalls;
+                         eight runs 1.71 s (base) and 2.06 s (ECO) of
+                         simulation against the bench's 40 s
+coverage                 lines 99.44 % (355 of 357), branches 99.47 % (187
+                         of 188), the same uncovered arm
+mutants                  28 of 30 (93.3 %), control 20 of 20; the same two
+                         survivors (runs/mutants.rst)
+gatesim                  16 of 16
+=======================  ===================================================
+
+The main figures (setup / hold, ps) were:
+
+==============  ================  ================  ================
+Configuration   SS                TT                FF
+==============  ================  ================  ================
+Base, func      +62.7 / +23.0     +228.4 / +11.3    +291.9 / +5.2
+ECO, func       +22.2 / +23.0     +208.8 / +11.3    +272.3 / +5.2
+Shift, both     +4324.7 / +23.0   +4438.8 / +11.3   +4502.3 / +5.2
+==============  ================  ================  ================
+
+Power on the workload was 127.9 mW (base) and 130.5 mW (ECO), and the static
+IR drop 1.38 % and 1.41 % of the rail. The project's own checks all passed:
+scan shift on both netlists, the four-state reset run, the bound assertion
+in the eight bench runs (the same reply decisions as in B1), the floorplan
+and scan targets on the placed and final layout, the ECO round's proof and
+change measure (0 of 29,511), the timer correlation (worst slacks within
+6.3 ps), and the layout digests, which equal those of the release 1.0 build
+of F7 for both DEF, both netlists and both GDS (``PASS layout digest: 6
+files equal to runs/release-1.0.digest``).
