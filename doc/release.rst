@@ -84,7 +84,9 @@ inherit the same limitation for macro paths.
 6 Release 1.0.1
 ===============
 
-Release 1.0.1 is the commit whose README states it. It changes the
+Release 1.0.1 is commit cfaada7, whose README states it, signed off in
+the clean-clone run F9 with ``signoff run --release`` passing for both
+configurations. It changes the
 testbench only, and delivers the databases of release 1.0.
 
 6.1 What changed

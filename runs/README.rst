@@ -37,6 +37,7 @@ E1     ECO round   +16.0 (1 GHz)    0            +6.1       \-          0       
 F6     sign-off    +62.7 / +22.2    0            +5.2       0           0         53.5   make signoff, clean clone, both
 F7     sign-off    +62.7 / +22.2    0            +5.2       0           0         53.5   release 1.0, clean clone, --release
 F8     sign-off    +62.7 / +22.2    0            +5.2       0           0         53.5   bench change (B2), clean clone
+F9     sign-off    +62.7 / +22.2    0            +5.2       0           0         53.5   release 1.0.1, clean clone, --release
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -61,7 +62,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F8: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F9: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7

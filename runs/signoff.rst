@@ -342,3 +342,25 @@ change measure (0 of 29,511), the timer correlation (worst slacks within
 6.3 ps), and the layout digests, which equal those of the release 1.0 build
 of F7 for both DEF, both netlists and both GDS (``PASS layout digest: 6
 files equal to runs/release-1.0.digest``).
+
+13 Run F9: release 1.0.1
+========================
+
+F9 is ``make signoff`` in a fresh clone of commit cfaada7, which states
+release 1.0.1 and changes only records and documents against commit 1e4d1db
+of F8, followed in the same clone by ``signoff run --release`` on both
+configurations. All of it took 42 min 15 s. ``make signoff`` gave::
+
+    SIGNOFF PASS weidenbach_cmp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with every project check passing as in F8, the layout digests included, and
+the same two lines for the release runs. The release runs were made once
+more in the project's own checkout at the same commit, where the lock check
+applies::
+
+    SIGNOFF PASS weidenbach_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures are those of F8. Nothing was pending in either configuration.
+Commit cfaada7 is therefore release 1.0.1.
