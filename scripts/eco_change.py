@@ -12,6 +12,7 @@ UNCOUNTED_MASTER = re.compile(r"(FILLER|TAPCELL|DECAP)")
 # Masters without the kit's suffix are macros
 STANDARD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 SLVT_CELL = re.compile(r"_ASAP7_75t_SL$")
+VT_SUFFIX = re.compile(r"_ASAP7_75t_[A-Z]+$")
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 # A quoted string, a comment, a delimiter or a word, in which a backslash
@@ -161,13 +162,25 @@ def read_components(path):
 # Changes
 # ----------------------------------------------------------------------------
 
+def is_vt_swap(old, new):
+    """Same cell and drive in another threshold voltage."""
+    return bool(VT_SUFFIX.search(old) and VT_SUFFIX.search(new)) and \
+        VT_SUFFIX.sub("", old) == VT_SUFFIX.sub("", new)
+
+
+KINDS = ("added", "removed", "resized", "swapped", "moved")
+
+
 def compare(reference, design):
-    """Instance names added, removed, resized and moved from reference to design."""
+    """Instance names added, removed, resized, Vt-swapped and moved from reference to design."""
     common = reference.keys() & design.keys()
+    remastered = {name for name in common if reference[name][0] != design[name][0]}
+    swapped = {name for name in remastered if is_vt_swap(reference[name][0], design[name][0])}
     return {
         "added": design.keys() - reference.keys(),
         "removed": reference.keys() - design.keys(),
-        "resized": {name for name in common if reference[name][0] != design[name][0]},
+        "resized": remastered - swapped,
+        "swapped": swapped,
         "moved": {name for name in common if reference[name][1] != design[name][1]},
     }
 
@@ -206,8 +219,7 @@ def table(header, rows, right):
 
 def change_row(label, against, changes, total):
     count = len(changed(changes))
-    return [label, against] + [len(changes[kind]) for kind in ("added", "removed", "resized", "moved")] \
-        + [count, f"{share(count, total):.3f}"]
+    return [label, against] + [len(changes[kind]) for kind in KINDS] + [count, f"{share(count, total):.3f}"]
 
 
 def measure(args):
@@ -218,7 +230,7 @@ def measure(args):
     macros = sum(1 for master, _ in frozen.values() if not STANDARD_CELL.search(master))
 
     rows = []
-    union = {"added": set(), "removed": set(), "resized": set(), "moved": set()}
+    union = {kind: set() for kind in KINDS}
     previous = frozen
     for number, path in enumerate(args.round, start=1):
         design = read_components(path)
@@ -246,12 +258,13 @@ def measure(args):
     text = "\n".join([
         f"The frozen database contains {total} counted instances ({macros} macros and {total - macros} "
         "standard cells, without fill, tap and decap cells). Each row compares the counted instances "
-        "of a round with the previous round or with the frozen database. Changed counts each instance "
-        "once, whether it is added, removed, resized or moved, and in the last row an instance changed "
-        "in several rounds also counts once.",
+        "of a round with the previous round or with the frozen database. A Vt swap keeps the cell and "
+        "its drive in another threshold voltage, and any other change of master counts as resized. "
+        "Changed counts each instance once, whether it is added, removed, resized, Vt-swapped or "
+        "moved, and in the last row an instance changed in several rounds also counts once.",
         "",
-        table(["Round", "Against", "Added", "Removed", "Resized", "Moved", "Changed", "Share (%)"],
-              rows, right={2, 3, 4, 5, 6, 7}),
+        table(["Round", "Against", "Added", "Removed", "Resized", "Vt-swapped", "Moved", "Changed",
+               "Share (%)"], rows, right={2, 3, 4, 5, 6, 7, 8}),
         "",
         "The change limit applies to all rounds together and the SLVT limit to the standard cells "
         "of the last round.",
@@ -259,7 +272,7 @@ def measure(args):
         table(["Check", "Figure", "Limit", "Result"], checks, right=set()),
         "",
     ])
-    return text, share_passed and slvt_passed
+    return text, share_passed and slvt_passed, union
 
 
 def main():
@@ -270,10 +283,12 @@ def main():
     parser.add_argument("--max-share", type=float, required=True, help="limit on changed instances, percent")
     parser.add_argument("--max-slvt", type=float, required=True, help="limit on SLVT cells, percent")
     parser.add_argument("--report", required=True, help="reStructuredText report to write")
+    parser.add_argument("--list", help="file of the changed instances, a kind and a name a line")
     args = parser.parse_args()
 
+    union = {}
     try:
-        text, passed = measure(args)
+        text, passed, union = measure(args)
         verdict = "PASS" if passed else "FAIL"
     except InputError as error:
         text = f"The ECO change count could not be made: {error}\n"
@@ -282,8 +297,13 @@ def main():
     try:
         with open(args.report, "w") as handle:
             handle.write(text)
+        if args.list:
+            with open(args.list, "w") as handle:
+                for kind in union:
+                    for name in sorted(union[kind]):
+                        handle.write(f"{kind} {name}\n")
     except OSError as error:
-        print(f"FAIL  cannot write {args.report}: {error}")
+        print(f"FAIL  cannot write {error.filename}: {error}")
         return 1
     rounds = f"{len(args.round)} round" + ("s" if len(args.round) > 1 else "")
     print(f"{verdict}  eco_change: {rounds} against {args.frozen}")

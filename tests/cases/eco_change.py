@@ -10,7 +10,9 @@ import sys
 import tempfile
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "eco_change.py")
-ROW = re.compile(r"^(\d+|all)\s+(frozen|round \d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+([\d.]+)$", re.M)
+ROW = re.compile(r"^(\d+|all)\s+(frozen|round \d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+([\d.]+)$",
+                 re.M)
+KINDS = ("added", "removed", "resized", "swapped", "moved", "changed")
 
 
 # ----------------------------------------------------------------------------
@@ -156,6 +158,15 @@ def build_cases(folder):
     retype(swapped, 72, "75t_L", "75t_SL")
     swapped = write(folder, "swapped.def", def_text(swapped))
 
+    # The grade's budget: 25 of the 100 counted instances swapped, then 26
+    quarter = [dict(entry) for entry in frozen_entries()]
+    for i in range(73, 98):
+        retype(quarter, i, "75t_R", "75t_L") if i % 2 else retype(quarter, i, "75t_L", "75t_R")
+    over = [dict(entry) for entry in quarter]
+    move(over, cell(72), 216)
+    quarter = write(folder, "quarter.def", def_text(quarter))
+    over = write(folder, "over.def", def_text(over))
+
     entries = frozen_entries()
     miscount = write(folder, "miscount.def", def_text(entries, declared=len(entries) + 1))
     no_section = write(folder, "no_section.def", def_text(entries, section=False))
@@ -163,35 +174,45 @@ def build_cases(folder):
     keyword = write(folder, "keyword.def", def_text(entries).replace("+ PLACED ( 54216 ", "+ PLACE ( 54216 ", 1))
     missing = os.path.join(folder, "missing.def")
 
+    # Rows give the counts (added, removed, resized, Vt-swapped, moved,
+    # changed) of a round against the frozen database or the round before
     return [
-        ("frozen against itself", frozen, [frozen], 0,
+        ("frozen against itself", frozen, [frozen], 4, 0,
          [r"Changed instances, all rounds\s+0\.000 % \(0 of 100\).*pass", r"SLVT cells.*\(30 of 98\).*pass"],
-         {("1", "frozen"): 0, ("all", "frozen"): 0}),
-        ("two good rounds at the limit", frozen, [round1, round2], 0,
+         {("1", "frozen"): (0, 0, 0, 0, 0, 0), ("all", "frozen"): (0, 0, 0, 0, 0, 0)}),
+        ("two good rounds at the limit", frozen, [round1, round2], 4, 0,
          [r"Changed instances, all rounds\s+4\.000 % \(4 of 100\).*pass", r"SLVT cells, round 2.*\(31 of 99\).*pass"],
-         {("1", "frozen"): 3, ("2", "round 1"): 3, ("2", "frozen"): 4, ("all", "frozen"): 4}),
-        ("five cells moved", frozen, [wide], 1,
+         {("1", "frozen"): (1, 0, 1, 0, 1, 3), ("2", "round 1"): (0, 0, 0, 1, 2, 3),
+          ("2", "frozen"): (1, 0, 1, 0, 2, 4), ("all", "frozen"): (1, 0, 1, 0, 2, 4)}),
+        ("five cells moved", frozen, [wide], 4, 1,
          [r"Changed instances, all rounds\s+5\.000 %.*FAIL", r"SLVT cells.*pass"],
-         {("all", "frozen"): 5}),
-        ("resized and restored", frozen, [round1, detour, round2], 1,
+         {("all", "frozen"): (0, 0, 0, 0, 5, 5)}),
+        ("resized and restored", frozen, [round1, detour, round2], 4, 1,
          [r"Changed instances, all rounds\s+5\.000 %.*FAIL"],
-         {("3", "frozen"): 4, ("all", "frozen"): 5}),
-        ("SLVT over the limit", frozen, [swapped], 1,
-         [r"Changed instances.*pass", r"SLVT cells, round 1\s+32\.653 % \(32 of 98\).*FAIL"], {}),
-        ("count mismatch", frozen, [miscount], 1, [r"COMPONENTS \d+ declared, \d+ entries found"], {}),
-        ("no COMPONENTS section", frozen, [no_section], 1, [r"no COMPONENTS section"], {}),
-        ("missing master", frozen, [garbled], 1, [r"garbled\.def:\d+: '\+' where the master name should be"], {}),
-        ("unknown keyword", frozen, [keyword], 1, [r"keyword\.def:\d+: unknown component keyword 'PLACE'"], {}),
-        ("missing round", frozen, [missing], 1, [r"cannot read .*missing\.def"], {}),
-        ("missing frozen database", missing, [frozen], 1, [r"cannot read .*missing\.def"], {}),
+         {("3", "frozen"): (1, 0, 1, 0, 2, 4), ("all", "frozen"): (1, 0, 2, 0, 2, 5)}),
+        ("SLVT over the limit", frozen, [swapped], 4, 1,
+         [r"Changed instances.*pass", r"SLVT cells, round 1\s+32\.653 % \(32 of 98\).*FAIL"],
+         {("1", "frozen"): (0, 0, 0, 2, 0, 2)}),
+        ("grade budget, 25 swapped", frozen, [quarter], 25, 0,
+         [r"Changed instances, all rounds\s+25\.000 % \(25 of 100\)\s+25 %\s+pass"],
+         {("1", "frozen"): (0, 0, 0, 25, 0, 25)}),
+        ("grade budget, one more moved", frozen, [over], 25, 1,
+         [r"Changed instances, all rounds\s+26\.000 % \(26 of 100\)\s+25 %\s+FAIL"],
+         {("1", "frozen"): (0, 0, 0, 25, 1, 26)}),
+        ("count mismatch", frozen, [miscount], 4, 1, [r"COMPONENTS \d+ declared, \d+ entries found"], {}),
+        ("no COMPONENTS section", frozen, [no_section], 4, 1, [r"no COMPONENTS section"], {}),
+        ("missing master", frozen, [garbled], 4, 1, [r"garbled\.def:\d+: '\+' where the master name should be"], {}),
+        ("unknown keyword", frozen, [keyword], 4, 1, [r"keyword\.def:\d+: unknown component keyword 'PLACE'"], {}),
+        ("missing round", frozen, [missing], 4, 1, [r"cannot read .*missing\.def"], {}),
+        ("missing frozen database", missing, [frozen], 4, 1, [r"cannot read .*missing\.def"], {}),
     ]
 
 
-def run_case(folder, frozen, rounds, status, patterns, rows):
+def run_case(folder, frozen, rounds, max_share, status, patterns, rows):
     report = os.path.join(folder, "report.rst")
     if os.path.exists(report):
         os.remove(report)
-    command = [sys.executable, SCRIPT, "--frozen", frozen, "--max-share", "4", "--max-slvt", "32",
+    command = [sys.executable, SCRIPT, "--frozen", frozen, "--max-share", str(max_share), "--max-slvt", "32",
                "--report", report]
     for path in rounds:
         command += ["--round", path]
@@ -204,10 +225,10 @@ def run_case(folder, frozen, rounds, status, patterns, rows):
     for pattern in patterns:
         if not re.search(pattern, output):
             problems.append(f"no line matches '{pattern}'")
-    found = {(m.group(1), m.group(2)): int(m.group(7)) for m in ROW.finditer(output)}
-    for key, count in rows.items():
-        if found.get(key) != count:
-            problems.append(f"round {key[0]} against {key[1]}: {found.get(key)} changed, expected {count}")
+    found = {(m.group(1), m.group(2)): tuple(int(m.group(i)) for i in range(3, 9)) for m in ROW.finditer(output)}
+    for key, counts in rows.items():
+        if found.get(key) != counts:
+            problems.append(f"round {key[0]} against {key[1]}: {found.get(key)}, expected {counts} ({', '.join(KINDS)})")
     if not os.path.exists(report):
         problems.append("no report written")
     return problems, output
@@ -216,8 +237,8 @@ def run_case(folder, frozen, rounds, status, patterns, rows):
 def main():
     failures = 0
     with tempfile.TemporaryDirectory(prefix="eco_change_") as folder:
-        for title, frozen, rounds, status, patterns, rows in build_cases(folder):
-            problems, output = run_case(folder, frozen, rounds, status, patterns, rows)
+        for title, frozen, rounds, max_share, status, patterns, rows in build_cases(folder):
+            problems, output = run_case(folder, frozen, rounds, max_share, status, patterns, rows)
             verdict = "exit 0" if status == 0 else "exit 1"
             print(f"{'PASS' if not problems else 'FAIL'}  {title:<30} {verdict}" +
                   (f"; {problems[0]}" if problems else ""))
