@@ -20,9 +20,17 @@ rm -rf "$build"
 mkdir -p "$build"
 
 # Cell models
-# The clock gate is the one kit cell that the RTL instantiates.
+# The clock gate is the one kit cell that the RTL instantiates. A netlist
+# (XPROP_NETLIST) runs in place of the RTL with a model of each of its cells.
+netlist_option=()
+run_option=()
+if [[ -n ${XPROP_NETLIST:-} ]]; then
+  [[ -f $XPROP_NETLIST ]] || fail "no netlist $XPROP_NETLIST"
+  netlist_option=(--netlist "$XPROP_NETLIST")
+  run_option=(+netlist)
+fi
 # shellcheck disable=SC2086
-python3 "$root/tests/scan/cell_models.py" --output "$build/cells.v" $CELL_LIBERTY \
+python3 "$root/tests/scan/cell_models.py" "${netlist_option[@]}" --output "$build/cells.v" $CELL_LIBERTY \
   || fail "no cell models"
 
 # Simulate
@@ -37,7 +45,7 @@ python3 "$root/tests/scan/cell_models.py" --output "$build/cells.v" $CELL_LIBERT
 log=$build/xprop.log
 set +e
 # shellcheck disable=SC2086
-timeout "$limit" $SIMULATE -f "$build/files.f" --top xprop_tb > "$log" 2>&1
+timeout "$limit" $SIMULATE -f "$build/files.f" --top xprop_tb "${run_option[@]}" > "$log" 2>&1
 status=$?
 set -e
 cat "$log"

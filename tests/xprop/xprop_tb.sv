@@ -97,6 +97,14 @@ module xprop_tb;
   int unknown_samples;
   int failures;
 
+  // In a netlist the scan outputs are the chains' last data flops, which
+  // hold no reset value, so only the RTL's tied-low outputs are checked
+  bit netlist_run;
+
+  initial begin
+    netlist_run = $test$plusargs("netlist");
+  end
+
   task automatic unknown(input string name, input logic [8:0] value);
     unknown_samples++;
     if (unknown_samples <= 10) begin
@@ -122,7 +130,7 @@ module xprop_tb;
     if (settled >= CONTROL_EDGE && $isunknown(tile_last)) begin
       unknown("tile_last", 9'(tile_last));
     end
-    if ($isunknown(scan_out)) begin
+    if (!netlist_run && $isunknown(scan_out)) begin
       unknown("scan_out", scan_out);
     end
   end
