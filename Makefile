@@ -198,11 +198,13 @@ $(TIMING_DIR)/summary.rpt: $(TIMING_FILES) scripts/correlate.py
 # The layout's timer against the last sign-off run of each revision, worst
 # endpoints within 10 ps at SS setup and FF hold
 .PHONY: correlate
-correlate: timing eco-timing
+correlate: timing eco-timing grade-timing
 	python3 scripts/correlate.py --layout $(TIMING_DIR) --runs func_base shift \
 	  --signoff build/signoff/weidenbach_cmp --report $(TIMING_DIR)/correlation.rst
 	python3 scripts/correlate.py --layout $(ECO_DIR)/timing --runs func_eco shift \
 	  --signoff build/signoff/weidenbach_cmp_eco --report $(ECO_DIR)/timing/correlation.rst
+	python3 scripts/correlate.py --layout $(GRADE_DIR)/timing --runs func_grade shift \
+	  --signoff build/signoff/weidenbach_cmp_1100 --report $(GRADE_DIR)/timing/correlation.rst
 
 # Worst path of each path group at SS, timed by the open timer on sign-off's
 # parasitics: the layout's timer reads some complex-gate arcs up to 15 ps
@@ -318,6 +320,13 @@ seed-sweep:
 	PERIODS='$(SWEEP_PERIODS)' SEEDS='$(SEEDS)' SWEEP_JOBS=$(SWEEP_JOBS) SWEEP_DIR=$(SWEEP_DIR) \
 	$(if $(SWEEP_TESTS),SWEEP_TESTS='$(SWEEP_TESTS)') tb/run_seed_sweep.sh
 
+# The reset run on a final netlist in place of the RTL, from all-X state
+.PHONY: netlist-xprop
+netlist-xprop:
+	SIMULATE='$(SIMULATE_GATES)' XPROP_NETLIST=$(XPROP_NETLIST) CELL_LIBERTY='$(CELL_LIBERTY)' DFT_DIR=$(DFT_DIR) \
+	RTL_FILES='$(XPROP_NETLIST) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x128.sv' \
+	tests/xprop/run_xprop.sh
+
 $(DFT_DIR)/xprop.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard tests/xprop/*.*) tests/scan/cell_models.py tools/tools.mk,$(SIMULATION_VERSION))
 
@@ -406,13 +415,150 @@ $(ECO_DIR)/timing/%.slack: $(ECO_DIR)/final/weidenbach_cmp.odb $(ECO_DIR)/final/
 	  TIMING_DB=$(ECO_DIR)/final/weidenbach_cmp.odb TIMING_SPEF=$(ECO_DIR)/final/weidenbach_cmp.spef)
 
 # ----------------------------------------------------------------------------
+# 1.1 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade's rounds run like the revision's, round 1 on the frozen base
+# layout, at the grade's period. Each round is a stage of its own, and the
+# last round is the grade's final layout.
+.PHONY: grade grade-equivalence grade-change grade-timing grade-scan-shift grade-xprop
+GRADE_DIR      := build/grade
+GRADE_ROUNDS   := 1 2
+GRADE_LAST     := $(GRADE_DIR)/round$(lastword $(GRADE_ROUNDS))
+GRADE_FILES    := eco/repair.tcl eco/settings.tcl eco/grade_settings.tcl eco/grade_open.tcl eco/grade_close.tcl
+GRADE_SIGNOFF  := signoff/weidenbach_cmp_1100.toml
+GRADE_PERIOD   := 909
+
+grade_start     = $(if $(filter 1,$(1)),$(FLOW_DIR)/6_final,$(GRADE_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp)
+
+define grade_round_rule
+$(GRADE_DIR)/round$(1).sha256: $(call grade_start,$(1)).odb FORCE
+	$$(call stamp,$(call grade_start,$(1)).odb $(call grade_start,$(1)).spef eco/grade_round$(1).tcl $(GRADE_FILES) $(LATE_FILES),$(LATE_SETTINGS))
+
+$(GRADE_DIR)/round$(1)/weidenbach_cmp.odb: $(GRADE_DIR)/round$(1).sha256
+	$$(call run_layout_as,eco/grade_round$(1).tcl,grade_round$(1),\
+	  ECO_START_DB=$(call grade_start,$(1)).odb ECO_START_SPEF=$(call grade_start,$(1)).spef ECO_DIR=$(GRADE_DIR)/round$(1))
+
+$(GRADE_DIR)/round$(1)/weidenbach_cmp.gds: $(GRADE_DIR)/round$(1)/weidenbach_cmp.odb scripts/merge_gds.py
+	$$(call merge_gds,$(GRADE_DIR)/round$(1)/weidenbach_cmp.def,$$@,grade_round$(1)_gds)
+endef
+$(foreach round,$(GRADE_ROUNDS),$(eval $(call grade_round_rule,$(round))))
+
+GRADE_FINAL := $(addprefix $(GRADE_DIR)/final/weidenbach_cmp.,odb def v spef gds)
+
+grade: $(GRADE_FINAL)
+
+$(GRADE_DIR)/final/weidenbach_cmp.%: $(GRADE_LAST)/weidenbach_cmp.%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Every round against the frozen netlist, with the scan chains in both
+$(GRADE_DIR)/round%/proved: $(GRADE_DIR)/round%/weidenbach_cmp.odb $(FLOW_DIR)/6_final.def tools/tools.mk
+	$(call run_netlist_equivalence,$(GRADE_DIR)/round$*/equivalence,$(FLOW_DIR)/6_final.v,$(GRADE_DIR)/round$*/weidenbach_cmp.v)
+	touch $@
+
+grade-equivalence: $(foreach round,$(GRADE_ROUNDS),$(GRADE_DIR)/round$(round)/proved)
+
+# The chains and the reset run on the grade's final netlist
+grade-scan-shift: $(GRADE_FINAL)
+	$(MAKE) scan-shift SCAN_NETLIST=$(GRADE_DIR)/final/weidenbach_cmp.v DFT_DIR=$(GRADE_DIR)/dft
+
+grade-xprop: $(GRADE_FINAL)
+	$(MAKE) netlist-xprop XPROP_NETLIST=$(GRADE_DIR)/final/weidenbach_cmp.v DFT_DIR=$(GRADE_DIR)/dft
+
+# Instances changed against the frozen layout, and the SLVT share, within
+# the grade's budget of 25 %
+grade-change: $(GRADE_FINAL)
+	python3 scripts/eco_change.py --frozen $(FLOW_DIR)/6_final.def \
+	  $(foreach round,$(GRADE_ROUNDS),--round $(GRADE_DIR)/round$(round)/weidenbach_cmp.def) \
+	  --max-share 25 --max-slvt 32 --report $(GRADE_DIR)/eco_change.rst --list $(GRADE_DIR)/changed.txt
+
+# The README's picture of the grade, its changed cells marked by kind
+.PHONY: grade-picture
+grade-picture: grade-change
+	python3 scripts/render_changes.py --def $(GRADE_DIR)/final/weidenbach_cmp.def \
+	  $(foreach lef,$(filter-out %/asap7_tech_1x_201209.lef,$(GDS_LEFS)),--lef $(lef)) \
+	  --changes $(GRADE_DIR)/changed.txt --output doc/images/grade_changes.png
+
+# The grade's final layout in both modes at the sign-off corners
+GRADE_TIMING_FILES := $(foreach run,func_grade shift,$(foreach corner,$(CLOCK_CORNERS),$(GRADE_DIR)/timing/$(run)_$(corner).slack))
+
+grade-timing: $(GRADE_TIMING_FILES)
+
+$(GRADE_DIR)/timing/%.slack: $(GRADE_DIR)/final/weidenbach_cmp.odb $(GRADE_DIR)/final/weidenbach_cmp.spef flow/timing.tcl $(LATE_FILES)
+	$(call run_layout_as,flow/timing.tcl,grade_timing_$*,\
+	  TIMING_MODE=$(if $(filter shift,$(call timing_label,$*)),shift,func) TIMING_CORNER=$(call timing_corner,$*) \
+	  TIMING_LABEL=$(call timing_label,$*) TIMING_DIR=$(GRADE_DIR)/timing CORE_PERIOD=$(GRADE_PERIOD) \
+	  TIMING_DB=$(GRADE_DIR)/final/weidenbach_cmp.odb TIMING_SPEF=$(GRADE_DIR)/final/weidenbach_cmp.spef)
+
+# Clock insertion and skew of the grade's final layout per corner and mode
+.PHONY: grade-clock-report
+GRADE_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shift,$(GRADE_DIR)/reports/clock_report_$(corner)_$(mode).txt))
+
+grade-clock-report: $(GRADE_CLOCK_REPORTS)
+	cat $(GRADE_CLOCK_REPORTS) | tee $(GRADE_DIR)/reports/clock_report.txt
+
+$(GRADE_DIR)/reports/clock_report_%.txt: $(GRADE_DIR)/final/weidenbach_cmp.odb scripts/clock_report.tcl
+	$(call run_layout_as,scripts/clock_report.tcl,grade_clock_report_$*,\
+	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)) CORE_PERIOD=$(GRADE_PERIOD) \
+	  CLOCK_STEM=$(GRADE_DIR)/final/weidenbach_cmp CLOCK_DIR=$(GRADE_DIR)/reports)
+
+# Worst and total negative slack and failing ends of the frozen base and of
+# each round at the grade's period, as the rounds time themselves
+.PHONY: grade-figures
+GRADE_FIGURES := $(GRADE_DIR)/reports/figures_base.txt $(foreach round,$(GRADE_ROUNDS),$(GRADE_DIR)/reports/figures_round$(round).txt)
+
+grade-figures: $(GRADE_FIGURES)
+	tail -n +1 $(GRADE_FIGURES)
+
+$(GRADE_DIR)/reports/figures_base.txt: $(FLOW_DIR)/6_final.def scripts/round_figures.tcl
+	mkdir -p $(@D)
+	$(call run_layout_as,scripts/round_figures.tcl,grade_figures_base,\
+	  ROUND_DB=$(FLOW_DIR)/6_final.odb ROUND_SPEF=$(FLOW_DIR)/6_final.spef CORE_PERIOD=$(GRADE_PERIOD) ROUND_REPORT=$@)
+
+$(GRADE_DIR)/reports/figures_round%.txt: $(GRADE_DIR)/round%/weidenbach_cmp.odb scripts/round_figures.tcl
+	mkdir -p $(@D)
+	$(call run_layout_as,scripts/round_figures.tcl,grade_figures_round$*,\
+	  ROUND_DB=$(GRADE_DIR)/round$*/weidenbach_cmp.odb ROUND_SPEF=$(GRADE_DIR)/round$*/weidenbach_cmp.spef \
+	  CORE_PERIOD=$(GRADE_PERIOD) ROUND_REPORT=$@)
+
+# Leakage of the 1.0 GHz revision and of the grade at SS and TT
+.PHONY: grade-leakage
+GRADE_LEAKAGE := $(foreach design,eco grade,$(foreach corner,SS TT,$(GRADE_DIR)/reports/leakage_$(design)_$(corner).txt))
+
+grade-leakage: $(GRADE_LEAKAGE)
+	cat $(GRADE_LEAKAGE)
+
+$(GRADE_DIR)/reports/leakage_%.txt: $(ECO_FINAL) $(GRADE_FINAL) scripts/leakage.tcl
+	mkdir -p $(@D)
+	$(call run_layout_as,scripts/leakage.tcl,leakage_$*,\
+	  LEAK_DB=build/$(firstword $(subst _, ,$*))/final/weidenbach_cmp.odb \
+	  LEAK_SPEF=build/$(firstword $(subst _, ,$*))/final/weidenbach_cmp.spef \
+	  LEAK_CORNER=$(lastword $(subst _, ,$*)) CORE_PERIOD=$(GRADE_PERIOD) LEAK_REPORT=$@)
+
+# What limits each failing path group at SS, on a database and sign-off's
+# parasitics: the frozen base at the grade's period before round 1, and
+# the grade's final layout after its sign-off run
+.PHONY: path-causes
+path-causes:
+	mkdir -p $(GRADE_DIR)/reports
+	$(call run_layout_as,scripts/path_causes.tcl,path_causes_base,\
+	  PATH_DB=$(FLOW_DIR)/6_final.odb PATH_SPEF=build/signoff/weidenbach_cmp/parasitics/SS.spef \
+	  PATH_CORNER=SS PATH_SIDE=max PATH_SLACK=0 CORE_PERIOD=$(GRADE_PERIOD) \
+	  PATH_REPORT=$(GRADE_DIR)/reports/path_causes_base.txt)
+	$(call run_layout_as,scripts/path_causes.tcl,path_causes_grade,\
+	  PATH_DB=$(GRADE_DIR)/final/weidenbach_cmp.odb PATH_SPEF=build/signoff/weidenbach_cmp_1100/parasitics/SS.spef \
+	  PATH_CORNER=SS PATH_SIDE=max PATH_SLACK=40 CORE_PERIOD=$(GRADE_PERIOD) \
+	  PATH_REPORT=$(GRADE_DIR)/reports/path_causes_grade.txt)
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 VIEW_CORNERS := SS TT FF
 HANDOFF_DIR  := build/handoff
 
-.PHONY: views handoff handoff-base handoff-eco
+.PHONY: views handoff handoff-base handoff-eco handoff-grade
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/weidenbach_cmp_$(corner).lib)
 
 # One session a corner, so that each view holds its own corner's delays
@@ -425,11 +571,17 @@ $(ECO_DIR)/views/weidenbach_cmp_%.lib: $(ECO_DIR)/final/weidenbach_cmp.odb flow/
 	  VIEW_CORNER=$* VIEW_DB=$(ECO_DIR)/final/weidenbach_cmp.odb VIEW_SPEF=$(ECO_DIR)/final/weidenbach_cmp.spef \
 	  VIEW_DIR=$(ECO_DIR)/views CORE_PERIOD=1000)
 
+$(GRADE_DIR)/views/weidenbach_cmp_%.lib: $(GRADE_DIR)/final/weidenbach_cmp.odb flow/views.tcl
+	$(call run_layout_as,flow/views.tcl,grade_views_$*,\
+	  VIEW_CORNER=$* VIEW_DB=$(GRADE_DIR)/final/weidenbach_cmp.odb VIEW_SPEF=$(GRADE_DIR)/final/weidenbach_cmp.spef \
+	  VIEW_DIR=$(GRADE_DIR)/views CORE_PERIOD=$(GRADE_PERIOD))
+
 # Each revision gets its GDS, abstract LEF, Liberty per corner, netlist,
 # SPEF per corner (ASAP7 has one set of extraction rules, so the three are
 # one extraction) and the constraints of each mode as timed. The ECO
 # revision also carries its round scripts and their figures.
-# $(1): folder, $(2): DEF, GDS, netlist and SPEF stem, $(3): views, $(4): timing
+# $(1): folder, $(2): DEF, GDS, netlist and SPEF stem, $(3): views, $(4): timing,
+# $(5): label of the func timing run
 define handoff_set
 	rm -rf $(1) && mkdir -p $(1)
 	cp $(2).def $(1)/weidenbach_cmp.def
@@ -438,24 +590,33 @@ define handoff_set
 	$(foreach corner,$(VIEW_CORNERS),cp $(2).spef $(1)/weidenbach_cmp_$(corner).spef;)
 	cp $(3)/weidenbach_cmp.lef $(1)/
 	$(foreach corner,$(VIEW_CORNERS),cp $(3)/weidenbach_cmp_$(corner).lib $(1)/;)
-	cp $(4)/$(if $(findstring eco,$(4)),func_eco,func_base).sdc $(1)/weidenbach_cmp_func.sdc
+	cp $(4)/$(5).sdc $(1)/weidenbach_cmp_func.sdc
 	cp $(4)/shift.sdc $(1)/weidenbach_cmp_shift.sdc
 endef
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-grade
 
 handoff-base: views gds timing
-	$(call handoff_set,$(HANDOFF_DIR)/base,$(FLOW_DIR)/6_final,$(FLOW_DIR)/views,$(TIMING_DIR))
+	$(call handoff_set,$(HANDOFF_DIR)/base,$(FLOW_DIR)/6_final,$(FLOW_DIR)/views,$(TIMING_DIR),func_base)
 	cp $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/base/weidenbach_cmp.odb
 
 handoff-eco: $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/weidenbach_cmp_$(corner).lib) eco eco-timing eco-change
-	$(call handoff_set,$(HANDOFF_DIR)/eco,$(ECO_DIR)/final/weidenbach_cmp,$(ECO_DIR)/views,$(ECO_DIR)/timing)
+	$(call handoff_set,$(HANDOFF_DIR)/eco,$(ECO_DIR)/final/weidenbach_cmp,$(ECO_DIR)/views,$(ECO_DIR)/timing,func_eco)
 	cp $(ECO_DIR)/final/weidenbach_cmp.odb $(HANDOFF_DIR)/eco/weidenbach_cmp.odb
 	mkdir -p $(HANDOFF_DIR)/eco/rounds
-	cp eco/*.tcl $(ECO_DIR)/eco_change.rst $(HANDOFF_DIR)/eco/rounds/
+	cp eco/round*.tcl eco/repair.tcl eco/settings.tcl $(ECO_DIR)/eco_change.rst $(HANDOFF_DIR)/eco/rounds/
 	$(foreach round,$(ECO_ROUNDS),cp $(ECO_DIR)/round$(round)/before.rpt $(HANDOFF_DIR)/eco/rounds/round$(round)_before.rpt; \
 	  cp $(ECO_DIR)/round$(round)/after.rpt $(HANDOFF_DIR)/eco/rounds/round$(round)_after.rpt; \
 	  cp $(ECO_DIR)/round$(round)/changes.rpt $(HANDOFF_DIR)/eco/rounds/round$(round)_changes.rpt;)
+
+handoff-grade: $(foreach corner,$(VIEW_CORNERS),$(GRADE_DIR)/views/weidenbach_cmp_$(corner).lib) grade grade-timing grade-change
+	$(call handoff_set,$(HANDOFF_DIR)/grade,$(GRADE_DIR)/final/weidenbach_cmp,$(GRADE_DIR)/views,$(GRADE_DIR)/timing,func_grade)
+	cp $(GRADE_DIR)/final/weidenbach_cmp.odb $(HANDOFF_DIR)/grade/weidenbach_cmp.odb
+	mkdir -p $(HANDOFF_DIR)/grade/rounds
+	cp eco/grade_*.tcl eco/repair.tcl eco/settings.tcl $(GRADE_DIR)/eco_change.rst $(HANDOFF_DIR)/grade/rounds/
+	$(foreach round,$(GRADE_ROUNDS),cp $(GRADE_DIR)/round$(round)/before.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_before.rpt; \
+	  cp $(GRADE_DIR)/round$(round)/after.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_after.rpt; \
+	  cp $(GRADE_DIR)/round$(round)/changes.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_changes.rpt;)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -465,11 +626,18 @@ handoff-eco: $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/weidenbach_cmp_$(
 # not measure: scan shift on the final netlist, unknowns after reset, clock
 # slew and skew per corner, and the floorplan, keep-out and SLVT targets.
 .PHONY: signoff signoff-base signoff-eco
-signoff: final gds eco
+signoff: final gds eco grade
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF)
+	signoff run $(GRADE_SIGNOFF)
 	$(MAKE) clock-report scan-shift xprop bound-checks check-floorplan check-final
 	$(MAKE) eco-equivalence eco-change eco-scan-shift correlate layout-digest
+	$(MAKE) grade-clock-report grade-equivalence grade-change grade-scan-shift grade-xprop grade-check-final
+
+# The floorplan targets on the grade's final layout
+.PHONY: grade-check-final
+grade-check-final: $(GRADE_DIR)/final/weidenbach_cmp.def
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --routed --def $<
 
 # The layouts and netlists of both revisions against the digests of
 # release 1.0 (runs/release-1.0.digest), since later releases change the

@@ -3,7 +3,16 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
-file mkdir $report_dir
+
+# CLOCK_STEM and CLOCK_DIR name another layout than the frozen base, as the
+# stem of its database and parasitics and the folder of its reports
+set clock_stem $flow_dir/6_final
+set clock_dir  $report_dir
+if {[info exists ::env(CLOCK_STEM)]} {
+  set clock_stem $::env(CLOCK_STEM)
+  set clock_dir  $::env(CLOCK_DIR)
+}
+file mkdir $clock_dir
 
 set corner $::env(CLOCK_CORNER)
 set mode   $::env(CLOCK_MODE)
@@ -18,7 +27,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $corner_libs($corner) {
   read_liberty $lib
 }
-read_db $flow_dir/6_final.odb
+read_db $clock_stem.odb
 source $platform_dir/setRC.tcl
 
 # ----------------------------------------------------------------------------
@@ -54,13 +63,13 @@ proc pin_kind {pin} {
 # One mode a session, with the parasitics read before and after the
 # constraints. The slew column is for reading only: sign-off judges the
 # clock-pin slew, and the constraints set no clock-path transition limit.
-read_spef $flow_dir/6_final.spef
+read_spef $clock_stem.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 run_hook constraints
-read_spef $flow_dir/6_final.spef
+read_spef $clock_stem.spef
 
-set table [open $report_dir/clock_report_${corner}_$mode.txt w]
+set table [open $clock_dir/clock_report_${corner}_$mode.txt w]
 set header [format "%-6s %-6s %-9s %-9s %6s %9s %9s %8s %8s  %s" \
   mode corner clock kind pins "ins min" "ins max" skew slew "worst slew pin"]
 puts $table $header

@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-MODES = {"func_base": "func", "func_eco": "func", "shift": "shift"}
+MODES = {"func_base": "func", "func_eco": "func", "func_grade": "func", "shift": "shift"}
 CORNERS = ["SS", "TT", "FF"]
 
 # Setup is compared at the slow corner and hold at the fast one
