@@ -14,6 +14,21 @@ weidenbach_cmp,setup_slack_ns,0.062687
 weidenbach_cmp,synth_cells,26554
 weidenbach_cmp,timed_endpoints,31006
 weidenbach_cmp,wire_length_um,221792
+weidenbach_cmp_1100,bench_inner_stall_cycles,0
+weidenbach_cmp_1100,bench_tile_stall_cycles,512
+weidenbach_cmp_1100,cell_area_um2,4897.23
+weidenbach_cmp_1100,core_area_um2,24056
+weidenbach_cmp_1100,die_area_um2,25434.9
+weidenbach_cmp_1100,excepted_endpoints,1652
+weidenbach_cmp_1100,exceptions,11
+weidenbach_cmp_1100,hold_slack_ns,0.005404
+weidenbach_cmp_1100,max_delays_ns,10.909
+weidenbach_cmp_1100,period_ns,0.909
+weidenbach_cmp_1100,power_mw,136.232
+weidenbach_cmp_1100,setup_slack_ns,0.013027
+weidenbach_cmp_1100,synth_cells,26554
+weidenbach_cmp_1100,timed_endpoints,31006
+weidenbach_cmp_1100,wire_length_um,221887
 weidenbach_cmp_eco,bench_inner_stall_cycles,0
 weidenbach_cmp_eco,bench_tile_stall_cycles,512
 weidenbach_cmp_eco,cell_area_um2,4893.88
