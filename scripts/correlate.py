@@ -92,22 +92,22 @@ def main():
 
     lines = ["The layout's own timer gives these worst slacks (ps) on the final layout,",
              "one session for each mode and corner.", "",
-             "=========  ======  ==========  =========",
-             "Run        Corner  Setup (ps)  Hold (ps)",
-             "=========  ======  ==========  ========="]
+             "==========  ======  ==========  =========",
+             "Run         Corner  Setup (ps)  Hold (ps)",
+             "==========  ======  ==========  ========="]
     for label in args.runs:
         for corner in CORNERS:
             slack = read_slack(args.layout / f"{label}_{corner}.slack")
-            lines.append(f"{label:<9}  {corner:<6}  {slack['setup']:>10.1f}  {slack['hold']:>9.1f}")
-    lines.append("=========  ======  ==========  =========")
+            lines.append(f"{label:<10}  {corner:<6}  {slack['setup']:>10.1f}  {slack['hold']:>9.1f}")
+    lines.append("==========  ======  ==========  =========")
 
     misses = []
     if args.signoff:
         lines += ["", f"Against sign-off, on the worst {args.count} endpoints of each timer "
                   "(Delta is layout minus sign-off):", "",
-                  "=========  ======  =====  ========  ========  ======  ======  ==========",
-                  "Run        Corner  Check  Sign-off  Layout    Delta   Common  Worst gap",
-                  "=========  ======  =====  ========  ========  ======  ======  =========="]
+                  "==========  ======  =====  ========  ========  ======  ======  ==========",
+                  "Run         Corner  Check  Sign-off  Layout    Delta   Common  Worst gap",
+                  "==========  ======  =====  ========  ========  ======  ======  =========="]
         for label in args.runs:
             for corner, check in COMPARED:
                 layout = read_ends(args.layout / f"{label}_{corner}_{check}.ends")
@@ -122,12 +122,12 @@ def main():
                 first_layout = layout[layout_worst[0]]
                 first_signoff = signoff[signoff_worst[0]]
                 delta = first_layout - first_signoff
-                lines.append(f"{label:<9}  {corner:<6}  {check:<5}  {first_signoff:>8.1f}  {first_layout:>8.1f}"
+                lines.append(f"{label:<10}  {corner:<6}  {check:<5}  {first_signoff:>8.1f}  {first_layout:>8.1f}"
                              f"  {delta:>+6.1f}  {common:>6d}  {gap:>10.1f}")
                 if abs(delta) > args.limit:
                     misses.append(f"{label} {corner} {check}: worst slack {first_layout:.1f} ps against "
                                   f"sign-off's {first_signoff:.1f} ps, over {args.limit:.0f} ps apart")
-        lines.append("=========  ======  =====  ========  ========  ======  ======  ==========")
+        lines.append("==========  ======  =====  ========  ========  ======  ======  ==========")
 
     text = "\n".join(lines) + "\n"
     args.report.write_text(text)
