@@ -14,22 +14,27 @@ registers and timing of all interfaces are specified in the Weidenbach-CMP
 Interface Specification. These notes list what the chip must provide and what
 the block delivers.
 
-Two revisions are delivered, which the following table compares. Both have
-the same ports, pins, outline, clock tree and power grid, so either fits the
-same place in the chip.
+Two revisions and one speed grade are delivered, which the following table
+compares. All three have the same ports, pins, pin order, outline, clock tree
+and power grid, so any of them fits the same place in the chip.
 
 =============  =====================  ==========================================
-Revision       clk_core               Use
+Design         clk_core               Use
 =============  =====================  ==========================================
 Base           960 MHz (1.0417 ns)    Speed grades up to 960 MHz
-ECO            1.0 GHz (1.000 ns)     Speed grades up to 1.0 GHz, and any slower
+ECO            1.0 GHz (1.000 ns)     Speed grades up to 1.0 GHz
+1.1 GHz grade  1.1 GHz (0.909 ns)     Speed grades up to 1.1 GHz
 =============  =====================  ==========================================
 
 The ECO revision is the base design raised to 1.0 GHz by timing ECO on the
 frozen base database. Its first round found nothing to repair at 1.000 ns,
 so its layout equals the base layout, signed off under the 1.0 GHz limits
-(runs/eco.rst). The chip should take the ECO revision's views where it runs
-clk_core at 1.0 GHz, because only those are signed off at that period.
+(runs/eco.rst). The 1.1 GHz grade is built by two timing ECO rounds on the
+same frozen base database, which upsize 35 lane flops, swap or resize 661
+cells and add 2 hold cells (698 instances, 2.4 %), with the same function,
+proved equal to the frozen netlist. The chip should take the views of the
+design that is signed off at the period it runs clk_core at, because each
+set of views is timed at its own period only.
 
 2 Clocks and resets
 ===================
@@ -41,7 +46,7 @@ them.
 ========  ============================================  ===================
 Clock     Functional                                    Scan shift
 ========  ============================================  ===================
-clk_core  960 MHz (base revision), 1.0 GHz (ECO)        100 MHz
+clk_core  960 MHz, 1.0 GHz or 1.1 GHz, by design          100 MHz
 clk_reg   100 MHz                                       100 MHz
 ========  ============================================  ===================
 
@@ -115,21 +120,21 @@ patterns should take as the reference.
 
 The port budgets are shares of the clock period, counted from the mean clock
 arrival at the registers, as the Weidenbach-CMP Interface Specification,
-Ports, sets them. The following table gives them at both periods, for the
-time that the chip may spend outside the block.
+Ports, sets them. The following table gives them at the three periods, for
+the time that the chip may spend outside the block.
 
-===========================  =====  =============  =============  ==============
-Ports                        Share  Clock          Base, 960 MHz  ECO, 1.0 GHz
-===========================  =====  =============  =============  ==============
-pix_valid, pix_data,         40 %   clk_core       416.7 ps       400.0 ps
+===========================  =====  =============  =============  ==============  ==============
+Ports                        Share  Clock          Base, 960 MHz  ECO, 1.0 GHz    Grade, 1.1 GHz
+===========================  =====  =============  =============  ==============  ==============
+pix_valid, pix_data,         40 %   clk_core       416.7 ps       400.0 ps        363.6 ps
 pix_last, pix_ready
-tile_valid, tile_data,       50 %   clk_core       520.8 ps       500.0 ps
+tile_valid, tile_data,       50 %   clk_core       520.8 ps       500.0 ps        454.5 ps
 tile_last, tile_ready
-reg_*                        40 %   clk_reg        4.0 ns         4.0 ns
-scan_en, scan_in[7:0],       40 %   clk_core       416.7 ps       400.0 ps
+reg_*                        40 %   clk_reg        4.0 ns         4.0 ns          4.0 ns
+scan_en, scan_in[7:0],       40 %   clk_core       416.7 ps       400.0 ps        363.6 ps
 scan_out[7:0]                       (10 ns shift)
-scan_in[8], scan_out[8]      40 %   clk_reg        4.0 ns         4.0 ns
-===========================  =====  =============  =============  ==============
+scan_in[8], scan_out[8]      40 %   clk_reg        4.0 ns         4.0 ns          4.0 ns
+===========================  =====  =============  =============  ==============  ==============
 
 Every minimum delay is 0, so the chip must not make an input arrive earlier
 than the mean clock arrival. Inputs are timed with a BUFx4 driver and
@@ -138,8 +143,12 @@ outputs with a 5 fF load, 10 fF on the tile port.
 7 Hand-off views
 ================
 
-``make handoff`` builds the views in the following table for each revision,
-from its signed-off database, in build/handoff/base and build/handoff/eco.
+``make handoff`` builds the views in the following table for each design,
+from its signed-off database: the base revision's in build/handoff/base, the
+ECO revision's in build/handoff/eco and the 1.1 GHz grade's in
+build/handoff/grade. Each set is timed at its own design's period, and its
+files carry no grade in their names, so a set must be taken from its folder
+as a whole.
 
 ==========  ====================================================================
 View        Content
@@ -147,15 +156,15 @@ View        Content
 Database    The signed-off database and its DEF
 GDS         Layout of the block
 LEF         Abstract of the block with its pins and obstructions
-Liberty     Timing model at SS, TT and FF at the revision's constraints, each
+Liberty     Timing model at SS, TT and FF at the design's constraints, each
             written in its own session
 Netlist     Routed Verilog netlist with the scan chains stitched
 SPEF        Extracted parasitics for SS, TT and FF. ASAP7 has one set of
             extraction rules, so the three files hold one extraction.
 SDC         Constraints of the func and shift modes as timed, every value
             resolved
-Rounds      ECO revision only: the round scripts, each round's figures and the
-            change measure
+Rounds      ECO revision and grade: the round scripts, each round's figures
+            and the change measure
 ==========  ====================================================================
 
 The Liberty views of the macros are typical only, so the timing of the paths
@@ -173,16 +182,16 @@ of the workload run, recorded in runs/. The static IR drop inside the block is
 at most 3 % on each rail. The drop in the chip grid down to the supply pins of
 the block adds to it, so the chip budget must leave that share to the block.
 
-The figures of both revisions are given in the following table, each from
-its sign-off run (runs/signoff.rst). Power is the workload's at TT.
+The figures of the three designs are given in the following table, each
+from its sign-off run (runs/signoff.rst). Power is the workload's at TT.
 
-============================  ====================  ====================
-Figure                        Base (960 MHz)        ECO (1.0 GHz)
-============================  ====================  ====================
-Power on the workload         127.9 mW              130.5 mW
-of which in the macros        121.3 mW              123.4 mW
-Static IR drop, worse rail    1.38 %                1.41 %
-============================  ====================  ====================
+============================  ==============  =============  ==============
+Figure                        Base (960 MHz)  ECO (1.0 GHz)  Grade (1.1 GHz)
+============================  ==============  =============  ==============
+Power on the workload         127.9 mW        130.5 mW       136.2 mW
+of which in the macros        121.3 mW        123.4 mW       128.8 mW
+Static IR drop, worse rail    1.38 %          1.41 %         1.48 %
+============================  ==============  =============  ==============
 
 The chip grid must keep its own drop to the supply pins within the share of
 the 3 % budget that the block leaves, about 1.6 % of the supply.

@@ -38,10 +38,15 @@ F6     sign-off    +62.7 / +22.2    0            +5.2       0           0       
 F7     sign-off    +62.7 / +22.2    0            +5.2       0           0         53.5   release 1.0, clean clone, --release
 F8     sign-off    +62.7 / +22.2    0            +5.2       0           0         53.5   bench change (B2), clean clone
 F9     sign-off    +62.7 / +22.2    0            +5.2       0           0         53.5   release 1.0.1, clean clone, --release
+G1     ECO round   -68.9 (1.1 GHz)  -6,539       +6.1       \-          0         53.6   grade round 1: 35 flops upsized
+G2     ECO round   +9.5 (1.1 GHz)   0            +6.1       \-          0         53.6   grade round 2: 661 cells swapped or sized
+F10    sign-off    +13.0 (1.1 GHz)  0            +5.4       0           0         53.6   SIGNOFF PASS, 1.1 GHz grade on G2
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
 at the ECO period of 1.000 ns, from the layout's own timer after extraction.
+The grade's rounds G1 and G2 give the layout's timer at 0.909 ns on their own
+parasitics, and F10 times the grade at 0.909 ns.
 The sign-off runs F1 to F5 time the base period, at every corner in both
 modes, and give the worst setup slack at SS and hold slack at FF; F5E times
 the ECO revision at 1.000 ns. From R5 on, the layout's timer aims at the
@@ -62,12 +67,14 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F9: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F10: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7
-paths.rst          W1: the worst path of each path group at SS, both periods
-eco.rst            E1: the ECO procedure and round 1, the repair path at 960 ps
+paths.rst          W1: the worst path of each path group at SS, both periods;
+                   W2: the failing groups at 1.1 GHz and their causes
+eco.rst            E1: the ECO procedure and round 1, the repair path at 960 ps;
+                   G1, G2: the 1.1 GHz grade's rounds, its sign-off and paths
 coverage.rst       C1: the uncovered reply arm and its bound assertion
 bench.rst          B1: seed sweep of the reset tests, two testbench defects fixed;
                    B2: sweep of all eight tests, the blend stimulus fixed

@@ -65,3 +65,75 @@ to the plane write) have over 400 ps in hand at 1.000 ns, because the plan
 gives them a whole stage each. The ECO revision therefore gains nothing by
 moving wires off the keep-out. Where an ECO round must find slack, it is in
 the multiplier stages of the lanes.
+
+4 Run W2: the lane paths at 1.1 GHz
+===================================
+
+Run W2 reads every failing path of the frozen base layout R7 at the 1.1 GHz
+grade's period of 0.909 ns, before the grade's first round. It was made by
+``make path-causes`` (scripts/path_causes.tcl), which times the base database
+in the layout tool with sign-off's slow-corner parasitics of the base layout
+and the func constraints. Its worst path reads -66.2 ps, which is the 1.000 ns
+figure of W1 (+22.2 ps) less 91 ps of period and plus 2.7 ps of smaller
+uncertainty. 283 endpoints fail, all inside the lanes, in the 14 groups below.
+A group joins the paths between the same two lane registers, with lane and
+bit numbers left out.
+
+The following table gives each group's worst path at SS. Cells counts the
+cells after the launching flop, clock-to-output is the flop's own delay with
+its load count, and L, R and SL count the cells by threshold voltage.
+
+===============================  ====  =======  =====  ===========  ======  ====  ========
+Group (lane registers)           Ends  Worst    Cells  Clk-Q/loads  Cells   Wire  L/R/SL
+===============================  ====  =======  =====  ===========  ======  ====  ========
+difference5 to scaled_high6      52    -66.2    25     116.9 / 14   789.4   3.0   9/7/9
+difference5 to scaled_low6       52    -63.4    25     76.4 / 4     825.3   3.0   22/0/3
+opacity5 to scaled_low6          8     -59.9    22     109.7 / 10   786.1   3.1   14/4/4
+tint4 to difference5             2     -56.5    18     69.2 / 3     838.3   2.2   4/13/1
+tint2 to blend_high3             38    -53.1    24     106.2 / 10   791.9   4.3   12/4/8
+tint2 to blend_low3              33    -48.6    21     90.7 / 8     797.3   5.2   12/0/9
+opacity5 to scaled_high6         1     -46.4    24     94.8 / 7     777.6   3.4   10/8/6
+blend_high3 to product4          22    -40.6    25     72.6 / 3     805.8   2.4   10/9/6
+mode4 to difference5             6     -29.3    19     106.5 / 19   759.3   6.1   13/4/2
+scaled_high6 to scaled7          35    -28.7    23     73.7 / 3     796.4   2.3   11/4/8
+plane2 to blend_high3            1     -27.3    25     98.9 / 8     757.0   6.3   15/2/8
+blend_low3 to product4           13    -24.9    23     70.5 / 3     793.1   2.1   9/10/4
+scaled_low6 to scaled7           17    -24.2    21     78.1 / 3     788.1   2.5   13/4/4
+negative7 to e8_data             3     -22.1    19     105.5 / 9    739.3   2.8   17/1/1
+===============================  ====  =======  =====  ===========  ======  ====  ========
+
+5 Causes at 1.1 GHz
+===================
+
+Each group was read for four causes, and three of them bind.
+
+Cell delay limits every group. The worst paths run through 18 to 25 cells of
+the carry-save trees and final adders, with 739 to 838 ps in the cells and at
+most 6.3 ps in wires, and many of their full adders are RVT. Moving cells or
+rebuffering wires cannot recover this, while a faster flavour or a larger
+size of the cells on the path can. The grade's second round swaps and sizes
+them.
+
+Launch fan-out adds to eight groups. Their worst paths start at a lane flop
+with 7 to 19 loads, which takes 91 to 117 ps from clock to output, against 69
+to 78 ps for the flops with 3 or 4 loads. The loads are the partial-product
+gates of both multipliers of a lane or the blend's mode decode, and nearly all
+of them lie on failing paths, so a buffer in front of some loads slows the
+rest and no flop may be copied. A flop of larger drive recovers up to 53 ps
+on such a path, and the grade's first round takes it.
+
+Clock arrival costs every group the same. The launching bank's clock arrives
+324 to 340 ps after the edge at the late derate, and the capturing bank's
+282 to 294 ps at the early derate, and reconvergence gives back 12 to 31 ps.
+The difference lies below the leaf buffer that feeds both stages' clock
+gates, in the gate and the two buffer levels of each bank. Useful skew could
+move a bank later, but every stage pair of the lane pipeline from E2 to E8
+misses (the table holds all six), so a later bank gives the stage before it
+what it takes from the stage after it. Only the ends hold slack (the E8
+registers to the plane write keep about +430 ps, and the lane inputs about
++250 ps), and reaching them would shift the banks of a lane by the pipeline's
+summed deficit of over 250 ps, with hold cells on every copy register of each
+stage. The grade therefore keeps the clock tree as built.
+
+Wire and placement do not limit any group, since the worst paths stay within
+one lane band and no wire on them takes over 6.3 ps.

@@ -364,3 +364,48 @@ applies::
 
 The figures are those of F8. Nothing was pending in either configuration.
 Commit cfaada7 is therefore release 1.0.1.
+
+14 Run F10: the 1.1 GHz grade
+=============================
+
+F10 is ``signoff run signoff/weidenbach_cmp_1100.toml --record`` in the
+project's checkout, with the lock check applying, on the final layout of the
+grade's round 2 (G2, runs/eco.rst) as the round scripts of commit 146d71a
+built it. The commits up to b392136, made while it ran, change no file that
+it reads. It wrote the
+grade's rows of runs/signoff.csv and gave::
+
+    SIGNOFF PASS weidenbach_cmp_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The configuration includes the grade's locked limits (clk_core at 0.909 ns,
+setup uncertainty 27.27 ps, hold 10 ps), and its frozen check compares the
+ports, logic, pins, pin order, outline and the V7 to M9 mesh with the frozen
+base layout (9 of 9 passed). The run before it, identical but without
+--record, failed only the record check for want of a row. The main figures
+(setup / hold, ps) were:
+
+==============  ================  ================  ================
+Configuration   SS                TT                FF
+==============  ================  ================  ================
+Grade, func     +13.0 / +23.0     +166.6 / +11.3    +229.8 / +5.4
+Grade, shift    +4324.7 / +23.0   +4439.3 / +11.3   +4502.6 / +5.4
+==============  ================  ================  ================
+
+The worst setup path at SS runs from g_lane[6].u_lane.g_blend.blend_low3[8]
+to product4[15]. The following lines are taken from its report (slack in
+ns)::
+
+    setup/func/SS  0.013027 ns (at least 0), g_lane[6].u_lane.g_blend.blend_low3[8]$_DFF_P_/QN to g_lane[6].u_lane.g_blend.product4[15]$_DFF_P_/D
+    hold/func/FF   0.005404 ns (at least 0), scan_in[0] to u_tint.g_pair[0].pair_tint[28]$_DFF_P_/SI
+    power total    136.2 mW on the run test=workload +period_ns=0.909, mode func, corner TT
+    ir drop/VDD    1.4739 % (at most 3), 10.3 mV at u_planes.g_plane[1].u_ram.u_macro (156.784, 114.144)
+    ir drop/VSS    1.4806 % (at most 3), 10.4 mV at u_planes.g_plane[1].u_ram.u_macro (156.784, 113.76)
+
+The bench passed with the tile gap at 512 cycles and no inner stall, the
+netlist simulations (gatesim) 16 of 16, and DRC, LVS, routing and the clock
+checks as on the base. The project's own checks of the grade passed in the
+same checkout: each round's proof against the frozen netlist, the change
+measure (698 of 29,511 instances, 2.365 %, against 25 %; SLVT 8.708 %), the
+scan shift through all nine chains of the grade's netlist, the four-state
+reset run on that netlist, the clock report, the floorplan targets on the
+final layout, and the timer correlation (worst slacks within 3.5 ps).
