@@ -24,7 +24,8 @@ The block is one flat ASAP7 implementation, top module weidenbach_cmp, of
 about 50,000 cells and twelve SRAM macros. The datapath runs on clk_core and
 the register port on clk_reg at 100 MHz, asynchronous to clk_core. The base
 revision closes at 960 MHz. The ECO revision raises clk_core to 1.0 GHz by
-timing ECO on the routed base database, and both revisions are delivered.
+timing ECO on the routed base database, and both revisions are delivered. A
+1.1 GHz grade is made the same way from the same database.
 
 What is seen at the ports and registers, with the bit-exact arithmetic, is
 specified in the Weidenbach-CMP Interface Specification. The figures in this
@@ -43,6 +44,7 @@ Target                                  Value
 ======================================  =============================================================
 clk_core, base revision                 960 MHz (1.0417 ns)
 clk_core, ECO revision                  1.0 GHz (1.000 ns), every other target unchanged
+clk_core, 1.1 GHz grade                 1.1 GHz (0.909 ns), every other target unchanged
 clk_reg and scan shift                  100 MHz (10 ns)
 Setup corner                            SS, 0.63 V, 100 C, extracted parasitics, 5 % OCV
 Hold corners                            SS and FF
@@ -54,6 +56,7 @@ Routing layers                          signals M1 to M7, power only on M8 and M
 Static IR drop                          3 % on each rail
 SLVT share                              at most 32 % of cells, before and after ECO
 ECO disturbance                         at most 4 % of instances added, resized or moved, all rounds
+Grade disturbance                       at most 25 % of instances changed, Vt swaps included, all rounds
 Gap between tiles (tile_stall_cycles)   at most 512 cycles
 Stalls inside a tile                    0 cycles (inner_stall_cycles)
 ======================================  =============================================================
@@ -527,6 +530,27 @@ Hold slack at FF (sign-off)             +5.2 ps                 >= 0
 
 The block is flat, so its own sign-off run gives the flat timing of the whole
 design, and no separate check across a hierarchy is needed.
+
+13.3 The 1.1 GHz grade
+----------------------
+
+The grade follows the rules of section 13.1 with its own configuration
+(weidenbach_cmp_1100), whose limits differ from the base only in the
+clk_core period of 0.909 ns and its 27.27 ps setup uncertainty. Its rounds
+may also tune the clock tree, by useful skew on the lane register banks where
+the next stage has the slack and hold at FF allows it, and clone gates that
+drive wide fan-outs. They add no flops and no timing exception, and leave
+the ports, pins, pin order, outline and the V7 to M9 mesh as they are. All
+rounds together change at most 25 % of the counted instances, counted as in
+section 13.1 with Vt swaps, resizes, additions and moves given apart, and
+the SLVT share stays at or below 32 %.
+
+By the path-group run at 1.000 ns (runs/paths.rst, W1), the lane multiply
+stage and the opacity and mode fan-outs into it miss by about 30 to 70 ps at
+0.909 ns, and every other group of that run keeps over 140 ps. Timed at
+0.909 ns itself (W2), 14 groups fail, all between lane registers of stages E2
+to E8. The rounds, their causes and their results are recorded in
+runs/paths.rst and runs/eco.rst.
 
 14 Sizing
 =========
