@@ -146,16 +146,17 @@ its 10 ps aim, where the repair judged that further steps cost more than they
 gained. Without round 1 the same step needed 782 changes for +9.0 ps.
 
 The following table gives the layout's timer on each round's own
-parasitics at 0.909 ns, from ``make grade-figures`` (worst slack, total
-negative slack in ps, failing endpoints). Hold failed nowhere.
+parasitics at 0.909 ns, from ``make grade-figures``: worst slack and total
+negative slack in ps, then the count of failing endpoints. Hold failed
+nowhere.
 
-================  ==================  ============  ============  ========  ========  =======
-Database          SS setup            TT setup      FF setup      SS hold   TT hold   FF hold
-================  ==================  ============  ============  ========  ========  =======
-Frozen base (R7)  -72.3, -8,400, 324  +165.9, 0, 0  +229.5, 0, 0  +23.3, 0  +11.7, 0  +6.1, 0
-Round 1 (G1)      -68.9, -6,539, 289  +165.9, 0, 0  +229.4, 0, 0  +23.2, 0  +11.7, 0  +6.1, 0
-Round 2 (G2)      +9.5, 0, 0          +166.0, 0, 0  +229.5, 0, 0  +23.2, 0  +11.7, 0  +6.1, 0
-================  ==================  ============  ============  ========  ========  =======
+================  ==================  ============  ============  ===========  ===========  ==========
+Database          SS setup            TT setup      FF setup      SS hold      TT hold      FF hold
+================  ==================  ============  ============  ===========  ===========  ==========
+Frozen base (R7)  -72.3, -8,400, 324  +165.9, 0, 0  +229.5, 0, 0  +23.3, 0, 0  +11.7, 0, 0  +6.1, 0, 0
+Round 1 (G1)      -68.9, -6,539, 289  +165.9, 0, 0  +229.4, 0, 0  +23.2, 0, 0  +11.7, 0, 0  +6.1, 0, 0
+Round 2 (G2)      +9.5, 0, 0          +166.0, 0, 0  +229.5, 0, 0  +23.2, 0, 0  +11.7, 0, 0  +6.1, 0, 0
+================  ==================  ============  ============  ===========  ===========  ==========
 
 Each round is proved equivalent to the frozen netlist (``make
 grade-equivalence``, 6,855 registers and 1,724 macro input pins compared, all

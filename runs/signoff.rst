@@ -409,3 +409,32 @@ measure (698 of 29,511 instances, 2.365 %, against 25 %; SLVT 8.708 %), the
 scan shift through all nine chains of the grade's netlist, the four-state
 reset run on that netlist, the clock report, the floorplan targets on the
 final layout, and the timer correlation (worst slacks within 3.5 ps).
+
+15 Run F11: make signoff with the grade
+=======================================
+
+F11 is ``make signoff`` in a fresh clone of commit db54102, which holds every
+script of the grade, with an empty build folder. It built the base, the ECO
+revision and the grade from synthesis to GDS and signed off all three in
+40 min 38 s::
+
+    SIGNOFF PASS weidenbach_cmp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_1100: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check does not apply in a clone. The record checks passed for all
+three, and the figures are those of F9 for the revisions and of F10 for the
+grade, to the last digit. The grade's rebuilt DEF and netlist have the
+digests of the checkout's build that F10 signed off (24f2373e5bf7110d and
+8ef3b5b0b1e17ef8, first 16 hex digits of SHA-256). Every project check
+passed: the clock reports of the base and the grade, the scan shift through
+all nine chains of the three netlists, the four-state reset run on the RTL
+and on the grade's netlist, the bound assertions in the eight bench runs,
+the floorplan targets on the placed layout and on both final layouts, the
+proofs of the ECO round and of both grade rounds against the frozen netlist,
+the change measures (0 of 29,511 at 4 %, 698 of 29,511 at 25 %), the timer
+correlation of the three designs (worst slacks within 6.3 ps), and the
+layout digests of both revisions against release 1.0::
+
+    PASS  eco_change: 2 rounds against build/flow/6_final.def
+    PASS layout digest: 6 files equal to runs/release-1.0.digest
