@@ -1,9 +1,9 @@
-===========================================
-Weidenbach-CMP Release Notes, 1.0 and 1.0.1
-===========================================
+=========================================
+Weidenbach-CMP Release Notes, 1.0 to 1.1
+=========================================
 
 Sections 1 to 5 are the notes of release 1.0; section 6 gives what release
-1.0.1 changes.
+1.0.1 changes, and section 7 what release 1.1 adds.
 
 1 Release
 =========
@@ -149,3 +149,84 @@ failing on seeds 1, 6 and 7; the sweep passes, so that item is closed and
 no longer listed. The mutant score is 28 of 30 with the same two survivors (run
 M2 and F8), and coverage is 99.4 % of lines and 99.5 % of branches with the
 same uncovered arm.
+
+7 Release 1.1
+=============
+
+Release 1.1 is the commit whose README states it (tag v1.1). It adds the
+1.1 GHz grade of the frozen netlist, signed off in run F10 and in the
+clean-clone run F11, and delivers the base and ECO revisions of release 1.0
+unchanged.
+
+7.1 The 1.1 GHz grade
+---------------------
+
+The grade runs clk_core at 0.909 ns (setup uncertainty 27.27 ps, hold
+10 ps) with every other target of the specification, on the same ports,
+pins, pin order, outline, clock tree and M8/M9 mesh as the revisions, so it
+is a drop-in of either. It is built from the frozen base layout by two
+timing ECO rounds, each proved equivalent to the frozen netlist with the
+scan chains in both. Its constraints are the base files at the grade's
+period, with no new exception.
+
+At 0.909 ns the frozen base missed by up to 66.2 ps at SS in 14 groups of
+lane paths (runs/paths.rst, W2). Every group is limited by the delay of its
+18 to 25 cells, eight also by the drive of a launch flop with 7 to 19 loads,
+and all alike by the clock derate below the leaf buffers. Round 1 gives 35
+such flops the x4 drive, and two hold cells keep the scan links after them
+above 5 ps at FF. Round 2 swaps 602 cells to a faster threshold voltage and
+resizes 59 more, with 10 ps in hand on the layout's timer. No cell was
+buffered or cloned, the 32 moved cells are resized ones that legalization
+shifted, and the clock tree is unchanged.
+
+The figures of the grade are given in the following table, from F10
+(runs/signoff.rst, section 14) and the change measure (runs/eco.rst,
+section 5).
+
+==============================  ==========================  ==========================
+Figure                          ECO, 1.0 GHz (F5E)          Grade, 1.1 GHz (F10)
+==============================  ==========================  ==========================
+Setup slack at SS               +22.2 ps                    +13.0 ps
+Hold slack at FF                +5.2 ps                     +5.4 ps
+Instances changed               0 of 29,511                 698 of 29,511 (2.365 %)
+of which added                  \-                          2 hold cells
+of which resized                \-                          94 (35 flops)
+of which Vt-swapped             \-                          602
+of which moved                  \-                          32
+SLVT share of cells             7.3 %                       8.7 %
+Power on the workload, TT       130.5 mW                    136.2 mW
+Standard-cell leakage, SS       0.355 mW                    0.375 mW
+Static IR drop, worse rail      1.41 %                      1.48 %
+==============================  ==========================  ==========================
+
+``make handoff`` writes the grade's views to build/handoff/grade, as for the
+revisions, with the grade's round scripts and figures.
+
+7.2 What else changed
+---------------------
+
+* The ECO change measure counts Vt swaps apart from resizes and takes the
+  budget of each design (4 % for the revision, 25 % for the grade). Its
+  cases show the grade's budget passing at 25 % and failing at 26 %.
+* The four-state reset run also takes a final netlist, and ``make signoff``
+  runs it on the grade's netlist, where it passes with no unknown sample.
+* ``make signoff`` signs off the grade as a third configuration
+  (signoff/weidenbach_cmp_1100.toml) and runs the project's checks on it.
+* New reports: the failing path groups and their causes (``make
+  path-causes``), each round's slack by corner (``make grade-figures``),
+  leakage by corner (``make grade-leakage``) and the picture of the changed
+  cells (``make grade-picture``, doc/images/grade_changes.png).
+
+No RTL, testbench, constraint, layout script of the base flow, ECO script
+of the 1.0 GHz revision or sign-off configuration of the revisions changed.
+The rebuilt layouts and netlists of both revisions keep the digests of
+release 1.0.
+
+7.3 Listed misses
+-----------------
+
+The misses of section 4 stand, with the same coverage and mutant figures.
+The grade has 13.0 ps of setup slack at SS, and its lane pipeline loses 12
+to 30 ps a stage to the clock derate below the leaf buffers, which no round
+recovers (runs/paths.rst, section 5). Nothing is pending in any of the three
+configurations.
