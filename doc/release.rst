@@ -153,9 +153,10 @@ same uncovered arm.
 7 Release 1.1
 =============
 
-Release 1.1 is the commit whose README states it (tag v1.1). It adds the
-1.1 GHz grade of the frozen netlist, signed off in run F10 and in the
-clean-clone run F11, and delivers the base and ECO revisions of release 1.0
+Release 1.1 is commit 58e16e8 (tag v1.1), whose README states it. It adds
+the 1.1 GHz grade of the frozen netlist, signed off in run F10 and in the
+clean-clone run F11, with ``signoff run --release`` passing for all three
+configurations (F12), and delivers the base and ECO revisions of release 1.0
 unchanged.
 
 7.1 The 1.1 GHz grade

@@ -42,6 +42,7 @@ G1     ECO round   -68.9 (1.1 GHz)  -6,539       +6.1       \-          0       
 G2     ECO round   +9.5 (1.1 GHz)   0            +6.1       \-          0         53.6   grade round 2: 661 cells swapped or sized
 F10    sign-off    +13.0 (1.1 GHz)  0            +5.4       0           0         53.6   SIGNOFF PASS, 1.1 GHz grade on G2
 F11    sign-off    +13.0 (1.1 GHz)  0            +5.2       0           0         53.6   make signoff, clean clone, all three
+F12    sign-off    +13.0 (1.1 GHz)  0            +5.2       0           0         53.6   release 1.1, --release, all three
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -49,7 +50,7 @@ at the ECO period of 1.000 ns, from the layout's own timer after extraction.
 The grade's rounds G1 and G2 give the layout's timer at 0.909 ns on their own
 parasitics, and F10 times the grade at 0.909 ns. F11 gives the grade's setup
 slack and the worst hold slack of the three designs, whose other figures
-equal those of F9 and F10.
+equal those of F9 and F10, and so does F12.
 The sign-off runs F1 to F5 time the base period, at every corner in both
 modes, and give the worst setup slack at SS and hold slack at FF; F5E times
 the ECO revision at 1.000 ns. From R5 on, the layout's timer aims at the
@@ -70,7 +71,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F11: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F12: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7

@@ -438,3 +438,18 @@ layout digests of both revisions against release 1.0::
 
     PASS  eco_change: 2 rounds against build/flow/6_final.def
     PASS layout digest: 6 files equal to runs/release-1.0.digest
+
+16 Run F12: release 1.1
+=======================
+
+F12 is ``signoff run --release`` on the three configurations in the
+project's checkout at commit 58e16e8 (tag v1.1), which states release 1.1
+and changes only documents against commit 748a39d. It ran on the layouts
+that F10 and F11 signed off, with the lock check applying, and took 31 min::
+
+    SIGNOFF PASS weidenbach_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was pending in any configuration, and the figures are those of F9
+and F10. Commit 58e16e8 is therefore release 1.1.
