@@ -237,3 +237,56 @@ A synchronizer's first stage (a flop whose D comes from a reset pin or from a
 flop on the other clock) never ends a chain. scan_in[i] drives the first SI
 and the last QN drives scan_out[i]. scan_en reaches every SE pin through a
 buffer tree built by the repair steps.
+
+8 Spare cells
+=============
+
+The tapeout database carries spare cells, so that a fix found after the base
+layers are released can be made in the metal and via layers alone. The spares
+are placed by a stage of their own on the routed base, on free sites only, and
+no cell of the signed-off layout moves, changes master or goes. The 1.0 GHz
+revision and the 1.1 GHz grade start from that database, so all three designs
+carry the same spares at the same places.
+
+A module is a fixed mix of the small cells that a fix in this block would
+need, in RVT, the flavour of most of the logic. The table gives the cells of
+one module and the fix that each would serve.
+
+=========  ===================  =====  ==================================================
+Kind       Master               Count  Fix it serves
+=========  ===================  =====  ==================================================
+Inverter   INVx1_ASAP7_75t_R    1      polarity of a decoder rule or a status bit
+Inverter   INVx2_ASAP7_75t_R    1      polarity on a net with a wider fan-out
+Buffer     BUFx2_ASAP7_75t_R    1      a delay or a split load on a mended net
+NAND2      NAND2x1_ASAP7_75t_R  1      an extra condition on a flush unit control term
+NOR2       NOR2x1_ASAP7_75t_R   1      an extra condition on a stall or ready term
+AOI22      AOI22x1_ASAP7_75t_R  1      a two-way select in a lane's action select
+OAI22      OAI22x1_ASAP7_75t_R  1      a masked term in an overprint rule of the decoder
+XOR2       XOR2x1_ASAP7_75t_R   1      a compare or a conditional inversion in the register block
+XNOR2      XNOR2x1_ASAP7_75t_R  1      an equality term in the flush unit's tile counter
+Flop       DFFHQNx1_ASAP7_75t_R 1      a state bit of the flush unit or a register bit
+Tie        TIELOx1_ASAP7_75t_R  2      the tie-off of the module's own inputs
+=========  ===================  =====  ==================================================
+
+The modules lie on a regular grid of 17 um east-west and 19 um north-south,
+whose first point is at (12.66, 12.66) um. A point inside the keep-out, a
+macro or its halo, or within 1.5 um of them, gets no module. On the routed
+base this gives 57 modules, so 570 spare cells against the 29,490 standard
+cells of the logic (fill, taps and tie cells left out), or 1.93 %. Spares are
+counted apart from the 53 % utilization, as the hold cells are. The pitches
+and the origin were chosen on the routed base so that grid columns fall into
+both table channels, the shared plane channel and the east strip.
+
+Each cell of a module is placed on the free site nearest to its grid point,
+the largest cells first, and no farther than 6 um from it. A module counts as
+complete when all its cells are placed. The plan holds every standard cell of
+the logic within 16 um of the centre of the nearest complete module, and 95 %
+of them within 12 um. The grid points alone give 14.05 um and 10.88 um on the
+routed base.
+
+Every input of a spare is tied low through one of the two tie cells of its
+module, and every output is left open. The flop's clock and data are tied
+low as well, so no spare is part of a scan chain or a clock net. Spares and
+their tie cells are named spare_*, are fixed in place and are marked
+dont_touch, so that the timing rounds neither move nor size them. A fix
+disconnects a spare's inputs from its tie net and joins them to the logic.
