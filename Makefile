@@ -156,25 +156,52 @@ endef
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
 	$(call merge_gds,$<,$@,merge_gds)
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spare modules go onto free sites of the routed base, and the result
+# is the base's tapeout database and the start of every timing round.
+.PHONY: spare
+SPARE_DIR   := build/spare
+SPARE_STEM  := $(SPARE_DIR)/weidenbach_cmp
+SPARE_FINAL := $(addprefix $(SPARE_STEM).,odb def v spef gds)
+
+spare: $(SPARE_FINAL)
+
+$(SPARE_DIR).sha256: $(FLOW_DIR)/6_final.def FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/spare.tcl flow/spare_settings.tcl $(LATE_FILES),$(LATE_SETTINGS))
+
+$(SPARE_STEM).odb: $(SPARE_DIR).sha256
+	$(call run_layout_as,flow/spare.tcl,spare,SPARE_DIR=$(SPARE_DIR) THREADS=$(LAYOUT_THREADS))
+
+$(SPARE_STEM).def $(SPARE_STEM).v $(SPARE_STEM).spef: $(SPARE_STEM).odb ;
+
+$(SPARE_STEM).gds: $(SPARE_STEM).odb scripts/merge_gds.py
+	$(call merge_gds,$(SPARE_STEM).def,$@,spare_gds)
+
 # One session per corner and mode, so that no corner's libraries stand in
-# for another's and each mode's constraints are read once
-CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shift,$(FLOW_DIR)/reports/clock_report_$(corner)_$(mode).txt))
+# for another's and each mode's constraints are read once, on the layout
+# of the base's tapeout database
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shift,$(SPARE_DIR)/reports/clock_report_$(corner)_$(mode).txt))
 
 clock-report: $(CLOCK_REPORTS)
-	cat $(CLOCK_REPORTS) | tee $(FLOW_DIR)/reports/clock_report.txt
+	cat $(CLOCK_REPORTS) | tee $(SPARE_DIR)/reports/clock_report.txt
 
-$(FLOW_DIR)/reports/clock_report_%.txt: $(FLOW_DIR)/6_final.def scripts/clock_report.tcl
+$(SPARE_DIR)/reports/clock_report_%.txt: $(SPARE_STEM).odb scripts/clock_report.tcl
 	$(call run_layout_as,scripts/clock_report.tcl,clock_report_$*,\
-	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)))
+	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)) \
+	  CLOCK_STEM=$(SPARE_STEM) CLOCK_DIR=$(SPARE_DIR)/reports)
 
 # ----------------------------------------------------------------------------
 # Final timing by mode, period and corner
 # ----------------------------------------------------------------------------
 
 # Each session reads one mode's constraints once, as sign-off does. The
-# runs are func_base (1.0417 ns), func_eco (1.000 ns) and shift.
+# runs are func_base (1.0417 ns), func_eco (1.000 ns) and shift, on the
+# base's tapeout database.
 .PHONY: timing
-TIMING_DIR     := $(FLOW_DIR)/timing
+TIMING_DIR     := $(SPARE_DIR)/timing
 TIMING_THREADS ?= 4
 TIMING_RUNS    := func_base func_eco shift
 TIMING_FILES   := $(foreach run,$(TIMING_RUNS),$(foreach corner,$(CLOCK_CORNERS),$(TIMING_DIR)/$(run)_$(corner).slack))
@@ -186,11 +213,11 @@ timing_period   = $(if $(filter func_eco,$(1)),1000,1041.7)
 
 timing: $(TIMING_DIR)/summary.rpt
 
-$(TIMING_DIR)/%.slack: $(FLOW_DIR)/6_final.def flow/timing.tcl $(LATE_FILES)
+$(TIMING_DIR)/%.slack: $(SPARE_STEM).odb flow/timing.tcl $(LATE_FILES)
 	$(call run_layout_as,flow/timing.tcl,timing_$*,\
 	  TIMING_MODE=$(if $(filter shift,$(call timing_label,$*)),shift,func) TIMING_CORNER=$(call timing_corner,$*) \
 	  TIMING_LABEL=$(call timing_label,$*) TIMING_DIR=$(TIMING_DIR) CORE_PERIOD=$(call timing_period,$(call timing_label,$*)) \
-	  TIMING_DB=$(FLOW_DIR)/6_final.odb TIMING_SPEF=$(FLOW_DIR)/6_final.spef)
+	  TIMING_DB=$(SPARE_STEM).odb TIMING_SPEF=$(SPARE_STEM).spef)
 
 $(TIMING_DIR)/summary.rpt: $(TIMING_FILES) scripts/correlate.py
 	python3 scripts/correlate.py --layout $(TIMING_DIR) --report $@
@@ -198,20 +225,22 @@ $(TIMING_DIR)/summary.rpt: $(TIMING_FILES) scripts/correlate.py
 # The layout's timer against the last sign-off run of each revision, worst
 # endpoints within 10 ps at SS setup and FF hold
 .PHONY: correlate
-correlate: timing eco-timing grade-timing
+correlate: timing eco-timing grade-timing metal-timing
 	python3 scripts/correlate.py --layout $(TIMING_DIR) --runs func_base shift \
 	  --signoff build/signoff/weidenbach_cmp --report $(TIMING_DIR)/correlation.rst
 	python3 scripts/correlate.py --layout $(ECO_DIR)/timing --runs func_eco shift \
 	  --signoff build/signoff/weidenbach_cmp_eco --report $(ECO_DIR)/timing/correlation.rst
 	python3 scripts/correlate.py --layout $(GRADE_DIR)/timing --runs func_grade shift \
 	  --signoff build/signoff/weidenbach_cmp_1100 --report $(GRADE_DIR)/timing/correlation.rst
+	python3 scripts/correlate.py --layout $(METAL_DIR)/timing --runs func_eco shift \
+	  --signoff build/signoff/weidenbach_cmp_metal --report $(METAL_DIR)/timing/correlation.rst
 
 # Worst path of each path group at SS, timed by the open timer on sign-off's
 # parasitics: the layout's timer reads some complex-gate arcs up to 15 ps
 # slower, and the record gives sign-off's figures.
 .PHONY: path-groups
-path-groups: $(FLOW_DIR)/6_final.def
-	$(foreach period,1041.7 1000,FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PATH_DEF=$(FLOW_DIR)/6_final.def \
+path-groups: $(SPARE_STEM).def
+	$(foreach period,1041.7 1000,FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PATH_DEF=$(SPARE_STEM).def \
 	  PATH_SPEF=build/signoff/weidenbach_cmp/parasitics/SS.spef CORE_PERIOD=$(period) \
 	  PATH_REPORT=$(FLOW_DIR)/reports/path_groups_$(period).txt \
 	  openroad -exit -no_init scripts/path_groups.tcl > $(FLOW_DIR)/logs/path_groups_$(period).log 2>&1 \
@@ -241,7 +270,7 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py
 
 # The same targets on the final layout, utilization aside
-check-final: $(FLOW_DIR)/6_final.def
+check-final: $(SPARE_STEM).def
 	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --routed --def $<
 
 $(EQUIVALENCE_DIR).sha256: $(FLOW_DIR)/3_place.def FORCE
@@ -286,13 +315,13 @@ coverage:
 .PHONY: scan-shift xprop
 
 DFT_DIR      := build/dft
-SCAN_NETLIST := $(FLOW_DIR)/6_final.v
+SCAN_NETLIST := $(SPARE_STEM).v
 CELL_LIBERTY := $(filter-out %/fakeregfile_128x64.lib %/fakeram_256x128.lib,$(EQUIVALENCE_LIBS))
 
 scan-shift: $(DFT_DIR)/scan_shift.passed
 xprop: $(DFT_DIR)/xprop.passed
 
-$(DFT_DIR)/scan_shift.sha256: $(FLOW_DIR)/6_final.def FORCE
+$(DFT_DIR)/scan_shift.sha256: $(SPARE_STEM).odb FORCE
 	$(call stamp,$(SCAN_NETLIST) $(wildcard tests/scan/*.*) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x128.sv tools/tools.mk,$(SIMULATION_VERSION))
 
 $(DFT_DIR)/scan_shift.passed: $(DFT_DIR)/scan_shift.sha256
@@ -347,8 +376,8 @@ ci: bench mutants coverage bound-checks eco-change-cases synth place check-place
 # ECO revision at 1.0 GHz
 # ----------------------------------------------------------------------------
 
-# Each round starts from the one before it, round 1 from the frozen base
-# layout, and the last round is the revision's final layout.
+# Each round starts from the one before it, round 1 from the base's spare
+# database, and the last round is the revision's final layout.
 .PHONY: eco eco-equivalence eco-change eco-timing
 ECO_DIR        := build/eco
 ECO_ROUNDS     := 1
@@ -356,8 +385,8 @@ ECO_LAST       := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
 ECO_FILES      := eco/repair.tcl eco/settings.tcl
 ECO_SIGNOFF    := signoff/weidenbach_cmp_eco.toml
 
-eco_start_db    = $(if $(filter 1,$(1)),$(FLOW_DIR)/6_final.odb,$(ECO_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp.odb)
-eco_start_spef  = $(if $(filter 1,$(1)),$(FLOW_DIR)/6_final.spef,$(ECO_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp.spef)
+eco_start_db    = $(if $(filter 1,$(1)),$(SPARE_STEM).odb,$(ECO_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp.odb)
+eco_start_spef  = $(if $(filter 1,$(1)),$(SPARE_STEM).spef,$(ECO_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp.spef)
 
 define eco_round_rule
 $(ECO_DIR)/round$(1).sha256: $(call eco_start_db,$(1)) FORCE
@@ -380,9 +409,10 @@ $(ECO_DIR)/final/weidenbach_cmp.%: $(ECO_LAST)/weidenbach_cmp.%
 	mkdir -p $(@D)
 	cp $< $@
 
-# Every round against the frozen netlist, with the scan chains in both
-$(ECO_DIR)/round%/proved: $(ECO_DIR)/round%/weidenbach_cmp.odb $(FLOW_DIR)/6_final.def tools/tools.mk
-	$(call run_netlist_equivalence,$(ECO_DIR)/round$*/equivalence,$(FLOW_DIR)/6_final.v,$(ECO_DIR)/round$*/weidenbach_cmp.v)
+# Every round against the spare database's netlist, with the scan chains
+# and the spares in both
+$(ECO_DIR)/round%/proved: $(ECO_DIR)/round%/weidenbach_cmp.odb $(SPARE_STEM).odb tools/tools.mk
+	$(call run_netlist_equivalence,$(ECO_DIR)/round$*/equivalence,$(SPARE_STEM).v,$(ECO_DIR)/round$*/weidenbach_cmp.v)
 	touch $@
 
 eco-equivalence: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round)/proved)
@@ -399,9 +429,9 @@ eco-change-cases:
 
 # Instances changed against the frozen layout, and the SLVT share
 eco-change: $(ECO_FINAL)
-	python3 scripts/eco_change.py --frozen $(FLOW_DIR)/6_final.def \
+	python3 scripts/eco_change.py --frozen $(SPARE_STEM).def \
 	  $(foreach round,$(ECO_ROUNDS),--round $(ECO_DIR)/round$(round)/weidenbach_cmp.def) \
-	  --max-share 4 --max-slvt 32 --report $(ECO_DIR)/eco_change.rst
+	  --spares spare_ --max-share 4 --max-slvt 32 --report $(ECO_DIR)/eco_change.rst
 
 # The revision's final layout in both modes at the sign-off corners
 ECO_TIMING_FILES := $(foreach run,func_eco shift,$(foreach corner,$(CLOCK_CORNERS),$(ECO_DIR)/timing/$(run)_$(corner).slack))
@@ -418,8 +448,8 @@ $(ECO_DIR)/timing/%.slack: $(ECO_DIR)/final/weidenbach_cmp.odb $(ECO_DIR)/final/
 # 1.1 GHz grade
 # ----------------------------------------------------------------------------
 
-# The grade's rounds run like the revision's, round 1 on the frozen base
-# layout, at the grade's period. Each round is a stage of its own, and the
+# The grade's rounds run like the revision's, round 1 on the base's spare
+# database, at the grade's period. Each round is a stage of its own, and the
 # last round is the grade's final layout.
 .PHONY: grade grade-equivalence grade-change grade-timing grade-scan-shift grade-xprop
 GRADE_DIR      := build/grade
@@ -429,7 +459,7 @@ GRADE_FILES    := eco/repair.tcl eco/settings.tcl eco/grade_settings.tcl eco/gra
 GRADE_SIGNOFF  := signoff/weidenbach_cmp_1100.toml
 GRADE_PERIOD   := 909
 
-grade_start     = $(if $(filter 1,$(1)),$(FLOW_DIR)/6_final,$(GRADE_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp)
+grade_start     = $(if $(filter 1,$(1)),$(SPARE_STEM),$(GRADE_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp)
 
 define grade_round_rule
 $(GRADE_DIR)/round$(1).sha256: $(call grade_start,$(1)).odb FORCE
@@ -452,9 +482,10 @@ $(GRADE_DIR)/final/weidenbach_cmp.%: $(GRADE_LAST)/weidenbach_cmp.%
 	mkdir -p $(@D)
 	cp $< $@
 
-# Every round against the frozen netlist, with the scan chains in both
-$(GRADE_DIR)/round%/proved: $(GRADE_DIR)/round%/weidenbach_cmp.odb $(FLOW_DIR)/6_final.def tools/tools.mk
-	$(call run_netlist_equivalence,$(GRADE_DIR)/round$*/equivalence,$(FLOW_DIR)/6_final.v,$(GRADE_DIR)/round$*/weidenbach_cmp.v)
+# Every round against the spare database's netlist, with the scan chains
+# and the spares in both
+$(GRADE_DIR)/round%/proved: $(GRADE_DIR)/round%/weidenbach_cmp.odb $(SPARE_STEM).odb tools/tools.mk
+	$(call run_netlist_equivalence,$(GRADE_DIR)/round$*/equivalence,$(SPARE_STEM).v,$(GRADE_DIR)/round$*/weidenbach_cmp.v)
 	touch $@
 
 grade-equivalence: $(foreach round,$(GRADE_ROUNDS),$(GRADE_DIR)/round$(round)/proved)
@@ -469,9 +500,9 @@ grade-xprop: $(GRADE_FINAL)
 # Instances changed against the frozen layout, and the SLVT share, within
 # the grade's budget of 25 %
 grade-change: $(GRADE_FINAL)
-	python3 scripts/eco_change.py --frozen $(FLOW_DIR)/6_final.def \
+	python3 scripts/eco_change.py --frozen $(SPARE_STEM).def \
 	  $(foreach round,$(GRADE_ROUNDS),--round $(GRADE_DIR)/round$(round)/weidenbach_cmp.def) \
-	  --max-share 25 --max-slvt 32 --report $(GRADE_DIR)/eco_change.rst --list $(GRADE_DIR)/changed.txt
+	  --spares spare_ --max-share 25 --max-slvt 32 --report $(GRADE_DIR)/eco_change.rst --list $(GRADE_DIR)/changed.txt
 
 # The README's picture of the grade, its changed cells marked by kind
 .PHONY: grade-picture
@@ -511,10 +542,10 @@ GRADE_FIGURES := $(GRADE_DIR)/reports/figures_base.txt $(foreach round,$(GRADE_R
 grade-figures: $(GRADE_FIGURES)
 	tail -n +1 $(GRADE_FIGURES)
 
-$(GRADE_DIR)/reports/figures_base.txt: $(FLOW_DIR)/6_final.def scripts/round_figures.tcl
+$(GRADE_DIR)/reports/figures_base.txt: $(SPARE_STEM).odb scripts/round_figures.tcl
 	mkdir -p $(@D)
 	$(call run_layout_as,scripts/round_figures.tcl,grade_figures_base,\
-	  ROUND_DB=$(FLOW_DIR)/6_final.odb ROUND_SPEF=$(FLOW_DIR)/6_final.spef CORE_PERIOD=$(GRADE_PERIOD) ROUND_REPORT=$@)
+	  ROUND_DB=$(SPARE_STEM).odb ROUND_SPEF=$(SPARE_STEM).spef CORE_PERIOD=$(GRADE_PERIOD) ROUND_REPORT=$@)
 
 $(GRADE_DIR)/reports/figures_round%.txt: $(GRADE_DIR)/round%/weidenbach_cmp.odb scripts/round_figures.tcl
 	mkdir -p $(@D)
@@ -543,7 +574,7 @@ $(GRADE_DIR)/reports/leakage_%.txt: $(ECO_FINAL) $(GRADE_FINAL) scripts/leakage.
 path-causes:
 	mkdir -p $(GRADE_DIR)/reports
 	$(call run_layout_as,scripts/path_causes.tcl,path_causes_base,\
-	  PATH_DB=$(FLOW_DIR)/6_final.odb PATH_SPEF=build/signoff/weidenbach_cmp/parasitics/SS.spef \
+	  PATH_DB=$(SPARE_STEM).odb PATH_SPEF=build/signoff/weidenbach_cmp/parasitics/SS.spef \
 	  PATH_CORNER=SS PATH_SIDE=max PATH_SLACK=0 CORE_PERIOD=$(GRADE_PERIOD) \
 	  PATH_REPORT=$(GRADE_DIR)/reports/path_causes_base.txt)
 	$(call run_layout_as,scripts/path_causes.tcl,path_causes_grade,\
@@ -552,19 +583,152 @@ path-causes:
 	  PATH_REPORT=$(GRADE_DIR)/reports/path_causes_grade.txt)
 
 # ----------------------------------------------------------------------------
+# Metal-only revision
+# ----------------------------------------------------------------------------
+
+# The metal rounds start from the 1.0 GHz revision's final layout and change
+# wires and vias only. Round 1 is the qualification patch, a spare inverter
+# pair taken into one net.
+.PHONY: metal metal-equivalence metal-scan-shift metal-timing metal-clock-report metal-frozen-case metal-wires
+METAL_DIR      := build/metal
+METAL_ROUNDS   := 1
+METAL_LAST     := $(METAL_DIR)/round$(lastword $(METAL_ROUNDS))
+METAL_FILES    := eco/metal_settings.tcl
+METAL_SIGNOFF  := signoff/weidenbach_cmp_metal.toml
+METAL_USED     := spare_m53_inv1 spare_m53_inv2
+
+metal_start     = $(if $(filter 1,$(1)),$(ECO_DIR)/final/weidenbach_cmp,$(METAL_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp)
+
+define metal_round_rule
+$(METAL_DIR)/round$(1).sha256: $(call metal_start,$(1)).odb $(call metal_start,$(1)).spef FORCE
+	$$(call stamp,$(call metal_start,$(1)).odb $(call metal_start,$(1)).spef eco/metal_round$(1).tcl $(METAL_FILES) $(LATE_FILES),$(LATE_SETTINGS))
+
+$(METAL_DIR)/round$(1)/weidenbach_cmp.odb: $(METAL_DIR)/round$(1).sha256
+	$$(call run_layout_as,eco/metal_round$(1).tcl,metal_round$(1),\
+	  ECO_START_DB=$(call metal_start,$(1)).odb ECO_START_SPEF=$(call metal_start,$(1)).spef ECO_DIR=$(METAL_DIR)/round$(1))
+
+$(METAL_DIR)/round$(1)/weidenbach_cmp.def $(METAL_DIR)/round$(1)/weidenbach_cmp.v \
+$(METAL_DIR)/round$(1)/weidenbach_cmp.spef: $(METAL_DIR)/round$(1)/weidenbach_cmp.odb ;
+
+$(METAL_DIR)/round$(1)/weidenbach_cmp.gds: $(METAL_DIR)/round$(1)/weidenbach_cmp.odb scripts/merge_gds.py
+	$$(call merge_gds,$(METAL_DIR)/round$(1)/weidenbach_cmp.def,$$@,metal_round$(1)_gds)
+endef
+$(foreach round,$(METAL_ROUNDS),$(eval $(call metal_round_rule,$(round))))
+
+METAL_FINAL := $(addprefix $(METAL_DIR)/final/weidenbach_cmp.,odb def v spef gds)
+
+metal: $(METAL_FINAL)
+
+$(METAL_DIR)/final/weidenbach_cmp.%: $(METAL_LAST)/weidenbach_cmp.%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Every round against the 1.0 GHz revision's netlist
+$(METAL_DIR)/round%/proved: $(METAL_DIR)/round%/weidenbach_cmp.odb $(ECO_FINAL) tools/tools.mk
+	$(call run_netlist_equivalence,$(METAL_DIR)/round$*/equivalence,$(ECO_DIR)/final/weidenbach_cmp.v,$(METAL_DIR)/round$*/weidenbach_cmp.v)
+	touch $@
+
+metal-equivalence: $(foreach round,$(METAL_ROUNDS),$(METAL_DIR)/round$(round)/proved)
+
+metal-scan-shift: $(METAL_FINAL)
+	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_DIR)/final/weidenbach_cmp.v DFT_DIR=$(METAL_DIR)/dft
+
+# Wires and vias that the rounds changed, by net and layer
+metal-wires: $(METAL_FINAL) scripts/wire_changes.py
+	python3 scripts/wire_changes.py --before $(ECO_DIR)/final/weidenbach_cmp.def \
+	  --after $(METAL_DIR)/final/weidenbach_cmp.def --report $(METAL_DIR)/wire_changes.txt
+
+METAL_TIMING_FILES := $(foreach run,func_eco shift,$(foreach corner,$(CLOCK_CORNERS),$(METAL_DIR)/timing/$(run)_$(corner).slack))
+
+metal-timing: $(METAL_TIMING_FILES)
+
+$(METAL_DIR)/timing/%.slack: $(METAL_DIR)/final/weidenbach_cmp.odb $(METAL_DIR)/final/weidenbach_cmp.spef flow/timing.tcl $(LATE_FILES)
+	$(call run_layout_as,flow/timing.tcl,metal_timing_$*,\
+	  TIMING_MODE=$(if $(filter shift,$(call timing_label,$*)),shift,func) TIMING_CORNER=$(call timing_corner,$*) \
+	  TIMING_LABEL=$(call timing_label,$*) TIMING_DIR=$(METAL_DIR)/timing CORE_PERIOD=1000 \
+	  TIMING_DB=$(METAL_DIR)/final/weidenbach_cmp.odb TIMING_SPEF=$(METAL_DIR)/final/weidenbach_cmp.spef)
+
+METAL_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shift,$(METAL_DIR)/reports/clock_report_$(corner)_$(mode).txt))
+
+metal-clock-report: $(METAL_CLOCK_REPORTS)
+	cat $(METAL_CLOCK_REPORTS) | tee $(METAL_DIR)/reports/clock_report.txt
+
+$(METAL_DIR)/reports/clock_report_%.txt: $(METAL_DIR)/final/weidenbach_cmp.odb scripts/clock_report.tcl
+	$(call run_layout_as,scripts/clock_report.tcl,metal_clock_report_$*,\
+	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)) CORE_PERIOD=1000 \
+	  CLOCK_STEM=$(METAL_DIR)/final/weidenbach_cmp CLOCK_DIR=$(METAL_DIR)/reports)
+
+# The frozen check must refuse a copy of round 1 that also removes a filler
+METAL_CASE_DIR := build/metal_case
+
+metal-frozen-case: $(ECO_FINAL)
+	$(call run_layout_as,eco/metal_case.tcl,metal_case,\
+	  ECO_START_DB=$(ECO_DIR)/final/weidenbach_cmp.odb ECO_START_SPEF=$(ECO_DIR)/final/weidenbach_cmp.spef \
+	  ECO_DIR=$(METAL_CASE_DIR))
+	$(call merge_gds,$(METAL_CASE_DIR)/weidenbach_cmp.def,$(METAL_CASE_DIR)/weidenbach_cmp.gds,metal_case_gds)
+	signoff run $(METAL_SIGNOFF) -D metal_dir=$(METAL_CASE_DIR) --only frozen --out build/signoff/metal_case \
+	  > $(METAL_CASE_DIR)/frozen.log 2>&1 && status=0 || status=$$?; cat $(METAL_CASE_DIR)/frozen.log; \
+	  if [ $$status -ne 0 ] && grep -q 'fail base_layers' $(METAL_CASE_DIR)/frozen.log; then \
+	    echo "PASS metal frozen case: the frozen check fails on base_layers"; \
+	  else echo "FAIL metal frozen case: the frozen check did not fail on base_layers"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Spare-cell checks
+# ----------------------------------------------------------------------------
+
+# Count, share and spread of the modules, nothing in the keep-out or a halo,
+# every free spare tied and unloaded, and no spare on a clock or scan net
+.PHONY: spare-check spare-check-cases spare-equivalence
+SPARE_LEFS       := $(filter-out %/asap7_tech_1x_201209.lef,$(GDS_LEFS))
+SPARE_CHECK_ARGS := $(foreach lef,$(SPARE_LEFS),--lef $(lef)) --settings flow/spare_settings.tcl \
+                    --min-share 1 --max-share 2 --max-distance 16 --max-p95 12
+
+# $(1): DEF, $(2): folder of the report and the spare list, $(3): used spares
+define check_spares
+	mkdir -p $(2)
+	python3 scripts/check_spares.py --def $(1) $(SPARE_CHECK_ARGS) $(foreach name,$(3),--used $(name)) \
+	  --report $(2)/spare_check.txt --list $(2)/spares.txt
+endef
+
+spare-check: $(SPARE_FINAL) $(ECO_FINAL) $(GRADE_FINAL) $(METAL_FINAL)
+	$(call check_spares,$(SPARE_STEM).def,$(SPARE_DIR)/check)
+	$(call check_spares,$(ECO_DIR)/final/weidenbach_cmp.def,$(ECO_DIR)/check)
+	$(call check_spares,$(GRADE_DIR)/final/weidenbach_cmp.def,$(GRADE_DIR)/check)
+	$(call check_spares,$(METAL_DIR)/final/weidenbach_cmp.def,$(METAL_DIR)/check,$(METAL_USED))
+
+# The check passes the spare layout and fails a spare in the keep-out and
+# a spare input left open
+spare-check-cases: $(SPARE_FINAL)
+	python3 tests/cases/check_spares.py $(SPARE_STEM).def -- $(SPARE_CHECK_ARGS)
+
+# The base's spare netlist against the signed-off one: only the spares differ
+$(SPARE_DIR)/proved: $(SPARE_FINAL) tools/tools.mk
+	$(call run_netlist_equivalence,$(SPARE_DIR)/equivalence,$(FLOW_DIR)/6_final.v,$(SPARE_STEM).v)
+	touch $@
+
+spare-equivalence: $(SPARE_DIR)/proved
+
+# The README's picture of the spare modules and the metal patch's nets
+.PHONY: spare-picture
+spare-picture: spare-check metal-wires
+	python3 scripts/render_spares.py --def $(METAL_DIR)/final/weidenbach_cmp.def \
+	  $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+	  --spares $(METAL_DIR)/check/spares.txt --nets $(METAL_DIR)/wire_changes.txt --output doc/images/spares.png
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 VIEW_CORNERS := SS TT FF
 HANDOFF_DIR  := build/handoff
 
-.PHONY: views handoff handoff-base handoff-eco handoff-grade
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/weidenbach_cmp_$(corner).lib)
+.PHONY: views handoff handoff-base handoff-eco handoff-grade handoff-metal
+views: $(foreach corner,$(VIEW_CORNERS),$(SPARE_DIR)/views/weidenbach_cmp_$(corner).lib)
 
 # One session a corner, so that each view holds its own corner's delays
-$(FLOW_DIR)/views/weidenbach_cmp_%.lib: $(FLOW_DIR)/6_final.def flow/views.tcl
+$(SPARE_DIR)/views/weidenbach_cmp_%.lib: $(SPARE_STEM).odb flow/views.tcl
 	$(call run_layout_as,flow/views.tcl,views_$*,\
-	  VIEW_CORNER=$* VIEW_DB=$(FLOW_DIR)/6_final.odb VIEW_SPEF=$(FLOW_DIR)/6_final.spef VIEW_DIR=$(FLOW_DIR)/views)
+	  VIEW_CORNER=$* VIEW_DB=$(SPARE_STEM).odb VIEW_SPEF=$(SPARE_STEM).spef VIEW_DIR=$(SPARE_DIR)/views)
 
 $(ECO_DIR)/views/weidenbach_cmp_%.lib: $(ECO_DIR)/final/weidenbach_cmp.odb flow/views.tcl
 	$(call run_layout_as,flow/views.tcl,eco_views_$*,\
@@ -594,60 +758,92 @@ define handoff_set
 	cp $(4)/shift.sdc $(1)/weidenbach_cmp_shift.sdc
 endef
 
-handoff: handoff-base handoff-eco handoff-grade
+handoff: handoff-base handoff-eco handoff-grade handoff-metal
 
-handoff-base: views gds timing
-	$(call handoff_set,$(HANDOFF_DIR)/base,$(FLOW_DIR)/6_final,$(FLOW_DIR)/views,$(TIMING_DIR),func_base)
-	cp $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/base/weidenbach_cmp.odb
+handoff-base: views spare timing spare-check
+	$(call handoff_set,$(HANDOFF_DIR)/base,$(SPARE_STEM),$(SPARE_DIR)/views,$(TIMING_DIR),func_base)
+	cp $(SPARE_STEM).odb $(HANDOFF_DIR)/base/weidenbach_cmp.odb
+	cp $(SPARE_DIR)/check/spares.txt $(SPARE_DIR)/check/spare_check.txt $(HANDOFF_DIR)/base/
 
-handoff-eco: $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/weidenbach_cmp_$(corner).lib) eco eco-timing eco-change
+handoff-eco: $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/weidenbach_cmp_$(corner).lib) eco eco-timing eco-change spare-check
 	$(call handoff_set,$(HANDOFF_DIR)/eco,$(ECO_DIR)/final/weidenbach_cmp,$(ECO_DIR)/views,$(ECO_DIR)/timing,func_eco)
 	cp $(ECO_DIR)/final/weidenbach_cmp.odb $(HANDOFF_DIR)/eco/weidenbach_cmp.odb
+	cp $(ECO_DIR)/check/spares.txt $(ECO_DIR)/check/spare_check.txt $(HANDOFF_DIR)/eco/
 	mkdir -p $(HANDOFF_DIR)/eco/rounds
 	cp eco/round*.tcl eco/repair.tcl eco/settings.tcl $(ECO_DIR)/eco_change.rst $(HANDOFF_DIR)/eco/rounds/
 	$(foreach round,$(ECO_ROUNDS),cp $(ECO_DIR)/round$(round)/before.rpt $(HANDOFF_DIR)/eco/rounds/round$(round)_before.rpt; \
 	  cp $(ECO_DIR)/round$(round)/after.rpt $(HANDOFF_DIR)/eco/rounds/round$(round)_after.rpt; \
 	  cp $(ECO_DIR)/round$(round)/changes.rpt $(HANDOFF_DIR)/eco/rounds/round$(round)_changes.rpt;)
 
-handoff-grade: $(foreach corner,$(VIEW_CORNERS),$(GRADE_DIR)/views/weidenbach_cmp_$(corner).lib) grade grade-timing grade-change
+handoff-grade: $(foreach corner,$(VIEW_CORNERS),$(GRADE_DIR)/views/weidenbach_cmp_$(corner).lib) grade grade-timing grade-change spare-check
 	$(call handoff_set,$(HANDOFF_DIR)/grade,$(GRADE_DIR)/final/weidenbach_cmp,$(GRADE_DIR)/views,$(GRADE_DIR)/timing,func_grade)
 	cp $(GRADE_DIR)/final/weidenbach_cmp.odb $(HANDOFF_DIR)/grade/weidenbach_cmp.odb
+	cp $(GRADE_DIR)/check/spares.txt $(GRADE_DIR)/check/spare_check.txt $(HANDOFF_DIR)/grade/
 	mkdir -p $(HANDOFF_DIR)/grade/rounds
 	cp eco/grade_*.tcl eco/repair.tcl eco/settings.tcl $(GRADE_DIR)/eco_change.rst $(HANDOFF_DIR)/grade/rounds/
 	$(foreach round,$(GRADE_ROUNDS),cp $(GRADE_DIR)/round$(round)/before.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_before.rpt; \
 	  cp $(GRADE_DIR)/round$(round)/after.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_after.rpt; \
 	  cp $(GRADE_DIR)/round$(round)/changes.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_changes.rpt;)
 
+$(METAL_DIR)/views/weidenbach_cmp_%.lib: $(METAL_DIR)/final/weidenbach_cmp.odb flow/views.tcl
+	$(call run_layout_as,flow/views.tcl,metal_views_$*,\
+	  VIEW_CORNER=$* VIEW_DB=$(METAL_DIR)/final/weidenbach_cmp.odb VIEW_SPEF=$(METAL_DIR)/final/weidenbach_cmp.spef \
+	  VIEW_DIR=$(METAL_DIR)/views CORE_PERIOD=1000)
+
+handoff-metal: $(foreach corner,$(VIEW_CORNERS),$(METAL_DIR)/views/weidenbach_cmp_$(corner).lib) metal metal-timing metal-wires spare-check
+	$(call handoff_set,$(HANDOFF_DIR)/metal,$(METAL_DIR)/final/weidenbach_cmp,$(METAL_DIR)/views,$(METAL_DIR)/timing,func_eco)
+	cp $(METAL_DIR)/final/weidenbach_cmp.odb $(HANDOFF_DIR)/metal/weidenbach_cmp.odb
+	cp $(METAL_DIR)/check/spares.txt $(METAL_DIR)/check/spare_check.txt $(HANDOFF_DIR)/metal/
+	mkdir -p $(HANDOFF_DIR)/metal/rounds
+	cp eco/metal_round*.tcl eco/metal_settings.tcl $(METAL_DIR)/wire_changes.txt $(HANDOFF_DIR)/metal/rounds/
+	$(foreach round,$(METAL_ROUNDS),cp $(METAL_DIR)/round$(round)/figures.rpt $(HANDOFF_DIR)/metal/rounds/round$(round)_figures.rpt;)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off command, then the project's own checks of what it does
-# not measure: scan shift on the final netlist, unknowns after reset, clock
-# slew and skew per corner, and the floorplan, keep-out and SLVT targets.
-.PHONY: signoff signoff-base signoff-eco
-signoff: final gds eco grade
+# The whole sign-off command on the four designs, then the project's own
+# checks of what it does not measure: scan shift on the final netlists,
+# unknowns after reset, clock slew and skew per corner, the floorplan,
+# keep-out and SLVT targets, the spare cells, the round proofs and the
+# layout digests.
+.PHONY: signoff
+signoff: final gds spare eco grade metal
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF)
 	signoff run $(GRADE_SIGNOFF)
+	signoff run $(METAL_SIGNOFF)
 	$(MAKE) clock-report scan-shift xprop bound-checks check-floorplan check-final
+	$(MAKE) spare-equivalence spare-check spare-check-cases
 	$(MAKE) eco-equivalence eco-change eco-scan-shift correlate layout-digest
 	$(MAKE) grade-clock-report grade-equivalence grade-change grade-scan-shift grade-xprop grade-check-final
+	$(MAKE) metal-clock-report metal-equivalence metal-scan-shift metal-wires metal-frozen-case
 
 # The floorplan targets on the grade's final layout
 .PHONY: grade-check-final
 grade-check-final: $(GRADE_DIR)/final/weidenbach_cmp.def
 	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --routed --def $<
 
-# The layouts and netlists of both revisions against the digests of
-# release 1.0 (runs/release-1.0.digest), since later releases change the
-# testbench only; a GDS is compared with its time stamps set to zero
-LAYOUT_FILES := base.def=$(FLOW_DIR)/6_final.def base.gds=$(FLOW_DIR)/6_final.gds base.v=$(FLOW_DIR)/6_final.v \
-  eco.def=$(ECO_DIR)/final/weidenbach_cmp.def eco.gds=$(ECO_DIR)/final/weidenbach_cmp.gds \
-  eco.v=$(ECO_DIR)/final/weidenbach_cmp.v
-.PHONY: layout-digest
+# The layouts and netlists of the four designs, and of the frozen base that
+# the spare stage starts from, against the digests of release 1.2
+# (runs/release-1.2.digest); a GDS is compared with its time stamps set to
+# zero. Release 1.0's digests stay in runs/release-1.0.digest as its record.
+design_stem   = $(if $(filter base,$(1)),$(SPARE_STEM),build/$(1)/final/weidenbach_cmp)
+LAYOUT_FILES := frozen.def=$(FLOW_DIR)/6_final.def frozen.gds=$(FLOW_DIR)/6_final.gds frozen.v=$(FLOW_DIR)/6_final.v \
+  $(foreach design,base eco grade metal,$(foreach kind,def gds v,$(design).$(kind)=$(call design_stem,$(design)).$(kind)))
+LAYOUT_DIGEST := runs/release-1.2.digest
+
+.PHONY: layout-digest layout-digest-file
 layout-digest:
-	python3 scripts/layout_digest.py $(LAYOUT_FILES) --compare runs/release-1.0.digest
+	python3 scripts/layout_digest.py $(LAYOUT_FILES) --compare $(LAYOUT_DIGEST)
+
+# Writes the digest file from the layouts just built
+layout-digest-file:
+	{ echo "# Digests of the layouts and netlists of release 1.2, written by scripts/layout_digest.py"; \
+	  echo "# (make layout-digest-file) from a clean-clone build; GDS digests are taken with the"; \
+	  echo "# stream's time stamps set to zero. frozen.* is the base before the spare stage."; \
+	  python3 scripts/layout_digest.py $(LAYOUT_FILES); } > $(LAYOUT_DIGEST).new
+	mv $(LAYOUT_DIGEST).new $(LAYOUT_DIGEST)
 
 versions:
 	$(TOOL_VERSIONS)

@@ -252,21 +252,21 @@ A module is a fixed mix of the small cells that a fix in this block would
 need, in RVT, the flavour of most of the logic. The table gives the cells of
 one module and the fix that each would serve.
 
-=========  ===================  =====  ==================================================
-Kind       Master               Count  Fix it serves
-=========  ===================  =====  ==================================================
-Inverter   INVx1_ASAP7_75t_R    1      polarity of a decoder rule or a status bit
-Inverter   INVx2_ASAP7_75t_R    1      polarity on a net with a wider fan-out
-Buffer     BUFx2_ASAP7_75t_R    1      a delay or a split load on a mended net
-NAND2      NAND2x1_ASAP7_75t_R  1      an extra condition on a flush unit control term
-NOR2       NOR2x1_ASAP7_75t_R   1      an extra condition on a stall or ready term
-AOI22      AOI22x1_ASAP7_75t_R  1      a two-way select in a lane's action select
-OAI22      OAI22x1_ASAP7_75t_R  1      a masked term in an overprint rule of the decoder
-XOR2       XOR2x1_ASAP7_75t_R   1      a compare or a conditional inversion in the register block
-XNOR2      XNOR2x1_ASAP7_75t_R  1      an equality term in the flush unit's tile counter
-Flop       DFFHQNx1_ASAP7_75t_R 1      a state bit of the flush unit or a register bit
-Tie        TIELOx1_ASAP7_75t_R  2      the tie-off of the module's own inputs
-=========  ===================  =====  ==================================================
+========  ====================  =====  ==========================================================
+Kind      Master                Count  Fix it serves
+========  ====================  =====  ==========================================================
+Inverter  INVx1_ASAP7_75t_R     1      polarity of a decoder rule or a status bit
+Inverter  INVx2_ASAP7_75t_R     1      polarity on a net with a wider fan-out
+Buffer    BUFx2_ASAP7_75t_R     1      a delay or a split load on a mended net
+NAND2     NAND2x1_ASAP7_75t_R   1      an extra condition on a flush unit control term
+NOR2      NOR2x1_ASAP7_75t_R    1      an extra condition on a stall or ready term
+AOI22     AOI22x1_ASAP7_75t_R   1      a two-way select in a lane's action select
+OAI22     OAI22x1_ASAP7_75t_R   1      a masked term in an overprint rule of the decoder
+XOR2      XOR2x1_ASAP7_75t_R    1      a compare or a conditional inversion in the register block
+XNOR2     XNOR2x1_ASAP7_75t_R   1      an equality term in the flush unit's tile counter
+Flop      DFFHQNx1_ASAP7_75t_R  1      a state bit of the flush unit or a register bit
+Tie       TIELOx1_ASAP7_75t_R   2      the tie-off of the module's own inputs
+========  ====================  =====  ==========================================================
 
 The modules lie on a regular grid of 17 um east-west and 19 um north-south,
 whose first point is at (12.66, 12.66) um. A point inside the keep-out, a

@@ -222,8 +222,19 @@ def change_row(label, against, changes, total):
     return [label, against] + [len(changes[kind]) for kind in KINDS] + [count, f"{share(count, total):.3f}"]
 
 
+def split_spares(components, prefix, path, reference=None):
+    """The counted instances without the spare cells, which must stay as they are."""
+    spares = {name: value for name, value in components.items() if name.startswith(prefix)}
+    if reference is not None and spares != reference:
+        moved = sorted(name for name in set(spares) | set(reference) if spares.get(name) != reference.get(name))
+        raise InputError(f"{path}: {len(moved)} spare entries differ from the frozen database, "
+                         f"such as {moved[0]}")
+    return {name: value for name, value in components.items() if not name.startswith(prefix)}, spares
+
+
 def measure(args):
-    frozen = read_components(args.frozen)
+    frozen, spares = split_spares(read_components(args.frozen), args.spares, args.frozen) \
+        if args.spares else (read_components(args.frozen), {})
     total = len(frozen)
     if total == 0:
         raise InputError(f"{args.frozen}: no counted instances")
@@ -234,6 +245,8 @@ def measure(args):
     previous = frozen
     for number, path in enumerate(args.round, start=1):
         design = read_components(path)
+        if args.spares:
+            design = split_spares(design, args.spares, path, spares)[0]
         if number > 1:
             rows.append(change_row(str(number), f"round {number - 1}", compare(previous, design), total))
         against_frozen = compare(frozen, design)
@@ -257,7 +270,10 @@ def measure(args):
 
     text = "\n".join([
         f"The frozen database contains {total} counted instances ({macros} macros and {total - macros} "
-        "standard cells, without fill, tap and decap cells). Each row compares the counted instances "
+        "standard cells, without fill, tap and decap cells"
+        + (f" and without its {len(spares)} spare and tie cells, which every round keeps as they are"
+           if args.spares else "")
+        + "). Each row compares the counted instances "
         "of a round with the previous round or with the frozen database. A Vt swap keeps the cell and "
         "its drive in another threshold voltage, and any other change of master counts as resized. "
         "Changed counts each instance once, whether it is added, removed, resized, Vt-swapped or "
@@ -284,6 +300,7 @@ def main():
     parser.add_argument("--max-slvt", type=float, required=True, help="limit on SLVT cells, percent")
     parser.add_argument("--report", required=True, help="reStructuredText report to write")
     parser.add_argument("--list", help="file of the changed instances, a kind and a name a line")
+    parser.add_argument("--spares", help="name prefix of spare cells, left out of the count and held unchanged")
     args = parser.parse_args()
 
     union = {}

@@ -15,8 +15,21 @@ core_period_ps = "1041.7"
 
 [files]
 synth = "build/synth/weidenbach_cmp.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+def   = "build/spare/weidenbach_cmp.def"
+gds   = "build/spare/weidenbach_cmp.gds"
+
+# ----------------------------------------------------------------------------
+# Spare stage
+# ----------------------------------------------------------------------------
+
+# The spare stage adds its modules on free sites of the routed base and
+# leaves every signed-off cell, the clock tree and the power mesh as it was
+[frozen]
+start  = "build/flow/6_final.def"
+keep   = ["placement", "logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["spare_*_dff"]
+reason = "the spare stage adds cells on free sites of the signed-off layout and moves, resizes or removes none; logic and clock_tree count each spare flop as an added register, though its clock and data are tied low and its output is open"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -22,9 +22,9 @@ gds   = "build/grade/final/weidenbach_cmp.gds"
 # Frozen base
 # ----------------------------------------------------------------------------
 
-# The grade's rounds start from the frozen base layout that make builds
+# The grade's rounds start from the base's spare database that make builds
 [frozen]
-start = "build/flow/6_final.def"
+start = "build/spare/weidenbach_cmp.def"
 
 # ----------------------------------------------------------------------------
 # Power
