@@ -567,6 +567,21 @@ $(GRADE_DIR)/reports/leakage_%.txt: $(ECO_FINAL) $(GRADE_FINAL) scripts/leakage.
 	  LEAK_SPEF=build/$(firstword $(subst _, ,$*))/final/weidenbach_cmp.spef \
 	  LEAK_CORNER=$(lastword $(subst _, ,$*)) CORE_PERIOD=$(GRADE_PERIOD) LEAK_REPORT=$@)
 
+# Leakage of the four designs at SS and TT, for the release record
+.PHONY: leakage
+LEAKAGE_DIR   := build/leakage
+LEAKAGE_FILES := $(foreach design,base eco grade metal,$(foreach corner,SS TT,$(LEAKAGE_DIR)/leakage_$(design)_$(corner).txt))
+
+leakage: $(LEAKAGE_FILES)
+	cat $(LEAKAGE_FILES)
+
+$(LEAKAGE_DIR)/leakage_%.txt: $(SPARE_FINAL) $(ECO_FINAL) $(GRADE_FINAL) $(METAL_FINAL) scripts/leakage.tcl
+	mkdir -p $(@D)
+	$(call run_layout_as,scripts/leakage.tcl,leakage_$*,\
+	  LEAK_DB=$(call design_stem,$(firstword $(subst _, ,$*))).odb \
+	  LEAK_SPEF=$(call design_stem,$(firstword $(subst _, ,$*))).spef \
+	  LEAK_CORNER=$(lastword $(subst _, ,$*)) LEAK_REPORT=$@)
+
 # What limits each failing path group at SS, on a database and sign-off's
 # parasitics: the frozen base at the grade's period before round 1, and
 # the grade's final layout after its sign-off run
@@ -840,8 +855,9 @@ layout-digest:
 # Writes the digest file from the layouts just built
 layout-digest-file:
 	{ echo "# Digests of the layouts and netlists of release 1.2, written by scripts/layout_digest.py"; \
-	  echo "# (make layout-digest-file) from a clean-clone build; GDS digests are taken with the"; \
-	  echo "# stream's time stamps set to zero. frozen.* is the base before the spare stage."; \
+	  echo "# (make layout-digest-file) from the layouts that the release's sign-off runs judged;"; \
+	  echo "# GDS digests are taken with the stream's time stamps set to zero. frozen.* is the base"; \
+	  echo "# before the spare stage, equal to base.* of release 1.0."; \
 	  python3 scripts/layout_digest.py $(LAYOUT_FILES); } > $(LAYOUT_DIGEST).new
 	mv $(LAYOUT_DIGEST).new $(LAYOUT_DIGEST)
 

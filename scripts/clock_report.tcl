@@ -75,11 +75,18 @@ set header [format "%-6s %-6s %-9s %-9s %6s %9s %9s %8s %8s  %s" \
 puts $table $header
 puts $header
 
+# A spare flop's clock is tied low until a fix takes it into the tree
+source flow/spare_settings.tcl
 set failures 0
+set spares   0
 set arrivals {}
 set worst    {}
 foreach pin [clock_pins] {
   set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 && [string match ${spare_prefix}_* [get_full_name [$pin instance]]]} {
+    incr spares
+    continue
+  }
   if {[llength $clocks] != 1} {
     puts "clock report: [get_full_name $pin] has [llength $clocks] clocks in $mode"
     incr failures
@@ -107,6 +114,11 @@ foreach key [lsort [dict keys $arrivals]] {
   lassign [dict get $worst $key] slew slew_pin
   set line [format "%-6s %-6s %-9s %-9s %6d %9.1f %9.1f %8.1f %8.1f  %s" \
     $mode $corner $clock $kind [llength $times] $earliest $latest [expr {$latest - $earliest}] $slew $slew_pin]
+  puts $table $line
+  puts $line
+}
+if {$spares > 0} {
+  set line "$mode   $corner   $spares spare flops with the clock tied low"
   puts $table $line
   puts $line
 }
