@@ -14,9 +14,9 @@ registers and timing of all interfaces are specified in the Weidenbach-CMP
 Interface Specification. These notes list what the chip must provide and what
 the block delivers.
 
-Two revisions and one speed grade are delivered, which the following table
-compares. All three have the same ports, pins, pin order, outline, clock tree
-and power grid, so any of them fits the same place in the chip.
+Three revisions and one speed grade are delivered, which the following table
+compares. All four have the same ports, pins, pin order, outline, clock tree,
+power grid and spare cells, so any of them fits the same place in the chip.
 
 =============  =====================  ==========================================
 Design         clk_core               Use
@@ -24,15 +24,18 @@ Design         clk_core               Use
 Base           960 MHz (1.0417 ns)    Speed grades up to 960 MHz
 ECO            1.0 GHz (1.000 ns)     Speed grades up to 1.0 GHz
 1.1 GHz grade  1.1 GHz (0.909 ns)     Speed grades up to 1.1 GHz
+Metal-only     1.0 GHz (1.000 ns)     Qualification of the metal-change flow
 =============  =====================  ==========================================
 
-The ECO revision is the base design raised to 1.0 GHz by timing ECO on the
-frozen base database. Its first round found nothing to repair at 1.000 ns,
+The base design's tapeout database is the frozen base layout with spare cells
+added on free sites (Section 9). The ECO revision is the base design raised
+to 1.0 GHz by timing ECO on that database. Its first round found nothing to repair at 1.000 ns,
 so its layout equals the base layout, signed off under the 1.0 GHz limits
 (runs/eco.rst). The 1.1 GHz grade is built by two timing ECO rounds on the
-same frozen base database, which upsize 35 lane flops, swap or resize 661
-cells and add 2 hold cells (698 instances, 2.4 %), with the same function,
-proved equal to the frozen netlist. The chip should take the views of the
+same database, which upsize 35 lane flops, swap or resize the cells of the
+lane arithmetic and add 2 hold cells, with the same function, proved equal
+to the netlist of the spare database. The metal-only revision is the 1.0 GHz
+revision changed in wires and vias only (Section 9). The chip should take the views of the
 design that is signed off at the period it runs clk_core at, because each
 set of views is timed at its own period only.
 
@@ -145,8 +148,8 @@ outputs with a 5 fF load, 10 fF on the tile port.
 
 ``make handoff`` builds the views in the following table for each design,
 from its signed-off database: the base revision's in build/handoff/base, the
-ECO revision's in build/handoff/eco and the 1.1 GHz grade's in
-build/handoff/grade. Each set is timed at its own design's period, and its
+ECO revision's in build/handoff/eco, the 1.1 GHz grade's in
+build/handoff/grade and the metal-only revision's in build/handoff/metal. Each set is timed at its own design's period, and its
 files carry no grade in their names, so a set must be taken from its folder
 as a whole.
 
@@ -163,8 +166,10 @@ SPEF        Extracted parasitics for SS, TT and FF. ASAP7 has one set of
             extraction rules, so the three files hold one extraction.
 SDC         Constraints of the func and shift modes as timed, every value
             resolved
-Rounds      ECO revision and grade: the round scripts, each round's figures
-            and the change measure
+Rounds      ECO revision, grade and metal-only revision: the round scripts,
+            each round's figures, and the change measure or the wire changes
+Spares      The spare list (instance, master, module, place, and whether it
+            is free or used) and the spare check's report
 ==========  ====================================================================
 
 The Liberty views of the macros are typical only, so the timing of the paths
@@ -195,3 +200,41 @@ Static IR drop, worse rail    1.38 %          1.41 %         1.48 %
 
 The chip grid must keep its own drop to the supply pins within the share of
 the 3 % budget that the block leaves, about 1.6 % of the supply.
+
+9 Metal-only changes
+====================
+
+The tapeout database of the base carries 57 spare modules of ten RVT cells
+each (570 spare cells and 114 tie cells), placed on a 17 x 19 um grid over
+the standard-cell area (Weidenbach-CMP Floorplan, Section 8). The 1.0 GHz
+revision and the 1.1 GHz grade are built from that database, so all three
+designs carry the same spares at the same places, and the spare list of each
+design is part of its hand-off. A functional fix found after the base layers
+are released is made in the metal and via layers alone, as follows.
+
+1. The RTL is changed, and the changed module is synthesized again with the
+   same script and settings. The registers keep their names, so the changed
+   cone of logic can be found by comparing the new netlist with the frozen
+   one register by register.
+2. The spares nearest to the changed cone are chosen from the design's spare
+   list. Every cell of a fix must map onto a free spare of the same function,
+   or onto a few spares that together give it, since no cell may be added,
+   moved or resized.
+3. A metal round under eco/ disconnects the chosen spares from their tie
+   nets, makes the new connections and removes the wires of every net whose
+   pins change. Incremental global and detailed routing then route those
+   nets on M2 to M7. Fill, taps and every other cell stay as they are.
+4. The round's netlist is proved equal to the resynthesized RTL's netlist,
+   and the testbench runs on it. The whole sign-off run follows, with the
+   frozen check keeping base_layers against the start database, so that a
+   moved, added, resized or removed cell or filler fails it.
+
+The metal-only revision, weidenbach_cmp_metal, is the 1.0 GHz revision with a
+qualification patch that keeps the function. Its round takes the two
+inverters of module m53 into the net that loads opacity3[0] in lane 2, as an
+inverter pair. The patch runs the whole flow of a fix (round script,
+incremental routing, extraction, timing in both modes, the proofs against
+the 1.0 GHz revision's netlist, the spare check with the two spares listed
+as used, and the frozen check with base_layers) before a real fix needs it.
+It adds no function, so it shows neither that a given fix fits the spares
+nor how long its routing would take on a larger change.

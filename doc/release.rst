@@ -231,3 +231,42 @@ The grade has 13.0 ps of setup slack at SS, and its lane pipeline loses 12
 to 30 ps a stage to the clock derate below the leaf buffers, which no round
 recovers (runs/paths.rst, section 5). Nothing is pending in any of the three
 configurations.
+
+8 Release 1.2
+=============
+
+Release 1.2 adds spare cells to the tapeout database and a metal-only
+revision that runs the metal-change flow end to end. No RTL, testbench,
+constraint or locked limit changed, and the frozen base layout R7 is rebuilt
+bit for bit, with the digests of release 1.0. Its run records are
+runs/spares.rst and runs/signoff.rst, sections 17 to 19.
+
+8.1 Spare cells
+---------------
+
+A stage after the base's finish stage places 57 modules of ten RVT spares
+and two tie cells on free sites of the routed base, on a 17 x 19 um grid
+(Weidenbach-CMP Floorplan, Section 8). No cell of layout R7 moves, changes
+master or goes, which the base configuration's frozen check shows against the
+layout before the stage. The stage's database is the base's tapeout database
+and the start of the 1.0 GHz revision's round and of the grade's rounds, so
+all three designs carry the same 570 spares at the same places. The spare
+check gives 1.93 % of the logic's cells, every logic cell within 14.09 um of
+a complete module and 95 % within 10.90 um.
+
+8.2 Metal-only revision
+-----------------------
+
+weidenbach_cmp_metal is the 1.0 GHz revision with a qualification patch
+that keeps the function. Its round takes the two inverters of module m53
+into one lane-2 net as an inverter pair and reroutes five nets on M1 to M4
+in 10.5 s. Its frozen check keeps base_layers against the 1.0 GHz revision,
+and a copy of the round that also removes one filler fails that check.
+
+8.3 Listed misses
+-----------------
+
+The misses of sections 4 and 7.3 stand. The qualification patch uses module
+m53, so the metal-only revision has 56 complete modules. The spare flop has
+no scan, so a register added by a fix is not in a scan chain. Nothing is
+pending in any of the four configurations.

@@ -257,3 +257,15 @@ Every group now ends within 3 to 27 ps of the others, and the lane
 arithmetic still sets the clock. A faster grade would need the clock
 derate below the leaf buffers or the pipeline itself, which the frozen
 netlist does not allow.
+
+5.6 The rounds on the spare database
+------------------------------------
+
+In release 1.2 the grade's rounds start from the base's spare database in
+place of the frozen base layout, with the same scripts. Round 1 made the
+same 37 changes, and round 2 made 673 changes (55 resized, 618 Vt-swapped)
+for +9.3 ps on the layout's timer, against 661 for +9.5 ps here. The whole
+run then read +12.4 ps at SS against +13.0 ps, with the worst path from
+g_lane[7].u_lane.g_blend.scaled_low6[8] to scaled7[3], a group of the table
+above. The ECO revision's round again found nothing to repair. The records
+are runs/spares.rst, section 4, and runs/signoff.rst, section 17.

@@ -1,7 +1,7 @@
 name,figure,value
 weidenbach_cmp,bench_inner_stall_cycles,0
 weidenbach_cmp,bench_tile_stall_cycles,512
-weidenbach_cmp,cell_area_um2,4893.88
+weidenbach_cmp,cell_area_um2,4972
 weidenbach_cmp,core_area_um2,24056
 weidenbach_cmp,die_area_um2,25434.9
 weidenbach_cmp,excepted_endpoints,1652
@@ -13,25 +13,25 @@ weidenbach_cmp,power_mw,127.867
 weidenbach_cmp,setup_slack_ns,0.062687
 weidenbach_cmp,synth_cells,26554
 weidenbach_cmp,timed_endpoints,31006
-weidenbach_cmp,wire_length_um,221792
+weidenbach_cmp,wire_length_um,222105
 weidenbach_cmp_1100,bench_inner_stall_cycles,0
 weidenbach_cmp_1100,bench_tile_stall_cycles,512
-weidenbach_cmp_1100,cell_area_um2,4897.23
+weidenbach_cmp_1100,cell_area_um2,4975.63
 weidenbach_cmp_1100,core_area_um2,24056
 weidenbach_cmp_1100,die_area_um2,25434.9
 weidenbach_cmp_1100,excepted_endpoints,1652
 weidenbach_cmp_1100,exceptions,11
-weidenbach_cmp_1100,hold_slack_ns,0.005404
+weidenbach_cmp_1100,hold_slack_ns,0.005489
 weidenbach_cmp_1100,max_delays_ns,10.909
 weidenbach_cmp_1100,period_ns,0.909
-weidenbach_cmp_1100,power_mw,136.232
-weidenbach_cmp_1100,setup_slack_ns,0.013027
+weidenbach_cmp_1100,power_mw,136.233
+weidenbach_cmp_1100,setup_slack_ns,0.012429
 weidenbach_cmp_1100,synth_cells,26554
 weidenbach_cmp_1100,timed_endpoints,31006
-weidenbach_cmp_1100,wire_length_um,221887
+weidenbach_cmp_1100,wire_length_um,222227
 weidenbach_cmp_eco,bench_inner_stall_cycles,0
 weidenbach_cmp_eco,bench_tile_stall_cycles,512
-weidenbach_cmp_eco,cell_area_um2,4893.88
+weidenbach_cmp_eco,cell_area_um2,4972
 weidenbach_cmp_eco,core_area_um2,24056
 weidenbach_cmp_eco,die_area_um2,25434.9
 weidenbach_cmp_eco,excepted_endpoints,1652
@@ -43,4 +43,19 @@ weidenbach_cmp_eco,power_mw,130.488
 weidenbach_cmp_eco,setup_slack_ns,0.022238
 weidenbach_cmp_eco,synth_cells,26554
 weidenbach_cmp_eco,timed_endpoints,31006
-weidenbach_cmp_eco,wire_length_um,221792
+weidenbach_cmp_eco,wire_length_um,222105
+weidenbach_cmp_metal,bench_inner_stall_cycles,0
+weidenbach_cmp_metal,bench_tile_stall_cycles,512
+weidenbach_cmp_metal,cell_area_um2,4972
+weidenbach_cmp_metal,core_area_um2,24056
+weidenbach_cmp_metal,die_area_um2,25434.9
+weidenbach_cmp_metal,excepted_endpoints,1652
+weidenbach_cmp_metal,exceptions,11
+weidenbach_cmp_metal,hold_slack_ns,0.005189
+weidenbach_cmp_metal,max_delays_ns,11
+weidenbach_cmp_metal,period_ns,1
+weidenbach_cmp_metal,power_mw,130.488
+weidenbach_cmp_metal,setup_slack_ns,0.022238
+weidenbach_cmp_metal,synth_cells,26554
+weidenbach_cmp_metal,timed_endpoints,31006
+weidenbach_cmp_metal,wire_length_um,222118
