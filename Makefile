@@ -832,11 +832,15 @@ signoff: final gds spare eco grade metal
 	$(MAKE) spare-equivalence spare-check spare-check-cases
 	$(MAKE) eco-equivalence eco-change eco-scan-shift correlate layout-digest
 	$(MAKE) grade-clock-report grade-equivalence grade-change grade-scan-shift grade-xprop grade-check-final
-	$(MAKE) metal-clock-report metal-equivalence metal-scan-shift metal-wires metal-frozen-case
+	$(MAKE) metal-clock-report metal-equivalence metal-scan-shift metal-wires metal-check-final metal-frozen-case
 
-# The floorplan targets on the grade's final layout
-.PHONY: grade-check-final
+# The floorplan targets on the final layouts of the grade and of the
+# metal-only revision
+.PHONY: grade-check-final metal-check-final
 grade-check-final: $(GRADE_DIR)/final/weidenbach_cmp.def
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --routed --def $<
+
+metal-check-final: $(METAL_DIR)/final/weidenbach_cmp.def
 	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --routed --def $<
 
 # The layouts and netlists of the four designs, and of the frozen base that

@@ -187,16 +187,16 @@ of the workload run, recorded in runs/. The static IR drop inside the block is
 at most 3 % on each rail. The drop in the chip grid down to the supply pins of
 the block adds to it, so the chip budget must leave that share to the block.
 
-The figures of the three designs are given in the following table, each
+The figures of the four designs are given in the following table, each
 from its sign-off run (runs/signoff.rst). Power is the workload's at TT.
 
-============================  ==============  =============  ==============
-Figure                        Base (960 MHz)  ECO (1.0 GHz)  Grade (1.1 GHz)
-============================  ==============  =============  ==============
-Power on the workload         127.9 mW        130.5 mW       136.2 mW
-of which in the macros        121.3 mW        123.4 mW       128.8 mW
-Static IR drop, worse rail    1.38 %          1.41 %         1.48 %
-============================  ==============  =============  ==============
+==========================  ==============  =============  ===============  ====================
+Figure                      Base (960 MHz)  ECO (1.0 GHz)  Grade (1.1 GHz)  Metal-only (1.0 GHz)
+==========================  ==============  =============  ===============  ====================
+Power on the workload       127.9 mW        130.5 mW       136.2 mW         130.5 mW
+of which in the macros      121.3 mW        123.4 mW       128.8 mW         123.4 mW
+Static IR drop, worse rail  1.38 %          1.41 %         1.48 %           1.41 %
+==========================  ==============  =============  ===============  ====================
 
 The chip grid must keep its own drop to the supply pins within the share of
 the 3 % budget that the block leaves, about 1.6 % of the supply.

@@ -552,6 +552,26 @@ stage and the opacity and mode fan-outs into it miss by about 30 to 70 ps at
 to E8. The rounds, their causes and their results are recorded in
 runs/paths.rst and runs/eco.rst.
 
+13.4 Spare cells and the metal-only revision
+--------------------------------------------
+
+After release 1.1 the tapeout database gains spare cells, placed by a stage
+of their own on free sites of the routed base, so that a fix found after the
+base layers are released can be made in the metal and via layers alone. The
+stage moves, resizes and removes no cell of the signed-off layout, and the
+1.0 GHz revision and the grade start from its database with their rounds
+unchanged. The modules, their grid and their tie-off are given in the
+Weidenbach-CMP Floorplan, Section 8, and the spares are counted apart from
+the 53 % utilization.
+
+The metal-only revision (weidenbach_cmp_metal) is the 1.0 GHz revision
+changed in metal and via layers up to M7. Every cell of its start database
+keeps its master and place, fill included (base_layers), and ports, pins,
+outline and the M8/M9 mesh stay. Its first round is a qualification patch
+that keeps the function, a spare inverter pair taken into one net, signed off
+in full. The steps of a real fix are given in the Weidenbach-CMP Integration
+Notes, Section 9.
+
 14 Sizing
 =========
 

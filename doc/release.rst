@@ -263,7 +263,26 @@ into one lane-2 net as an inverter pair and reroutes five nets on M1 to M4
 in 10.5 s. Its frozen check keeps base_layers against the 1.0 GHz revision,
 and a copy of the round that also removes one filler fails that check.
 
-8.3 Listed misses
+8.3 Figures
+-----------
+
+The figures of the four designs are given in the following table, from the
+sign-off runs F13 (runs/signoff.rst, section 17). Where a figure differs from
+release 1.1, the earlier one is given in parentheses. The spares add 78 um2
+of cell area and 0.8 uW of leakage at SS.
+
+==========================  ========  ============  =======================  ======================
+Figure                      Base      ECO, 1.0 GHz  Grade, 1.1 GHz           Metal-only
+==========================  ========  ============  =======================  ======================
+Setup slack at SS           +62.7 ps  +22.2 ps      +12.4 ps (+13.0)         +22.2 ps
+Hold slack at FF            +5.2 ps   +5.2 ps       +5.5 ps (+5.4)           +5.2 ps
+Static IR drop, worse rail  1.38 %    1.41 %        1.48 %                   1.41 %
+Power on the workload, TT   127.9 mW  130.5 mW      136.2 mW                 130.5 mW
+Standard-cell leakage, SS   0.355 mW  0.355 mW      0.375 mW                 0.355 mW
+Instances changed           \-        0 of 29,511   710 of 29,511 (2.406 %)  0, and 5 nets rerouted
+==========================  ========  ============  =======================  ======================
+
+8.4 Listed misses
 -----------------
 
 The misses of sections 4 and 7.3 stand. The qualification patch uses module

@@ -43,6 +43,12 @@ G2     ECO round   +9.5 (1.1 GHz)   0            +6.1       \-          0       
 F10    sign-off    +13.0 (1.1 GHz)  0            +5.4       0           0         53.6   SIGNOFF PASS, 1.1 GHz grade on G2
 F11    sign-off    +13.0 (1.1 GHz)  0            +5.2       0           0         53.6   make signoff, clean clone, all three
 F12    sign-off    +13.0 (1.1 GHz)  0            +5.2       0           0         53.6   release 1.1, --release, all three
+SP1    spare       +56.4 / +16.0    0 / 0        +6.1       \-          0         53.9   57 modules, 570 spares added
+E2     ECO round   +16.0 (1 GHz)    0            +6.1       \-          0         53.9   on SP1, nothing to repair
+G3     ECO round   -68.9 (1.1 GHz)  \-           +6.1       \-          0         53.9   grade round 1 on SP1, 37 changed
+G4     ECO round   +9.3 (1.1 GHz)   0            +6.0       \-          0         53.9   grade round 2, 673 changed
+MR1    metal       +16.0 (1 GHz)    0            +6.1       \-          0         53.9   spare inverter pair, 5 nets
+F13    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   four designs, --record; grade +12.4
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -51,6 +57,10 @@ The grade's rounds G1 and G2 give the layout's timer at 0.909 ns on their own
 parasitics, and F10 times the grade at 0.909 ns. F11 gives the grade's setup
 slack and the worst hold slack of the three designs, whose other figures
 equal those of F9 and F10, and so does F12.
+SP1 gives the layout's timer at both periods on the base's spare layout
+(``make timing``), E2, G4 and MR1 their rounds' own figures, and F13 the
+base and the 1.0 GHz revision, with the grade's setup slack in the note.
+Utilization from SP1 on counts the spares; without them it is 53.5 %.
 The sign-off runs F1 to F5 time the base period, at every corner in both
 modes, and give the worst setup slack at SS and hold slack at FF; F5E times
 the ECO revision at 1.000 ns. From R5 on, the layout's timer aims at the
@@ -71,7 +81,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F12: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F13: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7
@@ -82,4 +92,7 @@ eco.rst            E1: the ECO procedure and round 1, the repair path at 960 ps;
 coverage.rst       C1: the uncovered reply arm and its bound assertion
 bench.rst          B1: seed sweep of the reset tests, two testbench defects fixed;
                    B2: sweep of all eight tests, the blend stimulus fixed
+spares.rst         SP1: the spare stage and its check; SC1: the check's failing
+                   cases; E2, G3, G4: the rounds on the spare database; MR1:
+                   the metal round; MC1: the frozen check's failing case
 =================  ==========================================================

@@ -453,3 +453,71 @@ that F10 and F11 signed off, with the lock check applying, and took 31 min::
 
 Nothing was pending in any configuration, and the figures are those of F9
 and F10. Commit 58e16e8 is therefore release 1.1.
+
+17 Run F13: the four designs of release 1.2
+===========================================
+
+F13 is ``signoff run --record`` on each of the four configurations in the
+project's checkout, with the lock check applying, one at a time: F13b on the
+base's spare layout (SP1, runs/spares.rst), F13e on the 1.0 GHz revision,
+F13g on the grade and F13m on the metal-only revision, all built from the
+spare database by the scripts of commit 7b5bddb. The commits up to 4d0aa45,
+made while they ran, change no file that they read but the clock report,
+which sign-off does not run. They renewed the four designs' rows of
+runs/signoff.csv and gave::
+
+    SIGNOFF PASS weidenbach_cmp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS weidenbach_cmp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS weidenbach_cmp_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS weidenbach_cmp_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+They took 10 min 5 s, 9 min 27 s, 8 min 41 s and 8 min 7 s. The base now
+has a frozen table against the layout before the spare stage, which passed
+12 of 12 with the 57 spare flops excepted (cells_added 684, nets_rerouted
+148, nothing removed, resized or moved). The metal-only revision's frozen
+check kept base_layers against the 1.0 GHz revision with 0 changes
+(nets_rerouted 5). Its equiv check proved 6,771 of 6,771 registers and 164
+of 164 outputs equal to the synthesized netlist.
+
+The table compares the main figures with release 1.1 (F9 for the base and
+the 1.0 GHz revision, F10 for the grade). Setup is at SS and hold at FF in
+func mode, power is the workload's at TT, and IR drop is the worse rail.
+
+============================  ==============  ==============  ==============  ==============
+Figure                        Base            ECO, 1.0 GHz    Grade, 1.1 GHz  Metal-only
+============================  ==============  ==============  ==============  ==============
+Setup at SS, 1.1              +62.7 ps        +22.2 ps        +13.0 ps        \-
+Setup at SS, 1.2              +62.7 ps        +22.2 ps        +12.4 ps        +22.2 ps
+Hold at FF, 1.1               +5.2 ps         +5.2 ps         +5.4 ps         \-
+Hold at FF, 1.2               +5.2 ps         +5.2 ps         +5.5 ps         +5.2 ps
+Static IR drop, 1.1           1.38 %          1.41 %          1.48 %          \-
+Static IR drop, 1.2           1.38 %          1.41 %          1.48 %          1.41 %
+Workload power, 1.1           127.9 mW        130.5 mW        136.2 mW        \-
+Workload power, 1.2           127.9 mW        130.5 mW        136.2 mW        130.5 mW
+Cell leakage at SS, 1.2       0.355 mW        0.355 mW        0.375 mW        0.355 mW
+Cell area, 1.1                4,894 um2       4,894 um2       4,897 um2       \-
+Cell area, 1.2                4,972 um2       4,972 um2       4,976 um2       4,972 um2
+============================  ==============  ==============  ==============  ==============
+
+No figure moved by more than the record allows. The cell area grew by the
+spares' 73.1 um2 and the tie cells' 5.0 um2 (1.6 %). Their leakage is 0.8 uW
+at SS (0.3545 mW of standard-cell leakage on layout R7, 0.3553 mW with the
+spares, ``make leakage``). The grade lost 0.6 ps of setup slack, because its
+round 2 changed a few other cells on the spare database (runs/spares.rst,
+section 4), and its worst path moved to lane 7::
+
+    setup/func/SS  0.012429 ns (at least 0), g_lane[7].u_lane.g_blend.scaled_low6[8]$_DFF_P_/QN to g_lane[7].u_lane.g_blend.scaled7[3]$_DFF_P_/D
+
+The base's TT setup slack read +228.9 ps against +228.4 ps. The stage
+rerouted 148 nets, and the TT path was not traced further. The metal-only revision's figures
+are those of the 1.0 GHz revision to the tenth of a picosecond, because the
+patched net has 758 ps of setup slack and the pair raised its hold slack.
+
+The project's own checks passed in the same checkout: the spare check on
+the four layouts and its cases, the proof of the spare netlist against the
+frozen one and of each round against its start, the change measures (0 and
+710 of 29,511), the scan shift through all nine chains of the four final
+netlists, the four-state reset run on the grade's netlist, the clock reports
+of the base, the grade and the metal-only revision, the floorplan targets,
+the metal round's wire changes and the frozen check's failing case (MC1),
+and the timer correlation (worst slacks within 6.3 ps for the four designs).
