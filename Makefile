@@ -643,7 +643,12 @@ $(METAL_DIR)/round%/proved: $(METAL_DIR)/round%/weidenbach_cmp.odb $(ECO_FINAL) 
 	$(call run_netlist_equivalence,$(METAL_DIR)/round$*/equivalence,$(ECO_DIR)/final/weidenbach_cmp.v,$(METAL_DIR)/round$*/weidenbach_cmp.v)
 	touch $@
 
-metal-equivalence: $(foreach round,$(METAL_ROUNDS),$(METAL_DIR)/round$(round)/proved)
+# The final netlist against the frozen base's, with the spares in one only
+$(METAL_DIR)/frozen_proved: $(METAL_FINAL) $(FLOW_DIR)/6_final.def tools/tools.mk
+	$(call run_netlist_equivalence,$(METAL_DIR)/frozen_equivalence,$(FLOW_DIR)/6_final.v,$(METAL_DIR)/final/weidenbach_cmp.v)
+	touch $@
+
+metal-equivalence: $(foreach round,$(METAL_ROUNDS),$(METAL_DIR)/round$(round)/proved) $(METAL_DIR)/frozen_proved
 
 metal-scan-shift: $(METAL_FINAL)
 	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_DIR)/final/weidenbach_cmp.v DFT_DIR=$(METAL_DIR)/dft

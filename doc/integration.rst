@@ -234,7 +234,7 @@ qualification patch that keeps the function. Its round takes the two
 inverters of module m53 into the net that loads opacity3[0] in lane 2, as an
 inverter pair. The patch runs the whole flow of a fix (round script,
 incremental routing, extraction, timing in both modes, the proofs against
-the 1.0 GHz revision's netlist, the spare check with the two spares listed
+the 1.0 GHz revision's netlist and the frozen base's, the spare check with the two spares listed
 as used, and the frozen check with base_layers) before a real fix needs it.
 It adds no function, so it shows neither that a given fix fits the spares
 nor how long its routing would take on a larger change.

@@ -184,7 +184,8 @@ spare_m53_tie1_net               changed  M1 5, M2 10, M3 7
 
 The M1 segments are the vias and patches of pin access. The router changed
 no other net, so nothing moved on M5 to M9. The round's netlist was proved
-equal to the 1.0 GHz revision's (``make metal-equivalence``), and the spare
+equal to the 1.0 GHz revision's and to the frozen base's (``make
+metal-equivalence``), and the spare
 check with the two inverters listed as used passed with 56 complete modules,
 a worst distance of 15.77 um and a 95th percentile of 11.04 um.
 
