@@ -235,11 +235,13 @@ configurations.
 8 Release 1.2
 =============
 
-Release 1.2 adds spare cells to the tapeout database and a metal-only
-revision that runs the metal-change flow end to end. No RTL, testbench,
+Release 1.2 is the commit whose README states it (tag v1.2). It adds spare
+cells to the tapeout database and a metal-only revision that runs the
+metal-change flow end to end, signed off with the other three designs in
+runs F13 and, from a clean clone, F14. No RTL, testbench,
 constraint or locked limit changed, and the frozen base layout R7 is rebuilt
 bit for bit, with the digests of release 1.0. Its run records are
-runs/spares.rst and runs/signoff.rst, sections 17 to 19.
+runs/spares.rst and runs/signoff.rst, sections 17 and 18.
 
 8.1 Spare cells
 ---------------

@@ -521,3 +521,42 @@ netlists, the four-state reset run on the grade's netlist, the clock reports
 of the base, the grade and the metal-only revision, the floorplan targets,
 the metal round's wire changes and the frozen check's failing case (MC1),
 and the timer correlation (worst slacks within 6.3 ps for the four designs).
+
+18 Run F14: make signoff of the four designs
+============================================
+
+F14 is ``make signoff`` in a fresh clone of commit 4d0aa45 with an empty
+build folder. It built the frozen base, the spare stage, the 1.0 GHz
+revision, the grade and the metal-only revision from synthesis to GDS,
+signed off all four and ran the project's checks, in 44 min 33 s::
+
+    SIGNOFF PASS weidenbach_cmp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_1100: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check does not apply in a clone. The record checks passed for all
+four, against the rows that F13 wrote, and every figure of the table in
+section 17 came out the same. Every project check passed: the clock reports
+of the base, the grade and the metal-only revision (each listing the 57
+spare flops with the clock tied low), the scan shift through all nine chains
+of the four netlists, the four-state reset run on the RTL and on the grade's
+netlist, the bound assertions in the eight bench runs, the floorplan targets
+on the placed layout and on the base's and the grade's final layouts, the
+spare check on the four layouts and its three cases, the proofs of the spare
+netlist and of the four rounds, the change measures, the timer correlation,
+the metal round's wire changes, the frozen check's failing case and the
+layout digests::
+
+    PASS spare check cases
+    PASS  eco_change: 2 rounds against build/spare/weidenbach_cmp.def
+    PASS metal frozen case: the frozen check fails on base_layers
+    PASS layout digest: 15 files equal to runs/release-1.2.digest
+
+The digest file was written from the checkout's build that F13 signed off,
+so the clean clone rebuilt the frozen base, the spare layout and the three
+designs built on it bit for bit. Commit b4fc2d4 then added the floorplan
+targets of the metal-only layout and its proof against the frozen base's
+netlist to ``make signoff``. In the same clone, after fetching that commit,
+``make metal-check-final metal-equivalence layout-digest`` passed, and
+nothing else was rebuilt.

@@ -213,5 +213,8 @@ on base_layers.
   the plan's 16 um if a fix used them.
 - The spare mix has one flop a module, without scan. A fix that adds a
   register leaves that register out of the scan chains.
+- The mix has no multiplexer and no AND or OR gate. A two-way select takes
+  an AOI22 and an inverter, and an AND or OR term a NAND2 or NOR2 and an
+  inverter, so such a fix uses two spares of a module for one gate.
 - Sign-off's logic and clock_tree items take a spare flop as an added
   register; the base configuration excepts spare_*_dff for that.
