@@ -235,13 +235,14 @@ configurations.
 8 Release 1.2
 =============
 
-Release 1.2 is the commit whose README states it (tag v1.2). It adds spare
-cells to the tapeout database and a metal-only revision that runs the
+Release 1.2 is commit 22d582b (tag v1.2), whose README states it. It adds
+spare cells to the tapeout database and a metal-only revision that runs the
 metal-change flow end to end, signed off with the other three designs in
-runs F13 and, from a clean clone, F14. No RTL, testbench,
+run F13, from a clean clone in F14, and with ``signoff run --release``
+passing for all four configurations in F15. No RTL, testbench,
 constraint or locked limit changed, and the frozen base layout R7 is rebuilt
 bit for bit, with the digests of release 1.0. Its run records are
-runs/spares.rst and runs/signoff.rst, sections 17 and 18.
+runs/spares.rst and runs/signoff.rst, sections 17 to 19.
 
 8.1 Spare cells
 ---------------

@@ -50,6 +50,7 @@ G4     ECO round   +9.3 (1.1 GHz)   0            +6.0       \-          0       
 MR1    metal       +16.0 (1 GHz)    0            +6.1       \-          0         53.9   spare inverter pair, 5 nets
 F13    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   four designs, --record; grade +12.4
 F14    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   make signoff, clean clone, all four
+F15    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   release 1.2, --release, all four
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -82,7 +83,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F14: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F15: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7

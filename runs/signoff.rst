@@ -560,3 +560,21 @@ targets of the metal-only layout and its proof against the frozen base's
 netlist to ``make signoff``. In the same clone, after fetching that commit,
 ``make metal-check-final metal-equivalence layout-digest`` passed, and
 nothing else was rebuilt.
+
+19 Run F15: release 1.2
+=======================
+
+F15 is ``signoff run --release`` on the four configurations in the
+project's checkout at commit 22d582b (tag v1.2), which states release 1.2
+and changes only records and documents against commit b4fc2d4. It ran on
+the layouts that F13 signed off and F14 rebuilt bit for bit, with the lock
+check applying, one configuration at a time, in 34 min::
+
+    SIGNOFF PASS weidenbach_cmp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was pending in any configuration, the record checks passed against
+the rows of F13, and the figures are those of F13. Commit 22d582b is
+therefore release 1.2.
