@@ -177,7 +177,8 @@ Overprint state  Mask bit   Action
 ===============  =========  ========================================
 
 Painting writes the result r of section 3.3 to the plane of the channel at the
-address of the pixel.
+address of the pixel. The table is that of revision A. Revision B changes the
+row of overprint state 2 for converted spots (section 9.1).
 
 3.3 Arithmetic
 --------------
@@ -284,7 +285,8 @@ Addr    Name          Access            Side   Reset
 ======  ============  ================  =====  ==================================
 
 A read of TABLE_CMD returns 0 and completes in clk_reg alone. Writes to ID are
-ignored.
+ignored. The reset value of ID is that of revision A. Revision B reads
+32'h5743_0101, since the low byte of ID counts metal revisions (section 9.1).
 
 5.3 Fields
 ----------
@@ -485,3 +487,34 @@ inner_stall_cycles    0      The number of cycles, between the first and the las
 The limit of 512 is met with a plan margin of 2 cycles for a tile whose last
 pixels write plane words 0 and 1 (Weidenbach-CMP Block Implementation
 Specification, Tile flow and throughput).
+9 Revisions
+===========
+
+9.1 Revision B
+--------------
+
+Revision B is a metal-only change of revision A. It changes the action of a
+converted spot with overprint state 2 and the value of the ID register, and
+nothing else. Ports, the rest of the register map, timing, throughput and
+resets are those of revision A. The differences are listed in the following
+table.
+
+==============================  ==========================  ==========================
+Item                            Revision A                  Revision B
+==============================  ==========================  ==========================
+cc 5, 8, 11 and 14, mask bit 1  paint, or untouched where   paint, s = 0 included
+                                s = 0
+cc 5, 8, 11 and 14, mask bit 0  untouched                   untouched
+ID                              32'h5743_0100               32'h5743_0101
+==============================  ==========================  ==========================
+
+In revision B the nonzero overprint mode applies to objects without
+conversion only. A converted spot sent with overprint state 2 takes the row of
+overprint state 1 in the table of section 3.2, so a channel whose mask bit is
+set is painted even where its converted tint is 0. cc 2 keeps the row of
+overprint state 2, and cc 15 and the reserved blend modes are processed as in
+section 2.2.
+
+The low byte of ID counts metal revisions from 0 for revision A, and the upper
+24 bits identify the block. Software tells the revisions apart by this byte
+alone.
