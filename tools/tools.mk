@@ -82,6 +82,15 @@ define run_netlist_equivalence
 	  [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }
 endef
 
+# Revision proofs, register by register: $(1): folder, $(2): golden netlist,
+# $(3): candidate netlist, $(4): verdict and options of tools/revision_proof.py
+define run_revision_proof
+	rm -rf $(1) && mkdir -p $(1)
+	python3 tools/revision_proof.py --golden $(2) --candidate $(3) --folder $(1) \
+	  $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --clock clk_core --clock clk_reg \
+	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET) $(4)
+endef
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------

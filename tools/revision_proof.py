@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# revision_proof.py  eqcheck proofs between the revisions' netlists
+# ----------------------------------------------------------------------------
+# Compares two netlists register by register (registers: paired) in the real
+# folder FOLDER, with the inputs one folder below. --strip-scan takes the
+# scan outputs off both, holds scan_en low and drops the control rule. --cut FILE gives the data pin
+# of every register listed in FILE a new input port, the same in both
+# netlists, so that those registers' next states are taken as free.
+# Verdicts:
+#   --expect equal         passes on EQUIVALENT only
+#   --expect differ        passes on NOT-EQUIVALENT with the complete list of
+#                          differing registers written to --registers
+#   --expect differ-list   passes on NOT-EQUIVALENT whose complete list of
+#                          differing registers equals the one in --registers
+# Every other outcome, an undecided or truncated search included, fails.
+
+import argparse
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from equivalence_job import strip_scan_outputs  # noqa: E402
+
+TOP = "weidenbach_cmp"
+
+
+def fail(message):
+    print(f"FAIL revision proof: {message}")
+    sys.exit(1)
+
+
+def read_list(path):
+    names = [line.split("#")[0].strip() for line in pathlib.Path(path).read_text().splitlines()]
+    names = [name for name in names if name]
+    if not names:
+        fail(f"{path} lists no register")
+    return names
+
+
+def cut_registers(text, registers):
+    header = re.search(r"module\s+" + TOP + r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        fail(f"no module {TOP} in the netlist")
+    ports = []
+    for index, register in enumerate(registers):
+        port = f"revision_cut_{index}"
+        start = text.find("\\" + register + " ")
+        if start < 0:
+            fail(f"no register {register} in the netlist")
+        end = text.find(");", start)
+        body = text[start:end]
+        new_body, count = re.subn(r"\.D\(\s*(\\\S+\s|[^()\s]+)\s*\)", f".D({port})", body, count=1)
+        if count != 1:
+            fail(f"register {register} has no data pin")
+        text = text[:start] + new_body + text[end:]
+        ports.append(port)
+    header = re.search(r"module\s+" + TOP + r"\s*\((.*?)\);", text, re.S)
+    text = text[:header.end(1)] + "".join(f",\n    {port}" for port in ports) + text[header.end(1):]
+    declaration = re.search(r"^\s*input\s", text[header.end():], re.M)
+    if not declaration:
+        fail("no input declaration in the netlist")
+    at = header.end() + declaration.start()
+    text = text[:at] + "".join(f"\n  input {port};" for port in ports) + text[at:]
+    return text
+
+
+def differing_registers(report):
+    comparison = report.get("comparison") or {}
+    if comparison.get("differences_truncated") is not False:
+        fail("the list of differences is truncated or missing")
+    diagnosis = report.get("diagnosis") or {}
+    if diagnosis.get("undecided", 1) != 0:
+        fail("some points are undecided")
+    names = set()
+    for difference in comparison.get("differences") or []:
+        point = difference.get("golden", "")
+        register, _, pin = point.rpartition(":")
+        if pin != "data" or not register:
+            fail(f"difference at {point}, which is no register's data")
+        names.add(register)
+    if not names:
+        fail("the report lists no difference")
+    return sorted(names)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--golden", required=True)
+    parser.add_argument("--candidate", required=True)
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--expect", choices=["equal", "differ", "differ-list"], required=True)
+    parser.add_argument("--registers")
+    parser.add_argument("--cut")
+    parser.add_argument("--strip-scan", action="store_true")
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--budget", type=int, required=True)
+    args = parser.parse_args()
+    if args.expect != "equal" and not args.registers:
+        fail("--registers is needed")
+
+    folder = pathlib.Path(args.folder).resolve()
+    inputs = folder / "in"
+    inputs.mkdir(parents=True, exist_ok=True)
+    cut = read_list(args.cut) if args.cut else []
+    for role, source in (("reference", args.golden), ("netlist", args.candidate)):
+        text = pathlib.Path(source).read_text()
+        if args.strip_scan:
+            text = strip_scan_outputs(text)
+        if cut:
+            text = cut_registers(text, cut)
+        (inputs / f"{role}.v").write_text(text)
+
+    # A job file, since the control rule can be dropped only there: the
+    # scan links of a layout read registers that the synthesized netlist
+    # leaves unread, and scan_en is held low
+    libraries = ", ".join(f"'{library}'" for library in args.lib)
+    job = [
+        "input_paths: [in/reference.v, in/netlist.v]",
+        f"verilog_design1_top: {TOP}",
+        f"verilog_design2_top: {TOP}",
+        f"liberty_files: [{libraries}]",
+        "registers: paired",
+        f"clock: [{', '.join(args.clock)}]",
+    ]
+    if args.strip_scan:
+        job += ["constants: {scan_en: 0}", "control_rule: off"]
+    job += [
+        f"budget_wall_s: {args.budget}",
+        f"threads: {args.threads}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    (folder / "job.yaml").write_text("\n".join(job) + "\n")
+    command = ["eqcheck", "--config", "job.yaml"]
+    (folder / "command.txt").write_text(" ".join(command) + "\n")
+    with open(folder / "check.log", "w") as log:
+        status = subprocess.run(command, cwd=folder, stdout=log, stderr=subprocess.STDOUT).returncode
+    print("".join((folder / "check.log").read_text().splitlines(keepends=True)[-6:]), end="")
+    try:
+        report = json.loads((folder / "report.json").read_text())
+    except (OSError, ValueError) as error:
+        fail(f"no report: {error}")
+    verdict = report.get("verdict")
+
+    if args.expect == "equal":
+        if status != 0 or verdict != "EQUIVALENT":
+            fail(f"exit {status}, {verdict}, not proved equal")
+        print(f"PASS revision proof: equal ({args.golden} against {args.candidate}{', cut ' + str(len(cut)) if cut else ''})")
+        return
+    if status != 1 or verdict != "NOT-EQUIVALENT":
+        fail(f"exit {status}, {verdict}, where a difference was expected")
+    names = differing_registers(report)
+    if args.expect == "differ":
+        pathlib.Path(args.registers).write_text("".join(name + "\n" for name in names))
+        print(f"PASS revision proof: {len(names)} registers differ, listed in {args.registers}")
+        for name in names:
+            print(f"  {name}")
+        return
+    expected = sorted(read_list(args.registers))
+    if names != expected:
+        extra = sorted(set(names) - set(expected))
+        missing = sorted(set(expected) - set(names))
+        fail(f"differing registers do not match the list: not listed {extra}, listed but equal {missing}")
+    print(f"PASS revision proof: exactly the {len(names)} listed registers differ")
+
+
+if __name__ == "__main__":
+    main()
