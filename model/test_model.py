@@ -3,6 +3,8 @@
 # test_model.py  Directed self-test of the reference model
 # ----------------------------------------------------------------------------
 
+import argparse
+import copy
 import os
 import random
 import sys
@@ -15,6 +17,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import weidenbach_model as wm
 
 ALL_NAMED = 0xFF
+
+# The revision that the revision B tests give the model. --self-test-bad
+# sets it to A, under which those tests must fail.
+REVISION_B_MODEL = wm.REVISION_B
+
+CONVERTED_STATE2 = (5, 8, 11, 14)
 
 
 def exact_mul(x, y):
@@ -299,5 +307,220 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(self.cmp.read_reg(wm.REG_CTRL), 0)
 
 
+# ----------------------------------------------------------------------------
+# Revision choice
+# ----------------------------------------------------------------------------
+
+class RevisionTest(unittest.TestCase):
+    def test_default_is_revision_a(self):
+        self.assertEqual(wm.Compositor().revision, wm.REVISION_A)
+        self.assertEqual(wm.id_value(), 0x5743_0100)
+        self.assertEqual(wm.ID_VALUE, 0x5743_0100)
+
+    def test_unknown_revision(self):
+        for revision in ("C", "b", "", None, 1):
+            with self.assertRaises(ValueError):
+                wm.Compositor(revision=revision)
+            with self.assertRaises(ValueError):
+                wm.id_value(revision)
+            with self.assertRaises(ValueError):
+                wm.channel_action(wm.OVERPRINT_OPM1, True, 1, revision)
+
+    def test_revision_a_id(self):
+        cmp = wm.Compositor(revision=wm.REVISION_A)
+        self.assertEqual(cmp.read_reg(wm.REG_ID), 0x5743_0100)
+        cmp.write_reg(wm.REG_ID, 0x5743_0101)
+        self.assertEqual(cmp.read_reg(wm.REG_ID), 0x5743_0100)
+
+    def test_revision_a_action_table(self):
+        for conversion in range(wm.TABLES + 1):
+            expected = {
+                (wm.OVERPRINT_OFF, True):   wm.ACTION_PAINT,
+                (wm.OVERPRINT_OFF, False):  wm.ACTION_KNOCK_OUT,
+                (wm.OVERPRINT_OPM0, True):  wm.ACTION_PAINT,
+                (wm.OVERPRINT_OPM0, False): wm.ACTION_UNTOUCHED,
+                (wm.OVERPRINT_OPM1, True):  wm.ACTION_PAINT_NONZERO,
+                (wm.OVERPRINT_OPM1, False): wm.ACTION_UNTOUCHED,
+            }
+            for (overprint, named), action in expected.items():
+                self.assertEqual(wm.channel_action(overprint, named, conversion, wm.REVISION_A), action,
+                                 (conversion, overprint, named))
+                self.assertEqual(wm.channel_action(overprint, named), wm.channel_action(overprint, named, 0))
+
+    def test_revision_a_converted_zero_untouched(self):
+        for cc in CONVERTED_STATE2:
+            cmp = wm.Compositor(revision=wm.REVISION_A)
+            cmp.table_write(cc // 3 - 1, 0x42, entry((0, 0x6000, 0, 0, 0, 0, 0, 0)))
+            painted(cmp, 9, [0x1234] * 8)
+            written = cmp.pixel(wm.pixel_word(tints=(0x4200,) + (0x0F00,) * 7, opacity=65535,
+                                              mask=0x03, cc=cc, address=9))
+            self.assertEqual(written, [None, 0x6000] + [None] * 6, cc)
+
+
+# ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+
+class RevisionBTest(unittest.TestCase):
+    def setUp(self):
+        self.cmp = wm.Compositor(revision=REVISION_B_MODEL)
+        self.before = [0x1000 * (c + 1) for c in range(8)]
+        painted(self.cmp, 77, self.before)
+
+    def send(self, **fields):
+        fields.setdefault("opacity", 65535)
+        fields.setdefault("address", 77)
+        written = self.cmp.pixel(wm.pixel_word(**fields))
+        return written, [self.cmp.planes[c][77] for c in range(8)]
+
+    def test_id(self):
+        self.assertEqual(self.cmp.read_reg(wm.REG_ID), 0x5743_0101)
+        self.cmp.write_reg(wm.REG_ID, 0x5743_0100)
+        self.assertEqual(self.cmp.read_reg(wm.REG_ID), 0x5743_0101)
+        self.assertEqual(wm.id_value(REVISION_B_MODEL), 0x5743_0101)
+
+    def test_action_table(self):
+        for conversion in range(wm.TABLES + 1):
+            state2 = wm.ACTION_PAINT if conversion else wm.ACTION_PAINT_NONZERO
+            expected = {
+                (wm.OVERPRINT_OFF, True):   wm.ACTION_PAINT,
+                (wm.OVERPRINT_OFF, False):  wm.ACTION_KNOCK_OUT,
+                (wm.OVERPRINT_OPM0, True):  wm.ACTION_PAINT,
+                (wm.OVERPRINT_OPM0, False): wm.ACTION_UNTOUCHED,
+                (wm.OVERPRINT_OPM1, True):  state2,
+                (wm.OVERPRINT_OPM1, False): wm.ACTION_UNTOUCHED,
+            }
+            for (overprint, named), action in expected.items():
+                self.assertEqual(wm.channel_action(overprint, named, conversion, REVISION_B_MODEL), action,
+                                 (conversion, overprint, named))
+
+    # Channel 0 and 2 convert to 0, channel 1 and 3 to nonzero tints. The
+    # own tints are the opposite, so that a model that tests them instead
+    # fails as well.
+    def converted_pixel(self, cc, mode=wm.MODE_NORMAL, opacity=65535):
+        self.cmp.table_write(cc // 3 - 1, 0x42, entry((0, 0x6000, 0, 0x3000, 0, 0, 0, 0)))
+        tints = (0x4200, 0, 0x0700, 0, 0x0900, 0, 0x0B00, 0)
+        return self.send(tints=tints, mask=0x03, cc=cc, mode=mode, opacity=opacity)
+
+    def test_converted_zero_tint_painted(self):
+        for cc in CONVERTED_STATE2:
+            with self.subTest(cc=cc):
+                self.setUp()
+                written, after = self.converted_pixel(cc)
+                self.assertEqual(written[0], 0)
+                self.assertEqual(after[0], 0)
+
+    def test_converted_zero_tint_blended(self):
+        for cc in CONVERTED_STATE2:
+            with self.subTest(cc=cc):
+                self.setUp()
+                written, after = self.converted_pixel(cc, mode=wm.MODE_MULTIPLY, opacity=0x8000)
+                self.assertEqual(written[0], self.before[0])
+                self.assertEqual(after[0], self.before[0])
+
+    def test_converted_nonzero_tint_painted(self):
+        for cc in CONVERTED_STATE2:
+            with self.subTest(cc=cc):
+                self.setUp()
+                written, after = self.converted_pixel(cc)
+                self.assertEqual((written[1], after[1]), (0x6000, 0x6000))
+
+    def test_converted_mask_clear_untouched(self):
+        for cc in CONVERTED_STATE2:
+            with self.subTest(cc=cc):
+                self.setUp()
+                written, after = self.converted_pixel(cc)
+                self.assertEqual(written[2:], [None] * 6)
+                self.assertEqual(after[2:], self.before[2:])
+
+    def test_converted_full_mask(self):
+        for cc in CONVERTED_STATE2:
+            with self.subTest(cc=cc):
+                self.setUp()
+                self.cmp.table_write(cc // 3 - 1, 0x10, entry((0, 0x0001, 0, 0xFFFF, 0, 0, 0x0200, 0)))
+                written, after = self.send(tints=(0x1000,) + (0x5555,) * 7, mask=ALL_NAMED, cc=cc)
+                self.assertEqual(after, [0, 0x0001, 0, 0xFFFF, 0, 0, 0x0200, 0])
+                self.assertNotIn(None, written)
+
+    def test_unconverted_state2_keeps_nonzero_test(self):
+        tints = (0x0100, 0, 0x0300, 0, 0, 0, 0, 0)
+        written, after = self.send(tints=tints, mask=0x07, cc=2)
+        self.assertEqual(written, [0x0100, None, 0x0300] + [None] * 5)
+        self.assertEqual(after, [0x0100, self.before[1], 0x0300] + self.before[3:])
+
+    def test_unconverted_state2_zero_everywhere(self):
+        written, after = self.send(tints=(0,) * 8, mask=ALL_NAMED, cc=2)
+        self.assertEqual(written, [None] * 8)
+        self.assertEqual(after, self.before)
+
+    def test_reserved_mode_with_state2_code(self):
+        for mode in (5, 6, 7):
+            for cc in (2,) + CONVERTED_STATE2:
+                with self.subTest(mode=mode, cc=cc):
+                    self.setUp()
+                    self.cmp.table_write(cc // 3 - 1 if cc > 2 else 0, 0x00, entry((0x7777,) * 8))
+                    written, after = self.send(tints=(0x0000, 0x0002) + (0x0003,) * 6, mode=mode,
+                                               mask=0x03, cc=cc)
+                    self.assertEqual(after, [0, 0x0002] + [0] * 6)
+                    self.assertNotIn(None, written)
+                    self.assertEqual(self.cmp.code_error, 1)
+
+    def test_reserved_cc(self):
+        written, after = self.send(tints=(0, 0x0002) + (0x0003,) * 6, mode=wm.MODE_SCREEN, mask=0x03, cc=15)
+        self.assertEqual(after, [0, 0x0002] + [0] * 6)
+        self.assertEqual(self.cmp.code_error, 1)
+
+    # Random pixels on both revisions from the same planes: every write is
+    # the same but where revision B paints a converted zero tint.
+    def test_only_converted_zero_tints_differ(self):
+        rng = random.Random(9)
+        older = wm.Compositor(revision=wm.REVISION_A)
+        for table in range(wm.TABLES):
+            for index in range(wm.TABLE_ENTRIES):
+                value = entry(tuple(rng.choice((0, rng.randrange(65536))) for _ in range(8)))
+                older.table_write(table, index, value)
+                self.cmp.table_write(table, index, value)
+        painted(older, 5, self.before)
+        differing = 0
+        for _ in range(3000):
+            self.cmp.planes = copy.deepcopy(older.planes)
+            tints = tuple(rng.choice((0, rng.randrange(65536))) for _ in range(8))
+            word = wm.pixel_word(tints=tints, opacity=rng.randrange(65536), mode=rng.randrange(8),
+                                 mask=rng.randrange(256), cc=rng.randrange(16), address=5)
+            pixel = wm.decode_pixel(word)
+            sources = older.source_tints(pixel)
+            got_a, got_b = older.pixel(word), self.cmp.pixel(word)
+            for c in range(8):
+                differs = (not pixel.reserved and pixel.conversion != 0
+                           and pixel.overprint == wm.OVERPRINT_OPM1
+                           and pixel.mask >> c & 1 and sources[c] == 0)
+                if differs:
+                    differing += 1
+                    self.assertIsNone(got_a[c])
+                    self.assertIsNotNone(got_b[c])
+                else:
+                    self.assertEqual(got_a[c], got_b[c], (pixel, c))
+        self.assertGreater(differing, 50)
+
+
+REVISION_B_TESTS = (RevisionBTest,)
+
+
+def main():
+    global REVISION_B_MODEL
+    parser = argparse.ArgumentParser(description="Directed self-test of the reference model.")
+    parser.add_argument("--self-test-bad", action="store_true",
+                        help="run the revision B tests on a model of revision A, which must fail")
+    args, rest = parser.parse_known_args()
+
+    if args.self_test_bad:
+        REVISION_B_MODEL = wm.REVISION_A
+        loader = unittest.TestLoader()
+        suite = unittest.TestSuite(loader.loadTestsFromTestCase(case) for case in REVISION_B_TESTS)
+        result = unittest.TextTestRunner(verbosity=2).run(suite)
+        return 0 if result.wasSuccessful() else 1
+    unittest.main(argv=[sys.argv[0]] + rest)
+
+
 if __name__ == "__main__":
-    unittest.main()
+    sys.exit(main())

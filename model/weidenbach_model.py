@@ -44,6 +44,11 @@ REG_TABLE_CMD   = 0x0C
 
 ID_VALUE        = 0x5743_0100
 
+# The low byte of ID counts metal revisions
+REVISION_A      = "A"
+REVISION_B      = "B"
+ID_VALUES       = {REVISION_A: 0x5743_0100, REVISION_B: 0x5743_0101}
+
 CMD_TABLE_WRITE = 1
 CMD_TABLE_READ  = 2
 
@@ -120,7 +125,24 @@ def lane_result(mode, a, s, d, blend=True):
     return opacity(a, BLEND_FUNCTIONS[mode](s, d), d)
 
 
-def channel_action(overprint, named):
+def check_revision(revision):
+    if revision not in ID_VALUES:
+        raise ValueError(f"revision {revision!r} is not A or B")
+    return revision
+
+
+def id_value(revision=REVISION_A):
+    return ID_VALUES[check_revision(revision)]
+
+
+def channel_action(overprint, named, conversion=0, revision=REVISION_A):
+    check_revision(revision)
+
+    # Revision B paints a converted spot of state 2 as state 1, so the
+    # nonzero test is left to objects without conversion.
+    if revision == REVISION_B and overprint == OVERPRINT_OPM1 and conversion != 0:
+        overprint = OVERPRINT_OPM0
+
     if overprint == OVERPRINT_OFF:
         return ACTION_PAINT if named else ACTION_KNOCK_OUT
     if overprint == OVERPRINT_OPM0:
@@ -202,10 +224,11 @@ def pixel_word(tints=(0,) * CHANNELS, opacity=0, mode=MODE_NORMAL, mask=0,
 # ----------------------------------------------------------------------------
 
 class Compositor:
-    def __init__(self, blend_channels=8):
+    def __init__(self, blend_channels=8, revision=REVISION_A):
         if not 6 <= blend_channels <= CHANNELS:
             raise ValueError("blend_channels is 6..8")
         self.blend_channels = blend_channels
+        self.revision = check_revision(revision)
         self.planes = [[0] * TILE_PIXELS for _ in range(CHANNELS)]
         self.tables = [[0] * TABLE_ENTRIES for _ in range(TABLES)]
         self.ctrl_enable = 0
@@ -236,7 +259,8 @@ class Compositor:
         for c in range(CHANNELS):
             s = sources[c]
             d = self.planes[c][pixel.address]
-            action = channel_action(pixel.overprint, bool(pixel.mask >> c & 1))
+            action = channel_action(pixel.overprint, bool(pixel.mask >> c & 1),
+                                    pixel.conversion, self.revision)
             if action == ACTION_PAINT_NONZERO:
                 action = ACTION_UNTOUCHED if s == 0 else ACTION_PAINT
 
@@ -310,7 +334,7 @@ class Compositor:
             raise ValueError("register address is 6 bits")
 
         if addr == REG_ID:
-            return ID_VALUE
+            return ID_VALUES[self.revision]
         if addr == REG_CTRL:
             return self.ctrl_enable
         if addr == REG_STATUS:

@@ -10,11 +10,14 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 : "${CELL_LIBERTY:?CELL_LIBERTY lists the cell libraries}"
 build=${DFT_DIR:-$root/build/dft}/xprop
 limit=${XPROP_SECONDS:-300}
+revision=${XPROP_REVISION:-A}
 
 fail() {
   echo "FAIL xprop: $1"
   exit 1
 }
+
+[[ $revision = A || $revision = B ]] || fail "XPROP_REVISION $revision is not A or B"
 
 rm -rf "$build"
 mkdir -p "$build"
@@ -45,7 +48,7 @@ python3 "$root/tests/scan/cell_models.py" "${netlist_option[@]}" --output "$buil
 log=$build/xprop.log
 set +e
 # shellcheck disable=SC2086
-timeout "$limit" $SIMULATE -f "$build/files.f" --top xprop_tb "${run_option[@]}" > "$log" 2>&1
+timeout "$limit" $SIMULATE -f "$build/files.f" --top xprop_tb "${run_option[@]}" +revision="$revision" > "$log" 2>&1
 status=$?
 set -e
 cat "$log"

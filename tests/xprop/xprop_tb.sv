@@ -27,6 +27,9 @@ module xprop_tb;
   localparam logic [5:0] ADDR_TABLE_DATA = 6'h08;
   localparam logic [5:0] ADDR_TABLE_CMD  = 6'h0C;
 
+  localparam logic [31:0] ID_REVISION_A = 32'h5743_0100;
+  localparam logic [31:0] ID_REVISION_B = 32'h5743_0101;
+
   // ----------------------------------------------------------------------------
   // Block
   // ----------------------------------------------------------------------------
@@ -104,6 +107,22 @@ module xprop_tb;
   initial begin
     netlist_run = $test$plusargs("netlist");
   end
+
+  // +revision=A (the default) or B sets the ID that the run expects
+  string       revision;
+  logic [31:0] expected_id;
+
+  function automatic bit read_revision();
+    if (!$value$plusargs("revision=%s", revision)) begin
+      revision = "A";
+    end
+    case (revision)
+      "A":     expected_id = ID_REVISION_A;
+      "B":     expected_id = ID_REVISION_B;
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
 
   task automatic unknown(input string name, input logic [8:0] value);
     unknown_samples++;
@@ -314,9 +333,14 @@ module xprop_tb;
   initial begin
     failures        = 0;
     unknown_samples = 0;
+    if (!read_revision()) begin
+      $display("FAIL xprop_tb: revision %s is not A or B", revision);
+      $finish;
+    end
+    $display("revision %s: ID %h expected", revision, expected_id);
     power_up();
 
-    reg_read_word(ADDR_ID, 32'h5743_0100);
+    reg_read_word(ADDR_ID, expected_id);
     reg_write_word(ADDR_TABLE_SEL, 32'h0000_0005);
     for (int k = 0; k < 4; k++) begin
       reg_write_word(ADDR_TABLE_DATA + 6'(k), 32'h1111_2222 * (k + 1));
