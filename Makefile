@@ -598,6 +598,71 @@ path-causes:
 	  PATH_REPORT=$(GRADE_DIR)/reports/path_causes_grade.txt)
 
 # ----------------------------------------------------------------------------
+# Revision B sources and netlist
+# ----------------------------------------------------------------------------
+
+# Revision B's RTL and bench are revision A's with the patches under
+# eco/revision_b applied to copies, which eco/revision_b/design.json names.
+# Its netlist comes from the same synthesis script and settings.
+.PHONY: revision-b-sources revision-b-synth revision-b-patch-case
+REVB_DIR       := build/revision_b
+REVB_PATCHES   := eco/revision_b
+REVB_RTL       := $(patsubst rtl/%,$(REVB_DIR)/rtl/%,$(SYNTH_RTL))
+REVB_SYNTH_DIR := $(REVB_DIR)/synth
+TB_FILES       := $(wildcard tb/*)
+
+revision-b-sources: $(REVB_DIR)/rtl.applied $(REVB_DIR)/tb.applied
+revision-b-synth: $(REVB_SYNTH_DIR)/weidenbach_cmp.v
+
+$(REVB_DIR)/rtl.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(REVB_PATCHES)/rtl.patch scripts/apply_revision.sh,)
+
+$(REVB_DIR)/rtl.applied: $(REVB_DIR)/rtl.sha256
+	scripts/apply_revision.sh rtl $(REVB_PATCHES)/rtl.patch $(REVB_DIR)
+	cp $< $@
+
+$(REVB_DIR)/tb.sha256: FORCE
+	$(call stamp,$(TB_FILES) $(REVB_PATCHES)/tb.patch scripts/apply_revision.sh,)
+
+$(REVB_DIR)/tb.applied: $(REVB_DIR)/tb.sha256
+	scripts/apply_revision.sh tb $(REVB_PATCHES)/tb.patch $(REVB_DIR)
+	cp $< $@
+
+$(REVB_SYNTH_DIR)/inputs.sha256: $(REVB_DIR)/rtl.applied FORCE
+	$(call stamp,$(REVB_RTL) $(SYNTH_SCRIPT) tools/tools.mk constraints/func.sdc constraints/clocks.tcl constraints/interfaces.tcl,BLEND_CHANNELS=$(BLEND_CHANNELS) $(SYNTHESIS_VERSION))
+
+$(REVB_SYNTH_DIR)/weidenbach_cmp.v: SYNTH_DIR := $(REVB_SYNTH_DIR)
+$(REVB_SYNTH_DIR)/weidenbach_cmp.v: SYNTH_RTL := $(REVB_RTL)
+$(REVB_SYNTH_DIR)/weidenbach_cmp.v: $(REVB_SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+# The registers whose next state differs between revision A's netlist and
+# revision B's, named by a proof of one against the other; the metal patch
+# must change exactly these
+.PHONY: revision-b-difference
+REVB_REGISTERS := $(REVB_DIR)/difference/registers.txt
+
+revision-b-difference: $(REVB_REGISTERS)
+
+$(REVB_REGISTERS): $(SYNTH_DIR)/weidenbach_cmp.v $(REVB_SYNTH_DIR)/weidenbach_cmp.v tools/revision_proof.py tools/tools.mk
+	$(call run_revision_proof,$(REVB_DIR)/difference/proof,$(SYNTH_DIR)/weidenbach_cmp.v,$(REVB_SYNTH_DIR)/weidenbach_cmp.v,\
+	  --expect differ --registers $@.new)
+	mv $@.new $@
+
+# The apply step must refuse a patch whose context has moved
+revision-b-patch-case:
+	rm -rf $(REVB_DIR)/case && mkdir -p $(REVB_DIR)/case/source
+	cp -r rtl $(REVB_DIR)/case/source/
+	sed -i 's/2.d2:    action = paint_mask/2'"'"'d2: action = paint_mask/' $(REVB_DIR)/case/source/rtl/cmp_decoder.sv
+	cd $(REVB_DIR)/case/source && $(CURDIR)/scripts/apply_revision.sh rtl $(CURDIR)/$(REVB_PATCHES)/rtl.patch ../out \
+	  > ../apply.log 2>&1 && status=0 || status=$$?; cat ../apply.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL' ../apply.log; then echo "PASS revision B patch case: a moved context is refused"; \
+	  else echo "FAIL revision B patch case: the moved context was not refused"; exit 1; fi
+
+# Revision B's model self-test and reset runs
+include tests/revision_b/model.mk
+
+# ----------------------------------------------------------------------------
 # Metal-only revision
 # ----------------------------------------------------------------------------
 
@@ -610,7 +675,7 @@ METAL_ROUNDS   := 1
 METAL_LAST     := $(METAL_DIR)/round$(lastword $(METAL_ROUNDS))
 METAL_FILES    := eco/metal_settings.tcl
 METAL_SIGNOFF  := signoff/weidenbach_cmp_metal.toml
-METAL_USED     := spare_m53_inv1 spare_m53_inv2
+METAL_USED     := $(shell grep -o 'spare_m[0-9]*_[a-z0-9]*' eco/metal_settings.tcl | sort -u)
 
 metal_start     = $(if $(filter 1,$(1)),$(ECO_DIR)/final/weidenbach_cmp,$(METAL_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp)
 
@@ -638,17 +703,38 @@ $(METAL_DIR)/final/weidenbach_cmp.%: $(METAL_LAST)/weidenbach_cmp.%
 	mkdir -p $(@D)
 	cp $< $@
 
-# Every round against the 1.0 GHz revision's netlist
-$(METAL_DIR)/round%/proved: $(METAL_DIR)/round%/weidenbach_cmp.odb $(ECO_FINAL) tools/tools.mk
-	$(call run_netlist_equivalence,$(METAL_DIR)/round$*/equivalence,$(ECO_DIR)/final/weidenbach_cmp.v,$(METAL_DIR)/round$*/weidenbach_cmp.v)
+# Revision B's final netlist against revision B's synthesized netlist,
+# whole, and against revision A's final netlist: the two differ in exactly
+# the registers of the difference proof, and agree once their data pins are
+# cut. The round rebuilds logic, so no proof against revision A may pass.
+METAL_PROOF_DIR := $(METAL_DIR)/proofs
+
+$(METAL_PROOF_DIR)/whole.passed: $(METAL_FINAL) $(REVB_SYNTH_DIR)/weidenbach_cmp.v tools/revision_proof.py tools/tools.mk
+	$(call run_revision_proof,$(METAL_PROOF_DIR)/whole,$(REVB_SYNTH_DIR)/weidenbach_cmp.v,$(METAL_DIR)/final/weidenbach_cmp.v,\
+	  --strip-scan --expect equal)
 	touch $@
 
-# The final netlist against the frozen base's, with the spares in one only
-$(METAL_DIR)/frozen_proved: $(METAL_FINAL) $(FLOW_DIR)/6_final.def tools/tools.mk
-	$(call run_netlist_equivalence,$(METAL_DIR)/frozen_equivalence,$(FLOW_DIR)/6_final.v,$(METAL_DIR)/final/weidenbach_cmp.v)
+$(METAL_PROOF_DIR)/difference.passed: $(METAL_FINAL) $(ECO_FINAL) $(REVB_REGISTERS) tools/revision_proof.py tools/tools.mk
+	$(call run_revision_proof,$(METAL_PROOF_DIR)/difference,$(ECO_DIR)/final/weidenbach_cmp.v,$(METAL_DIR)/final/weidenbach_cmp.v,\
+	  --expect differ-list --registers $(REVB_REGISTERS))
+	$(call run_revision_proof,$(METAL_PROOF_DIR)/cut,$(ECO_DIR)/final/weidenbach_cmp.v,$(METAL_DIR)/final/weidenbach_cmp.v,\
+	  --cut $(REVB_REGISTERS) --expect equal)
 	touch $@
 
-metal-equivalence: $(foreach round,$(METAL_ROUNDS),$(METAL_DIR)/round$(round)/proved) $(METAL_DIR)/frozen_proved
+metal-equivalence: $(METAL_PROOF_DIR)/whole.passed $(METAL_PROOF_DIR)/difference.passed
+
+# The cut proof must fail when one register of the list is left off
+.PHONY: metal-difference-case
+metal-difference-case: $(METAL_FINAL) $(REVB_REGISTERS)
+	mkdir -p $(METAL_PROOF_DIR)
+	head -n -1 $(REVB_REGISTERS) > $(METAL_PROOF_DIR)/short_list.txt
+	@echo "left off: $$(tail -n 1 $(REVB_REGISTERS))"
+	$(call run_revision_proof,$(METAL_PROOF_DIR)/short,$(ECO_DIR)/final/weidenbach_cmp.v,$(METAL_DIR)/final/weidenbach_cmp.v,\
+	  --cut $(METAL_PROOF_DIR)/short_list.txt --expect equal) > $(METAL_PROOF_DIR)/short.log 2>&1 && status=0 || status=$$?; \
+	  cat $(METAL_PROOF_DIR)/short.log; \
+	  if [ $$status -ne 0 ] && grep -q 'NOT-EQUIVALENT' $(METAL_PROOF_DIR)/short.log; then \
+	    echo "PASS metal difference case: the cut proof fails with a register left off"; \
+	  else echo "FAIL metal difference case: the cut proof did not fail"; exit 1; fi
 
 metal-scan-shift: $(METAL_FINAL)
 	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_DIR)/final/weidenbach_cmp.v DFT_DIR=$(METAL_DIR)/dft

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# metal_round1.tcl  Metal-only round 1, spare inverter pair
+# metal_round1.tcl  Revision B patch built from spare gates
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -40,21 +40,60 @@ run_hook constraints
 read_spef $start_spef
 
 set block [ord::get_db_block]
-set net   [$block findNet $metal_net]
-if {$net eq "NULL"} {
-  error "metal round: no net $metal_net"
-}
+set dbu   [$block getDbUnitsPerMicron]
 
-proc net_figures {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      return [list [get_property $pin slack_max] [get_property $pin slack_min]]
+# ----------------------------------------------------------------------------
+# Figures of a patch point
+# ----------------------------------------------------------------------------
+
+# Worst slack over the point's register data pins, in ps
+proc point_slack {point delay corner} {
+  set pins {}
+  foreach register $::patch($point,registers) {
+    lappend pins [get_pins $register/D]
+  }
+  set worst {}
+  foreach path [find_timing_paths -to $pins -path_delay $delay -corner $corner -endpoint_path_count 1 -group_path_count 100] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
     }
   }
-  error "metal round: [$net getName] has no driver"
+  if {$worst eq {}} {
+    error "metal round: no $delay path to the registers of $point at $corner"
+  }
+  return $worst
 }
-set before [concat [net_figures $net] [lindex [scene_slack slow max] 0] [lindex [scene_slack fast min] 0]]
+
+proc point_figures {point} {
+  return [list [point_slack $point max slow] [point_slack $point min slow] \
+               [point_slack $point max fast] [point_slack $point min fast]]
+}
+
+proc net_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  return [expr {double([$wire getLength]) / $::dbu}]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+foreach point $patch_points {
+  set before($point) [point_figures $point]
+}
 
 # ----------------------------------------------------------------------------
 # Patch
@@ -62,49 +101,75 @@ set before [concat [net_figures $net] [lindex [scene_slack slow max] 0] [lindex 
 
 global_route -start_incremental
 
-# The spares leave their tie nets, whose wires go with the patched net's
-set first  [$block findInst $metal_first]
-set second [$block findInst $metal_second]
-set touched [list $net]
-foreach inst [list $first $second] {
-  $inst setDoNotTouch 0
-  set tie_net [[$inst findITerm $metal_input] getNet]
-  $tie_net setDoNotTouch 0
-  odb::dbITerm_disconnect [$inst findITerm $metal_input]
-  $tie_net setDoNotTouch 1
-  if {$tie_net ni $touched} {
-    lappend touched $tie_net
+# Each spare leaves its tie nets, and every pin that a point rewires takes a
+# patch net. The tie nets, the nets that lose or gain a pin and the new nets
+# are rerouted.
+set touched {}
+set spares_used {}
+foreach point $patch_points {
+  foreach gate $patch($point,gates) {
+    lassign $gate name inputs output
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "metal round: no spare $name"
+    }
+    $inst setDoNotTouch 0
+    foreach {pin net_name} $inputs {
+      set iterm [$inst findITerm $pin]
+      set tie_net [$iterm getNet]
+      if {$tie_net eq "NULL" || ![string match spare_* [$tie_net getName]]} {
+        error "metal round: $name/$pin is not on a tie net"
+      }
+      $tie_net setDoNotTouch 0
+      odb::dbITerm_disconnect $iterm
+      $tie_net setDoNotTouch 1
+      set net [find_net $net_name]
+      odb::dbITerm_connect $iterm $net
+      foreach changed [list $tie_net $net] {
+        if {$changed ni $touched} {
+          lappend touched $changed
+        }
+      }
+    }
+    set iterm [$inst findITerm Y]
+    if {[$iterm getNet] ne "NULL"} {
+      error "metal round: $name/Y is not open"
+    }
+    set net [find_net $output]
+    odb::dbITerm_connect $iterm $net
+    if {$net ni $touched} {
+      lappend touched $net
+    }
+    $inst setDoNotTouch 1
+    lappend spares_used [list $point $name]
+  }
+  foreach move $patch($point,moves) {
+    lassign $move name pin net_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "metal round: no cell $name"
+    }
+    set iterm [$inst findITerm $pin]
+    set old_net [$iterm getNet]
+    odb::dbITerm_disconnect $iterm
+    set net [find_net $net_name]
+    odb::dbITerm_connect $iterm $net
+    foreach changed [list $old_net $net] {
+      if {$changed ni $touched} {
+        lappend touched $changed
+      }
+    }
   }
 }
 
-set loads {}
-foreach iterm [$net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend loads $iterm
-  }
-}
-set middle [odb::dbNet_create $block $metal_middle_net]
-set output [odb::dbNet_create $block $metal_output_net]
-odb::dbITerm_connect [$first findITerm $metal_input] $net
-odb::dbITerm_connect [$first findITerm $metal_output] $middle
-odb::dbITerm_connect [$second findITerm $metal_input] $middle
-odb::dbITerm_connect [$second findITerm $metal_output] $output
-foreach iterm $loads {
-  odb::dbITerm_disconnect $iterm
-  odb::dbITerm_connect $iterm $output
-}
-foreach inst [list $first $second] {
-  $inst setDoNotTouch 1
-}
-lappend touched $middle $output
-
-foreach touched_net $touched {
-  set wire [$touched_net getWire]
+foreach net $touched {
+  set length_before([$net getName]) [net_length $net]
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "metal round: [llength $loads] loads of $metal_net behind $metal_first and $metal_second"
+puts "metal round: [llength $spares_used] spares used, [llength $touched] nets rerouted"
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -145,19 +210,78 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef    $round_dir/weidenbach_cmp.spef
 read_spef     $round_dir/weidenbach_cmp.spef
 
-set after [concat [net_figures $output] [lindex [scene_slack slow max] 0] [lindex [scene_slack fast min] 0]]
-set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
-set channel [open $round_dir/figures.rpt w]
-puts $channel [format "%-34s %10s %10s" figure before after]
-foreach name {"setup slack of the net (ps)" "hold slack of the net (ps)" "setup WNS at slow (ps)" "hold WNS at fast (ps)"} \
-    old $before new $after {
-  puts $channel [format "%-34s %10.1f %10.1f" $name $old $new]
+foreach point $patch_points {
+  set after($point) [point_figures $point]
 }
-puts $channel [format "%-34s %10d" "nets patched" [llength $touched]]
+set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+
+# ----------------------------------------------------------------------------
+# Change list
+# ----------------------------------------------------------------------------
+
+# A spare's distance is taken, centre to centre, to the nearest base cell
+# on any of its nets
+set channel [open $round_dir/changes.rpt w]
+puts $channel [format "%-10s %-16s %-8s %9s  %s" point spare master distance nets]
+foreach entry $spares_used {
+  lassign $entry point name
+  set inst [$block findInst $name]
+  lassign [inst_centre $inst] x y
+  set nearest {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[string match spare_* [$net getName]]} {
+      continue
+    }
+    lappend nets [$net getName]
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[string match spare_* [$cell getName]]} {
+        continue
+      }
+      lassign [inst_centre $cell] cx cy
+      set distance [expr {hypot($cx - $x, $cy - $y)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+  }
+  if {$nearest eq {}} {
+    set nearest 0.0
+  }
+  regexp {spare_m(\d+)_} $name -> module
+  puts $channel [format "%-10s %-16s %-8s %8.2fu  %s" $point $name [[$inst getMaster] getName] $nearest [join [lsort -unique $nets] " "]]
+}
+puts $channel ""
+puts $channel [format "%-34s %10s %10s %10s" net before after added]
+set total_added 0.0
+foreach net $touched {
+  set name [$net getName]
+  set now [net_length $net]
+  set added [expr {$now - $length_before($name)}]
+  set total_added [expr {$total_added + $added}]
+  puts $channel [format "%-34s %9.2fu %9.2fu %9.2fu" $name $length_before($name) $now $added]
+}
+puts $channel [format "%-34s %10s %10s %9.2fu" "total" "" "" $total_added]
+puts $channel ""
+puts $channel [format "%-10s %-18s %10s %10s" point figure before after]
+foreach point $patch_points {
+  foreach figure {"setup at SS (ps)" "hold at SS (ps)" "setup at FF (ps)" "hold at FF (ps)"} \
+      old $before($point) new $after($point) {
+    puts $channel [format "%-10s %-18s %10.1f %10.1f" $point $figure $old $new]
+  }
+}
+puts $channel ""
+puts $channel [format "%-34s %10d" "spares used" [llength $spares_used]]
+puts $channel [format "%-34s %10d" "nets rerouted" [llength $touched]]
 puts $channel [format "%-34s %10d" "rule markers" $markers]
 puts $channel [format "%-34s %10.1f" "run time (s)" $seconds]
 close $channel
-puts [read [open $round_dir/figures.rpt]]
+puts [read [open $round_dir/changes.rpt]]
 if {$markers > 0} {
   error "metal round: $markers rule markers after routing"
 }

@@ -233,10 +233,29 @@ def main():
     worst = float(distance.max())
     p95 = float(numpy.percentile(distance, 95))
     worst_cell = list(logic)[int(distance.argmax())]
-    if worst > arguments.max_distance:
+
+    # The bars hold the spare stage's layout as placed. A fix that uses
+    # spares leaves regions farther away, so its distances are figures only.
+    bars = not arguments.used
+    if bars and worst > arguments.max_distance:
         failures.append(f"worst distance {worst:.2f} um at {worst_cell} over {arguments.max_distance} um")
-    if p95 > arguments.max_p95:
+    if bars and p95 > arguments.max_p95:
         failures.append(f"95th percentile distance {p95:.2f} um over {arguments.max_p95} um")
+
+    # Distance from each logic cell to the nearest unused spare of each kind
+    kind_distances = {}
+    for kind in sorted(module_masters):
+        points = [centre(*components[name]) for name, record in spares.items()
+                  if record[1] == kind and name not in arguments.used]
+        if not points:
+            failures.append(f"no unused spare of kind {kind}")
+            continue
+        kind_centres = numpy.array(points)
+        nearest = numpy.full(len(cells), numpy.inf)
+        for start in range(0, len(cells), 4096):
+            chunk = cells[start:start + 4096]
+            nearest[start:start + 4096] = numpy.sqrt(((chunk[:, None, :] - kind_centres[None, :, :]) ** 2).sum(-1)).min(1)
+        kind_distances[kind] = (len(points), float(nearest.max()), float(numpy.percentile(nearest, 95)))
 
     # Connections of every pin
     pin_net = {}
@@ -261,17 +280,24 @@ def main():
                   if direction == "INPUT" and use in ("", "SIGNAL", "CLOCK")]
         outputs = [pin for pin, (direction, use) in pins[master].items() if direction == "OUTPUT"]
         if name in arguments.used:
-            # A used spare is on no clock or scan net
+            # A used spare may sit on any functional net, a scan link
+            # included, but on no clock, no scan enable and no tie net
             for pin in inputs + outputs:
                 net = pin_net.get((name, pin))
                 if net is None:
                     failures.append(f"{name}/{pin}: open on a used spare")
                     continue
+                if net in tie_nets:
+                    failures.append(f"{name}/{pin}: still on tie net {net}")
                 for instance, other in nets[net]:
-                    if instance == "PIN" and other.startswith(("clk_", "scan_")):
+                    if instance == "PIN" and (other.startswith("clk_") or other == "scan_en"):
                         failures.append(f"{name}/{pin}: on port {other}")
-                    elif instance != "PIN" and other in ("CLK", "SI", "SE"):
+                    elif instance != "PIN" and other in ("CLK", "SE"):
                         failures.append(f"{name}/{pin}: on {instance}/{other}")
+            for pin in outputs:
+                net = pin_net.get((name, pin))
+                if net is not None and len(nets[net]) < 2:
+                    failures.append(f"{name}/{pin}: used spare drives nothing")
             used_ok += 1
             continue
         for pin in inputs:
@@ -309,13 +335,18 @@ def main():
         f"modules complete            {len(complete)} of {len(set(modules) | set(module_ties))}",
         f"logic cells                 {len(logic)}",
         f"spare share                 {share:.2f} % (limits {arguments.min_share} to {arguments.max_share} %)",
-        f"worst distance              {worst:.2f} um at {worst_cell} (limit {arguments.max_distance} um)",
-        f"95th percentile distance    {p95:.2f} um (limit {arguments.max_p95} um)",
+        f"worst distance              {worst:.2f} um at {worst_cell} "
+        + (f"(limit {arguments.max_distance} um)" if bars else "(no bar, spares used)"),
+        f"95th percentile distance    {p95:.2f} um " + (f"(limit {arguments.max_p95} um)" if bars else "(no bar, spares used)"),
         f"utilization with spares     {used_with:.2f} %",
         f"utilization without spares  {used_without:.2f} %",
         f"used spares                 {used_ok}",
-        f"failures                    {len(failures)}",
     ]
+    lines += ["", "Distance from a logic cell to the nearest unused spare of each kind", ""]
+    lines.append(f"{'Kind':<8} {'Unused':>6} {'Worst (um)':>11} {'95th percentile (um)':>21}")
+    for kind, (count, kind_worst, kind_p95) in kind_distances.items():
+        lines.append(f"{kind:<8} {count:>6} {kind_worst:>11.2f} {kind_p95:>21.2f}")
+    lines += ["", f"failures                    {len(failures)}"]
     lines += [f"FAIL {failure}" for failure in failures]
     lines.append("PASS spare cells" if not failures else "FAIL spare cells")
     if arguments.list:

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# weidenbach_cmp_metal.toml  Sign-off configuration of the metal-only revision
+# weidenbach_cmp_metal.toml  Sign-off of revision B, the metal-only revision
 # ----------------------------------------------------------------------------
 
 include = "signoff/weidenbach_cmp_metal.limits.toml"
-design  = "design.json"
+design  = "eco/revision_b/design.json"
 
 # The clk_core period in ps, and the folder of the layout; -D metal_dir
 # names the frozen check's failing case
@@ -16,7 +16,7 @@ metal_dir      = "build/metal/final"
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/weidenbach_cmp.v"
+synth = "build/revision_b/synth/weidenbach_cmp.v"
 def   = "$metal_dir/weidenbach_cmp.def"
 gds   = "$metal_dir/weidenbach_cmp.gds"
 
@@ -24,7 +24,7 @@ gds   = "$metal_dir/weidenbach_cmp.gds"
 # Frozen base
 # ----------------------------------------------------------------------------
 
-# The metal rounds start from the 1.0 GHz revision's final layout
+# Revision B's round starts from the 1.0 GHz revision A's final layout
 [frozen]
 start = "build/eco/final/weidenbach_cmp.def"
 
