@@ -896,13 +896,14 @@ $(METAL_DIR)/views/weidenbach_cmp_%.lib: $(METAL_DIR)/final/weidenbach_cmp.odb f
 	  VIEW_CORNER=$* VIEW_DB=$(METAL_DIR)/final/weidenbach_cmp.odb VIEW_SPEF=$(METAL_DIR)/final/weidenbach_cmp.spef \
 	  VIEW_DIR=$(METAL_DIR)/views CORE_PERIOD=1000)
 
-handoff-metal: $(foreach corner,$(VIEW_CORNERS),$(METAL_DIR)/views/weidenbach_cmp_$(corner).lib) metal metal-timing metal-wires spare-check
+handoff-metal: $(foreach corner,$(VIEW_CORNERS),$(METAL_DIR)/views/weidenbach_cmp_$(corner).lib) metal metal-timing metal-wires spare-check \
+  $(REVB_REGISTERS)
 	$(call handoff_set,$(HANDOFF_DIR)/metal,$(METAL_DIR)/final/weidenbach_cmp,$(METAL_DIR)/views,$(METAL_DIR)/timing,func_eco)
 	cp $(METAL_DIR)/final/weidenbach_cmp.odb $(HANDOFF_DIR)/metal/weidenbach_cmp.odb
 	cp $(METAL_DIR)/check/spares.txt $(METAL_DIR)/check/spare_check.txt $(HANDOFF_DIR)/metal/
 	mkdir -p $(HANDOFF_DIR)/metal/rounds
-	cp eco/metal_round*.tcl eco/metal_settings.tcl $(METAL_DIR)/wire_changes.txt $(HANDOFF_DIR)/metal/rounds/
-	$(foreach round,$(METAL_ROUNDS),cp $(METAL_DIR)/round$(round)/figures.rpt $(HANDOFF_DIR)/metal/rounds/round$(round)_figures.rpt;)
+	cp eco/metal_round*.tcl eco/metal_settings.tcl $(METAL_DIR)/wire_changes.txt $(REVB_REGISTERS) $(HANDOFF_DIR)/metal/rounds/
+	$(foreach round,$(METAL_ROUNDS),cp $(METAL_DIR)/round$(round)/changes.rpt $(HANDOFF_DIR)/metal/rounds/round$(round)_changes.rpt;)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -914,7 +915,7 @@ handoff-metal: $(foreach corner,$(VIEW_CORNERS),$(METAL_DIR)/views/weidenbach_cm
 # keep-out and SLVT targets, the spare cells, the round proofs and the
 # layout digests.
 .PHONY: signoff
-signoff: final gds spare eco grade metal
+signoff: final gds spare eco grade metal revision-b-sources revision-b-synth revision-b-difference
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF)
 	signoff run $(GRADE_SIGNOFF)
@@ -923,7 +924,8 @@ signoff: final gds spare eco grade metal
 	$(MAKE) spare-equivalence spare-check spare-check-cases
 	$(MAKE) eco-equivalence eco-change eco-scan-shift correlate layout-digest
 	$(MAKE) grade-clock-report grade-equivalence grade-change grade-scan-shift grade-xprop grade-check-final
-	$(MAKE) metal-clock-report metal-equivalence metal-scan-shift metal-wires metal-check-final metal-frozen-case
+	$(MAKE) metal-clock-report metal-equivalence metal-difference-case metal-scan-shift metal-wires metal-check-final metal-frozen-case
+	$(MAKE) revision-b-patch-case model-test model-revision-b-case xprop-revision-b xprop-revision-b-case netlist-xprop-revision-b
 
 # The floorplan targets on the final layouts of the grade and of the
 # metal-only revision
@@ -934,27 +936,33 @@ grade-check-final: $(GRADE_DIR)/final/weidenbach_cmp.def
 metal-check-final: $(METAL_DIR)/final/weidenbach_cmp.def
 	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --routed --def $<
 
-# The layouts and netlists of the four designs, and of the frozen base that
-# the spare stage starts from, against the digests of release 1.2
-# (runs/release-1.2.digest); a GDS is compared with its time stamps set to
-# zero. Release 1.0's digests stay in runs/release-1.0.digest as its record.
-design_stem   = $(if $(filter base,$(1)),$(SPARE_STEM),build/$(1)/final/weidenbach_cmp)
-LAYOUT_FILES := frozen.def=$(FLOW_DIR)/6_final.def frozen.gds=$(FLOW_DIR)/6_final.gds frozen.v=$(FLOW_DIR)/6_final.v \
-  $(foreach design,base eco grade metal,$(foreach kind,def gds v,$(design).$(kind)=$(call design_stem,$(design)).$(kind)))
-LAYOUT_DIGEST := runs/release-1.2.digest
+# Revision A's layouts and netlists, of the three designs and of the frozen
+# base that the spare stage starts from, against the digests of release 1.2
+# (runs/release-1.2.digest, which also holds the qualification patch that
+# revision B replaced). Revision B's layout, netlist and synthesized netlist
+# have their own file, runs/revision-b.digest. A GDS is compared with its
+# time stamps set to zero. Release 1.0's digests stay in
+# runs/release-1.0.digest as its record.
+design_stem     = $(if $(filter base,$(1)),$(SPARE_STEM),build/$(1)/final/weidenbach_cmp)
+LAYOUT_FILES    := frozen.def=$(FLOW_DIR)/6_final.def frozen.gds=$(FLOW_DIR)/6_final.gds frozen.v=$(FLOW_DIR)/6_final.v \
+  $(foreach design,base eco grade,$(foreach kind,def gds v,$(design).$(kind)=$(call design_stem,$(design)).$(kind)))
+LAYOUT_DIGEST   := runs/release-1.2.digest
+REVB_FILES      := $(foreach kind,def gds v,metal.$(kind)=$(call design_stem,metal).$(kind)) \
+                   revision_b_synth.v=$(REVB_SYNTH_DIR)/weidenbach_cmp.v
+REVB_DIGEST     := runs/revision-b.digest
 
 .PHONY: layout-digest layout-digest-file
 layout-digest:
-	python3 scripts/layout_digest.py $(LAYOUT_FILES) --compare $(LAYOUT_DIGEST)
+	python3 scripts/layout_digest.py $(LAYOUT_FILES) --compare $(LAYOUT_DIGEST) --subset
+	python3 scripts/layout_digest.py $(REVB_FILES) --compare $(REVB_DIGEST)
 
-# Writes the digest file from the layouts just built
+# Writes revision B's digest file from the layout just built
 layout-digest-file:
-	{ echo "# Digests of the layouts and netlists of release 1.2, written by scripts/layout_digest.py"; \
-	  echo "# (make layout-digest-file) from the layouts that the release's sign-off runs judged;"; \
-	  echo "# GDS digests are taken with the stream's time stamps set to zero. frozen.* is the base"; \
-	  echo "# before the spare stage, equal to base.* of release 1.0."; \
-	  python3 scripts/layout_digest.py $(LAYOUT_FILES); } > $(LAYOUT_DIGEST).new
-	mv $(LAYOUT_DIGEST).new $(LAYOUT_DIGEST)
+	{ echo "# Digests of revision B's layout, netlist and synthesized netlist, written by"; \
+	  echo "# scripts/layout_digest.py (make layout-digest-file) from the files that its sign-off"; \
+	  echo "# runs judged; GDS digests are taken with the stream's time stamps set to zero."; \
+	  python3 scripts/layout_digest.py $(REVB_FILES); } > $(REVB_DIGEST).new
+	mv $(REVB_DIGEST).new $(REVB_DIGEST)
 
 versions:
 	$(TOOL_VERSIONS)

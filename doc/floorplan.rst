@@ -282,11 +282,17 @@ the largest cells first, and no farther than 6 um from it. A module counts as
 complete when all its cells are placed. The plan holds every standard cell of
 the logic within 16 um of the centre of the nearest complete module, and 95 %
 of them within 12 um. The grid points alone give 14.05 um and 10.88 um on the
-routed base.
+routed base. The two bounds hold the spare stage's database as placed. A fix
+that uses spares leaves the regions around them farther from a complete
+module, so a layout with used spares records the distance to the remaining
+complete modules, and to the nearest unused spare of each kind, as figures
+without a bound.
 
 Every input of a spare is tied low through one of the two tie cells of its
 module, and every output is left open. The flop's clock and data are tied
-low as well, so no spare is part of a scan chain or a clock net. Spares and
+low as well, so no free spare is part of a scan chain or a clock net. Spares and
 their tie cells are named spare_*, are fixed in place and are marked
 dont_touch, so that the timing rounds neither move nor size them. A fix
-disconnects a spare's inputs from its tie net and joins them to the logic.
+disconnects a spare's inputs from its tie net and joins them to the logic. A
+used spare may then sit on any functional net, a scan link included, but on
+no clock, scan enable or tie net.

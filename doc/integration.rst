@@ -229,12 +229,40 @@ are released is made in the metal and via layers alone, as follows.
    frozen check keeping base_layers against the start database, so that a
    moved, added, resized or removed cell or filler fails it.
 
-The metal-only revision, weidenbach_cmp_metal, is the 1.0 GHz revision with a
-qualification patch that keeps the function. Its round takes the two
-inverters of module m53 into the net that loads opacity3[0] in lane 2, as an
-inverter pair. The patch runs the whole flow of a fix (round script,
-incremental routing, extraction, timing in both modes, the proofs against
-the 1.0 GHz revision's netlist and the frozen base's, the spare check with the two spares listed
-as used, and the frozen check with base_layers) before a real fix needs it.
-It adds no function, so it shows neither that a given fix fits the spares
-nor how long its routing would take on a larger change.
+Release 1.2 ran these steps once with a qualification patch, an inverter
+pair that kept the function. Revision B replaces it with a functional change
+(section 10).
+
+10 Revision B
+=============
+
+Revision B, weidenbach_cmp_metal, is the 1.0 GHz part after a late change of
+the overprint rule and of the ID register (Weidenbach-CMP Interface
+Specification, Section 9.1). It is built in the metal and via layers alone on
+the base layers of revision A's 1.0 GHz database, from spare cells, so the
+masks of the base layers are those of revision A. The table lists what
+changes between the revisions.
+
+==========================  ==========================  ==========================
+Item                        Revision A                  Revision B
+==========================  ==========================  ==========================
+cc 5, 8, 11, 14, state 2    paint, or untouched where   paint where the mask bit
+                            the converted tint is 0     is set, a zero tint
+                                                        included
+ID                          32'h5743_0100               32'h5743_0101
+Ports, pins, outline        as released                 unchanged
+Timing views, constraints   as released                 new views, same limits
+==========================  ==========================  ==========================
+
+Software tells the revisions apart by the low byte of ID, which counts metal
+revisions. A driver that relies on a converted spot of state 2 leaving
+channels with a zero tint untouched must send such an object with overprint
+state 1 and a mask that names only the painted separations, which both
+revisions treat alike.
+
+The integrator takes revision B's hand-off (build/handoff/metal) in place of
+the 1.0 GHz revision's. Its abstract, pins and power grid are those of
+revision A. Its Liberty views are written again from the patched layout,
+since the ID patch lies on the paths from reg_addr. The 960 MHz base and the 1.1 GHz grade stay
+revision A. A metal change of either was not made, so both read ID
+32'h5743_0100 and keep revision A's overprint rule.

@@ -8,7 +8,8 @@
 # the same layout differ there; its digest is taken over the whole record
 # stream with those two date fields set to zero, every other byte included.
 # With --compare FILE, the digests are checked against FILE, and the script
-# exits 1 on any difference, a missing file or an unparsed stream.
+# exits 1 on any difference, a missing file or an unparsed stream. With
+# --subset, FILE may list files that were not given.
 
 import argparse
 import hashlib
@@ -61,6 +62,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("files", nargs="+", type=Path, help="NAME=PATH pairs, or paths")
     parser.add_argument("--compare", type=Path, help="digest file to check against")
+    parser.add_argument("--subset", action="store_true",
+                        help="compare the files given with their lines of --compare, which may list more")
     args = parser.parse_args()
 
     lines = []
@@ -93,7 +96,7 @@ def main():
             expected[parts[1]] = parts[0]
         actual = {line.split()[1]: line.split()[0] for line in lines}
         bad = [name for name in actual if expected.get(name) != actual[name]]
-        missing = [name for name in expected if name not in actual]
+        missing = [] if args.subset else [name for name in expected if name not in actual]
         for name in bad:
             print(f"FAIL layout digest: {name} differs from {args.compare}"
                   f" ({expected.get(name, 'not listed')} expected)")
