@@ -814,12 +814,14 @@ $(SPARE_DIR)/proved: $(SPARE_FINAL) tools/tools.mk
 
 spare-equivalence: $(SPARE_DIR)/proved
 
-# The README's picture of the spare modules and the metal patch's nets
+# The picture of revision B's patch: the spare modules, the used spares and
+# the rerouted nets. doc/images/spares.png is release 1.2's picture of its
+# qualification patch, made by this target at tag v1.2.
 .PHONY: spare-picture
 spare-picture: spare-check metal-wires
 	python3 scripts/render_spares.py --def $(METAL_DIR)/final/weidenbach_cmp.def \
-	  $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
-	  --spares $(METAL_DIR)/check/spares.txt --nets $(METAL_DIR)/wire_changes.txt --output doc/images/spares.png
+	  $(foreach lef,$(SPARE_LEFS),--lef $(lef)) --zoom 64 \
+	  --spares $(METAL_DIR)/check/spares.txt --nets $(METAL_DIR)/wire_changes.txt --output doc/images/revision_b.png
 
 # ----------------------------------------------------------------------------
 # Hand-off views

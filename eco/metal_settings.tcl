@@ -16,8 +16,10 @@
 # set. Revision B keeps it high for cc 2 alone: of the state-2 codes 2, 5, 8,
 # 11 and 14, only cc 2 has bits 3 and 0 clear. _0162_ and _0159_ are the
 # inverted outputs of input_data[158] and input_data[155], so the NAND is high
-# on bit 3 or bit 0, and net552 is the complement of net553. The inverter
-# _1212_ keeps net553, since it serves lane 7's mask-clear term.
+# on bit 3 or bit 0, and net552 is the complement of net553. The buffer sits
+# beside the NOR, so that the NOR2x1 drives a short net and the BUFx2 the
+# long one to the lanes. The inverter _1212_ keeps net553, since it serves
+# lane 7's mask-clear term.
 set patch(overprint,change)    "cc 5, 8, 11 and 14 with overprint state 2 take the action of state 1"
 set patch(overprint,registers) {
   {u_decoder.g_lane\[0\].lane_action\[1\]$_DFF_P_} {u_decoder.g_lane\[1\].lane_action\[1\]$_DFF_P_}
