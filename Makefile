@@ -337,8 +337,9 @@ bound-checks:
 	tb/run_bound_checks.sh
 
 # Every test of the bench list over seeds SEEDS (1-20, or a list) at the
-# clk_core periods of both revisions, in the four-state simulator and in
-# Verilator; not part of CI or sign-off
+# clk_core periods of both timing revisions, in the four-state simulator and
+# in Verilator, then revision B's bench on its RTL at 1.000 ns; not part of
+# CI or sign-off
 SEEDS         ?= 1-20
 SWEEP_PERIODS := 1.0417 1.000
 SWEEP_JOBS    ?= 12
@@ -348,6 +349,7 @@ seed-sweep:
 	SIMULATE='$(SIMULATE_ONE_THREAD)' RTL_FILES='$(RTL_FILES)' CELL_LIBERTY='$(CELL_LIBERTY)' \
 	PERIODS='$(SWEEP_PERIODS)' SEEDS='$(SEEDS)' SWEEP_JOBS=$(SWEEP_JOBS) SWEEP_DIR=$(SWEEP_DIR) \
 	$(if $(SWEEP_TESTS),SWEEP_TESTS='$(SWEEP_TESTS)') tb/run_seed_sweep.sh
+	$(MAKE) seed-sweep-revision-b
 
 # The reset run on a final netlist in place of the RTL, from all-X state
 .PHONY: netlist-xprop
@@ -659,8 +661,19 @@ revision-b-patch-case:
 	  if [ $$status -ne 0 ] && grep -q '^FAIL' ../apply.log; then echo "PASS revision B patch case: a moved context is refused"; \
 	  else echo "FAIL revision B patch case: the moved context was not refused"; exit 1; fi
 
-# Revision B's model self-test and reset runs
+# Revision B's model self-test and reset runs, and its bench runs
 include tests/revision_b/model.mk
+include tests/revision_b/bench.mk
+
+# Revision B's bench with the bound RTL assertions on revision B's RTL. The
+# patched copy of the script takes its root from its own folder, so that
+# folder gets the design file and the cell-model script beside it.
+.PHONY: bound-checks-revision-b
+bound-checks-revision-b: $(REVB_DIR)/rtl.applied $(REVB_DIR)/tb.applied
+	cp eco/revision_b/design.json $(REVB_DIR)/design.json
+	mkdir -p $(REVB_DIR)/tests && ln -sfn $(CURDIR)/tests/scan $(REVB_DIR)/tests/scan
+	SIMULATE='$(SIMULATE)' RTL_FILES='$(abspath $(patsubst rtl/%,$(REVB_DIR)/rtl/%,$(RTL_FILES)))' \
+	CELL_LIBERTY='$(CELL_LIBERTY)' BOUND_DIR=$(abspath $(REVB_DIR)/bound) $(REVB_DIR)/tb/run_bound_checks.sh
 
 # ----------------------------------------------------------------------------
 # Metal-only revision
@@ -928,6 +941,7 @@ signoff: final gds spare eco grade metal revision-b-sources revision-b-synth rev
 	$(MAKE) grade-clock-report grade-equivalence grade-change grade-scan-shift grade-xprop grade-check-final
 	$(MAKE) metal-clock-report metal-equivalence metal-difference-case metal-scan-shift metal-wires metal-check-final metal-frozen-case
 	$(MAKE) revision-b-patch-case model-test model-revision-b-case xprop-revision-b xprop-revision-b-case netlist-xprop-revision-b
+	$(MAKE) bound-checks-revision-b revision-b-bench revision-b-bench-on-a revision-b-judge-case
 
 # The floorplan targets on the final layouts of the grade and of the
 # metal-only revision
