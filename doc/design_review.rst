@@ -7,8 +7,9 @@ Weidenbach-CMP Design Review
 
 Before design work the plan was reviewed by working concrete cases through
 it, and only faults that could be shown with a failing case were kept.
-Findings R1 to R9 come from the review of the architecture, and S1 and S2 from
-a second reading of the plan. Each finding is fixed in the Weidenbach-CMP
+Findings R1 to R9 come from the review of the architecture, S1 and S2 from
+a second reading of the plan, and T1 to T3 from a reading of the plan for
+revision B, the metal-only change of the overprint rule and the ID. Each finding is fixed in the Weidenbach-CMP
 Block Implementation Specification and the Weidenbach-CMP Interface
 Specification, and no requirement was eased. Later work that changes the
 architecture is reviewed in the same way.
@@ -143,6 +144,49 @@ runs/signoff.rst).
        conversion paints. For conversion 0 the definition is unchanged.
      - test=convert, with converted spots whose mask is set to the painted
        separations, and the reference model following the same rule
+
+   * - T1 Spare distance bars after a fix
+     - The spare check held every layout to a worst distance of 16 um and a
+       95th percentile of 12 um from a complete module. Revision B uses the
+       modules beside the decoder and the register block, and its layout
+       read 19.19 um and 12.04 um, so the check would fail every fix that
+       uses the spares where they are needed.
+     - moderate
+     - The bars hold the spare stage's database as placed. A layout with
+       used spares records the distance to the remaining complete modules
+       and to the nearest unused spare of each kind as figures without a
+       bar, and a used spare may sit on any functional net, a scan link
+       included.
+     - make spare-check on all four layouts and its failing cases
+       (runs/revision_b.rst, section 7)
+   * - T2 Own checks that assume revision A
+     - The reset bench, the model's tests, the bound assertions, the seed
+       sweep, the metal round's proofs and the layout digest all expected
+       revision A's ID and rule, or its netlist. Run on revision B they fail
+       although the design is right, and a proof against revision A's
+       netlist cannot pass after a change of function.
+     - moderate
+     - Each own bench and test takes the revision from an argument or from
+       revision B's patch set. Revision B's layout is proved against
+       revision B's netlist whole, and against revision A's in exactly the
+       listed registers. Revision A's files keep release 1.2's digests, and
+       revision B's get their own.
+     - make xprop-revision-b, model-revision-b-case, bound-checks-revision-b,
+       seed-sweep-revision-b, metal-equivalence, metal-difference-case and
+       layout-digest (runs/revision_b.rst, sections 4 and 5)
+   * - T3 Directed cases that cannot tell the rules apart
+     - With s = 0 and d not zero, Multiply gives B = d, Darken gives d and
+       opacity 0 gives r = d in every mode, so those cases pass on revision
+       A's RTL and show nothing about the change.
+     - moderate
+     - The distinguishing set is each of cc 5, 8, 11 and 14 in Normal,
+       Screen and Lighten at mid and full opacity over a d for which
+       mul(a, d) is at least 1. The bench checks for every case whether its
+       two expectations differ, and the other cases stay in as checks that
+       both revisions must pass.
+     - test=revision_b, and make revision-b-bench-on-a, in which exactly
+       the 24 distinguishing cases and the ID read fail on revision A's RTL
+       and final netlist (runs/revision_b.rst, section 5)
 
 The register map and the command semantics of the Weidenbach-CMP Interface
 Specification, Register port, are covered by test=registers, which answers no

@@ -51,11 +51,11 @@ weidenbach_cmp_metal,core_area_um2,24056
 weidenbach_cmp_metal,die_area_um2,25434.9
 weidenbach_cmp_metal,excepted_endpoints,1652
 weidenbach_cmp_metal,exceptions,11
-weidenbach_cmp_metal,hold_slack_ns,0.005189
+weidenbach_cmp_metal,hold_slack_ns,0.005367
 weidenbach_cmp_metal,max_delays_ns,11
 weidenbach_cmp_metal,period_ns,1
 weidenbach_cmp_metal,power_mw,130.488
 weidenbach_cmp_metal,setup_slack_ns,0.022238
-weidenbach_cmp_metal,synth_cells,26554
+weidenbach_cmp_metal,synth_cells,26374
 weidenbach_cmp_metal,timed_endpoints,31006
-weidenbach_cmp_metal,wire_length_um,222118
+weidenbach_cmp_metal,wire_length_um,222212
