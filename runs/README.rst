@@ -51,6 +51,9 @@ MR1    metal       +16.0 (1 GHz)    0            +6.1       \-          0       
 F13    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   four designs, --record; grade +12.4
 F14    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   make signoff, clean clone, all four
 F15    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   release 1.2, --release, all four
+RB1    synthesis   \-               \-           \-         \-          \-        \-     revision B netlist, 26,374 cells
+MR2    metal       +16.0 (1 GHz)    0            +6.1       \-          0         53.9   revision B patch, 7 spares, 20 nets
+F16    sign-off    +22.2 (1 GHz)    0            +5.4       0           0         53.9   revision B, --record
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -62,6 +65,8 @@ equal those of F9 and F10, and so does F12.
 SP1 gives the layout's timer at both periods on the base's spare layout
 (``make timing``), E2, G4 and MR1 their rounds' own figures, and F13 the
 base and the 1.0 GHz revision, with the grade's setup slack in the note.
+MR2 gives the layout's timer at 1.000 ns on revision B's final layout
+(``make metal-timing``), and F16 revision B's sign-off.
 Utilization from SP1 on counts the spares; without them it is 53.5 %.
 The sign-off runs F1 to F5 time the base period, at every corner in both
 modes, and give the worst setup slack at SS and hold slack at FF; F5E times
@@ -83,7 +88,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F15: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F16: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7
@@ -97,4 +102,7 @@ bench.rst          B1: seed sweep of the reset tests, two testbench defects fixe
 spares.rst         SP1: the spare stage and its check; SC1: the check's failing
                    cases; E2, G3, G4: the rounds on the spare database; MR1:
                    the metal round; MC1: the frozen check's failing case
+revision_b.rst     RB1: revision B's netlist; RD1: the difference proof; MR2:
+                   the patch round; MP1, MD1: its proofs and their failing
+                   case; BF1: the bench on revision A; MC2: the frozen case
 =================  ==========================================================

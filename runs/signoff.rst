@@ -578,3 +578,45 @@ check applying, one configuration at a time, in 34 min::
 Nothing was pending in any configuration, the record checks passed against
 the rows of F13, and the figures are those of F13. Commit 22d582b is
 therefore release 1.2.
+
+20 Run F16: revision B
+======================
+
+F16 is ``signoff run --record`` on weidenbach_cmp_metal, which is now
+revision B (runs/revision_b.rst), in the project's checkout at commit
+1a43c37, with the lock check applying. Its design file is
+eco/revision_b/design.json, which names the patched RTL and bench under
+build/revision_b, files.synth is revision B's synthesized netlist, and the
+frozen start is the 1.0 GHz revision's final layout. It took 9 min 13 s and
+gave::
+
+    SIGNOFF PASS weidenbach_cmp_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The bench ran the nine runs of revision B's list, gatesim ran them on the
+synthesized and the final netlist, and coverage and mutants ran on revision
+B's RTL. The frozen check kept base_layers against the start with 0 changes
+(cells_added, removed, resized and moved 0, nets_rerouted 20). equiv proved
+the final netlist against revision B's synthesized netlist, and rtl against
+revision B's RTL, with 640 of 22,201 points resting on random runs as for
+revision A. The table compares the figures with revision A's 1.0 GHz part
+(F13e and F13m).
+
+==========================  =====================  ==================
+Figure                      Revision A, 1.0 GHz    Revision B
+==========================  =====================  ==================
+Setup at SS                 +22.2 ps               +22.2 ps
+Hold at FF                  +5.2 ps                +5.4 ps
+Static IR drop, worse rail  1.41 %                 1.41 %
+Workload power, TT          130.5 mW               130.5 mW
+Synthesized cells           26,554                 26,374
+Wire length                 222,118 um             222,212 um
+Lines, branches covered     99.4 %, 99.5 %         99.4 %, 99.5 %
+==========================  =====================  ==================
+
+The worst setup path is that of revision A, in lane 2, which the patch does
+not touch. The worst hold endpoint is revision A's too, scan_in[0] to
+u_tint.g_pair[0].pair_tint[28]/SI, and read 5.367 ps against 5.189 ps. The
+path was not traced further. The record took revision B's new synthesized
+cell count, hold slack and wire length into runs/signoff.csv. An earlier run
+on the same layout with the bench patch in progress (build/signoff/metal_try)
+also passed, with 30 checks.
