@@ -755,7 +755,18 @@ metal-scan-shift: $(METAL_FINAL)
 # Wires and vias that the rounds changed, by net and layer
 metal-wires: $(METAL_FINAL) scripts/wire_changes.py
 	python3 scripts/wire_changes.py --before $(ECO_DIR)/final/weidenbach_cmp.def \
-	  --after $(METAL_DIR)/final/weidenbach_cmp.def --report $(METAL_DIR)/wire_changes.txt
+	  --after $(METAL_DIR)/final/weidenbach_cmp.def --report $(METAL_DIR)/wire_changes.txt \
+	  --layers M1 M2 M3 M4 M5 M6 M7
+
+# The wire report must refuse the same patch when only M1 to M4 may change
+.PHONY: metal-wires-case
+metal-wires-case: $(METAL_FINAL) scripts/wire_changes.py
+	python3 scripts/wire_changes.py --before $(ECO_DIR)/final/weidenbach_cmp.def \
+	  --after $(METAL_DIR)/final/weidenbach_cmp.def --report $(METAL_DIR)/wire_changes_case.txt \
+	  --layers M1 M2 M3 M4 > /dev/null && status=0 || status=$$?; grep '^FAIL' $(METAL_DIR)/wire_changes_case.txt || true; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL wire changes: layers outside' $(METAL_DIR)/wire_changes_case.txt; then \
+	    echo "PASS metal wires case: a change above M4 is refused"; \
+	  else echo "FAIL metal wires case: the change above M4 was not refused"; exit 1; fi
 
 METAL_TIMING_FILES := $(foreach run,func_eco shift,$(foreach corner,$(CLOCK_CORNERS),$(METAL_DIR)/timing/$(run)_$(corner).slack))
 
@@ -939,7 +950,7 @@ signoff: final gds spare eco grade metal revision-b-sources revision-b-synth rev
 	$(MAKE) spare-equivalence spare-check spare-check-cases
 	$(MAKE) eco-equivalence eco-change eco-scan-shift correlate layout-digest
 	$(MAKE) grade-clock-report grade-equivalence grade-change grade-scan-shift grade-xprop grade-check-final
-	$(MAKE) metal-clock-report metal-equivalence metal-difference-case metal-scan-shift metal-wires metal-check-final metal-frozen-case
+	$(MAKE) metal-clock-report metal-equivalence metal-difference-case metal-scan-shift metal-wires metal-wires-case metal-check-final metal-frozen-case
 	$(MAKE) revision-b-patch-case model-test model-revision-b-case xprop-revision-b xprop-revision-b-case netlist-xprop-revision-b
 	$(MAKE) bound-checks-revision-b revision-b-bench revision-b-bench-on-a revision-b-judge-case
 

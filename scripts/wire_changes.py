@@ -47,9 +47,12 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--layers", nargs="+",
+                        help="layers a metal change may touch; any other layer or a special net fails")
     arguments = parser.parse_args()
 
     lines = []
+    failures = []
     for special in (False, True):
         before = read_wiring(arguments.before, special)
         after = read_wiring(arguments.after, special)
@@ -73,10 +76,20 @@ def main():
             detail = " ".join(f"{layer}:{count}" for layer, count in sorted(layers.items()))
             lines.append(f"  {name}  {state}  {detail}")
         lines.append(f"{kind} layers touched  " + (" ".join(sorted(totals)) if totals else "none"))
+        if arguments.layers and special and changed:
+            failures.append(f"{len(changed)} special nets changed")
+        if arguments.layers and not special:
+            outside = sorted(set(totals) - set(arguments.layers))
+            if outside:
+                failures.append(f"layers outside {arguments.layers[0]} to {arguments.layers[-1]} touched: {' '.join(outside)}")
+    if arguments.layers:
+        lines += [f"FAIL wire changes: {failure}" for failure in failures]
+        if not failures:
+            lines.append(f"PASS wire changes: nets on {' '.join(arguments.layers)} only, no special net")
     text = "\n".join(lines) + "\n"
     open(arguments.report, "w").write(text)
     print(text, end="")
-    return 0
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
