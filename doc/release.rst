@@ -1,9 +1,10 @@
 =========================================
-Weidenbach-CMP Release Notes, 1.0 to 1.1
+Weidenbach-CMP Release Notes, 1.0 to 1.3
 =========================================
 
-Sections 1 to 5 are the notes of release 1.0; section 6 gives what release
-1.0.1 changes, and section 7 what release 1.1 adds.
+Sections 1 to 5 are the notes of release 1.0. Section 6 gives what release
+1.0.1 changes, section 7 what release 1.1 adds, section 8 release 1.2 and
+section 9 release 1.3.
 
 1 Release
 =========
@@ -292,3 +293,62 @@ The misses of sections 4 and 7.3 stand. The qualification patch uses module
 m53, so the metal-only revision has 56 complete modules. The spare flop has
 no scan, so a register added by a fix is not in a scan chain. Nothing is
 pending in any of the four configurations.
+
+9 Release 1.3
+=============
+
+Release 1.3 is the commit whose README states it (tag v1.3). It adds
+revision B of the 1.0 GHz part, a functional change made in metal alone,
+signed off in run F16 and from a clean clone in F17. ``signoff run
+--release`` on this commit, for all four configurations, is run F18. The 960 MHz base,
+the 1.0 GHz revision A and the 1.1 GHz grade are unchanged, and their
+layouts and netlists equal release 1.2's digests. Its run records are
+runs/revision_b.rst and runs/signoff.rst, sections 20 to 22.
+
+9.1 Revision B
+--------------
+
+Revision B changes the action of converted spots sent with overprint state
+2, which now take the row of state 1, and ID, which reads 32'h5743_0101
+(Weidenbach-CMP Interface Specification, Section 9.1). Its RTL and bench are
+revision A's with the patches of eco/revision_b, applied to copies under
+build/revision_b, and its netlist is that RTL through revision A's synthesis
+script and settings. A proof of revision A's netlist against revision B's
+names the nine registers whose next state differs: bit 1 of the action of
+each lane and bit 0 of the register read data.
+
+The metal round on the 1.0 GHz revision's final database rebuilds their
+logic from seven spares. NAND2, NOR2 and BUFx2 of module m28 change the
+shared state-2 term of the eight lanes' action gates, and NAND2, NOR2, AOI22
+and INVx1 of module m38 add the ID bit. The round reroutes 20 nets on M1 to
+M7 with 0 rule markers, adds 107.6 um of wire and repeats bit for bit. The
+final netlist is proved equal to revision B's netlist, and to revision A's
+in all but the nine registers. The frozen check keeps base_layers against
+the start with 0 changes, and a copy of the round that removes one filler
+fails it.
+
+9.2 Figures
+-----------
+
+The figures of the four designs are given in the following table, from the
+sign-off runs F13 and F16 (runs/signoff.rst, sections 17 and 20).
+
+==========================  ========  ============  ==============  ======================
+Figure                      Base      ECO, 1.0 GHz  Grade, 1.1 GHz  Revision B, 1.0 GHz
+==========================  ========  ============  ==============  ======================
+Setup slack at SS           +62.7 ps  +22.2 ps      +12.4 ps        +22.2 ps
+Hold slack at FF            +5.2 ps   +5.2 ps       +5.5 ps         +5.4 ps
+Static IR drop, worse rail  1.38 %    1.41 %        1.48 %          1.41 %
+Power on the workload, TT   127.9 mW  130.5 mW      136.2 mW        130.5 mW
+Synthesized cells           26,554    26,554        26,554          26,374
+Cells changed in layout     \-        0 of 29,511   710 of 29,511   0, 7 spares used
+==========================  ========  ============  ==============  ======================
+
+9.3 Listed misses
+-----------------
+
+The misses of sections 4, 7.3 and 8.4 stand, but for the qualification
+patch, which revision B replaced. Revision B uses modules m28 and m38, so it
+has 55 complete modules, and its overprint buffer lies 20.5 um from the
+nearest of the gates it drives. A metal change of the base or of the grade
+was not made. Nothing is pending in any of the four configurations.

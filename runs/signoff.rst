@@ -620,3 +620,43 @@ path was not traced further. The record took revision B's new synthesized
 cell count, hold slack and wire length into runs/signoff.csv. An earlier run
 on the same layout with the bench patch in progress (build/signoff/metal_try)
 also passed, with 30 checks.
+
+21 Run F17: make signoff of the four designs
+============================================
+
+F17 is ``make signoff`` in a fresh clone of commit 2341fee with an empty
+build folder. It built the frozen base, the spare stage, the 1.0 GHz
+revision, the grade, revision B's sources, netlist and difference list, and
+revision B's patch from synthesis to GDS, signed off all four and ran the
+project's checks, in 49 min 38 s with at most 9.0 GB resident in make's own
+processes::
+
+    SIGNOFF PASS weidenbach_cmp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_1100: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check does not apply in a clone. The record checks passed for all
+four, against the rows of F13 and F16. Every project check passed, revision
+B's among them::
+
+    PASS revision proof: 9 registers differ, listed in build/revision_b/difference/registers.txt
+    PASS revision proof: equal (build/revision_b/synth/weidenbach_cmp.v against build/metal/final/weidenbach_cmp.v)
+    PASS revision proof: exactly the 9 listed registers differ
+    PASS revision proof: equal (build/eco/final/weidenbach_cmp.v against build/metal/final/weidenbach_cmp.v, cut 9)
+    PASS metal difference case: the cut proof fails with a register left off
+    PASS metal frozen case: the frozen check fails on base_layers
+    PASS revision B patch case: a moved context is refused
+    PASS xprop revision B case: revision A's RTL fails on the ID read
+    PASS bound checks: 9 runs at 1.0417 ns
+    PASS revision B bench on revision A RTL: 9 runs at 1.000 ns, cases as expected for revision-a
+    PASS revision B bench on revision A netlist: 9 runs at 1.000 ns, cases as expected for revision-a
+    PASS layout digest: 12 files equal to runs/release-1.2.digest
+    PASS layout digest: 4 files equal to runs/revision-b.digest
+
+The digests were written from the checkout's build, so the clean clone
+rebuilt revision A's three designs and the frozen base as release 1.2, and
+revision B's layout and netlists, bit for bit. Commit 756a780 then made the
+wire-change report fail outside M1 to M7 and added its failing case. In the
+same clone, after fetching that commit, ``make metal-wires metal-wires-case
+layout-digest`` passed, and nothing was rebuilt.
