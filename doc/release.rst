@@ -297,10 +297,10 @@ pending in any of the four configurations.
 9 Release 1.3
 =============
 
-Release 1.3 is the commit whose README states it (tag v1.3). It adds
+Release 1.3 is commit 4e775ef (tag v1.3), whose README states it. It adds
 revision B of the 1.0 GHz part, a functional change made in metal alone,
-signed off in run F16 and from a clean clone in F17. ``signoff run
---release`` on this commit, for all four configurations, is run F18. The 960 MHz base,
+signed off in run F16, from a clean clone in F17, and with ``signoff run
+--release`` passing for all four configurations in F18. The 960 MHz base,
 the 1.0 GHz revision A and the 1.1 GHz grade are unchanged, and their
 layouts and netlists equal release 1.2's digests. Its run records are
 runs/revision_b.rst and runs/signoff.rst, sections 20 to 22.

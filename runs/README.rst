@@ -55,6 +55,7 @@ RB1    synthesis   \-               \-           \-         \-          \-      
 MR2    metal       +16.0 (1 GHz)    0            +6.1       \-          0         53.9   revision B patch, 7 spares, 20 nets
 F16    sign-off    +22.2 (1 GHz)    0            +5.4       0           0         53.9   revision B, --record
 F17    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   make signoff, clean clone, all four
+F18    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   release 1.3, --release, all four
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -89,7 +90,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F17: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F18: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7

@@ -52,7 +52,7 @@ table of eco/metal_settings.tcl, on the 1.0 GHz revision's final database
 seven spares off their tie nets, joined them to the logic, moved nine pins
 of base cells onto patch nets, removed the wires of the 20 nets that lost or
 gained a pin and routed them incrementally on M1 to M7. No cell was added,
-moved, resized or removed, and fill stayed in place. The round took 10.3 s
+moved, resized or removed, and fill stayed in place. The round took 9 to 10 s
 with four threads, ended with 0 rule markers, and a second run gave the same
 DEF, netlist, parasitics and database bit for bit (DEF digest
 eed5f22dd84e0ba7, first 16 hex digits of SHA-256).

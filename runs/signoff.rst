@@ -660,3 +660,21 @@ revision B's layout and netlists, bit for bit. Commit 756a780 then made the
 wire-change report fail outside M1 to M7 and added its failing case. In the
 same clone, after fetching that commit, ``make metal-wires metal-wires-case
 layout-digest`` passed, and nothing was rebuilt.
+
+22 Run F18: release 1.3
+=======================
+
+F18 is ``signoff run --release`` on the four configurations in the
+project's checkout at commit 4e775ef (tag v1.3), which states release 1.3
+and changes only records and documents against commit 756a780. It ran on
+the layouts that F13 and F16 signed off and F17 rebuilt bit for bit, with
+the lock check applying, one configuration at a time, in 39 min 25 s::
+
+    SIGNOFF PASS weidenbach_cmp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was pending in any configuration, the record checks passed against
+the rows of F13 and F16, and the figures are those of F13 and F16. Commit
+4e775ef is therefore release 1.3.
