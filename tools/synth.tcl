@@ -1,10 +1,16 @@
 # ----------------------------------------------------------------------------
-# synth.tcl  gatesyn synthesis of weidenbach_cmp to ASAP7 gates
+# synth.tcl  gatesyn synthesis of weidenbach_cmp (or a derivative) to ASAP7 gates
 # ----------------------------------------------------------------------------
 
 set out_dir        $::env(SYNTH_DIR)
 set blend_channels $::env(BLEND_CHANNELS)
 set lib_dir        $::env(PLATFORM_DIR)/lib/NLDM
+
+# A derivative names its own top module, a renamed copy of the block's
+set top weidenbach_cmp
+if {[info exists ::env(SYNTH_TOP)]} {
+    set top $::env(SYNTH_TOP)
+}
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -38,7 +44,7 @@ unset_dont_use ICGx1_ASAP7_75t_L
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top weidenbach_cmp -parameter BLEND_CHANNELS=$blend_channels {*}$::env(RTL_FILES)
+read_rtl -top $top -parameter BLEND_CHANNELS=$blend_channels {*}$::env(RTL_FILES)
 set_reset_inputs {rst_core_n rst_reg_n}
 
 # Each unit stays a module, so the flat netlist names every cell by its unit
@@ -71,4 +77,4 @@ report_cell_usage            > $out_dir/cell_usage.txt
 report_estimate              > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/checks.txt
 write_register_record          $out_dir/registers.tsv
-write_netlist -flat -paths     $out_dir/weidenbach_cmp.v
+write_netlist -flat -paths     $out_dir/$top.v

@@ -19,10 +19,11 @@ EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE) --version)
 # ----------------------------------------------------------------------------
 
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_TOP    ?= weidenbach_cmp
 
 define run_synthesis
 	SYNTH_DIR=$(SYNTH_DIR) BLEND_CHANNELS=$(BLEND_CHANNELS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=constraints/func.sdc RTL_FILES="$(SYNTH_RTL)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(SYNTH_TOP) SYNTH_SDC=constraints/func.sdc RTL_FILES="$(SYNTH_RTL)" \
 	$(SYNTHESIS) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
@@ -38,6 +39,15 @@ define run_layout
 	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
 	$(ROUTER) -exit -no_init $(1) > $(FLOW_DIR)/logs/$(basename $(notdir $(1))).log 2>&1 \
 	  || { tail -40 $(FLOW_DIR)/logs/$(basename $(notdir $(1))).log; exit 1; }
+endef
+
+# $(1): script, $(2): flow folder, $(3): log name, $(4): settings, for a
+# derivative's layout in a folder of its own
+define run_layout_in
+	mkdir -p $(2)/logs
+	FLOW_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) $(4) \
+	$(ROUTER) -exit -no_init $(1) > $(2)/logs/$(3).log 2>&1 \
+	  || { tail -40 $(2)/logs/$(3).log; exit 1; }
 endef
 
 # $(1): script, $(2): log name, $(3): settings, for sessions side by side
@@ -75,7 +85,7 @@ define run_netlist_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(2) $(1)/in/reference.v
 	cp $(3) $(1)/in/netlist.v
-	cd -P $(1) && $(EQUIVALENCE) in/reference.v in/netlist.v --top weidenbach_cmp \
+	cd -P $(1) && $(EQUIVALENCE) in/reference.v in/netlist.v --top weidenbach_cmp $(if $(4),--top2 $(4)) \
 	  $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --paired --clock clk_core --clock clk_reg \
 	  --threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_BUDGET) --report report.json --log eqcheck.log \
 	  > check.log 2>&1; status=$$?; tail -4 check.log; \
