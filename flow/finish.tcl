@@ -74,6 +74,6 @@ write_sdc $flow_dir/6_final.sdc
 # Reports
 # ----------------------------------------------------------------------------
 
-report_stage 6_final "1.0417 ns" [list read_spef $flow_dir/6_final.spef] \
+report_stage 6_final [format "%.4f ns" [expr {$core_period / 1000.0}]] [list read_spef $flow_dir/6_final.spef] \
   [list [list "rule markers" $markers ""]]
 report_design_area

@@ -297,3 +297,20 @@ foreach flavour {L R SL} {
   lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 set extraction_rules       $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set spare_settings         flow/spare_settings.tcl
+
+# ============================================================================
+# Derivative
+# ============================================================================
+
+# A derivative's layout names its own settings in FLOW_SETTINGS. They are
+# read last, so they override the values above; without it the stages lay
+# out the landscape block.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}

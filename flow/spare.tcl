@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 source flow/report.tcl
-source flow/spare_settings.tcl
+source $spare_settings
 set_thread_count $::env(THREADS)
 
 set spare_dir $::env(SPARE_DIR)
@@ -298,12 +298,12 @@ set markers [count_markers $spare_dir/drc.rpt]
 # Database and views
 # ----------------------------------------------------------------------------
 
-write_db      $spare_dir/weidenbach_cmp.odb
-write_def     $spare_dir/weidenbach_cmp.def
-write_verilog -remove_cells $fill_masters $spare_dir/weidenbach_cmp.v
+write_db      $spare_dir/$top_module.odb
+write_def     $spare_dir/$top_module.def
+write_verilog -remove_cells $fill_masters $spare_dir/$top_module.v
 extract_parasitics -ext_model_file $extraction_rules
-write_spef    $spare_dir/weidenbach_cmp.spef
-read_spef     $spare_dir/weidenbach_cmp.spef
+write_spef    $spare_dir/$top_module.spef
+read_spef     $spare_dir/$top_module.spef
 set after [slack_figures]
 
 set channel [open $spare_dir/figures.rpt w]

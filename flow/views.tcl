@@ -40,7 +40,7 @@ read_spef $::env(VIEW_SPEF)
 # Views
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name weidenbach_cmp_$corner $view_dir/weidenbach_cmp_$corner.lib
+write_timing_model -library_name ${top_module}_$corner $view_dir/${top_module}_$corner.lib
 if {$corner eq "TT"} {
-  write_abstract_lef $view_dir/weidenbach_cmp.lef
+  write_abstract_lef $view_dir/$top_module.lef
 }
