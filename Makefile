@@ -932,6 +932,12 @@ handoff-metal: $(foreach corner,$(VIEW_CORNERS),$(METAL_DIR)/views/weidenbach_cm
 	$(foreach round,$(METAL_ROUNDS),cp $(METAL_DIR)/round$(round)/changes.rpt $(HANDOFF_DIR)/metal/rounds/round$(round)_changes.rpt;)
 
 # ----------------------------------------------------------------------------
+# Portrait derivative
+# ----------------------------------------------------------------------------
+
+include flow/portrait/portrait.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

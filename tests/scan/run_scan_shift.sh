@@ -37,10 +37,14 @@ printf '%s\n' "$build/cells.v" \
   "$NETLIST" \
   "$root/tests/scan/scan_shift_tb.sv" > "$build/files.f"
 
+# A derivative's netlist names its own top module (DUT_MODULE)
+dut_option=()
+[[ -z ${DUT_MODULE:-} ]] || dut_option=(-D "DUT_MODULE=$DUT_MODULE")
+
 log=$build/scan_shift.log
 set +e
 # shellcheck disable=SC2086
-timeout "$limit" $SIMULATE_GATES -f "$build/files.f" -I "$build" --top scan_shift_tb > "$log" 2>&1
+timeout "$limit" $SIMULATE_GATES -f "$build/files.f" -I "$build" "${dut_option[@]}" --top scan_shift_tb > "$log" 2>&1
 status=$?
 set -e
 cat "$log"

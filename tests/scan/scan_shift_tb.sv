@@ -2,6 +2,11 @@
 // scan_shift_tb.sv  Flush test of every scan chain of the netlist
 // ----------------------------------------------------------------------------
 
+// A derivative under its own cell name is tested with DUT_MODULE set
+`ifndef DUT_MODULE
+`define DUT_MODULE weidenbach_cmp
+`endif
+
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -39,7 +44,7 @@ module scan_shift_tb;
   wire  [31:0]  reg_rdata;
   wire  [8:0]   scan_out;
 
-  weidenbach_cmp dut (
+  `DUT_MODULE dut (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .clk_reg    (clk_reg),

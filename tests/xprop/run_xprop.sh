@@ -45,10 +45,14 @@ python3 "$root/tests/scan/cell_models.py" "${netlist_option[@]}" --output "$buil
   echo "$root/tests/xprop/xprop_tb.sv"
 } > "$build/files.f"
 
+# A derivative names its own top module (DUT_MODULE)
+dut_option=()
+[[ -z ${DUT_MODULE:-} ]] || dut_option=(-D "DUT_MODULE=$DUT_MODULE")
+
 log=$build/xprop.log
 set +e
 # shellcheck disable=SC2086
-timeout "$limit" $SIMULATE -f "$build/files.f" --top xprop_tb "${run_option[@]}" +revision="$revision" > "$log" 2>&1
+timeout "$limit" $SIMULATE -f "$build/files.f" "${dut_option[@]}" --top xprop_tb "${run_option[@]}" +revision="$revision" > "$log" 2>&1
 status=$?
 set -e
 cat "$log"

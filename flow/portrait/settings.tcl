@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Settings of the portrait derivative, weidenbach_cmp_portrait
+# ----------------------------------------------------------------------------
+
+# Read last by flow/settings.tcl when FLOW_SETTINGS names this file, so
+# every value here overrides the landscape block's. The derivative is the
+# 1.0 GHz part of revision A laid out anew in an outline 1.4:1 north-south
+# (Weidenbach-CMP Architecture, Section 15).
+
+set top_module         weidenbach_cmp_portrait
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Width over height, so the die is 1.4 times as tall as it is wide. The
+# utilization target and the core margin are the base's. As in the base,
+# the outline is sized with the growth from the scan netlist to the placed
+# design of the last full placement, here the derivative's own: 4,872.0 um2
+# placed against 4,594.4 um2 in trial T1 (runs/portrait.rst), which leaves
+# the core area within 0.2 % of the base's.
+set die_aspect         [expr {1.0 / 1.4}]
+set aspect_tolerance   0.005
+set placement_growth   1.060
+
+# ----------------------------------------------------------------------------
+# Arrangement
+# ----------------------------------------------------------------------------
+
+# The four tint tables stand as two face-to-face pairs stacked north-south
+# against the west core edge, each pair around its own pin channel. The
+# north pair stands one macro step above the M4 spacing from the south one.
+set table_stack_gap    0.072
+
+# The eight tile planes stand as one face-to-face pair of columns of four
+# against the east core edge, around the base's shared plane channel
+# (442 sites, 23.87 um). plane_band says whether the columns stand against
+# the north or the south core edge; the flush unit, its output buffer and
+# the tile pins take the band on the other side.
+set plane_band         north
+set plane_shared_sites 442
+
+# The east column's pin edge stands on an M5 track, as that of the base's
+# unmirrored column does. Flush with the core edge it lay a quarter track
+# off, and the router's access vias on two of its pins then stood past the
+# start of the macro's M4 ground pin (six markers in layout run PR1). Two
+# sites west put the edge on a track.
+set plane_east_inset   2
+
+# The lanes take the band between the tables and the planes, and the
+# register block the north edge above it, where its pins stand.
+set register_pins_over lanes
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The pixel pins stand on the west edge above the table column. Between the
+# tables' halo and clearance and the corner keep-off there are about 13.5 um
+# of edge, which hold 140 pins two M4 tracks apart but 280 one track apart,
+# so the derivative's pins keep one track between centres (the base: two).
+set pin_min_tracks     1
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set spare_settings     flow/portrait/spare_settings.tcl
+
+# ----------------------------------------------------------------------------
+# Trials
+# ----------------------------------------------------------------------------
+
+# An arrangement trial names a file of overrides in PORTRAIT_TRIAL
+# (flow/portrait/trials), read after these.
+if {[info exists ::env(PORTRAIT_TRIAL)]} {
+  source $::env(PORTRAIT_TRIAL)
+}
