@@ -372,7 +372,8 @@ $(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
 
 .PHONY: ci clean versions
 
-ci: bench mutants coverage bound-checks eco-change-cases synth place check-place equivalence early check-floorplan
+ci: bench mutants coverage bound-checks eco-change-cases synth place check-place equivalence early check-floorplan \
+  portrait-sources-case portrait-proof portrait-proof-case portrait-start-check portrait-place portrait-check-floorplan portrait-early
 
 # ----------------------------------------------------------------------------
 # ECO revision at 1.0 GHz
@@ -936,18 +937,19 @@ handoff-metal: $(foreach corner,$(VIEW_CORNERS),$(METAL_DIR)/views/weidenbach_cm
 # ----------------------------------------------------------------------------
 
 include flow/portrait/portrait.mk
+include flow/portrait/merge.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off command on the four designs, then the project's own
+# The whole sign-off command on the five designs, then the project's own
 # checks of what it does not measure: scan shift on the final netlists,
 # unknowns after reset, clock slew and skew per corner, the floorplan,
-# keep-out and SLVT targets, the spare cells, the round proofs and the
-# layout digests.
+# keep-out and SLVT targets, the spare cells, the round proofs, the
+# portrait's hand-off merge check and the layout digests.
 .PHONY: signoff
-signoff: final gds spare eco grade metal revision-b-sources revision-b-synth revision-b-difference
+signoff: final gds spare eco grade metal revision-b-sources revision-b-synth revision-b-difference portrait
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF)
 	signoff run $(GRADE_SIGNOFF)
@@ -959,6 +961,8 @@ signoff: final gds spare eco grade metal revision-b-sources revision-b-synth rev
 	$(MAKE) metal-clock-report metal-equivalence metal-difference-case metal-scan-shift metal-wires metal-wires-case metal-check-final metal-frozen-case
 	$(MAKE) revision-b-patch-case model-test model-revision-b-case xprop-revision-b xprop-revision-b-case netlist-xprop-revision-b
 	$(MAKE) bound-checks-revision-b revision-b-bench revision-b-bench-on-a revision-b-judge-case
+	signoff run $(PORTRAIT_SIGNOFF)
+	$(MAKE) portrait-checks handoff handoff-portrait portrait-merge-check portrait-merge-case portrait-digest
 
 # The floorplan targets on the final layouts of the grade and of the
 # metal-only revision

@@ -296,3 +296,162 @@ dont_touch, so that the timing rounds neither move nor size them. A fix
 disconnects a spare's inputs from its tie net and joins them to the logic. A
 used spare may then sit on any functional net, a scan link included, but on
 no clock, scan enable or tie net.
+
+9 Portrait derivative
+=====================
+
+weidenbach_cmp_portrait is the 1.0 GHz part of revision A laid out anew for
+a compositor slot that is taller than wide. Its logic, ports, register map
+and clocks are the block's. The outline, the macro and pin placement, the
+grid's M9 offset and the spare grid are its own, and its floorplan stage is
+flow/portrait/floorplan.tcl, which finds every macro by its master and
+places it from the core edges, the keep-out and the settings of
+flow/portrait/settings.tcl. The stage stops on an outline more than 0.5 %
+off its aspect, a macro or halo that meets the keep-out, a table channel,
+plane channel or lane band with less than 14 um of rows, and any row piece
+under 14 um after the taps.
+
+9.1 Outline
+-----------
+
+The die is 1.4 times as tall as it is wide. The core area follows the rule of
+Section 1 with the derivative's own growth from the scan netlist to the
+placed design, 4,872.0 um2 against 4,594.4 um2 (1.060) in trial T1:
+
+    (h / 1.4 - 2 m) (h - 2 m) = A,  A = (1.060 cells + macros) / 0.53
+
+The table gives the result beside the base's.
+
+==========================  ==================  ==================
+Figure                      Base                Portrait
+==========================  ==================  ==================
+Core                        184.46 x 130.41 um  130.41 x 184.41 um
+Sites x rows                3,416 x 483         2,415 x 683
+Die                         188.78 x 134.73 um  134.73 x 188.73 um
+Die area                    25,435 um2          25,428 um2
+Utilization after placing   53.0 %              53.0 %
+==========================  ==================  ==================
+
+The keep-out keeps its shares of the die, so it stands at x 74.84 to 86.84
+um and y 78.93 to 90.93 um, centred at (80.84, 84.93) um, and the rows from
+78.57 to 91.26 um are cleared over its width as in Section 5.
+
+9.2 Arrangements
+----------------
+
+The data flows west to east, across the short axis. The pixel pins stay on
+the west edge, the tile pins on the east edge, the register port on the
+north edge and clk_core, rst_core_n, scan_en and the scan pairs on the south
+edge, since the neighbours stand where they stand for the base. The table
+compares the arrangements that were considered, with their widths and
+heights against the core of 130.41 x 184.41 um.
+
+===========================================  ===============  ===============  ===========================================
+Arrangement                                  Width (um)       Height (um)      Result
+===========================================  ===============  ===============  ===========================================
+Across the width: input strip, table pair,   15.08 + 50.72 +  168.24           6.74 um of rows between tables and planes,
+plane pair of columns, flush strip           40.59 + 15.12                     under the tap rule (review finding P1)
+Tables as two stacked pairs on the west      50.72; 40.61     168.24; 137.28   T1: placed at +53.7 ps, chosen
+edge, planes as a pair of columns of four
+on the east edge, north; flush band south
+The same with the planes south and the       50.72; 40.61     168.24; 137.28   T2: placed at +42.2 ps
+flush band north
+===========================================  ===============  ===============  ===========================================
+
+The pair of columns of four is 40.61 um wide with the base's shared channel
+of 23.87 um and 42.77 um with its outer halos. It fits the 45.73 um of core
+east of the keep-out alone, with 4.0 um of halo-free rows west of it, which
+the stage cuts away as too short for a tap. With the flush strip beside it
+(56.79 um) it does not fit, so the flush unit takes the band above or below
+the columns, 44.82 um tall.
+
+Both arrangements met 1.000 ns at placement, and in both the worst paths
+were the lanes' multiplies, which do not depend on the arrangement. T1 keeps
+the flush band at the south edge, next to the clock and scan pins, and the
+lanes for planes 0 and 1 in the north, beside the pixel pins and the
+decoder. In T2 the flush read address to the far planes kept 192.6 ps
+against 284.1 ps in T1, and the north table pair's read data about 75 ps
+less. T1 is used.
+
+9.3 Macros
+----------
+
+The four tint tables stand against the west core edge as two face-to-face
+pairs, the first of each pair mirrored (MY), so both pin edges of a pair
+face its channel of 17.28 um. The south pair stands on the core's bottom
+edge and the north pair one macro step above it, 84.24 um higher, so that
+the two are 0.24 um apart, over the 0.072 um that the tables' M4
+obstruction needs. The table column is 50.72 x 168.24 um and ends 52.90 um
+from the west die edge.
+
+The eight tile planes stand as one face-to-face pair of columns of four
+against the east core edge, on a pitch of 34.56 um, with the base's shared
+channel of 23.87 um (442 sites) between them. The west column is mirrored
+(MY) and the east column unmirrored (R0), so both pin edges face the channel.
+Row r from the north holds planes 2r (west) and 2r + 1 (east). The columns
+stand on the macro step as high as the core allows, from 47.52 to 184.80 um,
+and the four rows that this leaves above them end at the west column's halo.
+
+The east column stands two sites in from the core edge, at 124.09 um, so
+that its pin edge lies on an M5 track as the pin edge of the base's R0 column
+does. Flush with the core edge its pin edge lay a quarter track off, and the
+router's access vias on two pins stood past the start of the macro's M4
+ground pin (layout run PR1, six router markers).
+
+9.4 Bands
+---------
+
+The table gives every band of rows between the macros with its size, its row
+area, its cells by unit and its density (cell area over row area), on the
+first global placement and on the placed design (``make portrait-bands``,
+layout run PR5). Cells count by the centre of the cell. The lane band's rows
+exclude the keep-out and the rows cleared around it, and its part south of
+the plane columns is counted in the flush band.
+
+===================  ===========  ===========  =========  ==========  ==========  ================================================
+Band                 Width (um)   Height (um)  Rows       Global      Placed      Cells at the first global placement
+                                               (um2)      placement
+===================  ===========  ===========  =========  ==========  ==========  ================================================
+Table channel south  15.14        85.08        1,278      5.8 %       5.9 %       tint 287, register block 27, command 34
+Table channel north  15.14        85.08        1,286      27.0 %      27.2 %      decoder 478, register block 514, command 526,
+                                                                                  tint 286, lanes 131
+Pixel band           51.82        15.63        801        8.6 %       10.6 %      decoder 158, register block 152, command 30
+Lane band            36.79        139.59       4,931      45.5 %      45.7 %      lanes 12,823, decoder 392, planes 314, flush 205
+Plane channel        21.72        139.59       3,007      42.3 %      42.4 %      lanes 3,128, flush 2,843, planes 18
+Flush band           78.59        44.82        3,522      20.5 %      20.8 %      lanes 3,053, flush 989
+===================  ===========  ===========  =========  ==========  ==========  ================================================
+
+The lanes fill the lane band to 45.5 % and spill into the plane channel and
+the west half of the flush band, so the densest band stays under the
+placement density of 60 %. The register block and the command unit settle
+in the north table channel and the pixel band, 20 to 40 um west of the
+register pins over the lane band, where they meet the tables' write port
+and the decoder. The south table channel holds little beside the tables'
+own read logic.
+
+9.5 Path budgets
+----------------
+
+Three kinds of path grow against the base. The table gives the worst setup
+slack of each at placement, at SS and 1.000 ns with ideal clocks, on the
+base and on the derivative (``make portrait-path-budgets``, PR5), with the
+distance between the start and the end cell.
+
+=====================================  ===============  ===============  ====================================================
+Path                                   Base             Portrait         Budget
+=====================================  ===============  ===============  ====================================================
+Flush read address to the planes       +112.8 ps,       +209.2 ps,       address of the far planes, up to 137 um: repeaters
+                                       66.6 um          93.4 um          in the plane channel
+Plane read data to the tile buffer     +695.9 ps        +691.5 ps        the buffer's capture registers stand in the plane
+                                                                         channel beside each plane (32 to 60 um)
+Table read data                        +388.5 ps        +410.1 ps        the four sources of a bit stand 84 um apart
+                                                                         north-south; the mux stands between the pairs
+Tint and decoder across the tables     +344.2 ps        +404.7 ps        up to 149 um, of which 18 um over the R0 table and
+(decoder to table address)                                               its halo on M5 to M7 without a repeater
+Tint fan-out to the eight lanes        +390.2 ps        +413.4 ps        125 um from the table channel to the north lanes
+=====================================  ===============  ===============  ====================================================
+
+Every budgeted path keeps more than 200 ps, against about 30 ps that the
+clock tree, extraction and routing took from the worst path between
+placement and sign-off. The lanes' multiplies (+55.4 ps) stay the
+limit, as in the base.

@@ -17,6 +17,7 @@ def parse_arguments():
     parser.add_argument("--gds", action="append", default=[], help="GDS files of the cells")
     parser.add_argument("--top", required=True)
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout (regular expression)")
+    parser.add_argument("--via-prefix", default="", help="prefix for the via cells that the DEF reader makes")
     parser.add_argument("-o", "--output", required=True)
     return parser.parse_args()
 
@@ -77,6 +78,16 @@ def main():
         for name in missing:
             print(f"merge_gds: no layout for {name}", file=sys.stderr)
         sys.exit(1)
+
+    # The DEF reader names a via cell after the via, whose shapes follow the
+    # router's rules for this layout alone. A layout that stands beside
+    # another in one controller gives its via cells names of its own, so that
+    # a merge of both cannot take one layout's vias for the other's.
+    if arguments.via_prefix:
+        for index in list(top.each_child_cell()):
+            cell = layout.cell(index)
+            if cell.name not in macros:
+                cell.name = arguments.via_prefix + cell.name
 
     # Only the design's own hierarchy is written
     for cell in list(layout.top_cells()):

@@ -363,7 +363,7 @@ if {$plane_band eq "north"} {
   set tile_high [expr {$die_height - $core_margin}]
 }
 switch $register_pins_over {
-  lanes   { set register_region top:[expr {$tables_east + $macro_halo}]-[expr {$west_column - $macro_halo}] }
+  lanes   { set register_region [format "top:%.3f-%.3f" [expr {$tables_east + $macro_halo}] [expr {$west_column - $macro_halo}]] }
   default { set register_region top:* }
 }
 puts [format "floorplan: pixel pins %.2f to %.2f um, tile pins %.2f to %.2f um, register pins %s" \

@@ -107,6 +107,18 @@ portrait-proof-case: $(PORTRAIT_NETLIST) $(SYNTH_DIR)/weidenbach_cmp.v
 	    echo "PASS portrait proof case: one changed gate is found"; \
 	  else echo "FAIL portrait proof case: the changed gate was not found"; exit 1; fi
 
+# The layout starts from that netlist alone: no tap, clock buffer, repair or
+# hold cell, port buffer or spare of the base's layout. The check must fail
+# on the base's spare netlist, which carries all of them.
+.PHONY: portrait-start-check portrait-start-case
+portrait-start-check: $(PORTRAIT_FLOW)/1_synth.v scripts/check_start_netlist.py
+	python3 scripts/check_start_netlist.py $< --top $(PORTRAIT_TOP)
+
+portrait-start-case: $(SPARE_STEM).v scripts/check_start_netlist.py
+	python3 scripts/check_start_netlist.py $< --top weidenbach_cmp && status=0 || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "PASS portrait start case: the base's layout cells are found"; \
+	  else echo "FAIL portrait start case: the base's spare netlist was not refused"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Layout through global placement
 # ----------------------------------------------------------------------------
@@ -171,12 +183,14 @@ $(PORTRAIT_FLOW)/final.sha256: $(PORTRAIT_FLOW)/5_route.odb FORCE
 $(PORTRAIT_FLOW)/6_final.def: $(PORTRAIT_FLOW)/final.sha256
 	$(call run_layout_in,flow/finish.tcl,$(PORTRAIT_FLOW),finish,$(PORTRAIT_ENV))
 
+# The via cells take the derivative's name as a prefix, since the landscape
+# designs' GDS hold via cells of the same names with other shapes.
 # $(1): DEF, $(2): GDS, $(3): log name
 define portrait_gds
 	mkdir -p $(PORTRAIT_FLOW)/logs
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(1) --tech $(GDS_TECH) --top $(PORTRAIT_TOP) \
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
-	  --allow-empty '$(GDS_EMPTY)' -o $(2) > $(PORTRAIT_FLOW)/logs/$(3).log 2>&1 \
+	  --allow-empty '$(GDS_EMPTY)' --via-prefix $(PORTRAIT_TOP)_ -o $(2) > $(PORTRAIT_FLOW)/logs/$(3).log 2>&1 \
 	  || { tail -20 $(PORTRAIT_FLOW)/logs/$(3).log; exit 1; }
 	tail -1 $(PORTRAIT_FLOW)/logs/$(3).log
 endef
@@ -299,7 +313,8 @@ portrait-spare-check: $(PORTRAIT_FINAL)
 	  --report $(PORTRAIT_FINAL_DIR)/check/spare_check.txt --list $(PORTRAIT_FINAL_DIR)/check/spares.txt
 
 # The project's own checks of the derivative
-portrait-checks: portrait-sources-case portrait-proof portrait-proof-case portrait-check-floorplan portrait-check-final \
+portrait-checks: portrait-sources-case portrait-proof portrait-proof-case portrait-start-check portrait-start-case \
+  portrait-check-floorplan portrait-check-final \
   portrait-scan-shift portrait-xprop portrait-clock-report portrait-spare-check portrait-correlate
 
 # Cells and density of each band, on the first global placement and on the
@@ -310,3 +325,69 @@ portrait-bands:
 	$(foreach stage,3_1_global 3_place,$(call run_layout_in,scripts/band_density.tcl,$(BAND_FOLDER),bands_$(stage),$(PORTRAIT_ENV) \
 	  BAND_DB=$(BAND_FOLDER)/$(stage).odb BAND_REPORT=$(BAND_FOLDER)/reports/bands_$(stage).txt);)
 	tail -n +1 $(BAND_FOLDER)/reports/bands_3_1_global.txt $(BAND_FOLDER)/reports/bands_3_place.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: portrait-views handoff-portrait
+PORTRAIT_VIEWS   := $(PORTRAIT_FINAL_DIR)/views
+PORTRAIT_HANDOFF := $(HANDOFF_DIR)/portrait
+
+portrait-views: $(foreach corner,$(VIEW_CORNERS),$(PORTRAIT_VIEWS)/$(PORTRAIT_TOP)_$(corner).lib)
+
+# One session a corner, so that each view holds its own corner's delays
+$(PORTRAIT_VIEWS)/$(PORTRAIT_TOP)_%.lib: $(PORTRAIT_STEM).odb flow/views.tcl
+	$(call run_layout_in,flow/views.tcl,$(PORTRAIT_FLOW),views_$*,$(PORTRAIT_ENV) THREADS=$(TIMING_THREADS) \
+	  VIEW_CORNER=$* VIEW_DB=$(PORTRAIT_STEM).odb VIEW_SPEF=$(PORTRAIT_STEM).spef VIEW_DIR=$(PORTRAIT_VIEWS))
+
+# Netlist, DEF, GDS, abstract LEF, Liberty and SPEF per corner (one
+# extraction serves the three), the constraints of each mode as timed, the
+# database and the spare list, all under the derivative's cell name
+handoff-portrait: portrait-views $(PORTRAIT_FINAL) portrait-timing portrait-spare-check
+	rm -rf $(PORTRAIT_HANDOFF) && mkdir -p $(PORTRAIT_HANDOFF)
+	$(foreach kind,def gds v odb,cp $(PORTRAIT_STEM).$(kind) $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP).$(kind);)
+	$(foreach corner,$(VIEW_CORNERS),cp $(PORTRAIT_STEM).spef $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP)_$(corner).spef;)
+	cp $(PORTRAIT_VIEWS)/$(PORTRAIT_TOP).lef $(PORTRAIT_HANDOFF)/
+	$(foreach corner,$(VIEW_CORNERS),cp $(PORTRAIT_VIEWS)/$(PORTRAIT_TOP)_$(corner).lib $(PORTRAIT_HANDOFF)/;)
+	cp $(PORTRAIT_FINAL_DIR)/timing/func_eco.sdc $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP)_func.sdc
+	cp $(PORTRAIT_FINAL_DIR)/timing/shift.sdc $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP)_shift.sdc
+	cp $(PORTRAIT_FINAL_DIR)/check/spares.txt $(PORTRAIT_FINAL_DIR)/check/spare_check.txt $(PORTRAIT_HANDOFF)/
+	mkdir -p $(PORTRAIT_HANDOFF)/repair
+	cp flow/portrait/repair.tcl eco/repair.tcl eco/settings.tcl $(PORTRAIT_HANDOFF)/repair/
+	cp $(PORTRAIT_REPAIR)/before.rpt $(PORTRAIT_REPAIR)/after.rpt $(PORTRAIT_REPAIR)/changes.rpt $(PORTRAIT_HANDOFF)/repair/
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The placed and the routed derivative, signal layers only in the latter
+.PHONY: portrait-pictures
+portrait-pictures: $(PORTRAIT_FLOW)/3_place.def $(PORTRAIT_STEM).def
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(PORTRAIT_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) $(PORTRAIT_ENV) \
+	  IMAGE=doc/images/portrait_placement.png \
+	  openroad -no_init -exit scripts/render_layout.tcl > $(PORTRAIT_FLOW)/logs/render_placement.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(PORTRAIT_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) $(PORTRAIT_ENV) \
+	  IMAGE=doc/images/portrait.png LAYOUT_DEF=$(PORTRAIT_STEM).def LAYOUT_LAYERS="M2 M3 M4 M5 M6 M7" \
+	  openroad -no_init -exit scripts/render_layout.tcl > $(PORTRAIT_FLOW)/logs/render_routed.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Layout digest
+# ----------------------------------------------------------------------------
+
+# The derivative's layout, netlists and GDS against runs/portrait.digest,
+# which portrait-digest-file writes from the layout just built
+.PHONY: portrait-digest portrait-digest-file
+PORTRAIT_DIGEST := runs/portrait.digest
+PORTRAIT_DIGEST_FILES := $(foreach kind,def gds v,portrait.$(kind)=$(PORTRAIT_STEM).$(kind)) \
+                         portrait_synth.v=$(PORTRAIT_NETLIST)
+
+portrait-digest:
+	python3 scripts/layout_digest.py $(PORTRAIT_DIGEST_FILES) --compare $(PORTRAIT_DIGEST)
+
+portrait-digest-file:
+	{ echo "# Digests of the portrait derivative's layout, netlist and synthesized netlist,"; \
+	  echo "# written by scripts/layout_digest.py (make portrait-digest-file) from the files that"; \
+	  echo "# its sign-off runs judged; GDS digests are taken with the stream's time stamps set to zero."; \
+	  python3 scripts/layout_digest.py $(PORTRAIT_DIGEST_FILES); } > $(PORTRAIT_DIGEST).new
+	mv $(PORTRAIT_DIGEST).new $(PORTRAIT_DIGEST)

@@ -62,6 +62,22 @@ set register_pins_over lanes
 set pin_min_tracks     1
 
 # ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The base's straps and pitches. On the base's offsets the last M7 and M9
+# pairs end 1 to 9 um west of the east plane column, which stands against
+# the core's east edge, so each of its planes fed its current along the M6
+# straps to the M7 pair west of it. Its planes dropped 21 mV on VSS against
+# 9 mV in the west column, 3.03 % of the supply (sign-off run PS1), and 23 mV
+# with the M9 pairs alone moved east (PS2). The M7 and M9 pairs stand half a
+# pitch further east instead, so that a pair of each crosses every plane
+# column and every table.
+#                      width  spacing  pitch  offset
+set strap(M7)         {0.544  0.544   10.80   6.400}
+set strap(M9)         {1.600  1.600   10.80   7.400}
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 
