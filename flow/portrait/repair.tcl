@@ -60,7 +60,7 @@ if {[needs_repair $before]} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_remap
+  repair_timing -setup -setup_margin $repair_setup_margin -skip_remap
   repair_timing -hold  -hold_margin  $eco_hold_margin
   legalize_changed $snapshot
   reroute_changed $snapshot

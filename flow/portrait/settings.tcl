@@ -78,6 +78,20 @@ set strap(M7)         {0.544  0.544   10.80   6.400}
 set strap(M9)         {1.600  1.600   10.80   7.400}
 
 # ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+
+# The round keeps the block's hold margin. On this layout the router's timer
+# reads the lanes' multiplies up to 17 ps slower than sign-off, through an
+# inverter that drives 19 loads at a 129 ps slew, so with the block's setup
+# margin of 5 ps the round left its worst path at +14.4 ps against sign-off's
+# +27.6 ps (layout run PR6), outside the 10 ps within which the flow's
+# figures are taken to track sign-off. The round therefore repairs setup up
+# to 20 ps by the router's timer.
+#                      ps
+set repair_setup_margin 20.0
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 
