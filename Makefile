@@ -962,7 +962,7 @@ signoff: final gds spare eco grade metal revision-b-sources revision-b-synth rev
 	$(MAKE) revision-b-patch-case model-test model-revision-b-case xprop-revision-b xprop-revision-b-case netlist-xprop-revision-b
 	$(MAKE) bound-checks-revision-b revision-b-bench revision-b-bench-on-a revision-b-judge-case
 	signoff run $(PORTRAIT_SIGNOFF)
-	$(MAKE) portrait-checks handoff handoff-portrait portrait-merge-check portrait-merge-case portrait-digest
+	$(MAKE) portrait-checks handoff handoff-portrait portrait-merge-check portrait-merge-case portrait-merge-via-case portrait-digest
 
 # The floorplan targets on the final layouts of the grade and of the
 # metal-only revision

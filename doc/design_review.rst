@@ -8,8 +8,9 @@ Weidenbach-CMP Design Review
 Before design work the plan was reviewed by working concrete cases through
 it, and only faults that could be shown with a failing case were kept.
 Findings R1 to R9 come from the review of the architecture, S1 and S2 from
-a second reading of the plan, and T1 to T3 from a reading of the plan for
-revision B, the metal-only change of the overprint rule and the ID. Each finding is fixed in the Weidenbach-CMP
+a second reading of the plan, T1 to T3 from a reading of the plan for
+revision B, the metal-only change of the overprint rule and the ID, and P1
+to P5 from a review of the plan for the portrait derivative. Each finding is fixed in the Weidenbach-CMP
 Block Implementation Specification and the Weidenbach-CMP Interface
 Specification, and no requirement was eased. Later work that changes the
 architecture is reviewed in the same way.
@@ -187,6 +188,66 @@ runs/signoff.rst).
      - test=revision_b, and make revision-b-bench-on-a, in which exactly
        the 24 distinguishing cases and the ID read fail on revision A's RTL
        and final netlist (runs/revision_b.rst, section 5)
+
+   * - P1 The first cut left the lanes no room
+     - Across the 130.41 um core, an input strip, a table pair, a pair of
+       plane columns and the flush strip leave 6.74 um of rows between the
+       tables and the planes, under the 14 um tap rule, and the lanes'
+       3,524 um2 of cells then have no band of their own.
+     - serious
+     - The tables stand as two stacked pairs on the west edge with the pixel
+       pins above them, the planes as a pair of columns of four on the east
+       edge, north, the flush unit in the 44.8 um band south of them and the
+       lanes in the 36.8 um band between. The floorplan document tabulates
+       every band against its cells and budgets the paths that grow.
+     - The derivative's floorplan stage with its stops on the tap rule and
+       the keep-out; the band table against the first global placement
+       (Weidenbach-CMP Floorplan, Section 9.4); placed timing at SS at
+       1.000 ns in PT1, PT2 and PR4 to PR7 (runs/portrait.rst)
+   * - P2 The derivative would share the landscape block's cell name
+     - Two layouts of the top module weidenbach_cmp, 188.78 x 134.73 um and
+       134.73 x 188.78 um, in one controller: a LEF reader or GDS merge keeps
+       one of each name, and a slot gets the wrong layout.
+     - serious
+     - The derivative is weidenbach_cmp_portrait in every view, built from
+       copies of revision A's RTL and bench with the top module renamed and
+       proved equal to the frozen synthesized netlist. Its GDS gives the via
+       cells that the DEF reader makes names of its own, since one of them,
+       VIA_VIA56_1_2_66_58, has another M6 pad in the landscape designs.
+     - make portrait-merge-check against each landscape design, and
+       portrait-merge-case and portrait-merge-via-case, which see it fail
+       on views without the rename and on via cells without the prefix;
+       portrait-proof and portrait-proof-case (runs/portrait.rst, sections
+       1 and 6)
+   * - P3 A change budget would make the derivative unable to pass
+     - Held to the ECO revisions' 4 % of instances changed against the
+       frozen base, nearly every instance of a transposed layout counts as
+       moved.
+     - serious
+     - The derivative's limits carry no frozen table and no change budget.
+       The bench and the proof against the frozen netlist tie it to revision
+       A.
+     - The lock item of PS5 (SIGNOFF PASS), whose frozen item is not
+       applicable, and the README's target table, which gives no change
+       figure for it
+   * - P4 Starting from the frozen database would carry the base's cells
+     - Read as the routed base database, the start brings the landscape
+       clock tree, 489 hold cells and 570 spares, and places near 53.9 %.
+     - minor
+     - The derivative's netlist is its own synthesis of the renamed copy,
+       scan-inserted by its own flow.
+     - make portrait-start-check on the start netlist (26,566 cells, none
+       from a layout) and portrait-start-case, which refuses the base's
+       spare netlist; utilization 53.0 % at placement in PR4 to PR7
+   * - P5 Wrong reason for rejecting columns of four
+     - The pair of columns of four with its halo is 42.77 um wide and fits
+       the 45.73 um east of the keep-out; only with the flush strip (56.79
+       um) does it not, and the base's 130.41 um core height cannot hold a
+       137.28 um column at all.
+     - minor
+     - The figures are corrected, and the pair of columns of four with the
+       flush unit in the band below it is the first cut.
+     - The table of arrangements (Weidenbach-CMP Floorplan, Section 9.2)
 
 The register map and the command semantics of the Weidenbach-CMP Interface
 Specification, Register port, are covered by test=registers, which answers no

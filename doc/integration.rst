@@ -27,6 +27,10 @@ ECO            1.0 GHz (1.000 ns)     Speed grades up to 1.0 GHz
 Metal-only     1.0 GHz (1.000 ns)     Qualification of the metal-change flow
 =============  =====================  ==========================================
 
+The portrait derivative of Section 11, weidenbach_cmp_portrait, has the
+ports, function and clocks of the 1.0 GHz revision but a cell name, outline,
+pins and layout of its own, for a compositor slot that is taller than wide.
+
 The base design's tapeout database is the frozen base layout with spare cells
 added on free sites (Section 9). The ECO revision is the base design raised
 to 1.0 GHz by timing ECO on that database. Its first round found nothing to repair at 1.000 ns,
@@ -266,3 +270,64 @@ revision A. Its Liberty views are written again from the patched layout,
 since the ID patch lies on the paths from reg_addr. The 960 MHz base and the 1.1 GHz grade stay
 revision A. A metal change of either was not made, so both read ID
 32'h5743_0100 and keep revision A's overprint rule.
+
+11 Portrait derivative
+======================
+
+weidenbach_cmp_portrait is the 1.0 GHz part of revision A laid out anew for a
+compositor slot that is taller than wide. Its function, ports, register map,
+ID (32'h5743_0100), clocks, resets, scan chains and port budgets are those of
+the 1.0 GHz revision, and it is a hard block of its own, so the chip can hold
+it beside any landscape design. Its cell name is weidenbach_cmp_portrait in
+every view (netlist, DEF, LEF, Liberty, GDS, SPEF and SDC), and its GDS gives
+its via cells names that begin with that name too, so that no cell of it
+shares a name with a cell of a landscape design that has other content. The
+hand-off step ``make portrait-merge-check`` reads its LEF and GDS with those
+of each landscape design and fails on any name that two of them define
+differently. Its views are in build/handoff/portrait, with the files of
+Section 7 under the derivative's name, and the repair round's script and
+figures in place of the ECO rounds.
+
+The outline is 134.73 x 188.73 um (core 130.41 x 184.41 um, 2.16 um of
+margin on every side), 1.4:1 north-south, with the process-monitor keep-out
+of 12 x 12 um centred at (80.84, 84.93) um. The pins stand on the same edges
+as the landscape block's, at the places that the following table gives.
+
+=================================================  =======  =====  ======================================
+Ports                                              Edge     Layer  Span (um from the die's south-west)
+=================================================  =======  =====  ======================================
+pix_valid, pix_data[167:0], pix_last, pix_ready    West     M4     y 173.1 to 183.4, one track apart
+tile_valid, tile_data[127:0], tile_last,           East     M4     y 37.6 to 47.0
+tile_ready
+reg_*, clk_reg, rst_reg_n                          North    M5     x 54.0 to 58.2
+clk_core, rst_core_n, scan_en                      South    M5     x 34.1 to 83.4
+scan_in[i], scan_out[i]                            South    M5     pair i at 0.96 um, at the centre of the
+                                                                   i-th eighth (pair 8 at a quarter of the
+                                                                   first eighth)
+=================================================  =======  =====  ======================================
+
+The port budgets are those of the 1.0 GHz revision in Section 6, at 1.000
+ns. The supply pins VDD and VSS are the full-length M9 straps of the mesh, 12
+for each net, on the pitch of 10.8 um, with the first VSS strap 7.4 um from
+the core's west edge. The macros are counted as in Section 8. The static
+drop inside the block is 1.33 % (VDD) and 1.29 % (VSS), so the chip grid may
+take up to 1.6 % of the supply down to the block's pins within the 3 %
+budget. The nine scan chains are those of Section 5: eight on clk_core of
+823 or 824 flops and one on clk_reg of 181 flops, each inverting from one
+flop to the next. Their order follows the derivative's own placement, so
+its test patterns come from its own netlist (``make portrait-scan-shift``).
+
+The figures below are from the derivative's sign-off run beside those of
+revision A at 1.0 GHz (runs/portrait.rst, runs/signoff.rst).
+
+===========================  ===================  ==================
+Figure                       Revision A, 1.0 GHz  Portrait, 1.0 GHz
+===========================  ===================  ==================
+Outline                      188.78 x 134.73 um   134.73 x 188.73 um
+Setup slack at SS            +22.2 ps             +27.6 ps
+Hold slack at FF             +5.2 ps              +4.3 ps
+Power on the workload, TT    130.5 mW             130.3 mW
+of which in the macros       123.4 mW             123.4 mW
+Static IR drop, worse rail   1.41 %               1.33 %
+Mean clk_core arrival at SS  310.5 ps             321.4 ps
+===========================  ===================  ==================

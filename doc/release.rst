@@ -1,10 +1,10 @@
 =========================================
-Weidenbach-CMP Release Notes, 1.0 to 1.3
+Weidenbach-CMP Release Notes, 1.0 to 1.4
 =========================================
 
 Sections 1 to 5 are the notes of release 1.0. Section 6 gives what release
-1.0.1 changes, section 7 what release 1.1 adds, section 8 release 1.2 and
-section 9 release 1.3.
+1.0.1 changes, section 7 what release 1.1 adds, section 8 release 1.2,
+section 9 release 1.3 and section 10 release 1.4.
 
 1 Release
 =========
@@ -352,3 +352,63 @@ patch, which revision B replaced. Revision B uses modules m28 and m38, so it
 has 55 complete modules, and its overprint buffer lies 20.5 um from the
 nearest of the gates it drives. A metal change of the base or of the grade
 was not made. Nothing is pending in any of the four configurations.
+
+10 Release 1.4
+==============
+
+Release 1.4 is the commit whose README states it (tag v1.4). It adds the
+portrait derivative, weidenbach_cmp_portrait, signed off in run PS5, from a
+clean clone in F19, and with ``signoff run --release`` for all five
+configurations in F20. The four released designs are unchanged, and their
+layouts and netlists equal release 1.2's and revision B's digests. Its run
+records are runs/portrait.rst and runs/signoff.rst, sections 23 and 24.
+
+10.1 Portrait derivative
+------------------------
+
+The derivative is the 1.0 GHz part of revision A laid out anew in an outline
+1.4:1 north-south at 53.0 % utilization, for a compositor slot that is
+taller than wide (Weidenbach-CMP Floorplan, Section 9). Its RTL and bench
+are copies of revision A's with the top module renamed, which make writes
+and checks line by line, and its netlist, from the block's synthesis script
+and settings, is proved equal to revision A's frozen synthesized netlist
+with the top names mapped. The tables stand as two stacked pairs on the west
+edge, the planes as a pair of columns of four on the east edge, north, and
+the flush unit in the band south of them. Two arrangements were placed, and
+both met 1.000 ns at placement (+53.7 and +42.2 ps). The layout keeps the
+base's stage scripts, with its own floorplan, M7 and M9 strap offsets,
+spare grid (52 modules) and a repair round on the spare database, which
+added one hold cell and resized one gate. Its cell name is its own in every
+view, and its GDS gives the via cells that the DEF reader makes names of its
+own as well, since a via cell of the same name had another M6 pad in the
+landscape designs.
+
+10.2 Figures
+------------
+
+The figures of the 1.0 GHz parts are given in the following table, from the
+sign-off runs F13, F16 and PS5, with the wire length of F18 for revision A.
+
+==========================  ==================  ===================  ==================
+Figure                      ECO, 1.0 GHz        Revision B, 1.0 GHz  Portrait, 1.0 GHz
+==========================  ==================  ===================  ==================
+Outline                     188.78 x 134.73 um  188.78 x 134.73 um   134.73 x 188.73 um
+Setup slack at SS           +22.2 ps            +22.2 ps             +27.6 ps
+Hold slack at FF            +5.2 ps             +5.4 ps              +4.3 ps
+Static IR drop, worse rail  1.41 %              1.41 %               1.33 %
+Power on the workload, TT   130.5 mW            130.5 mW             130.3 mW
+Wire length                 222,105 um          222,212 um           230,620 um
+Spare cells                 570 (1.93 %)        570, 7 used          520 (1.79 %)
+==========================  ==================  ===================  ==================
+
+10.3 Listed misses
+------------------
+
+The misses of sections 4, 7.3, 8.4 and 9.3 stand. On the portrait the
+layout's timer reads the lanes' multiplies up to 17 ps more pessimistic than
+sign-off, which its repair round answers with a setup margin of 20 ps, and
+its clock skew at SS is 39.9 ps against revision A's 26.2 ps. Its pixel
+pins stand one M4 track apart, and its register block settles 20 to 40 um
+west of the register pins. The merge check reads LEF and GDS only. The
+derivative has no metal revision. Nothing is pending in any of the five
+configurations.

@@ -56,6 +56,16 @@ MR2    metal       +16.0 (1 GHz)    0            +6.1       \-          0       
 F16    sign-off    +22.2 (1 GHz)    0            +5.4       0           0         53.9   revision B, --record
 F17    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   make signoff, clean clone, all four
 F18    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   release 1.3, --release, all four
+PT1    placement   +53.7 (1 GHz)    0            -7.0       \-          \-        52.9   portrait trial, planes north
+PT2    placement   +42.2 (1 GHz)    0            -5.4       \-          \-        52.9   portrait trial, planes south
+PR1    routed      +27.3 (1 GHz)    0            +3.8       0           6         53.6   portrait, PT1 arrangement
+PR2    routed      +26.8 (1 GHz)    0            +1.0       0           0         53.5   east column 2 sites in
+PR4    routed      +22.2 (1 GHz)    0            +4.4       0           0         53.7   rows above the planes cut, repair
+PR6    routed      +14.4 (1 GHz)    0            +4.6       0           0         53.7   M7 and M9 pairs half a pitch east
+PR7    routed      +20.9 (1 GHz)    0            +4.6       0           0         53.7   repair to 20 ps; portrait final
+PS1    sign-off    +26.6 (1 GHz)    0            +4.9       0           0         53.7   SIGNOFF FAIL on PR4 (ir 3.03 %)
+PS4    sign-off    +27.6 (1 GHz)    0            +4.3       0           0         53.7   SIGNOFF PASS on PR6
+PS5    sign-off    +27.6 (1 GHz)    0            +4.3       0           0         53.7   SIGNOFF PASS on PR7, --record
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -68,7 +78,13 @@ SP1 gives the layout's timer at both periods on the base's spare layout
 (``make timing``), E2, G4 and MR1 their rounds' own figures, and F13 the
 base and the 1.0 GHz revision, with the grade's setup slack in the note.
 MR2 gives the layout's timer at 1.000 ns on revision B's final layout
-(``make metal-timing``), and F16 revision B's sign-off.
+(``make metal-timing``), and F16 revision B's sign-off. The portrait's runs
+PT1 to PR7 give the layout's timer at 1.000 ns, the placed ones before the
+clock tree and the routed ones on the final layout after the repair round
+(PR1 at global and detailed route, since its extraction stopped), and PS1
+to PS5 its sign-off at 1.000 ns. The utilization of PR1 and PR2 is the
+flow's before the spare stage, and from PR4 on it counts the spares (53.4 %
+without them on PR7).
 Utilization from SP1 on counts the spares; without them it is 53.5 %.
 The sign-off runs F1 to F5 time the base period, at every corner in both
 modes, and give the worst setup slack at SS and hold slack at FF; F5E times
@@ -107,4 +123,7 @@ spares.rst         SP1: the spare stage and its check; SC1: the check's failing
 revision_b.rst     RB1: revision B's netlist; RD1: the difference proof; MR2:
                    the patch round; MP1, MD1: its proofs and their failing
                    case; BF1: the bench on revision A; MC2: the frozen case
+portrait.rst       PT1, PT2: the portrait's arrangement trials; PR1 to PR7: its
+                   layout runs and repair round; PS1 to PS5: its sign-off runs;
+                   its proofs, own checks, hand-off and merge check
 =================  ==========================================================

@@ -59,3 +59,18 @@ weidenbach_cmp_metal,setup_slack_ns,0.022238
 weidenbach_cmp_metal,synth_cells,26374
 weidenbach_cmp_metal,timed_endpoints,31006
 weidenbach_cmp_metal,wire_length_um,222212
+weidenbach_cmp_portrait,bench_inner_stall_cycles,0
+weidenbach_cmp_portrait,bench_tile_stall_cycles,512
+weidenbach_cmp_portrait,cell_area_um2,4926.23
+weidenbach_cmp_portrait,core_area_um2,24048.9
+weidenbach_cmp_portrait,die_area_um2,25427.6
+weidenbach_cmp_portrait,excepted_endpoints,1652
+weidenbach_cmp_portrait,exceptions,11
+weidenbach_cmp_portrait,hold_slack_ns,0.004311
+weidenbach_cmp_portrait,max_delays_ns,11
+weidenbach_cmp_portrait,period_ns,1
+weidenbach_cmp_portrait,power_mw,130.26
+weidenbach_cmp_portrait,setup_slack_ns,0.027578
+weidenbach_cmp_portrait,synth_cells,26554
+weidenbach_cmp_portrait,timed_endpoints,31006
+weidenbach_cmp_portrait,wire_length_um,230620

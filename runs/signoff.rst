@@ -678,3 +678,21 @@ the lock check applying, one configuration at a time, in 39 min 25 s::
 Nothing was pending in any configuration, the record checks passed against
 the rows of F13 and F16, and the figures are those of F13 and F16. Commit
 4e775ef is therefore release 1.3.
+
+23 Run PS5: the portrait derivative
+===================================
+
+PS5 is ``signoff run signoff/weidenbach_cmp_portrait.toml --record`` in the
+checkout on layout run PR7, the derivative's final layout. Its runs PS1 to
+PS4 and their fixes are in runs/portrait.rst, section 4. It took 8 min 21 s::
+
+    func/SS +27.6/+15.1  func/TT +224.9/+10.0  func/FF +280.9/+4.3 (setup/hold, ps)
+    drop/VDD: 1.3271 % (at most 3), 9.29 mV at u_planes.g_plane[1].u_ram.u_macro (128.272, 168.144)
+    drop/VSS: 1.29 % (at most 3), 9.03 mV at u_planes.g_plane[1].u_ram.u_macro (128.272, 167.76)
+    total: 130.3 mW on the run test=workload +period_ns=1.000
+    SIGNOFF PASS weidenbach_cmp_portrait: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The derivative's configuration names its own design file (the renamed
+copies), netlists and layout, and carries no frozen table, so the frozen
+item does not apply. The record item wrote 15 figures to runs/signoff.csv,
+against which later runs are compared.

@@ -56,3 +56,25 @@ portrait-merge-case: $(PORTRAIT_HANDOFF_VIEWS) $(addprefix $(HANDOFF_DIR)/eco/we
 	    && grep -q '^FAIL cell names: LEF macro weidenbach_cmp differs' $(PORTRAIT_CASE_DIR)/check.log; then \
 	    echo "PASS portrait merge case: views without the rename clash with eco on weidenbach_cmp"; \
 	  else echo "FAIL portrait merge case: the clash on weidenbach_cmp was not found"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Via cells without the derivative's prefix
+# ----------------------------------------------------------------------------
+
+# The check must also refuse the derivative's GDS merged without its via
+# prefix, whose generated via cells share names with eco's but not shapes
+.PHONY: portrait-merge-via-case
+PORTRAIT_VIA_CASE_DIR := $(PORTRAIT_MERGE_DIR)/via_case
+
+portrait-merge-via-case: $(PORTRAIT_HANDOFF_VIEWS) $(addprefix $(HANDOFF_DIR)/eco/weidenbach_cmp.,lef gds) scripts/check_cell_names.py
+	rm -rf $(PORTRAIT_VIA_CASE_DIR) && mkdir -p $(PORTRAIT_VIA_CASE_DIR)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(PORTRAIT_HANDOFF_DIR)/$(PORTRAIT_TOP).def --tech $(GDS_TECH) --top $(PORTRAIT_TOP) \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	  --allow-empty '$(GDS_EMPTY)' -o $(PORTRAIT_VIA_CASE_DIR)/$(PORTRAIT_TOP).gds > $(PORTRAIT_VIA_CASE_DIR)/merge.log 2>&1
+	$(CHECK_CELL_NAMES) --design eco=$(HANDOFF_DIR)/eco/weidenbach_cmp.lef,$(HANDOFF_DIR)/eco/weidenbach_cmp.gds \
+	  --design unprefixed=$(PORTRAIT_HANDOFF_DIR)/$(PORTRAIT_TOP).lef,$(PORTRAIT_VIA_CASE_DIR)/$(PORTRAIT_TOP).gds \
+	  --report $(PORTRAIT_VIA_CASE_DIR)/check.txt > $(PORTRAIT_VIA_CASE_DIR)/check.log 2>&1 && status=0 || status=$$?; \
+	  grep '^FAIL' $(PORTRAIT_VIA_CASE_DIR)/check.log || tail -5 $(PORTRAIT_VIA_CASE_DIR)/check.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL cell names: GDS cell VIA_' $(PORTRAIT_VIA_CASE_DIR)/check.log; then \
+	    echo "PASS portrait merge via case: via cells without the prefix clash with eco"; \
+	  else echo "FAIL portrait merge via case: no via cell clash was found"; exit 1; fi

@@ -354,7 +354,9 @@ handoff-portrait: portrait-views $(PORTRAIT_FINAL) portrait-timing portrait-spar
 	cp $(PORTRAIT_FINAL_DIR)/timing/shift.sdc $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP)_shift.sdc
 	cp $(PORTRAIT_FINAL_DIR)/check/spares.txt $(PORTRAIT_FINAL_DIR)/check/spare_check.txt $(PORTRAIT_HANDOFF)/
 	mkdir -p $(PORTRAIT_HANDOFF)/repair
-	cp flow/portrait/repair.tcl eco/repair.tcl eco/settings.tcl $(PORTRAIT_HANDOFF)/repair/
+	cp flow/portrait/repair.tcl $(PORTRAIT_HANDOFF)/repair/round.tcl
+	cp flow/portrait/settings.tcl $(PORTRAIT_HANDOFF)/repair/portrait_settings.tcl
+	cp eco/repair.tcl eco/settings.tcl $(PORTRAIT_HANDOFF)/repair/
 	cp $(PORTRAIT_REPAIR)/before.rpt $(PORTRAIT_REPAIR)/after.rpt $(PORTRAIT_REPAIR)/changes.rpt $(PORTRAIT_HANDOFF)/repair/
 
 # ----------------------------------------------------------------------------
