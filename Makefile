@@ -373,7 +373,8 @@ $(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
 .PHONY: ci clean versions
 
 ci: bench mutants coverage bound-checks eco-change-cases synth place check-place equivalence early check-floorplan \
-  portrait-sources-case portrait-proof portrait-proof-case portrait-start-check portrait-place portrait-check-floorplan portrait-early
+  portrait-sources-case portrait-proof portrait-proof-case portrait-start-check portrait-floorplan-cases portrait-place \
+  portrait-check-floorplan portrait-early
 
 # ----------------------------------------------------------------------------
 # ECO revision at 1.0 GHz

@@ -307,9 +307,10 @@ grid's M9 offset and the spare grid are its own, and its floorplan stage is
 flow/portrait/floorplan.tcl, which finds every macro by its master and
 places it from the core edges, the keep-out and the settings of
 flow/portrait/settings.tcl. The stage stops on an outline more than 0.5 %
-off its aspect, a macro or halo that meets the keep-out, a table channel,
-plane channel or lane band with less than 14 um of rows, and any row piece
-under 14 um after the taps.
+off the slot's 1.4:1 north-south, a macro or halo that meets the keep-out, a
+table channel, plane channel or lane band with less than 14 um of rows, and
+any row piece under 14 um after the taps. ``make portrait-floorplan-cases``
+runs one case of each.
 
 9.1 Outline
 -----------

@@ -36,6 +36,15 @@ with the top names mapped (--top2)::
 and sees the same proof fail (NOT-EQUIVALENT, first difference at
 g_lane[7].u_lane.g_blend.scaled_low6[2], the suspect gate named).
 
+The floorplan stage stops on four faults, each seen on a case of
+flow/portrait/cases (``make portrait-floorplan-cases``), and on none of them
+writes a database::
+
+    PASS portrait floorplan case aspect: floorplan: die 159.35 x 159.30 um is 1.0003:1, off 0.7143:1 by more than 0.5 %
+    PASS portrait floorplan case keepout: floorplan: u_planes.g_plane\[4\].u_ram.u_macro or its halo meets the keep-out
+    PASS portrait floorplan case tap_rule: floorplan: table channel has 7.84 um of rows, under the tap rule's 14.0 um
+    PASS portrait floorplan case row_piece: floorplan: 513 row pieces under the tap rule's 14.0 um
+
 The layout starts from this netlist alone. ``make portrait-start-check``
 finds no tap, clock buffer, repair or hold cell, port buffer or spare in it
 (``PASS start netlist: 26566 cells of weidenbach_cmp_portrait, none from a

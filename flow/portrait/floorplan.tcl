@@ -75,9 +75,9 @@ puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 set aspect [expr {$die_width / $die_height}]
-if {abs($aspect / $die_aspect - 1.0) > $aspect_tolerance} {
+if {abs($aspect / $outline_aspect - 1.0) > $aspect_tolerance} {
   error [format "floorplan: die %.2f x %.2f um is %.4f:1, off %.4f:1 by more than %.1f %%" \
-    $die_width $die_height $aspect $die_aspect [expr {100.0 * $aspect_tolerance}]]
+    $die_width $die_height $aspect $outline_aspect [expr {100.0 * $aspect_tolerance}]]
 }
 
 initialize_floorplan \

@@ -314,7 +314,7 @@ portrait-spare-check: $(PORTRAIT_FINAL)
 
 # The project's own checks of the derivative
 portrait-checks: portrait-sources-case portrait-proof portrait-proof-case portrait-start-check portrait-start-case \
-  portrait-check-floorplan portrait-check-final \
+  portrait-floorplan-cases portrait-check-floorplan portrait-check-final \
   portrait-scan-shift portrait-xprop portrait-clock-report portrait-spare-check portrait-correlate
 
 # Cells and density of each band, on the first global placement and on the
@@ -393,3 +393,29 @@ portrait-digest-file:
 	  echo "# its sign-off runs judged; GDS digests are taken with the stream's time stamps set to zero."; \
 	  python3 scripts/layout_digest.py $(PORTRAIT_DIGEST_FILES); } > $(PORTRAIT_DIGEST).new
 	mv $(PORTRAIT_DIGEST).new $(PORTRAIT_DIGEST)
+
+# ----------------------------------------------------------------------------
+# Floorplan stop cases
+# ----------------------------------------------------------------------------
+
+# The floorplan stage must stop on each case of flow/portrait/cases: an
+# outline off its aspect, a macro halo in the keep-out, a channel under the
+# tap rule and row pieces under it, each with its own message. Each case runs as a make call of
+# its own, whose failure the check expects.
+.PHONY: portrait-floorplan-cases
+PORTRAIT_CASES := aspect:is.*off keepout:meets.the.keep-out tap_rule:under.the.tap.rule row_piece:row.pieces.under
+
+portrait-floorplan-case-%: $(PORTRAIT_FLOW)/1_synth.v flow/portrait/cases/%.tcl
+	rm -rf $(PORTRAIT_DIR)/case_$* && mkdir -p $(PORTRAIT_DIR)/case_$*
+	cp $(PORTRAIT_FLOW)/1_synth.v $(PORTRAIT_DIR)/case_$*/
+	$(call run_layout_in,flow/portrait/floorplan.tcl,$(PORTRAIT_DIR)/case_$*,floorplan,$(PORTRAIT_ENV) PORTRAIT_TRIAL=flow/portrait/cases/$*.tcl)
+
+portrait-floorplan-cases: $(PORTRAIT_FLOW)/1_synth.v $(wildcard flow/portrait/cases/*.tcl)
+	@status=0; for case in $(PORTRAIT_CASES); do \
+	  name=$${case%%:*}; pattern=$${case#*:}; folder=$(PORTRAIT_DIR)/case_$$name; \
+	  $(MAKE) --no-print-directory portrait-floorplan-case-$$name > $(PORTRAIT_DIR)/case_$$name.log 2>&1 && stage=0 || stage=$$?; \
+	  if [ $$stage -ne 0 ] && grep -q "floorplan: .*$$pattern" $$folder/logs/floorplan.log \
+	    && [ ! -f $$folder/2_floorplan.odb ]; then \
+	    echo "PASS portrait floorplan case $$name: $$(grep -o 'floorplan: .*' $$folder/logs/floorplan.log | grep "$$pattern" | head -1)"; \
+	  else echo "FAIL portrait floorplan case $$name: the stage did not stop on it"; status=1; fi; \
+	done; exit $$status

@@ -20,6 +20,10 @@ set top_module         weidenbach_cmp_portrait
 # placed against 4,594.4 um2 in trial T1 (runs/portrait.rst), which leaves
 # the core area within 0.2 % of the base's.
 set die_aspect         [expr {1.0 / 1.4}]
+
+# The floorplan stage stops on a die off the slot's outline, which the
+# controller fixes at 1.4:1 north-south, by more than 0.5 %
+set outline_aspect     [expr {1.0 / 1.4}]
 set aspect_tolerance   0.005
 set placement_growth   1.060
 
