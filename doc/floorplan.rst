@@ -404,10 +404,11 @@ ground pin (layout run PR1, six router markers).
 
 The table gives every band of rows between the macros with its size, its row
 area, its cells by unit and its density (cell area over row area), on the
-first global placement and on the placed design (``make portrait-bands``,
-layout run PR5). Cells count by the centre of the cell. The lane band's rows
-exclude the keep-out and the rows cleared around it, and its part south of
-the plane columns is counted in the flush band.
+first global placement and on the placed design (``make portrait-bands``, on
+the placement that layout runs PR4 to PR7 share). Cells count by the centre of
+the cell. The lane band's rows exclude the keep-out and the rows cleared
+around it, and its part south of the plane columns is counted in the flush
+band.
 
 ===================  ===========  ===========  =========  ==========  ==========  ================================================
 Band                 Width (um)   Height (um)  Rows       Global      Placed      Cells at the first global placement
@@ -434,8 +435,8 @@ own read logic.
 ----------------
 
 Three kinds of path grow against the base. The table gives the worst setup
-slack of each at placement, at SS and 1.000 ns with ideal clocks, on the
-base and on the derivative (``make portrait-path-budgets``, PR5), with the
+slack of each at placement, at SS and 1.000 ns with ideal clocks, on the base
+and on the derivative (``make portrait-path-budgets``, PR4 to PR7), with the
 distance between the start and the end cell.
 
 =====================================  ===============  ===============  ====================================================

@@ -19,7 +19,7 @@ the expected lines::
 
 ``make portrait-sources-case`` changes the ID value in a copy of
 cmp_regs.sv and sees the comparison refuse it (``FAIL rename_top:
-cmp_regs.sv line 30 differs beyond the rename``).
+cmp_regs.sv line 43 differs beyond the rename``).
 
 The netlist is that RTL through the block's synthesis script and settings,
 with SYNTH_TOP naming the new top. It has 26,566 cells and 6,771 registers,

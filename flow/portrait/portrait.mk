@@ -25,7 +25,8 @@ PORTRAIT_ENV      := FLOW_SETTINGS=$(PORTRAIT_SETTINGS) CORE_PERIOD=$(PORTRAIT_P
 .PHONY: portrait portrait-sources portrait-synth portrait-proof portrait-proof-case portrait-sources-case
 .PHONY: portrait-floorplan portrait-place portrait-route portrait-final portrait-early portrait-check-floorplan
 
-portrait: $(PORTRAIT_STEM).def $(PORTRAIT_STEM).gds
+# The final layout, and the bench copy that sign-off runs on it
+portrait: $(PORTRAIT_STEM).def $(PORTRAIT_STEM).gds $(PORTRAIT_DIR)/tb.copied
 
 # ----------------------------------------------------------------------------
 # Sources
