@@ -358,10 +358,10 @@ was not made. Nothing is pending in any of the four configurations.
 
 Release 1.4 is the commit whose README states it (tag v1.4). It adds the
 portrait derivative, weidenbach_cmp_portrait, signed off in run PS5, from a
-clean clone in F19, and with ``signoff run --release`` for all five
-configurations in F20. The four released designs are unchanged, and their
+clean clone in F20, and with ``signoff run --release`` for all five
+configurations in F21. The four released designs are unchanged, and their
 layouts and netlists equal release 1.2's and revision B's digests. Its run
-records are runs/portrait.rst and runs/signoff.rst, sections 23 and 24.
+records are runs/portrait.rst and runs/signoff.rst, sections 23 to 26.
 
 10.1 Portrait derivative
 ------------------------

@@ -696,3 +696,25 @@ The derivative's configuration names its own design file (the renamed
 copies), netlists and layout, and carries no frozen table, so the frozen
 item does not apply. The record item wrote 15 figures to runs/signoff.csv,
 against which later runs are compared.
+
+24 Run F19: make signoff of the five designs, bench copy missing
+================================================================
+
+F19 is ``make signoff`` in a fresh clone of commit e39d200 with an empty
+build folder. It built the four landscape designs and the portrait
+derivative to their final layouts, and the four landscape designs passed as
+in F17 (29 passed each, lock not applicable in a clone). The derivative's
+sign-off then failed on its bench::
+
+    ERROR bench        0 of 1 items passed, 0 s
+            error run: the design's bench: there is no file build/portrait/tb/weidenbach_cmp_tb.sv
+    SIGNOFF FAIL weidenbach_cmp_portrait (not signed off): 19 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, goals, record
+
+``make portrait`` built the layout from the renamed RTL but not the renamed
+bench, which the checkout held from an earlier ``make portrait-sources``.
+Commit 1a77b79 makes ``make portrait`` write the bench copy as well. In the
+same clone, after fetching that commit, ``make portrait``, the derivative's
+sign-off and the rest of ``make signoff`` (its own checks, the hand-off,
+the merge check and its cases, and the digest) passed, with the record check
+passing against the rows of PS5 and the derivative's layout equal to
+runs/portrait.digest. The run took 60 min 31 s to the failure.
