@@ -356,7 +356,7 @@ was not made. Nothing is pending in any of the four configurations.
 10 Release 1.4
 ==============
 
-Release 1.4 is the commit whose README states it (tag v1.4). It adds the
+Release 1.4 is commit 60b79ed (tag v1.4), whose README states it. It adds the
 portrait derivative, weidenbach_cmp_portrait, signed off in run PS5, from a
 clean clone in F20, and with ``signoff run --release`` for all five
 configurations in F21. The four released designs are unchanged, and their

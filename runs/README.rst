@@ -66,6 +66,9 @@ PR7    routed      +20.9 (1 GHz)    0            +4.6       0           0       
 PS1    sign-off    +26.6 (1 GHz)    0            +4.9       0           0         53.7   SIGNOFF FAIL on PR4 (ir 3.03 %)
 PS4    sign-off    +27.6 (1 GHz)    0            +4.3       0           0         53.7   SIGNOFF PASS on PR6
 PS5    sign-off    +27.6 (1 GHz)    0            +4.3       0           0         53.7   SIGNOFF PASS on PR7, --record
+F19    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   make signoff, clean clone; portrait bench copy missing
+F20    sign-off    +62.7 / +27.6    0            +4.3       0           0         53.9   make signoff, clean clone, all five
+F21    sign-off    +62.7 / +27.6    0            +4.3       0           0         53.9   release 1.4, --release, all five
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -84,7 +87,9 @@ clock tree and the routed ones on the final layout after the repair round
 (PR1 at global and detailed route, since its extraction stopped), and PS1
 to PS5 its sign-off at 1.000 ns. The utilization of PR1 and PR2 is the
 flow's before the spare stage, and from PR4 on it counts the spares (53.4 %
-without them on PR7).
+without them on PR7). F19 to F21 give the base's and the portrait's setup
+slack and the worst hold slack of the five designs; the other designs'
+figures equal those of F13 and F16.
 Utilization from SP1 on counts the spares; without them it is 53.5 %.
 The sign-off runs F1 to F5 time the base period, at every corner in both
 modes, and give the worst setup slack at SS and hold slack at FF; F5E times
@@ -106,7 +111,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F18: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F21 and PS5: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7

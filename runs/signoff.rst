@@ -718,3 +718,64 @@ sign-off and the rest of ``make signoff`` (its own checks, the hand-off,
 the merge check and its cases, and the digest) passed, with the record check
 passing against the rows of PS5 and the derivative's layout equal to
 runs/portrait.digest. The run took 60 min 31 s to the failure.
+
+25 Run F20: make signoff of the five designs
+============================================
+
+F20 is ``make signoff`` in a fresh clone of commit 1a77b79 with an empty
+build folder. It built the frozen base, the spare stage, the 1.0 GHz
+revision, the grade, revision B's sources, netlist and patch, and the
+portrait derivative's copies, netlist and layout from synthesis to GDS,
+signed off all five and ran the project's checks, in 78 min 54 s::
+
+    SIGNOFF PASS weidenbach_cmp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_1100: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_portrait: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check does not apply in a clone. The record checks passed for all
+five, against the rows of F13, F16 and PS5. Every project check passed,
+the derivative's among them::
+
+    PASS portrait sources case: a copy that differs beyond the rename is refused
+    PASS portrait proof case: one changed gate is found
+    PASS start netlist: 26566 cells of weidenbach_cmp_portrait, none from a layout
+    PASS portrait start case: the base's layout cells are found
+    PASS portrait floorplan case aspect: floorplan: die 159.35 x 159.30 um is 1.0003:1, off 0.7143:1 by more than 0.5 %
+    PASS portrait floorplan case keepout: floorplan: u_planes.g_plane\[4\].u_ram.u_macro or its halo meets the keep-out
+    PASS portrait floorplan case tap_rule: floorplan: table channel has 7.84 um of rows, under the tap rule's 14.0 um
+    PASS portrait floorplan case row_piece: floorplan: 513 row pieces under the tap rule's 14.0 um
+    PASS scan_shift_tb: 9 chains, 1160 shift cycles
+    PASS xprop_tb: 1136 clk_core and 118 clk_reg edges
+    PASS portrait merge check: no name defined differently with base eco grade metal
+    PASS portrait merge case: views without the rename clash with eco on weidenbach_cmp
+    PASS portrait merge via case: via cells without the prefix clash with eco
+    PASS layout digest: 12 files equal to runs/release-1.2.digest
+    PASS layout digest: 4 files equal to runs/revision-b.digest
+    PASS layout digest: 4 files equal to runs/portrait.digest
+
+The derivative's timer correlation read +20.9 ps against sign-off's +27.6 ps
+at SS (6.7 ps) and +4.6 against +4.3 ps at FF. The digests were written from
+the checkout's build, so the clean clone rebuilt revision A's three designs
+and the frozen base as release 1.2, revision B as release 1.3 and the
+derivative as PS5 signed it off, bit for bit.
+
+26 Run F21: release 1.4
+=======================
+
+F21 is ``signoff run --release`` on the five configurations in the
+project's checkout at commit 60b79ed (tag v1.4), which states release 1.4
+and changes only records and documents against commit 1a77b79. It ran on
+the layouts that F13, F16 and PS5 signed off and F20 rebuilt bit for bit,
+with the lock check applying, one configuration at a time, in 47 min 9 s::
+
+    SIGNOFF PASS weidenbach_cmp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_portrait: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing was pending in any configuration, the record checks passed against
+the rows of F13, F16 and PS5, and the figures are theirs. Commit 60b79ed is
+therefore release 1.4.
