@@ -939,6 +939,7 @@ handoff-metal: $(foreach corner,$(VIEW_CORNERS),$(METAL_DIR)/views/weidenbach_cm
 
 include flow/portrait/portrait.mk
 include flow/portrait/merge.mk
+include flow/revision_c/revision_c.mk
 include tests/revision_c/power.mk
 
 # ----------------------------------------------------------------------------
