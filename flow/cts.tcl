@@ -40,6 +40,10 @@ set block [ord::get_db_block]
 
 # Built with the macros as sinks, the tree puts them on a branch of their own
 # that arrives well before the registers, and hold repair then pays for it.
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
 set held_pins {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -52,11 +56,34 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       error "clock tree: [$inst getName]/$pin_name has no net"
     }
+    set gate [$net getFirstDriverInst]
+    if {$gate ne "NULL" && [is_clock_gate $gate]} {
+      lappend gated_pins([$gate getName]) $iterm
+      continue
+    }
     lappend held_pins [list $iterm [$net getName]]
     $iterm disconnect
   }
 }
 puts "clock tree: [llength $held_pins] macro clock pins held off the tree"
+
+# A macro pin behind a clock gate of its own stays on the gate, and the
+# gate's clock pin is held off the tree instead, so that the tree builder
+# neither balances the gate with the registers nor builds below it.
+set held_gates {}
+foreach gate_name [lsort [array names gated_pins]] {
+  set gate [$block findInst $gate_name]
+  set clock_iterm [$gate findITerm CLK]
+  set net [$clock_iterm getNet]
+  if {$net eq "NULL"} {
+    error "clock tree: macro clock gate [$gate getName] has no clock"
+  }
+  lappend held_gates [list $gate [$net getName]]
+  $clock_iterm disconnect
+}
+if {[llength $held_gates] > 0} {
+  puts "clock tree: [llength $held_gates] macro clock gates held off the tree"
+}
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -201,7 +228,54 @@ foreach name [lsort [array names pins_of]] {
   set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
   insert_buffer -buffer_cell $clock_macro_buffer -load_pins [get_pins $pin_names] \
     -location $location -buffer_name clkbuf_macro -net_name clknet_macro
+  set buffer [[[lindex $iterms 0] getNet] getFirstDriverInst]
+  set input_of($name)     [$buffer findITerm A]
+  set origin_of($name)    [list $pin_x $pin_y]
+  set allowance_of($name) $macro_buffer_delay
   puts [format "clock tree: %s fed from %s, %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# A gated branch gets its leaf buffer beside the macro's pins, behind the
+# gate, and the gate's clock pin is fed from the nearest ungated leaf net.
+# Gate and buffer then stand ahead of the macro's lead.
+foreach held $held_gates {
+  lassign $held gate port
+  set name [$gate getName]
+  set iterms $gated_pins($name)
+  set pins_of($name) $iterms
+  set port_of($name) $port
+  lassign [iterm_centre [lindex $iterms 0]] pin_x pin_y
+  set pin_names {}
+  foreach iterm $iterms {
+    lappend pin_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  insert_buffer -buffer_cell $clock_macro_buffer -load_pins [get_pins $pin_names] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name clkbuf_macro -net_name clknet_macro
+
+  set input_of($name)     [$gate findITerm CLK]
+  set origin_of($name)    [iterm_centre $input_of($name)]
+  set allowance_of($name) [expr {$macro_buffer_delay + $macro_gate_delay}]
+  lassign $origin_of($name) gate_x gate_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaf_buffers {
+    lassign $leaf feed leaf_port x y
+    if {$leaf_port ne $port} {
+      continue
+    }
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $feed
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no ungated leaf buffer of $port for $name"
+  }
+  $input_of($name) connect $best
+  puts [format "clock tree: %s behind %s, fed from %s, %.1f um away" [join $pin_names] $name [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
 }
 global_connect
 
@@ -221,9 +295,10 @@ proc mean_register_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-# Latest arrival and slew at the macro's clock pins for one feed and size
-proc try_feed {buffer iterms feed master_name} {
-  set input [$buffer findITerm A]
+# Latest arrival and slew at the macro's clock pins for one feed and size.
+# The feed goes to the leaf buffer's input, or behind a gate to the gate's
+# clock pin.
+proc try_feed {input buffer iterms feed master_name} {
   $input disconnect
   $input connect $feed
   $buffer swapMaster [[ord::get_db] findMaster $master_name]
@@ -258,9 +333,10 @@ foreach name [concat [lsort [array names pins_of]] [lsort [array names pins_of]]
   set master_name [[[lindex $iterms 0] getInst] getMaster]
   set lead $macro_clock_lead([$master_name getName])
   set target [expr {[mean_register_arrival $port_of($name)] - $lead}]
-  lassign [iterm_centre [lindex $iterms 0]] pin_x pin_y
+  lassign $origin_of($name) pin_x pin_y
 
-  # A net that arrives later than a buffer stage before the target is left out
+  # A net that arrives later than a buffer stage before the target, and
+  # behind a gate a gate stage more, is left out
   set nearby {}
   foreach candidate $tree_nets {
     lassign $candidate net port x y
@@ -269,7 +345,7 @@ foreach name [concat [lsort [array names pins_of]] [lsort [array names pins_of]]
     }
     set driver [$net getFirstDriverInst]
     set arrival [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
-    if {$arrival <= $target - $macro_buffer_delay} {
+    if {$arrival <= $target - $allowance_of($name)} {
       lappend nearby [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
     }
   }
@@ -284,7 +360,7 @@ foreach name [concat [lsort [array names pins_of]] [lsort [array names pins_of]]
   foreach candidate $nearby {
     set net [lindex $candidate 1]
     foreach master_name $macro_buffer_sizes {
-      lassign [try_feed $buffer $iterms $net $master_name] arrival slew
+      lassign [try_feed $input_of($name) $buffer $iterms $net $master_name] arrival slew
       set miss [expr {abs($arrival - $target) + ($slew > $clock_max_slew ? 1000.0 : 0.0)}]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $net $master_name $arrival $slew]
@@ -292,7 +368,7 @@ foreach name [concat [lsort [array names pins_of]] [lsort [array names pins_of]]
     }
   }
   lassign $best miss net master_name arrival slew
-  try_feed $buffer $iterms $net $master_name
+  try_feed $input_of($name) $buffer $iterms $net $master_name
   puts [format "clock tree: %s on %s through %s, %.1f ps against %.1f ps, slew %.1f ps" \
     $name [$net getName] $master_name $arrival $target $slew]
 }

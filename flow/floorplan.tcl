@@ -48,19 +48,38 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * $placement_growth + $macro_area) / $target_utilization}]
 
-# Die height h solves (1.4 h - 2 m) (h - 2 m) = core area
-set m $core_margin
-set a $die_aspect
-set die_height [expr {(2.0 * $m * ($a + 1.0) + sqrt(pow(2.0 * $m * ($a + 1.0), 2) - 4.0 * $a * (4.0 * $m * $m - $core_area))) / (2.0 * $a)}]
-set core_rows  [expr {int(round(($die_height - 2.0 * $m) / $row_height))}]
-set core_sites [expr {int(round(($a * $die_height - 2.0 * $m) / $site_width))}]
+# A layout in another's slot takes the die and core of that slot's database,
+# which outline_source names (flow/outline.tcl); outline_extra_sites widens
+# the core for the stop case. Otherwise the outline is sized as follows.
+if {[info exists outline_source]} {
+  source flow/outline.tcl
+  source $outline_source
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lmap value $base_outline(die) {expr {double($value) / $dbu}}] die_x die_y die_width die_height
+  lassign [lmap value $base_outline(core) {expr {double($value) / $dbu}}] core_x core_y core_right core_top
+  if {abs($core_x - $core_margin) > 1e-6 || abs($core_y - $core_margin) > 1e-6} {
+    error [format "floorplan: the slot's core starts at %.3f, %.3f um, not at the margin of %.3f um" $core_x $core_y $core_margin]
+  }
+  set m $core_margin
+  set core_width  [expr {$core_right - $core_x + $outline_extra_sites * $site_width}]
+  set core_height [expr {$core_top - $core_y}]
+  set die_width   [expr {$die_width + $outline_extra_sites * $site_width}]
+} else {
+  set core_area [expr {($cell_area * $placement_growth + $macro_area) / $target_utilization}]
 
-set core_width  [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
-set die_width  [expr {$core_width + 2.0 * $m}]
-set die_height [expr {$core_height + 2.0 * $m}]
+  # Die height h solves (1.4 h - 2 m) (h - 2 m) = core area
+  set m $core_margin
+  set a $die_aspect
+  set die_height [expr {(2.0 * $m * ($a + 1.0) + sqrt(pow(2.0 * $m * ($a + 1.0), 2) - 4.0 * $a * (4.0 * $m * $m - $core_area))) / (2.0 * $a)}]
+  set core_rows  [expr {int(round(($die_height - 2.0 * $m) / $row_height))}]
+  set core_sites [expr {int(round(($a * $die_height - 2.0 * $m) / $site_width))}]
+
+  set core_width  [expr {$core_sites * $site_width}]
+  set core_height [expr {$core_rows * $row_height}]
+  set die_width  [expr {$core_width + 2.0 * $m}]
+  set die_height [expr {$core_height + 2.0 * $m}]
+}
 
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
@@ -263,34 +282,49 @@ tapcell \
 # Pins
 # ----------------------------------------------------------------------------
 
-# Scan pins stand in pairs, one pair per chain: chains 0 to 7 at the centres
-# of eight slices of the south edge, the register-clock chain beside chain 0.
-set slice [expr {$core_width / $scan_chains(clk_core)}]
-set pin_size [list 0.024 0.240]
-for {set i 0} {$i < $scan_chains(clk_core) + $scan_chains(clk_reg)} {incr i} {
-  if {$i < $scan_chains(clk_core)} {
-    set centre [expr {$core_left + ($i + 0.5) * $slice}]
-  } else {
-    set centre [expr {$core_left + 0.25 * $slice}]
+# A layout in another's slot takes that slot's pin shapes as they stand. The
+# supply pins come with the grid.
+if {[info exists outline_source]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach pin $base_outline(pins) {
+    lassign $pin name layer x1 y1 x2 y2
+    if {[$block findBTerm $name] eq "NULL"} {
+      continue
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+      -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
   }
-  place_pin -pin_name "$scan_in_port\[$i\]"  -layer $pin_layer_vertical -pin_size $pin_size \
-    -location [list [expr {$centre - 0.48}] 0] -force_to_die_boundary
-  place_pin -pin_name "$scan_out_port\[$i\]" -layer $pin_layer_vertical -pin_size $pin_size \
-    -location [list [expr {$centre + 0.48}] 0] -force_to_die_boundary
+} else {
+  # Scan pins stand in pairs, one pair per chain: chains 0 to 7 at the centres
+  # of eight slices of the south edge, the register-clock chain beside chain 0.
+  set slice [expr {$core_width / $scan_chains(clk_core)}]
+  set pin_size [list 0.024 0.240]
+  for {set i 0} {$i < $scan_chains(clk_core) + $scan_chains(clk_reg)} {incr i} {
+    if {$i < $scan_chains(clk_core)} {
+      set centre [expr {$core_left + ($i + 0.5) * $slice}]
+    } else {
+      set centre [expr {$core_left + 0.25 * $slice}]
+    }
+    place_pin -pin_name "$scan_in_port\[$i\]"  -layer $pin_layer_vertical -pin_size $pin_size \
+      -location [list [expr {$centre - 0.48}] 0] -force_to_die_boundary
+    place_pin -pin_name "$scan_out_port\[$i\]" -layer $pin_layer_vertical -pin_size $pin_size \
+      -location [list [expr {$centre + 0.48}] 0] -force_to_die_boundary
+  }
+
+  set pixel_low [expr {$table_top + $macro_halo_rows + $pixel_pin_clearance}]
+  set pixel_high [expr {$die_height - $core_margin}]
+  set_io_pin_constraint -pin_names [get_ports $edge_ports(west)]  -region left:$pixel_low-$pixel_high
+  set_io_pin_constraint -pin_names [get_ports $edge_ports(east)]  -region right:*
+  set_io_pin_constraint -pin_names [get_ports $edge_ports(north)] -region top:*
+  set_io_pin_constraint -pin_names [get_ports $edge_ports(south)] -region bottom:*
+
+  place_pins \
+    -hor_layers $pin_layer_horizontal \
+    -ver_layers $pin_layer_vertical \
+    -corner_avoidance $core_margin \
+    -min_distance 2 -min_distance_in_tracks
 }
-
-set pixel_low [expr {$table_top + $macro_halo_rows + $pixel_pin_clearance}]
-set pixel_high [expr {$die_height - $core_margin}]
-set_io_pin_constraint -pin_names [get_ports $edge_ports(west)]  -region left:$pixel_low-$pixel_high
-set_io_pin_constraint -pin_names [get_ports $edge_ports(east)]  -region right:*
-set_io_pin_constraint -pin_names [get_ports $edge_ports(north)] -region top:*
-set_io_pin_constraint -pin_names [get_ports $edge_ports(south)] -region bottom:*
-
-place_pins \
-  -hor_layers $pin_layer_horizontal \
-  -ver_layers $pin_layer_vertical \
-  -corner_avoidance $core_margin \
-  -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -301,6 +335,30 @@ source flow/pdn.tcl
 # ----------------------------------------------------------------------------
 # Checks and database
 # ----------------------------------------------------------------------------
+
+# A layout in another's slot stops where its outline, rows, pins or upper
+# grid differ from that slot's
+if {[info exists outline_source]} {
+  set outline [outline_of $block]
+  foreach key {die core rows pins grid} {
+    set ours   [dict get $outline $key]
+    set theirs $base_outline($key)
+    if {$ours ne $theirs} {
+      set only_ours {}
+      foreach item $ours {
+        if {$item ni $theirs} { lappend only_ours $item }
+      }
+      set only_theirs {}
+      foreach item $theirs {
+        if {$item ni $ours} { lappend only_theirs $item }
+      }
+      error [format "floorplan: %s differs from the slot's (%d here only, first %s; %d there only, first %s)" \
+        $key [llength $only_ours] [list [lindex $only_ours 0]] [llength $only_theirs] [list [lindex $only_theirs 0]]]
+    }
+  }
+  puts [format "floorplan: die, core, %d rows, %d pin shapes and %d grid shapes on %s equal the slot's" \
+    [llength [dict get $outline rows]] [llength [dict get $outline pins]] [llength [dict get $outline grid]] $outline_grid_layers]
+}
 
 foreach net [list $power_net $ground_net] {
   check_power_grid -net $net

@@ -142,8 +142,9 @@ the gap is the block's known pessimistic tail of the router's timer
 gate of that path (AO32x1 from LVT to SLVT) and left the layout unchanged
 otherwise.
 
-The repair round of PR7 (flow/portrait/repair.tcl with the block's ECO
-procedures and hold margin) timed the spare database at SS, TT and FF::
+The repair round of PR7 (flow/repair.tcl, then in flow/portrait, with the
+block's ECO procedures and hold margin) timed the spare database at SS, TT
+and FF::
 
     setup_slow        14.4 ps    hold_fast  -1.1 ps   before
     setup_slow        20.9 ps    hold_fast  +4.6 ps   after

@@ -34,9 +34,21 @@ source $platform_dir/setRC.tcl
 # Clock pins
 # ----------------------------------------------------------------------------
 
-# Register and macro clock pins, and the clock pins of the clock gates
+# Register and macro clock pins, and the clock pins of the clock gates. A
+# plane's write clock has no output arc, so it is not among the registers'.
 proc clock_pins {} {
   set pins [all_registers -edge_triggered -clock_pins]
+  set names [lmap pin $pins {get_full_name $pin}]
+  foreach master [array names ::macro_clock_pins] {
+    foreach inst [get_cells -hierarchical -filter "ref_name == $master"] {
+      foreach pin_name $::macro_clock_pins($master) {
+        set pin [get_pins -quiet "[get_full_name $inst]/$pin_name"]
+        if {$pin ne "" && [get_full_name $pin] ni $names} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
   foreach pin [get_pins -hierarchical */CLK] {
     if {[string match ICG* [get_property [$pin instance] ref_name]]} {
       lappend pins $pin
@@ -45,12 +57,40 @@ proc clock_pins {} {
   return $pins
 }
 
+# A macro gate is a clock gate whose output reaches a macro clock pin
+# through buffers alone
+proc drives_macro_clock {pin depth} {
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+    set master [get_property [$load instance] ref_name]
+    if {[info exists ::macro_clock_pins($master)]} {
+      return 1
+    }
+    if {$depth > 0 && [regexp {^(BUF|HB)} $master]} {
+      set output [get_pins -quiet -of_objects [$load instance] -filter "direction == output"]
+      if {$output ne "" && [drives_macro_clock $output [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set macro_gates {}
+foreach pin [get_pins -hierarchical */GCLK] {
+  if {[drives_macro_clock $pin 3]} {
+    lappend macro_gates [get_full_name [$pin instance]]
+  }
+}
+
 proc pin_kind {pin} {
   set master [get_property [$pin instance] ref_name]
   if {[info exists ::macro_clock_pins($master)]} {
     return macro
   }
   if {[string match ICG* $master]} {
+    if {[get_full_name [$pin instance]] in $::macro_gates} {
+      return "macro_gate"
+    }
     return gate
   }
   return register
@@ -79,12 +119,18 @@ puts $header
 source flow/spare_settings.tcl
 set failures 0
 set spares   0
+set stopped  {}
 set arrivals {}
 set worst    {}
 foreach pin [clock_pins] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0 && [string match ${spare_prefix}_* [get_full_name [$pin instance]]]} {
     incr spares
+    continue
+  }
+  # In shift a macro gate's enable is held low, so its macro takes no clock
+  if {[llength $clocks] == 0 && $mode eq "shift" && [pin_kind $pin] eq "macro" && [llength $macro_gates] > 0} {
+    lappend stopped [get_full_name $pin]
     continue
   }
   if {[llength $clocks] != 1} {
@@ -121,6 +167,31 @@ if {$spares > 0} {
   set line "$mode   $corner   $spares spare flops with the clock tied low"
   puts $table $line
   puts $line
+}
+
+# Each macro clock pin and macro gate, with its lead on the registers' mean
+if {[llength $macro_gates] > 0} {
+  set registers [dict get $arrivals [list clk_core register]]
+  set total 0.0
+  foreach arrival $registers {
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [llength $registers]}]
+  set line [format "%-6s %-6s register mean %.1f ps; %d macro gates, %d macro pins stopped by them" \
+    $mode $corner $mean [llength $macro_gates] [llength $stopped]]
+  puts $table $line
+  puts $line
+  foreach pin [clock_pins] {
+    set kind [pin_kind $pin]
+    if {$kind ni {macro macro_gate} || [get_full_name $pin] in $stopped} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set line [format "%-6s %-6s %-10s %9.1f %9.1f %8.1f  %s" $mode $corner $kind $arrival \
+      [expr {$mean - $arrival}] [get_property $pin slew_max_rise] [get_full_name $pin]]
+    puts $table $line
+    puts $line
+  }
 }
 close $table
 

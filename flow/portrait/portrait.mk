@@ -215,10 +215,10 @@ $(PORTRAIT_SPARE_STEM).odb: $(PORTRAIT_SPARE).sha256
 $(PORTRAIT_SPARE_STEM).def $(PORTRAIT_SPARE_STEM).v $(PORTRAIT_SPARE_STEM).spef: $(PORTRAIT_SPARE_STEM).odb ;
 
 $(PORTRAIT_REPAIR).sha256: $(PORTRAIT_SPARE_STEM).odb FORCE
-	$(call stamp,$(PORTRAIT_SPARE_STEM).odb $(PORTRAIT_SPARE_STEM).spef flow/portrait/repair.tcl $(ECO_FILES) $(PORTRAIT_LATE_FILES),$(PORTRAIT_SETTINGS_STAMP))
+	$(call stamp,$(PORTRAIT_SPARE_STEM).odb $(PORTRAIT_SPARE_STEM).spef flow/repair.tcl $(ECO_FILES) $(PORTRAIT_LATE_FILES),$(PORTRAIT_SETTINGS_STAMP))
 
 $(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).odb: $(PORTRAIT_REPAIR).sha256
-	$(call run_layout_in,flow/portrait/repair.tcl,$(PORTRAIT_FLOW),repair,$(PORTRAIT_ENV) \
+	$(call run_layout_in,flow/repair.tcl,$(PORTRAIT_FLOW),repair,$(PORTRAIT_ENV) \
 	  ECO_START_DB=$(PORTRAIT_SPARE_STEM).odb ECO_START_SPEF=$(PORTRAIT_SPARE_STEM).spef ECO_DIR=$(PORTRAIT_REPAIR))
 
 $(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).def $(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).v $(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).spef: \
@@ -355,7 +355,7 @@ handoff-portrait: portrait-views $(PORTRAIT_FINAL) portrait-timing portrait-spar
 	cp $(PORTRAIT_FINAL_DIR)/timing/shift.sdc $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP)_shift.sdc
 	cp $(PORTRAIT_FINAL_DIR)/check/spares.txt $(PORTRAIT_FINAL_DIR)/check/spare_check.txt $(PORTRAIT_HANDOFF)/
 	mkdir -p $(PORTRAIT_HANDOFF)/repair
-	cp flow/portrait/repair.tcl $(PORTRAIT_HANDOFF)/repair/round.tcl
+	cp flow/repair.tcl $(PORTRAIT_HANDOFF)/repair/round.tcl
 	cp flow/portrait/settings.tcl $(PORTRAIT_HANDOFF)/repair/portrait_settings.tcl
 	cp eco/repair.tcl eco/settings.tcl $(PORTRAIT_HANDOFF)/repair/
 	cp $(PORTRAIT_REPAIR)/before.rpt $(PORTRAIT_REPAIR)/after.rpt $(PORTRAIT_REPAIR)/changes.rpt $(PORTRAIT_HANDOFF)/repair/

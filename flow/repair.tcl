@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
-# repair.tcl  Repair round of the portrait derivative's routed database
+# repair.tcl  Repair round of a new layout's routed database
 # ----------------------------------------------------------------------------
 
-# The round starts from the spare stage's database, repairs what remains at
-# 1.000 ns with the margins of the block's ECO rounds, and writes the
-# derivative's final layout. It adds no flop and changes no function.
+# The round starts from the spare stage's database of a layout made anew at
+# 1.000 ns (the portrait derivative, revision C), repairs what remains with
+# the margins of the block's ECO rounds and the layout's own setup margin,
+# and writes its final layout. It adds no flop and changes no function.
 
 source flow/settings.tcl
 source flow/report.tcl
@@ -56,12 +57,65 @@ set before [eco_violations]
 write_figures $round_dir/before.rpt $before
 set snapshot [placement_snapshot]
 
-if {[needs_repair $before]} {
+# A layout may keep a hold margin of its own on the paths from its input
+# ports (repair_port_hold_margin). Their budgets count from a reference
+# register that sign-off picks apart from the router's, which can read such
+# a path a few picoseconds early. Each port buffer short of the margin at FF
+# is then swapped for the next larger hold cell.
+proc port_hold_slack {port} {
+  set paths [find_timing_paths -from $port -path_delay min -scene fast -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc short_ports {margin} {
+  set short {}
+  foreach port [all_inputs -no_clocks] {
+    if {[port_hold_slack $port] < $margin} {
+      lappend short $port
+    }
+  }
+  return $short
+}
+
+proc repair_port_hold {margin} {
+  set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  foreach port [short_ports $margin] {
+    set buffer ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+      set buffer [$pin instance]
+    }
+    set name [get_full_name $buffer]
+    while {[port_hold_slack $port] < $margin} {
+      set index [lsearch $hold_cells [get_property $buffer ref_name]]
+      if {$index < 0 || $index == [llength $hold_cells] - 1} {
+        puts [format "repair round: %s stays %.1f ps short behind %s" [get_full_name $port] \
+          [port_hold_slack $port] [get_property $buffer ref_name]]
+        break
+      }
+      replace_cell $buffer [lindex $hold_cells [expr {$index + 1}]]
+      puts [format "repair round: %s buffer %s now %s, hold %.1f ps" [get_full_name $port] $name \
+        [lindex $hold_cells [expr {$index + 1}]] [port_hold_slack $port]]
+    }
+  }
+}
+
+set hold_short 0
+if {[info exists repair_port_hold_margin]} {
+  set hold_short [expr {[llength [short_ports $repair_port_hold_margin]] > 0}]
+}
+
+if {[needs_repair $before] || $hold_short} {
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $repair_setup_margin -skip_remap
   repair_timing -hold  -hold_margin  $eco_hold_margin
+  if {[info exists repair_port_hold_margin]} {
+    repair_port_hold $repair_port_hold_margin
+  }
   legalize_changed $snapshot
   reroute_changed $snapshot
   global_route -end_incremental
@@ -75,7 +129,7 @@ if {[needs_repair $before]} {
   filler_placement $fill_masters
   global_connect
 } else {
-  puts "portrait repair: no violation at 1.000 ns, nothing changed"
+  puts "repair round: no violation at 1.000 ns, nothing changed"
 }
 
 check_placement -verbose
