@@ -13,9 +13,15 @@
 #                          differing registers written to --registers
 #   --expect differ-list   passes on NOT-EQUIVALENT whose complete list of
 #                          differing registers equals the one in --registers
+# --points FILE takes the place of --registers under differ-list. FILE names
+# registers and macro pins (instance:pin), and the differing points are read
+# from eqcheck's diagnosis, since a clock gate in front of a macro pin has no
+# partner and ends the comparison at its first difference. Only candidate
+# clock gates that feed listed macro pins alone may go without a partner.
 # Every other outcome, an undecided or truncated search included, fails.
 
 import argparse
+import gzip
 import json
 import pathlib
 import re
@@ -87,6 +93,122 @@ def differing_registers(report):
     return sorted(names)
 
 
+def read_library(path):
+    opener = gzip.open if str(path).endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
+def macro_cells(libraries):
+    cells = set()
+    for library in libraries:
+        text = read_library(library)
+        starts = [(match.start(), match.group(1)) for match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)]
+        for index, (start, name) in enumerate(starts):
+            end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+            if re.search(r"^\s*memory\s*\(", text[start:end], re.M):
+                cells.add(name)
+    return cells
+
+
+def netlist_instances(text):
+    instances = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    for match in pattern.finditer(text):
+        if match.group(1) in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: net.strip().lstrip("\\").strip()
+                for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(3))}
+        instances[match.group(2).lstrip("\\")] = (match.group(1), pins)
+    return instances
+
+
+def macro_pin(point, instances, macros):
+    instance, _, pin = point.rpartition(".")
+    cell, pins = instances.get(instance, (None, {}))
+    if cell in macros and re.sub(r"\[\d+\]$", "", pin) in pins:
+        return f"{instance}:{pin}"
+    return None
+
+
+def net_readers(instances):
+    readers = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            readers.setdefault(net, []).append((name, cell, pin))
+    return readers
+
+
+def gate_sinks(gate, instances, readers):
+    """Pins fed by a clock gate's output, followed through buffers"""
+    output = instances[gate][1].get("GCLK")
+    if not output:
+        fail(f"clock gate {gate} has no GCLK pin")
+    nets, sinks = [output], []
+    while nets:
+        net = nets.pop()
+        for name, cell, pin in readers.get(net, []):
+            if re.match(r"(BUF|HB)", cell):
+                if pin == "A":
+                    nets.append(instances[name][1].get("Y"))
+            elif not (name == gate and pin == "GCLK"):
+                sinks.append(f"{name}:{pin}")
+    return sinks
+
+
+def differing_points(report, instances, libraries):
+    comparison = report.get("comparison") or {}
+    diagnosis = report.get("diagnosis") or {}
+    if diagnosis.get("undecided", 1) != 0 or diagnosis.get("open"):
+        fail("some points are undecided")
+    failing = diagnosis.get("failing") or []
+    if diagnosis.get("failing_found") != len(failing):
+        fail(f"the diagnosis lists {len(failing)} of {diagnosis.get('failing_found')} differing points")
+    found = {entry.get("golden", "") for entry in failing}
+    compared = {difference.get("golden", "") for difference in comparison.get("differences") or []}
+    if not compared <= found or (comparison.get("differences_truncated") is False and compared != found):
+        fail("the comparison and the diagnosis name different points")
+    reasons = {reason.get("code") for reason in report.get("reasons") or []}
+    if not reasons <= {"unmatched-registers"}:
+        fail(f"reasons {sorted(reasons)} beside the differences")
+
+    macros = macro_cells(libraries)
+    names = set()
+    for point in found:
+        register, _, pin = point.rpartition(":")
+        if pin == "data" and register:
+            names.add(register)
+            continue
+        name = macro_pin(point, instances, macros)
+        if not name:
+            fail(f"difference at {point}, which is no register's data and no macro pin")
+        names.add(name)
+    if not names:
+        fail("the report lists no difference")
+    return sorted(names)
+
+
+def unpaired_gates(report, instances, listed):
+    reasons = {reason.get("code") for reason in report.get("reasons") or []}
+    gates = []
+    readers = net_readers(instances)
+    for entry in (report.get("diagnosis") or {}).get("unmatched") or []:
+        register = entry.get("register", "")
+        if entry.get("design") != "candidate" or not str(entry.get("cause", "")).startswith("gate") \
+                or register not in instances:
+            fail(f"register without partner: {entry.get('design')} {register} ({entry.get('cause')})")
+        sinks = gate_sinks(register, instances, readers)
+        others = [sink for sink in sinks if sink not in listed]
+        if not sinks:
+            fail(f"clock gate {register} without partner feeds no pin")
+        if others:
+            fail(f"clock gate {register} without partner feeds unlisted pins {sorted(others)}")
+        gates.append(register)
+    if "unmatched-registers" in reasons and not gates:
+        fail("registers do not pair, and the diagnosis names none")
+    return sorted(gates)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--golden", required=True)
@@ -94,6 +216,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--expect", choices=["equal", "differ", "differ-list"], required=True)
     parser.add_argument("--registers")
+    parser.add_argument("--points")
     parser.add_argument("--cut")
     parser.add_argument("--strip-scan", action="store_true")
     parser.add_argument("--clock", action="append", default=[])
@@ -101,8 +224,10 @@ def main():
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--budget", type=int, required=True)
     args = parser.parse_args()
-    if args.expect != "equal" and not args.registers:
+    if args.expect != "equal" and not args.registers and not (args.expect == "differ-list" and args.points):
         fail("--registers is needed")
+    if args.points and (args.expect != "differ-list" or args.registers):
+        fail("--points goes with --expect differ-list and without --registers")
 
     folder = pathlib.Path(args.folder).resolve()
     inputs = folder / "in"
@@ -130,6 +255,8 @@ def main():
     ]
     if args.strip_scan:
         job += ["constants: {scan_en: 0}", "control_rule: off"]
+    if args.points:
+        job += ["max_reported_differences: 256"]
     job += [
         f"budget_wall_s: {args.budget}",
         f"threads: {args.threads}",
@@ -155,6 +282,19 @@ def main():
         return
     if status != 1 or verdict != "NOT-EQUIVALENT":
         fail(f"exit {status}, {verdict}, where a difference was expected")
+    if args.points:
+        expected = sorted(read_list(args.points))
+        instances = netlist_instances((inputs / "netlist.v").read_text())
+        names = differing_points(report, instances, args.lib)
+        if names != expected:
+            extra = sorted(set(names) - set(expected))
+            missing = sorted(set(expected) - set(names))
+            fail(f"differing points do not match the list: not listed {extra}, listed but equal {missing}")
+        gates = unpaired_gates(report, instances, set(expected))
+        pins = sum(1 for name in names if ":" in name)
+        print(f"PASS revision proof: exactly the {len(names)} listed points differ "
+              f"({len(names) - pins} registers, {pins} macro pins), {len(gates)} clock gates without partner")
+        return
     names = differing_registers(report)
     if args.expect == "differ":
         pathlib.Path(args.registers).write_text("".join(name + "\n" for name in names))
