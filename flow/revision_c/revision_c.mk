@@ -226,3 +226,9 @@ revision-c-spare-check: $(REVC_FINAL)
 	mkdir -p $(REVC_FINAL_DIR)/check
 	python3 scripts/check_spares.py --def $(REVC_STEM).def $(SPARE_CHECK_ARGS) \
 	  --report $(REVC_FINAL_DIR)/check/spare_check.txt --list $(REVC_FINAL_DIR)/check/spares.txt
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+
+include flow/revision_c/proofs.mk
