@@ -318,7 +318,7 @@ class RevisionTest(unittest.TestCase):
         self.assertEqual(wm.ID_VALUE, 0x5743_0100)
 
     def test_unknown_revision(self):
-        for revision in ("C", "b", "", None, 1):
+        for revision in ("D", "c", "b", "", None, 1):
             with self.assertRaises(ValueError):
                 wm.Compositor(revision=revision)
             with self.assertRaises(ValueError):
@@ -501,6 +501,42 @@ class RevisionBTest(unittest.TestCase):
                 else:
                     self.assertEqual(got_a[c], got_b[c], (pixel, c))
         self.assertGreater(differing, 50)
+
+
+# ----------------------------------------------------------------------------
+# Revision C
+# ----------------------------------------------------------------------------
+
+class RevisionCTest(unittest.TestCase):
+    def test_id(self):
+        cmp = wm.Compositor(revision=wm.REVISION_C)
+        self.assertEqual(cmp.read_reg(wm.REG_ID), 0x5743_0200)
+        cmp.write_reg(wm.REG_ID, 0x5743_0101)
+        self.assertEqual(cmp.read_reg(wm.REG_ID), 0x5743_0200)
+        self.assertEqual(wm.id_value(wm.REVISION_C), 0x5743_0200)
+
+    def test_action_table_of_revision_b(self):
+        for conversion in range(wm.TABLES + 1):
+            for overprint in (wm.OVERPRINT_OFF, wm.OVERPRINT_OPM0, wm.OVERPRINT_OPM1):
+                for named in (True, False):
+                    self.assertEqual(wm.channel_action(overprint, named, conversion, wm.REVISION_C),
+                                     wm.channel_action(overprint, named, conversion, wm.REVISION_B),
+                                     (conversion, overprint, named))
+
+    def test_pixels_of_revision_b(self):
+        rng = random.Random(12)
+        older = wm.Compositor(revision=wm.REVISION_B)
+        newer = wm.Compositor(revision=wm.REVISION_C)
+        for table in range(wm.TABLES):
+            for index in range(0, wm.TABLE_ENTRIES, 17):
+                value = entry(tuple(rng.choice((0, rng.randrange(65536))) for _ in range(8)))
+                older.table_write(table, index, value)
+                newer.table_write(table, index, value)
+        for _ in range(500):
+            tints = tuple(rng.choice((0, rng.randrange(65536))) for _ in range(8))
+            word = wm.pixel_word(tints=tints, opacity=rng.randrange(65536), mode=rng.randrange(8),
+                                 mask=rng.randrange(256), cc=rng.randrange(16), address=rng.randrange(512))
+            self.assertEqual(older.pixel(word), newer.pixel(word))
 
 
 REVISION_B_TESTS = (RevisionBTest,)

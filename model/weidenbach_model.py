@@ -44,10 +44,11 @@ REG_TABLE_CMD   = 0x0C
 
 ID_VALUE        = 0x5743_0100
 
-# The low byte of ID counts metal revisions
+# The second byte of ID counts all-layer revisions, the low byte metal revisions
 REVISION_A      = "A"
 REVISION_B      = "B"
-ID_VALUES       = {REVISION_A: 0x5743_0100, REVISION_B: 0x5743_0101}
+REVISION_C      = "C"
+ID_VALUES       = {REVISION_A: 0x5743_0100, REVISION_B: 0x5743_0101, REVISION_C: 0x5743_0200}
 
 CMD_TABLE_WRITE = 1
 CMD_TABLE_READ  = 2
@@ -127,7 +128,7 @@ def lane_result(mode, a, s, d, blend=True):
 
 def check_revision(revision):
     if revision not in ID_VALUES:
-        raise ValueError(f"revision {revision!r} is not A or B")
+        raise ValueError(f"revision {revision!r} is not A, B or C")
     return revision
 
 
@@ -139,8 +140,9 @@ def channel_action(overprint, named, conversion=0, revision=REVISION_A):
     check_revision(revision)
 
     # Revision B paints a converted spot of state 2 as state 1, so the
-    # nonzero test is left to objects without conversion.
-    if revision == REVISION_B and overprint == OVERPRINT_OPM1 and conversion != 0:
+    # nonzero test is left to objects without conversion. Revision C keeps
+    # revision B's rule.
+    if revision in (REVISION_B, REVISION_C) and overprint == OVERPRINT_OPM1 and conversion != 0:
         overprint = OVERPRINT_OPM0
 
     if overprint == OVERPRINT_OFF:

@@ -228,7 +228,8 @@ revision-c-spare-check: $(REVC_FINAL)
 	  --report $(REVC_FINAL_DIR)/check/spare_check.txt --list $(REVC_FINAL_DIR)/check/spares.txt
 
 # ----------------------------------------------------------------------------
-# Proofs
+# Bench and proofs
 # ----------------------------------------------------------------------------
 
+include tests/revision_c/bench.mk
 include flow/revision_c/proofs.mk

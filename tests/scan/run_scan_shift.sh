@@ -41,6 +41,10 @@ printf '%s\n' "$build/cells.v" \
 dut_option=()
 [[ -z ${DUT_MODULE:-} ]] || dut_option=(-D "DUT_MODULE=$DUT_MODULE")
 
+# SCAN_MACRO_CLOCKS=20 counts the edges at that many macro clock pins, which
+# a design with gated macro clocks must keep still through shift
+[[ -z ${SCAN_MACRO_CLOCKS:-} ]] || dut_option+=(-D "MACRO_CLOCKS=$SCAN_MACRO_CLOCKS")
+
 log=$build/scan_shift.log
 set +e
 # shellcheck disable=SC2086

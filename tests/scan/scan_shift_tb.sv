@@ -122,6 +122,12 @@ module scan_shift_tb;
   int  compared      [SCAN_CHAINS];
   int  failures;
 
+`ifdef MACRO_CLOCKS
+  // Edges at the macro clock pins, counted by scan_macro_clock_edges
+  int  macro_clock_pins;
+  int  macro_clock_edges;
+`endif
+
   initial begin
     foreach (first_known[i]) begin
       first_known[i] = -1;
@@ -179,6 +185,16 @@ module scan_shift_tb;
       end
     end
 
+`ifdef MACRO_CLOCKS
+    $display("macro clock pins: %0d, rising edges in shift %0d", macro_clock_pins, macro_clock_edges);
+    if (macro_clock_pins != `MACRO_CLOCKS || macro_clock_edges != 0) begin
+      $error("macro clocks: %0d pins watched of %0d, %0d rising edges at macro clock pins during shift",
+             macro_clock_pins, `MACRO_CLOCKS, macro_clock_edges);
+      $display("FAIL scan_shift_tb: macro clock pins, and %0d of %0d chains", failures, SCAN_CHAINS);
+      $finish;
+    end
+`endif
+
     if (failures == 0) begin
       $display("PASS scan_shift_tb: %0d chains, %0d shift cycles", SCAN_CHAINS, SHIFT_CYCLES);
     end else begin
@@ -188,3 +204,32 @@ module scan_shift_tb;
   end
 
 endmodule
+
+`ifdef MACRO_CLOCKS
+// ----------------------------------------------------------------------------
+// Macro clock pins
+// ----------------------------------------------------------------------------
+
+// scan_en is high from time 0, so every rising edge at a macro clock pin,
+// one to an unknown value included, is an edge in shift
+module scan_macro_clock_edges (
+  input logic clock
+);
+
+  initial begin
+    scan_shift_tb.macro_clock_pins++;
+  end
+
+  always @(posedge clock) begin
+    scan_shift_tb.macro_clock_edges++;
+    if (scan_shift_tb.macro_clock_edges <= 10) begin
+      $error("macro clock edge in shift at %m at %0.3f ns", $realtime);
+    end
+  end
+
+endmodule
+
+bind fakeram_256x128 scan_macro_clock_edges u_shift_clk (.clock(clk));
+bind fakeregfile_128x64 scan_macro_clock_edges u_shift_rclk (.clock(rclk));
+bind fakeregfile_128x64 scan_macro_clock_edges u_shift_wclk (.clock(wclk));
+`endif

@@ -17,7 +17,7 @@ fail() {
   exit 1
 }
 
-[[ $revision = A || $revision = B ]] || fail "XPROP_REVISION $revision is not A or B"
+[[ $revision = A || $revision = B || $revision = C ]] || fail "XPROP_REVISION $revision is not A, B or C"
 
 rm -rf "$build"
 mkdir -p "$build"
@@ -48,6 +48,37 @@ python3 "$root/tests/scan/cell_models.py" "${netlist_option[@]}" --output "$buil
 # A derivative names its own top module (DUT_MODULE)
 dut_option=()
 [[ -z ${DUT_MODULE:-} ]] || dut_option=(-D "DUT_MODULE=$DUT_MODULE")
+
+# Revision C's twenty macro clock gates, by their RTL names. A flat netlist
+# must hold each of them as an escaped instance name.
+if [[ $revision = C ]]; then
+  python3 - "$build/macro_gates.svh" "${XPROP_NETLIST:-}" <<'EOF_GATES' || fail "macro clock gates not found"
+import re
+import sys
+
+output, netlist = sys.argv[1], sys.argv[2]
+names = [f"u_tint.g_table[{t}].u_ram.u_gate.u_icg" for t in range(4)]
+names += [f"u_planes.g_plane[{c}].u_ram.u_{port}_gate.u_icg" for c in range(8) for port in ("read", "write")]
+if netlist:
+    with open(netlist) as handle:
+        found = set(re.findall(r"^\s*\w+\s+\\(\S+)\s", handle.read(), re.M))
+    missing = [name for name in names if name not in found]
+    if missing:
+        sys.exit(f"netlist lacks {len(missing)} macro clock gates, first {missing[0]}")
+    paths = [f"dut.\\{name} .GCLK" for name in names]
+else:
+    paths = [f"dut.{name}.GCLK" for name in names]
+lines = [f"localparam int MACRO_GATE_COUNT = {len(names)};",
+         "wire [MACRO_GATE_COUNT-1:0] macro_gate_clock;",
+         "string macro_gate_name [MACRO_GATE_COUNT] = '{"
+         + ", ".join(f'"{name}"' for name in names) + "};"]
+lines += [f"assign macro_gate_clock[{i}] = {path};" for i, path in enumerate(paths)]
+with open(output, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+print(f"macro clock gates: {len(names)} in {output}")
+EOF_GATES
+  dut_option+=(-D MACRO_GATES -I "$build")
+fi
 
 log=$build/xprop.log
 set +e

@@ -34,6 +34,7 @@ module xprop_tb;
 
   localparam logic [31:0] ID_REVISION_A = 32'h5743_0100;
   localparam logic [31:0] ID_REVISION_B = 32'h5743_0101;
+  localparam logic [31:0] ID_REVISION_C = 32'h5743_0200;
 
   // ----------------------------------------------------------------------------
   // Block
@@ -113,7 +114,7 @@ module xprop_tb;
     netlist_run = $test$plusargs("netlist");
   end
 
-  // +revision=A (the default) or B sets the ID that the run expects
+  // +revision=A (the default), B or C sets the ID that the run expects
   string       revision;
   logic [31:0] expected_id;
 
@@ -124,6 +125,7 @@ module xprop_tb;
     case (revision)
       "A":     expected_id = ID_REVISION_A;
       "B":     expected_id = ID_REVISION_B;
+      "C":     expected_id = ID_REVISION_C;
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -175,6 +177,57 @@ module xprop_tb;
     failures++;
     $error("%s", message);
   endfunction
+
+`ifdef MACRO_GATES
+  // ----------------------------------------------------------------------------
+  // Macro clock gates
+  // ----------------------------------------------------------------------------
+
+  // The run script lists the gate outputs (GCLK) in macro_gates.svh. They are
+  // read a quarter period after each clk_core edge, away from the delta
+  // cycles in which they change. The handshakes are forced by the reset
+  // itself, while the gate enables come from flops that take the reset one
+  // edge later and reach the output through the latch in the low phase
+  // after that edge, so the outputs are held known from that phase on.
+  localparam int GATE_EDGE = HANDSHAKE_EDGE + 1;
+
+  `include "macro_gates.svh"
+
+  int gate_samples;
+
+  always @(clk_core) begin
+    int settled;
+    #(CORE_PERIOD_NS / 4);
+    settled = clk_core ? core_edges - 1 : core_edges;
+    if (settled >= GATE_EDGE) begin
+      gate_samples++;
+      foreach (macro_gate_name[i]) begin
+        if ($isunknown(macro_gate_clock[i])) begin
+          unknown({macro_gate_name[i], ".GCLK"}, 9'(macro_gate_clock[i]));
+        end
+      end
+    end
+  end
+
+  // One reset of each domain alone, after the run
+  task automatic core_reset_alone();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    #(CORE_PERIOD_NS / 4);
+    rst_core_n = 1'b1;
+    $display("core reset alone released at %0.3f ns", $realtime);
+  endtask
+
+  task automatic reg_reset_alone();
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    repeat (REG_RESET_CYCLES) @(posedge clk_reg);
+    #(REG_PERIOD_NS / 4);
+    rst_reg_n = 1'b1;
+    $display("register reset alone released at %0.3f ns", $realtime);
+  endtask
+`endif
 
   // ----------------------------------------------------------------------------
   // Resets
@@ -339,7 +392,7 @@ module xprop_tb;
     failures        = 0;
     unknown_samples = 0;
     if (!read_revision()) begin
-      $display("FAIL xprop_tb: revision %s is not A or B", revision);
+      $display("FAIL xprop_tb: revision %s is not A, B or C", revision);
       $finish;
     end
     $display("revision %s: ID %h expected", revision, expected_id);
@@ -366,6 +419,18 @@ module xprop_tb;
     join
 
     repeat (END_CYCLES) @(posedge clk_core);
+`ifdef MACRO_GATES
+    core_reset_alone();
+    reg_read_word(ADDR_ID, expected_id);
+    repeat (END_CYCLES) @(posedge clk_core);
+    reg_reset_alone();
+    reg_read_word(ADDR_ID, expected_id);
+    repeat (END_CYCLES) @(posedge clk_core);
+    $display("macro clock gates: %0d outputs, %0d samples each", $size(macro_gate_name), gate_samples);
+    if (gate_samples == 0) begin
+      fail("no macro clock gate sample");
+    end
+`endif
     $display("samples: %0d on clk_core, %0d on clk_reg, %0d unknown", core_samples, reg_samples,
              unknown_samples);
     if (unknown_samples == 0 && failures == 0 && core_samples > 0 && reg_samples > 0) begin

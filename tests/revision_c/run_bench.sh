@@ -1,0 +1,126 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_bench.sh  Revision C's bench on a chosen design
+# ----------------------------------------------------------------------------
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+: "${SIMULATE:?the simulator command comes from the make include}"
+: "${RTL_FILES:?RTL_FILES lists the design sources}"
+: "${CELL_LIBERTY:?CELL_LIBERTY lists the cell libraries}"
+: "${BENCH_EXPECT:?BENCH_EXPECT is pass, extra-edge or missing-edge}"
+: "${BENCH_OUT:?BENCH_OUT names the folder of the runs}"
+label=${BENCH_LABEL:-design}
+period=${BENCH_PERIOD:-1.000}
+limit=${BENCH_SECONDS:-300}
+bench=$root/build/revision_c/tb
+design=$root/${BENCH_LIST:-eco/revision_b/design.json}
+macro_pins=20
+
+fail() {
+  echo "FAIL revision C bench on $label: $1"
+  exit 1
+}
+
+case $BENCH_EXPECT in
+  pass) ;;
+  extra-edge)   message='MACRO CLOCK: .* rising edges\? in a cycle with its enable low' ;;
+  missing-edge) message='MACRO CLOCK: .* no rising edge in a cycle with its enable high' ;;
+  *)            fail "BENCH_EXPECT $BENCH_EXPECT is not pass, extra-edge or missing-edge" ;;
+esac
+
+[[ -f $bench/weidenbach_cmp_tb.sv ]] || fail "no revision C bench in $bench"
+rm -rf "$BENCH_OUT"
+mkdir -p "$BENCH_OUT"
+out=$(cd "$BENCH_OUT" && pwd)
+
+# Cell models, of the netlist's cells when BENCH_NETLIST names one
+netlist_option=()
+if [[ -n ${BENCH_NETLIST:-} ]]; then
+  [[ -f $BENCH_NETLIST ]] || fail "no netlist $BENCH_NETLIST"
+  netlist_option=(--netlist "$BENCH_NETLIST")
+fi
+# shellcheck disable=SC2086
+python3 "$root/tests/scan/cell_models.py" "${netlist_option[@]}" --output "$out/cells.v" $CELL_LIBERTY \
+  || fail "no cell models"
+
+# Sources
+{
+  echo "$out/cells.v"
+  for file in $RTL_FILES; do
+    [[ $file = /* ]] && echo "$file" || echo "$root/$file"
+  done
+  echo "$bench/weidenbach_cmp_tb.sv"
+} > "$out/files.f"
+while read -r file; do
+  [[ -f $file ]] || fail "no source $file"
+done < "$out/files.f"
+
+# Runs: the bench list, or BENCH_RUNS (plusargs of each run, one per line)
+if [[ -n ${BENCH_RUNS:-} ]]; then
+  mapfile -t runs <<< "$BENCH_RUNS"
+else
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+fi
+[[ ${#runs[@]} -gt 0 && -n ${runs[0]} ]] || fail "no bench runs"
+
+cd "$root"
+logs=()
+failures=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
+  log=$out/$name.log
+  logs+=("$log")
+  set +e
+  # shellcheck disable=SC2086
+  timeout "$limit" $SIMULATE -I "$bench" -f "$out/files.f" --top weidenbach_cmp_tb \
+    $plusargs +period_ns="$period" > "$log" 2>&1
+  status=$?
+  set -e
+  error=$(grep -m1 'ERROR' "$log" || true)
+  reports=$(grep -c '^MACRO CLOCK ' "$log" || true)
+  missed=$(grep '^MACRO CLOCK ' "$log" | grep -vc ' misses 0$' || true)
+  if [[ $status -eq 124 ]]; then
+    result="FAIL no result within $limit s"
+  elif [[ $status -ne 0 ]]; then
+    result="FAIL exit status $status"
+  elif [[ $reports -ne $macro_pins ]]; then
+    result="FAIL $reports macro clock reports, not $macro_pins"
+  elif ! grep -q '^BENCH PASS' "$log"; then
+    result="FAIL no BENCH PASS${error:+: $error}"
+  elif [[ -n $error ]]; then
+    result="FAIL $error"
+  elif [[ $missed -ne 0 ]]; then
+    result="FAIL $missed macro clock pins with misses"
+  else
+    result="PASS"
+  fi
+  [[ $result = PASS ]] || failures=$((failures + 1))
+  printf 'RUN %-28s %s\n' "$name" "$result" | tee -a "$out/runs.txt"
+done
+
+# Edges per macro clock pin, summed over the runs
+grep -h '^MACRO CLOCK ' "${logs[@]}" | awk '
+  { pin = $3 " " $(NF - 8); cycles[pin] += $(NF - 6); enabled[pin] += $(NF - 4); edges[pin] += $(NF - 2); misses[pin] += $NF }
+  END {
+    printf "%-58s %10s %10s %10s %7s\n", "macro pin", "cycles", "enabled", "edges", "misses"
+    for (pin in cycles)
+      printf "%-58s %10d %10d %10d %7d\n", pin, cycles[pin], enabled[pin], edges[pin], misses[pin]
+  }' | sort > "$out/macro_clocks.txt"
+
+# Cases with the clock gate's enable tied: the run must fail with the check's own message
+if [[ $BENCH_EXPECT != pass ]]; then
+  hits=$(cat "${logs[@]}" | grep -c "$message" || true)
+  grep -h -m3 'MACRO CLOCK:' "${logs[@]}" || true
+  [[ $failures -eq ${#runs[@]} ]] || fail "a run passed with a tied clock gate enable"
+  [[ $hits -gt 0 ]] || fail "the runs failed, but not with the $BENCH_EXPECT message of the macro clock check"
+  echo "PASS revision C clock check case on $label: the runs fail with $hits $BENCH_EXPECT messages"
+  exit 0
+fi
+
+# Cases
+cat "$out/macro_clocks.txt"
+[[ $failures -eq 0 ]] || fail "$failures of ${#runs[@]} runs failed"
+python3 "$root/tests/revision_b/judge_cases.py" --expect pass --runs "$out/runs.txt" \
+  --report "$out/cases.txt" "${logs[@]}" || fail "see $out/cases.txt"
+echo "PASS revision C bench on $label: ${#runs[@]} runs at $period ns, $macro_pins macro clock pins checked in each"
