@@ -74,3 +74,18 @@ weidenbach_cmp_portrait,setup_slack_ns,0.027578
 weidenbach_cmp_portrait,synth_cells,26554
 weidenbach_cmp_portrait,timed_endpoints,31006
 weidenbach_cmp_portrait,wire_length_um,230620
+weidenbach_cmp_revc,bench_inner_stall_cycles,0
+weidenbach_cmp_revc,bench_tile_stall_cycles,512
+weidenbach_cmp_revc,cell_area_um2,5008.61
+weidenbach_cmp_revc,core_area_um2,24056
+weidenbach_cmp_revc,die_area_um2,25434.9
+weidenbach_cmp_revc,excepted_endpoints,1652
+weidenbach_cmp_revc,exceptions,11
+weidenbach_cmp_revc,hold_slack_ns,0.003065
+weidenbach_cmp_revc,max_delays_ns,11
+weidenbach_cmp_revc,period_ns,1
+weidenbach_cmp_revc,power_mw,96.8502
+weidenbach_cmp_revc,setup_slack_ns,0.033033
+weidenbach_cmp_revc,synth_cells,26438
+weidenbach_cmp_revc,timed_endpoints,27274
+weidenbach_cmp_revc,wire_length_um,229593

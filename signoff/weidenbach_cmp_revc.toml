@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------------
+# weidenbach_cmp_revc.toml  Sign-off of revision C, the all-layer revision
+# ----------------------------------------------------------------------------
+
+# Revision B's function with a clock gate in front of each macro clock pin,
+# laid out anew in revision A's slot. Its design file names the copies of
+# the RTL and bench that make writes from revision B's with the revision C
+# patches applied.
+include = "signoff/weidenbach_cmp_revc.limits.toml"
+design  = "eco/revision_c/design.json"
+
+# The clk_core period in ps
+[vars]
+core_period_ps = "1000"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+# Revision C's own synthesis, and its final layout after the spare stage
+[files]
+synth = "build/revision_c/synth/weidenbach_cmp.v"
+def   = "build/revision_c/final/weidenbach_cmp.def"
+gds   = "build/revision_c/final/weidenbach_cmp.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen base
+# ----------------------------------------------------------------------------
+
+# The slot is the released base database, from which the floorplan takes
+# the outline and pins
+[frozen]
+start = "build/spare/weidenbach_cmp.def"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload runs clk_core at the revision's period
+[power]
+workload = "test=workload +period_ns=1.000"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "$core_period_ps" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Revision C's bench runs both macros on its own models, which hold the
+# behaviour of the block's models and the check of each macro clock pin
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["build/revision_c/tb/cmp_macro_models.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["build/revision_c/tb/cmp_macro_models.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by place"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "each reset pin enters only its own three-flop synchronizer, assertion and release alike"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.command_request", "u_core_cmd.command_ack"]
+stages = 2
+reason = "four-phase command request and acknowledge, two plain flops each way"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.command_op", "u_regs.command_bit", "u_regs.table_sel", "u_regs.g_table_data*"]
+reason = "command bundle, held while the request is high and copied by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_cmd.reply_flags", "u_core_cmd.reply_data"]
+reason = "reply, held while the acknowledge is high and taken by the register side only after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "cmp_core_cmd"
+text   = ["default: begin"]
+reason = "state code 7 is unused, since the synchronous reset loads STATE_IDLE and no transition leads to code 7"
