@@ -374,7 +374,10 @@ $(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
 
 ci: bench mutants coverage bound-checks eco-change-cases synth place check-place equivalence early check-floorplan \
   portrait-sources-case portrait-proof portrait-proof-case portrait-start-check portrait-floorplan-cases portrait-place \
-  portrait-check-floorplan portrait-early
+  portrait-check-floorplan portrait-early \
+  revision-c-bench revision-c-clock-check-cases revision-c-difference revision-c-difference-case \
+  revision-c-gate-proof revision-c-gate-proof-case revision-c-floorplan-case revision-c-place \
+  revision-c-check-floorplan revision-c-early
 
 # ----------------------------------------------------------------------------
 # ECO revision at 1.0 GHz
@@ -946,13 +949,15 @@ include tests/revision_c/power.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off command on the five designs, then the project's own
+# The whole sign-off command on the six designs, then the project's own
 # checks of what it does not measure: scan shift on the final netlists,
 # unknowns after reset, clock slew and skew per corner, the floorplan,
 # keep-out and SLVT targets, the spare cells, the round proofs, the
-# portrait's hand-off merge check and the layout digests.
+# portrait's hand-off merge check, revision C's proofs and clock checks,
+# and the layout digests.
 .PHONY: signoff
-signoff: final gds spare eco grade metal revision-b-sources revision-b-synth revision-b-difference portrait
+signoff: final gds spare eco grade metal revision-b-sources revision-b-synth revision-b-difference portrait \
+  revision-c revision-c-tb
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF)
 	signoff run $(GRADE_SIGNOFF)
@@ -966,6 +971,8 @@ signoff: final gds spare eco grade metal revision-b-sources revision-b-synth rev
 	$(MAKE) bound-checks-revision-b revision-b-bench revision-b-bench-on-a revision-b-judge-case
 	signoff run $(PORTRAIT_SIGNOFF)
 	$(MAKE) portrait-checks handoff handoff-portrait portrait-merge-check portrait-merge-case portrait-merge-via-case portrait-digest
+	signoff run $(REVC_SIGNOFF)
+	$(MAKE) revision-c-checks handoff-revision-c revision-c-digest
 
 # The floorplan targets on the final layouts of the grade and of the
 # metal-only revision

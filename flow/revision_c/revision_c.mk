@@ -228,8 +228,91 @@ revision-c-spare-check: $(REVC_FINAL)
 	  --report $(REVC_FINAL_DIR)/check/spare_check.txt --list $(REVC_FINAL_DIR)/check/spares.txt
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: revision-c-views handoff-revision-c
+REVC_VIEWS   := $(REVC_FINAL_DIR)/views
+REVC_HANDOFF := $(HANDOFF_DIR)/revision_c
+
+revision-c-views: $(foreach corner,$(VIEW_CORNERS),$(REVC_VIEWS)/weidenbach_cmp_$(corner).lib)
+
+# One session a corner, so that each view holds its own corner's delays
+$(REVC_VIEWS)/weidenbach_cmp_%.lib: $(REVC_STEM).odb flow/views.tcl
+	$(call run_layout_in,flow/views.tcl,$(REVC_FLOW),views_$*,$(REVC_ENV) THREADS=$(TIMING_THREADS) \
+	  VIEW_CORNER=$* VIEW_DB=$(REVC_STEM).odb VIEW_SPEF=$(REVC_STEM).spef VIEW_DIR=$(REVC_VIEWS))
+
+# The views of revision A's slot under the block's cell name, the spare
+# list, the repair round and revision C's sources as plain files
+handoff-revision-c: revision-c-views $(REVC_FINAL) revision-c-timing revision-c-spare-check $(REVC_DIR)/rtl.applied
+	$(call handoff_set,$(REVC_HANDOFF),$(REVC_STEM),$(REVC_VIEWS),$(REVC_FINAL_DIR)/timing,func_eco)
+	cp $(REVC_STEM).odb $(REVC_HANDOFF)/weidenbach_cmp.odb
+	cp $(REVC_FINAL_DIR)/check/spares.txt $(REVC_FINAL_DIR)/check/spare_check.txt $(REVC_HANDOFF)/
+	mkdir -p $(REVC_HANDOFF)/repair $(REVC_HANDOFF)/rtl/models
+	cp flow/repair.tcl $(REVC_HANDOFF)/repair/round.tcl
+	cp flow/revision_c/settings.tcl $(REVC_HANDOFF)/repair/revision_c_settings.tcl
+	cp eco/repair.tcl eco/settings.tcl $(REVC_HANDOFF)/repair/
+	cp $(REVC_REPAIR)/before.rpt $(REVC_REPAIR)/after.rpt $(REVC_REPAIR)/changes.rpt $(REVC_HANDOFF)/repair/
+	cp $(REVC_RTL) $(REVC_HANDOFF)/rtl/
+	cp $(filter %/models/fakeregfile_128x64.sv %/models/fakeram_256x128.sv,$(REVC_SIM_RTL)) $(REVC_HANDOFF)/rtl/models/
+
+# ----------------------------------------------------------------------------
+# Picture and digest
+# ----------------------------------------------------------------------------
+
+# The routed layout with the twenty macro gates (red), the leaf buffers of
+# the macro pins behind them (orange) and the branches between them
+.PHONY: revision-c-picture revision-c-digest revision-c-digest-file
+revision-c-picture: $(REVC_STEM).def scripts/render_gates.py
+	python3 scripts/render_gates.py --def $(REVC_STEM).def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+	  --gates 20 --output doc/images/revision_c.png
+
+# Revision C's layout, netlist and synthesized netlist against
+# runs/revision-c.digest, which revision-c-digest-file writes
+REVC_DIGEST       := runs/revision-c.digest
+REVC_DIGEST_FILES := $(foreach kind,def gds v,revision_c.$(kind)=$(REVC_STEM).$(kind)) \
+                     revision_c_synth.v=$(REVC_NETLIST)
+
+revision-c-digest:
+	python3 scripts/layout_digest.py $(REVC_DIGEST_FILES) --compare $(REVC_DIGEST)
+
+revision-c-digest-file:
+	{ echo "# Digests of revision C's layout, netlist and synthesized netlist, written by"; \
+	  echo "# scripts/layout_digest.py (make revision-c-digest-file) from the files that its sign-off"; \
+	  echo "# runs judged; GDS digests are taken with the stream's time stamps set to zero."; \
+	  python3 scripts/layout_digest.py $(REVC_DIGEST_FILES); } > $(REVC_DIGEST).new
+	mv $(REVC_DIGEST).new $(REVC_DIGEST)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Every own check of revision C, after its sign-off run
+.PHONY: revision-c-checks
+revision-c-checks: revision-c-floorplan-case revision-c-check-floorplan revision-c-check-final \
+  revision-c-difference revision-c-difference-case revision-c-gate-proof revision-c-gate-proof-case \
+  revision-c-bench revision-c-bench-netlist revision-c-clock-check-cases revision-c-clock-check-cases-netlist \
+  revision-c-xprop revision-c-xprop-netlist revision-c-xprop-case revision-c-scan-shift revision-c-scan-shift-case \
+  revision-c-clock-report revision-c-spare-check revision-c-correlate revision-c-enable-count \
+  revision-c-enable-count-case revision-c-macro-power-c revision-c-macro-power-case revision-c-gate-timing
+	$(MAKE) --no-print-directory revision-c-gate-proof REVC_GATE_NETLIST=$(REVC_STEM).v
+
+# ----------------------------------------------------------------------------
 # Bench and proofs
 # ----------------------------------------------------------------------------
 
 include tests/revision_c/bench.mk
 include flow/revision_c/proofs.mk
+
+# Setup of each macro gate's enable at SS, and hold at FF of the tint table
+# pins fed from the pixel port, each corner in a session of its own
+.PHONY: revision-c-gate-timing
+REVC_GATE_TIMING := $(foreach corner,SS FF,$(REVC_FINAL_DIR)/reports/gate_timing_$(corner).txt)
+
+revision-c-gate-timing: $(REVC_GATE_TIMING)
+	cat $(REVC_GATE_TIMING)
+
+$(REVC_FINAL_DIR)/reports/gate_timing_%.txt: $(REVC_STEM).odb $(REVC_STEM).spef scripts/gate_timing.tcl
+	mkdir -p $(@D)
+	$(call run_layout_in,scripts/gate_timing.tcl,$(REVC_FLOW),gate_timing_$*,$(REVC_ENV) THREADS=$(TIMING_THREADS) \
+	  GATE_CORNER=$* GATE_DB=$(REVC_STEM).odb GATE_SPEF=$(REVC_STEM).spef GATE_REPORT=$@)
