@@ -252,3 +252,147 @@ runs/signoff.rst).
 The register map and the command semantics of the Weidenbach-CMP Interface
 Specification, Register port, are covered by test=registers, which answers no
 single finding.
+
+2 Review of revision C
+======================
+
+The plan for revision C (Weidenbach-CMP Block Implementation Specification,
+Section 17) was reviewed in the same way. Gating each macro clock by its
+stated enable keeps every read and write of revision B cycle for cycle, and
+the faults lie in the layout, the proofs and the clock tree. C1 to C3 are
+the serious findings, and C4 to C8 the lesser points.
+
+The findings are listed in the following table. The covering runs were made
+on revision C's RTL, its synthesized netlist and its final layout. Sign-off
+figures are those of run RS5, which passed (Revision C run records, Section
+3). The whole run before it, RS2, failed sign-off's design check and mutant
+run on the first form of the macro clock check (C4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1 The outline would be sized again from revision C's netlist
+     - The base's floorplan stage sizes the core from the netlist's cell
+       area and rounds it to sites and rows. The die stays 188.784 x
+       134.73 um only while that area lies in a window of about 7 um2, and
+       revision A sits 0.85 um2 above its lower end. Revision C adds at
+       least 13 clock gates (3.4 um2) and the scan_en terms, so the die
+       moves by a site or a row, and with it the keep-out, macros, pins and
+       straps. The die-area goal still passes, and only sign-off's frozen
+       check would show it.
+     - serious
+     - The die, core, rows, pin shapes and the M7 to M9 grid are read from
+       the released base database, and utilization becomes a measured
+       figure. The floorplan stage stops where the outline, rows, pins or
+       grid differ from the base's. The frozen table keeps V7, as the other
+       1.0 GHz configurations do.
+     - make revision-c-floorplan-case, which stops on a core one site
+       wider with "floorplan: die differs from the slot's"; the stage's
+       comparison on revision C (die, core, 1,834 rows, 432 pin shapes and
+       908 grid shapes equal); utilization 53.0 % at placement; sign-off's
+       frozen check in RS5, 8 of 8 items
+   * - C2 The proof against revision B could not pass, and nothing proved
+       the gates' enables
+     - The register-by-register proof compares the macros at their pins,
+       and in revision C the twenty macro clock pins carry gate outputs
+       instead of clk_core. A sound proof reports them beside read data
+       bits 0, 8 and 9 and fails on the clean design. Cutting the clock
+       pins out would pass and prove nothing about the gating. An idle-edge
+       test catches extra edges only, and a missing edge shows only where
+       the bench reads the lost value.
+     - serious
+     - The proof lists the twenty clock pins and the three read data bits
+       as expected differences and fails with one left off. A proof for
+       each gate shows that with scan_en low the macro's enable implies the
+       gate's, and that with scan_en high the gate's enable is low. The
+       bench check fails on a missing edge in an enabled cycle and on an
+       edge in a cycle with the enable low, on the RTL and on the final
+       netlist.
+     - make revision-c-difference (exactly the 23 listed points differ)
+       and revision-c-difference-case (fails with table 3's clk left off);
+       revision-c-gate-proof on the 20 gates of the synthesized netlist and
+       revision-c-gate-proof-case (fails with table 1's scan_en term
+       removed and with plane 3's write gate on plane 4's enable);
+       revision-c-clock-check-cases on the RTL and on netlist copies
+   * - C3 Balancing the gated macro branches with the registers would
+       remove the leads that hold needs
+     - Revision A clocks the tint tables about 100 ps and the planes about
+       15 ps ahead of the register mean at SS, because the tables take the
+       pixel port's data and enable with an input delay of 0. Its run
+       records show hold at FF missed by 29.0 ps with the table clock 27 ps
+       late, while with the lead the table inputs keep +36.9 ps and the
+       plane inputs +7.0 ps. A gate alone gives about 187 ps of slew into a
+       macro clock pin against the 60 ps limit, and the base's hook-up of
+       macro clock pins stops on a gated pin.
+     - serious
+     - The clock tree keeps the leads. Each macro gate is held off the tree
+       while it is built, the pin's leaf buffer then stands beside the pin
+       behind the gate, and the gate is fed from the ungated net that gives
+       the lead. A superset enable was allowed for a late table enable, but
+       every gate met 1.000 ns on its macro's own enable, with 227 to 387 ps
+       of slack at placement under ideal clocks.
+     - make revision-c-clock-report, with the table gates' clock about
+       180 ps ahead of the register mean at SS; hold at FF in RS5, +3.1 ps
+       over the whole design
+   * - C4 Idle-edge check outside revision C's bench patch
+     - Revision A's bench and revision B's bench patch are locked. A check
+       left out of revision C's own patch would not run, and mutants that
+       only add clock edges would survive the mutant run. In RS2 the check
+       was bound into the design's macro models, which sign-off's design
+       check refuses, and the mutant run found no checked pin.
+     - minor
+     - The check is part of revision C's bench patch and runs in the
+       bench's own models of the two macros. It fails on an edge in a cycle
+       with the macro's enable low.
+     - revision-c-clock-check-cases with the table gates' enable tied high,
+       on the RTL and on a netlist copy; sign-off's design check and mutant
+       run in RS3 to RS5
+   * - C5 The power goal does not hold each gate
+     - The 110 mW goal still passes with any one group of gates bypassed
+       (about 107.7 mW without the table gates, 107.9 mW without the plane
+       read gates, 109.3 mW without the plane write gates).
+     - minor
+     - The bench check on the final netlist holds each gate, not the goal.
+     - make revision-c-bench-netlist on the final netlist;
+       revision-c-clock-check-cases-netlist
+   * - C6 Goal margin misstated
+     - 110 mW is 15.7 % below revision A's 130.5 mW, where the plan said at
+       least 15 %.
+     - minor
+     - The plan gives 15.7 %.
+     - Weidenbach-CMP Block Implementation Specification, Section 17.1;
+       sign-off's power check in RS5, 96.85 mW
+   * - C7 Macro gates with SE on scan_en
+     - The plan put the SE pin of every clock gate on scan_en. A macro gate
+       of that form would clock its macro in every shift cycle, and shifted
+       values would write the arrays. Revision A's netlist takes 23,200
+       edges at the twenty macro clock pins in a shift run.
+     - minor
+     - The macro gates tie SE low and take their enable with scan_en low,
+       and the plan's Section 11 says so.
+     - make revision-c-scan-shift on the final netlist (9 chains flushed, 0
+       edges at the 20 macro clock pins); revision-c-scan-shift-case on
+       revision A's netlist, which fails on its 23,200 edges;
+       revision-c-xprop, with the 20 gate outputs known after each reset
+   * - C8 Macro power split taken for a sign-off figure
+     - Sign-off gives power by group and by instance. The split of macro
+       power into arrays, clock pins and data pins is the project's own
+       computation from the instance report, on typical-only views.
+     - minor
+     - The split is computed by make revision-c-macro-power, checked
+       against sign-off's macro group within 0.5 %, and marked as an
+       estimate.
+     - revision-c-macro-power on F21 (123.424 mW against sign-off's
+       123.424 mW) and revision-c-macro-power-case, which refuses four bad
+       inputs; revision-c-macro-power-c on RS5 (89.81 mW against sign-off's
+       89.81 mW, clock pins 20.19 mW)
+
+The bench of revision C, with the ID changed and the macro clock check,
+passed the seed sweep over seeds 1 to 20 in both simulators (360 of 360
+runs).

@@ -30,6 +30,9 @@ Metal-only     1.0 GHz (1.000 ns)     Qualification of the metal-change flow
 The portrait derivative of Section 11, weidenbach_cmp_portrait, has the
 ports, function and clocks of the 1.0 GHz revision but a cell name, outline,
 pins and layout of its own, for a compositor slot that is taller than wide.
+Revision C of Section 12 replaces revision B of the 1.0 GHz part in the same
+slot. It keeps the ports, pins, pin order, outline and V7 to M9 mesh, but its
+cells, clock tree and spare cells are laid out anew.
 
 The base design's tapeout database is the frozen base layout with spare cells
 added on free sites (Section 9). The ECO revision is the base design raised
@@ -258,11 +261,11 @@ Ports, pins, outline        as released                 unchanged
 Timing views, constraints   as released                 new views, same limits
 ==========================  ==========================  ==========================
 
-Software tells the revisions apart by the low byte of ID, which counts metal
-revisions. A driver that relies on a converted spot of state 2 leaving
-channels with a zero tint untouched must send such an object with overprint
-state 1 and a mask that names only the painted separations, which both
-revisions treat alike.
+Software tells the revisions apart by bits 15:0 of ID, whose low byte counts
+metal revisions (Weidenbach-CMP Interface Specification, Section 9). A driver
+that relies on a converted spot of state 2 leaving channels with a zero tint
+untouched must send such an object with overprint state 1 and a mask that
+names only the painted separations, which both revisions treat alike.
 
 The integrator takes revision B's hand-off (build/handoff/metal) in place of
 the 1.0 GHz revision's. Its abstract, pins and power grid are those of
@@ -331,3 +334,104 @@ of which in the macros       123.4 mW             123.4 mW
 Static IR drop, worse rail   1.41 %               1.33 %
 Mean clk_core arrival at SS  310.5 ps             321.4 ps
 ===========================  ===================  ==================
+
+12 Revision C
+=============
+
+Revision C, configuration weidenbach_cmp_revc, is the 1.0 GHz part as an
+all-layer revision with the function of revision B and with each macro
+clock gated by its port's enable (Weidenbach-CMP Interface Specification,
+Section 9.2). It replaces revision B in the same slot and keeps the cell
+name weidenbach_cmp in every view. For the chip only the ID and the power
+change. The following table compares the two revisions.
+
+=============================  =====================  ===========================
+Item                           Revision B             Revision C
+=============================  =====================  ===========================
+ID                             32'h5743_0101          32'h5743_0200
+Overprint rule                 revision B's           unchanged
+Ports, pins, pin order         as released            unchanged
+Outline, V7 to M9 mesh         as released            unchanged
+Port budgets, clk_core         Section 6, 1.000 ns    unchanged
+Layers                         metal and vias on      all layers, laid out anew
+                               revision A's base
+Power on the workload, TT      130.5 mW               96.85 mW (RS5)
+=============================  =====================  ===========================
+
+Sign-off's frozen check holds the ports, pins, pin order, outline and the
+V7, M8, V8 and M9 mesh equal to the released base database. The chip's
+floorplan, pin connections and supply straps therefore stay as they are.
+The cells, clock tree and spare places inside the block are new, and
+revision C must be used with its own views only. Because it shares the cell
+name with revisions A and B, a chip library holds the views of one of them
+only.
+
+Bits 15:8 of ID count all-layer revisions, and the low byte of revision C
+(0x00) equals that of revision A. A driver must therefore compare bits 15:0
+to tell the revisions apart. Revision C treats converted spots of
+overprint state 2 as revision B does (Section 10).
+
+The nine scan chains are those of Section 5, but their order follows
+revision C's own layout, and its test patterns come from its own netlist
+(``make revision-c-scan-shift``). No macro clock runs while scan_en is
+high, which means that a shift leaves the tint tables and planes as they
+were. In a capture cycle a macro is clocked where its functional enable is
+high.
+
+12.1 Power
+----------
+
+The chip should budget revision C with the figures of the following table,
+sign-off's groups at TT on the workload beside those of revision A at
+1.0 GHz (run F21). They are those of revision C's sign-off run RS5.
+
+===========================  ===================  ==================
+Figure                       Revision A, 1.0 GHz  Revision C, RS5
+===========================  ===================  ==================
+Internal                     58.04 mW             24.48 mW
+Switching                    2.85 mW              2.78 mW
+Leakage                      1.59 mW              1.59 mW
+Clock                        2.26 mW              2.23 mW
+Sequential                   2.72 mW              2.74 mW
+Combinational                2.08 mW              2.07 mW
+Macro                        123.42 mW            89.81 mW
+Power on the workload        130.49 mW            96.85 mW
+Setup slack at SS            +22.2 ps             +33.0 ps
+Hold slack at FF             +5.2 ps              +3.1 ps
+Static IR drop, worse rail   1.41 %               1.02 %
+===========================  ===================  ==================
+
+Revision C takes 25.8 % less than revision A against a goal of at most
+110 mW. The saving is in the macro clock pins, which take 53.80 mW in
+revision A. Gated by the enabled cycles counted on revision A's RTL, they
+take 20.19 mW in the project's split of RS5's macro group, against the
+20.12 mW estimated from the enabled cycles counted on revision A's RTL
+(Revision C run records, Sections 1.4 and 4). All macro figures rest on
+the typical-only views. The block's own static drop is lower than that of the
+earlier revisions, so the chip grid's share of about 1.6 % in Section 8
+still holds.
+
+12.2 Hand-off
+-------------
+
+``make handoff-revision-c`` writes revision C's hand-off to
+build/handoff/revision_c, from its final layout after the spare stage and
+the repair round. It contains the files in the following table under the
+cell name weidenbach_cmp, timed at 1.000 ns only.
+
+==========  ====================================================================
+View        Content
+==========  ====================================================================
+Database    The final database and its DEF
+GDS         Layout of the block
+LEF         Abstract of the block with its pins and obstructions
+Liberty     Timing model at SS, TT and FF, each written in its own session
+Netlist     Routed Verilog netlist with the scan chains stitched
+SPEF        Extracted parasitics for SS, TT and FF, one extraction as in
+            Section 7
+SDC         Constraints of the func and shift modes as timed
+Repair      The repair round's scripts and settings and its before, after and
+            change reports
+Spares      The spare list and the spare check's report
+Sources     Revision C's RTL and macro models as plain files
+==========  ====================================================================

@@ -178,7 +178,8 @@ Overprint state  Mask bit   Action
 
 Painting writes the result r of section 3.3 to the plane of the channel at the
 address of the pixel. The table is that of revision A. Revision B changes the
-row of overprint state 2 for converted spots (section 9.1).
+row of overprint state 2 for converted spots, and revision C keeps that change
+(section 9).
 
 3.3 Arithmetic
 --------------
@@ -286,7 +287,7 @@ Addr    Name          Access            Side   Reset
 
 A read of TABLE_CMD returns 0 and completes in clk_reg alone. Writes to ID are
 ignored. The reset value of ID is that of revision A. Revision B reads
-32'h5743_0101, since the low byte of ID counts metal revisions (section 9.1).
+32'h5743_0101 and revision C 32'h5743_0200 (section 9).
 
 5.3 Fields
 ----------
@@ -487,8 +488,29 @@ inner_stall_cycles    0      The number of cycles, between the first and the las
 The limit of 512 is met with a plan margin of 2 cycles for a tile whose last
 pixels write plane words 0 and 1 (Weidenbach-CMP Block Implementation
 Specification, Tile flow and throughput).
+
 9 Revisions
 ===========
+
+Revision A is the released block. Revision B is a metal-only change of
+revision A, and revision C is an all-layer revision with the function of
+revision B. The differences seen at the ports and registers are listed in the
+following table.
+
+==============================  ====================  ====================  ====================
+Item                            Revision A            Revision B            Revision C
+==============================  ====================  ====================  ====================
+cc 5, 8, 11 and 14, mask bit 1  paint, or untouched   paint, s = 0          paint, s = 0
+                                where s = 0           included              included
+cc 5, 8, 11 and 14, mask bit 0  untouched             untouched             untouched
+ID                              32'h5743_0100         32'h5743_0101         32'h5743_0200
+==============================  ====================  ====================  ====================
+
+ID identifies the block and its revision. Bits 31:16 (16'h5743) name the
+block. Bits 15:8 count all-layer revisions, 1 for revision A and 2 for
+revision C, and bits 7:0 count the metal revisions made on that all-layer
+revision, from 0. Software tells the revisions apart by bits 15:0. The low
+byte alone does not tell revision C from revision A.
 
 9.1 Revision B
 --------------
@@ -496,17 +518,7 @@ Specification, Tile flow and throughput).
 Revision B is a metal-only change of revision A. It changes the action of a
 converted spot with overprint state 2 and the value of the ID register, and
 nothing else. Ports, the rest of the register map, timing, throughput and
-resets are those of revision A. The differences are listed in the following
-table.
-
-==============================  ==========================  ==========================
-Item                            Revision A                  Revision B
-==============================  ==========================  ==========================
-cc 5, 8, 11 and 14, mask bit 1  paint, or untouched where   paint, s = 0 included
-                                s = 0
-cc 5, 8, 11 and 14, mask bit 0  untouched                   untouched
-ID                              32'h5743_0100               32'h5743_0101
-==============================  ==========================  ==========================
+resets are those of revision A.
 
 In revision B the nonzero overprint mode applies to objects without
 conversion only. A converted spot sent with overprint state 2 takes the row of
@@ -515,6 +527,16 @@ set is painted even where its converted tint is 0. cc 2 keeps the row of
 overprint state 2, and cc 15 and the reserved blend modes are processed as in
 section 2.2.
 
-The low byte of ID counts metal revisions from 0 for revision A, and the upper
-24 bits identify the block. Software tells the revisions apart by this byte
-alone.
+9.2 Revision C
+--------------
+
+Revision C is an all-layer revision of the 1.0 GHz part. Its function is that
+of revision B, including the overprint rule of section 9.1, and only the value
+of the ID register differs from revision B. Inside the block each macro clock
+runs only in the cycles in which its port is enabled (Weidenbach-CMP Block
+Implementation Specification, Section 17). The gating cannot be seen at the
+ports, because every read and write of the tint tables and the planes takes
+place in the same cycle as in revision B.
+
+Ports, the rest of the register map, the commands, the pipeline latency,
+throughput, timing, resets and scan ports are those of revision B.

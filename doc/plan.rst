@@ -420,9 +420,11 @@ invert from flop to flop. The reset synchronizers are ordinary scan flops, and
 no chain ends on the first stage of a synchronizer, because that flop samples
 an asynchronous input.
 
-Clock gates are ICG cells behind cmp_clock_gate, with the SE pin of the cell
-on scan_en. The data registers of each lane stage are gated by its valid bit,
-and so are the flush buffer, the command bundle and the register bundle.
+Register clock gates are ICG cells behind cmp_clock_gate, with the SE pin of
+the cell on scan_en. The data registers of each lane stage are gated by its
+valid bit, and so are the flush buffer, the command bundle and the register
+bundle. The macro clock gates of revision C (section 17.2) tie SE low and take
+their enable with scan_en low, so that no macro is clocked in shift.
 
 12 Floorplan
 ============
@@ -601,3 +603,170 @@ frozen base database (layout R7) bit for bit (runs/signoff.rst, run F6). From
 then on the RTL, the netlist function, the floorplan, the macros, the pins,
 the power grid and the clock tree of the base stay as they are, and the
 1.0 GHz revision is made only by ECO rounds on that database.
+
+17 Revision C
+=============
+
+Revision C (configuration weidenbach_cmp_revc, cell weidenbach_cmp) is the
+next tapeout of the 1.0 GHz part, an all-layer revision that replaces
+revision B in revision A's slot. It has the function of revision B, drives
+each of the twenty macro clock pins through a clock gate opened by that
+port's enable, and reads ID 32'h5743_0200 (Weidenbach-CMP Interface
+Specification, Section 9.2). Ports, register map, pipeline, latency,
+throughput, timing targets and revision B's overprint rule are unchanged.
+It is synthesized and laid out anew rather than made by ECO rounds on the
+frozen database, which fixes only the slot that it must fit (section 17.5).
+
+17.1 Power goal
+---------------
+
+Revision A's 1.0 GHz part takes 130.49 mW at TT on the workload (runs F13
+and F21), of which 123.42 mW is in the twelve macros. The macro views charge
+1.345 pJ on every edge of every clock pin (the table's clk and the plane's
+rclk and wclk) whatever the enables, so the clock pins take 53.80 mW beside
+the 68.00 mW assumed for the arrays. On the workload a tint table is enabled
+in 0.34 to 2.57 % of the cycles, the planes' shared read port in 49.76 % and
+a plane's write port in 41.50 to 45.41 % (Verilator count on revision A's
+RTL, runs/revision_c.rst, section 1.3). The following table derives the
+power of a block whose macro clocks run only in enabled cycles (section 1.4
+of the same record).
+
+====================================  ==========
+Item                                  Power (mW)
+====================================  ==========
+Revision A at 1.000 ns, F21               130.49
+Clock-pin power removed by the gates      -33.68
+Twenty gates                               +0.02
+Twenty buffers behind them                 +0.13
+Revision C, predicted                      96.97
+====================================  ==========
+
+The goal is at most 110 mW at TT on the workload, 15.7 % below revision A.
+Revision C's sign-off run RS5 gives 96.85 mW, with 20.19 mW on the macro
+clock pins. The power table of runs/revision_c.rst (section 4) sets
+revision C beside revisions A and B by sign-off's groups (internal,
+switching, leakage, clock, sequential, combinational, macro). The split of
+the macro group into arrays, clock pins and data pins is computed from
+sign-off's instance report (``make revision-c-macro-power-c``) and is an
+estimate on the typical-only views.
+
+17.2 Macro clock gates
+----------------------
+
+Each macro clock pin is driven by one ICGx1_ASAP7_75t_L behind
+cmp_macro_clock_gate, inside cmp_table_ram or cmp_plane_ram. The gates and
+their enables are given in the following table.
+
+==============  =====  ======================================================
+Pin             Gates  Enable
+==============  =====  ======================================================
+Tint table clk  4      The table's enable (ce_in), a pixel's read or a
+                       command's read or write
+Plane rclk      8      The read enable (ren_in), which the eight planes share
+Plane wclk      8      The plane's write enable (wen_in)
+==============  =====  ======================================================
+
+Each gate's enable is the enable that its macro samples, so no read or
+write loses its edge and no cycle without one gets an edge. The eight planes
+share one read enable but keep one read gate each, twenty gates in all. A
+gate may open on a superset formed from earlier terms where a table enable
+comes too late for it (Weidenbach-CMP Architecture, Section 16), but none
+was needed. At placement every macro gate's enable met 1.000 ns with 227 to
+387 ps of slack under ideal clocks (the table gates 229 to 252 ps), more
+than the lead of the gate's clock in section 17.4.
+
+Revision C's synthesis, with revision A's script and settings, gives 26,450
+cells, 6,771 registers and 104 clock gates (84 register gates and 20 macro
+gates).
+
+17.3 Scan and resets
+--------------------
+
+ENA of each macro gate is the macro's enable AND NOT scan_en, and SE is
+tied low. In shift every macro gate stays closed, so the macros take no
+clock edge and the shifted values at their inputs write no array. In
+capture scan_en is low and the functional enables clock the macros as in
+functional mode. The register clock gates keep the form of section 11,
+with SE on scan_en. After either reset every gate output is known.
+
+17.4 Clock tree
+---------------
+
+Revision A clocks the tint tables about 100 ps and the planes about 15 ps
+ahead of the register mean at SS. The tables take the pixel port's data and
+enable with an input delay of 0, and hold at FF on those inputs needs the
+lead. Revision C keeps both leads.
+
+While the tree is built, the clock pin of each macro gate is held off it, so
+that the tree builder neither balances the gate with the registers nor
+builds below it. The base's hook-up of macro clock pins, which feeds them
+from ungated nets only, gets a branch for gated pins. A leaf buffer
+(BUFx8 or BUFx12) is placed beside the macro pin, behind the gate, because a
+gate alone cannot drive a macro clock pin within the 60 ps slew limit. The
+gate's clock pin is fed from the ungated tree net that brings the macro pin
+nearest to the register mean less the lead, and a net is taken only if it
+arrives at least a buffer stage and a gate stage (30 ps) before that
+target. Gate and buffer therefore stand ahead of the lead, and the gate's
+clock arrives about 180 ps before the register mean on the tables at SS.
+
+``make revision-c-clock-report`` lists every macro clock pin and macro gate
+with its lead beside the register sinks, at each corner and in both modes.
+
+17.5 Outline
+------------
+
+Revision C is laid out anew from its own synthesis, with no cell of an
+earlier layout. The base's rule sizes the die from the netlist's cell area
+and rounds it to sites and rows. The die stays 188.784 x 134.73 um only
+while that area lies in a window of about 7 um2, and the macro gates and
+their scan_en terms alone add more than 3.4 um2. A die sized again would
+move by a site or a row, and with it the keep-out, macros, pins and straps.
+
+The die, the core (184.464 x 130.41 um) and the pin shapes are therefore
+read from the released base database, the base's spare-stage database. The
+floorplan stage compares the die, the core, the 1,834 rows, the 432 pin
+shapes and the 908 grid shapes on M7, V7, M8, V8 and M9 with the base's and
+stops on any difference. ``make revision-c-floorplan-case`` widens the core
+by one site and sees the stage stop with "floorplan: die differs from the
+slot's". The macros stand where the base's floorplan script puts them in
+that core. Utilization is then a measured figure, 53.0 % at placement.
+Spares are placed by the spare stage with the bars of the Weidenbach-CMP
+Floorplan, Section 8.
+
+17.6 Timing closure
+-------------------
+
+clk_core is 1.000 ns from the first placement on. There is no 960 MHz
+database and no timing ECO, so no change budget applies. Every other target
+is that of the 1.0 GHz revision in section 2. After the spare stage a repair
+round, as on the portrait derivative, writes the final layout. It keeps
+4 ps of hold at FF on the paths from the input ports, because the router's
+timer and sign-off count the port budgets from different reference
+registers, about 2 ps apart. On layout run RC1 the router read hold at FF
+1.9 ps above zero where sign-off found a path from scan_in[3] 0.1 ps short.
+
+17.7 Checks
+-----------
+
+The checks of revision C hold it to revision B and to the gates' rules as
+follows.
+
+* A register-by-register proof of revision C's synthesized netlist against
+  revision B's, with the macros compared at their pins, passes only when
+  exactly the 23 listed points differ. These are read data bits 0, 8 and 9
+  of the ID and the twenty macro clock pins.
+* A proof for each of the 20 macro gates shows that, with scan_en low, the
+  macro's enable implies the gate's, and that with scan_en high the gate's
+  enable is low. Both enables are formed in the same cycle, so no induction
+  from reset is needed, and the proof fails if a gate's enable reads a
+  register that the macro's enable does not.
+* The bench is revision B's with the ID changed and a check of every macro
+  clock pin, made in the bench's own models of the two macros. It fails on
+  a cycle with the macro's enable high (scan_en low) and no rising edge at
+  the pin, and on a cycle with that enable low and an edge. It runs on the
+  RTL and on the final netlist.
+* The scan shift test on the final netlist fails on any rising edge at a
+  macro clock pin during shift.
+
+The runs and their failing cases are listed in the Weidenbach-CMP Design
+Review, Section 2.
