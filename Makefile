@@ -350,6 +350,7 @@ seed-sweep:
 	PERIODS='$(SWEEP_PERIODS)' SEEDS='$(SEEDS)' SWEEP_JOBS=$(SWEEP_JOBS) SWEEP_DIR=$(SWEEP_DIR) \
 	$(if $(SWEEP_TESTS),SWEEP_TESTS='$(SWEEP_TESTS)') tb/run_seed_sweep.sh
 	$(MAKE) seed-sweep-revision-b
+	$(MAKE) seed-sweep-revision-c
 
 # The reset run on a final netlist in place of the RTL, from all-X state
 .PHONY: netlist-xprop

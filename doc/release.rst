@@ -412,3 +412,67 @@ pins stand one M4 track apart, and its register block settles 20 to 40 um
 west of the register pins. The merge check reads LEF and GDS only. The
 derivative has no metal revision. Nothing is pending in any of the five
 configurations.
+
+11 Release 1.5
+==============
+
+Release 1.5 is the commit tagged v1.5. It adds revision C,
+weidenbach_cmp_revc, the next tapeout of the 1.0 GHz part, signed off in
+run RS5. Its release runs, ``make signoff`` in a clean clone and ``signoff
+run --release`` for all six configurations, are recorded in
+runs/signoff.rst. The five released designs are unchanged, and their
+layouts and netlists equal release 1.2's, revision B's and the portrait's
+digests. Its run records are runs/revision_c.rst.
+
+11.1 Revision C
+---------------
+
+Revision C has revision B's function and reads ID 32'h5743_0200. Each of
+the twenty macro clock pins runs behind a library clock gate opened by that
+port's own enable and closed in scan shift (Weidenbach-CMP Block
+Implementation Specification, Section 17), which the chip cannot see at the
+ports (Weidenbach-CMP Interface Specification, Section 9.2). Its sources and
+bench are revision B's with revision C's patches applied, and its netlist is
+its own synthesis with revision A's script. A proof against revision B's
+netlist finds exactly the ID's three read data bits and the twenty clock
+pins different, and a proof of each gate shows its enable held by the
+macro's and closed with scan_en high. The bench checks every edge at the
+twenty pins, on the RTL and the final netlist, and each proof and check was
+seen to fail on its case.
+
+It is laid out anew in revision A's slot: the die, core and pins are read
+from the released base database, and the floorplan stage stops where they,
+the rows or the M7 to M9 grid differ. The clock tree keeps revision A's
+leads at the macro pins, with gate and leaf buffer ahead of them, and a
+repair round on the spare database keeps 4 ps of hold on the input ports'
+paths. Its hand-off is build/handoff/revision_c, under the cell name
+weidenbach_cmp.
+
+11.2 Figures
+------------
+
+The figures of the 1.0 GHz revisions are given in the following table, from
+the release runs F21 for revisions A and B and from RS5 for revision C.
+
+==========================  ==================  ===================  ===================
+Figure                      ECO, 1.0 GHz        Revision B, 1.0 GHz  Revision C, 1.0 GHz
+==========================  ==================  ===================  ===================
+Setup slack at SS           +22.2 ps            +22.2 ps             +33.0 ps
+Hold slack at FF            +5.2 ps             +5.4 ps              +3.1 ps
+Static IR drop, worse rail  1.41 %              1.41 %               1.02 %
+Power on the workload, TT   130.5 mW            130.5 mW             96.9 mW
+Macro clock pins, estimate  53.8 mW             53.8 mW              20.2 mW
+Wire length                 222,105 um          222,212 um           229,593 um
+Spare cells                 570 (1.93 %)        570, 7 used          570 (1.91 %)
+==========================  ==================  ===================  ===================
+
+11.3 Listed misses
+------------------
+
+The misses of sections 4, 7.3, 8.4, 9.3 and 10.3 stand. Revision C's
+mutant run leaves three survivors that no legal input can show, its plane
+clock leads spread from 9.7 to 63.5 ps against the 15 ps aimed at, and its
+hold slack at FF is 3.1 ps. The hold of its port-fed table pins and the
+setup of its gate enables are read by the router's timer, not by sign-off.
+It has no metal revision. Nothing is pending in any of the six
+configurations.

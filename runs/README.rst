@@ -69,6 +69,12 @@ PS5    sign-off    +27.6 (1 GHz)    0            +4.3       0           0       
 F19    sign-off    +62.7 / +22.2    0            +5.2       0           0         53.9   make signoff, clean clone; portrait bench copy missing
 F20    sign-off    +62.7 / +27.6    0            +4.3       0           0         53.9   make signoff, clean clone, all five
 F21    sign-off    +62.7 / +27.6    0            +4.3       0           0         53.9   release 1.4, --release, all five
+RC1    routed      +28.9 (1 GHz)    0            +1.9       0           0         54.0   revision C, base's outline, spare stage
+RC2    routed      +28.9 (1 GHz)    0            +8.6       0           0         \-     repair to 3 ps hold, 814 cells; not kept
+RC3    routed      +28.9 (1 GHz)    0            +4.3       0           0         54.0   4 port buffers resized; revision C final
+RS1    sign-off    +33.0 (1 GHz)    0            -0.1       0           \-        54.0   layout groups on RC1, hold at scan_in[3]
+RS2    sign-off    +33.0 (1 GHz)    0            +3.1       0           0         54.0   SIGNOFF FAIL on RC3 (design, mutants)
+RS5    sign-off    +33.0 (1 GHz)    0            +3.1       0           0         54.0   SIGNOFF PASS on RC3, --record
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -89,7 +95,11 @@ to PS5 its sign-off at 1.000 ns. The utilization of PR1 and PR2 is the
 flow's before the spare stage, and from PR4 on it counts the spares (53.4 %
 without them on PR7). F19 to F21 give the base's and the portrait's setup
 slack and the worst hold slack of the five designs; the other designs'
-figures equal those of F13 and F16.
+figures equal those of F13 and F16. Revision C's runs RC1 to RC3 give the
+layout's timer at 1.000 ns on the routed layout (RC1 after finishing, RC2
+and RC3 after the repair round), and RS1 to RS5 its sign-off at 1.000 ns;
+RS3 and RS4, runs of single groups, are in runs/revision_c.rst. Its
+utilization counts the spares (53.7 % without them).
 Utilization from SP1 on counts the spares; without them it is 53.5 %.
 The sign-off runs F1 to F5 time the base period, at every corner in both
 modes, and give the worst setup slack at SS and hold slack at FF; F5E times
@@ -111,7 +121,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F21 and PS5: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F21, PS5 and RS5: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7
@@ -131,4 +141,8 @@ revision_b.rst     RB1: revision B's netlist; RD1: the difference proof; MR2:
 portrait.rst       PT1, PT2: the portrait's arrangement trials; PR1 to PR7: its
                    layout runs and repair round; PS1 to PS5: its sign-off runs;
                    its proofs, own checks, hand-off and merge check
+revision_c.rst     Revision C: the power reason; RC1 to RC3: its layout runs
+                   and repair round; RS1 to RS5: its sign-off runs; the table
+                   beside revisions A and B, the clock report, gate timing,
+                   proofs, bench and own checks
 =================  ==========================================================

@@ -483,14 +483,20 @@ RS5. Each passed, and each case failed as it must.
 - Layout digest (``make revision-c-digest``): the final DEF, GDS and
   netlist and the synthesized netlist against runs/revision-c.digest.
 
-The mutant run of RS5 left three survivors, which no test of the bench
-list kills yet, and which stay listed:
+The mutant run of RS5 left three survivors. The first two are those of
+revision A's mutant runs, which no input that the specification allows can
+show (runs/mutants.rst, section 2). The third was not drawn there:
 
 - cmp_lane.sv:309, action7[1] stuck at 1 in the knock-out compare of lane 2;
 - cmp_lane.sv:51, the core reset's third stage stuck at 1 as the condition
   of lane 5's stage_valid reset;
-- cmp_flush.sv:96, head == read_entry stuck at 1 in the flush's entry_free
-  (control).
+- cmp_flush.sv:96, head == read_entry stuck at 1 in entry_free (control).
+  The flush's four entries are reserved and released in order, and a read
+  goes to the entry after the last one read. That entry is reserved only
+  when all four are, and then it is the head, so the compare is true in
+  every cycle in which entry_free reads it.
+
+No test was added for them, and the design was not changed for them.
 
 7 Not run, and open
 ===================

@@ -779,3 +779,24 @@ with the lock check applying, one configuration at a time, in 47 min 9 s::
 Nothing was pending in any configuration, the record checks passed against
 the rows of F13, F16 and PS5, and the figures are theirs. Commit 60b79ed is
 therefore release 1.4.
+
+27 Run RS5: revision C
+======================
+
+RS5 is ``signoff run signoff/weidenbach_cmp_revc.toml --record`` in the
+checkout on layout run RC3, revision C's final layout. Its runs RS1 to RS4
+and their fixes are in runs/revision_c.rst, section 3. It took 9 min 32 s::
+
+    func/SS +33.0/+16.8  func/TT +198.5/+9.8  func/FF +263.4/+3.1 (setup/hold, ps)
+    drop/VDD: 1.0201 % (at most 3), 7.14 mV at u_planes.g_plane[1].u_ram.u_macro
+    drop/VSS: 1.0244 % (at most 3), 7.17 mV at u_planes.g_plane[1].u_ram.u_macro
+    total: 96.85 mW on the run test=workload +period_ns=1.000, mode func, corner TT
+    PASS  frozen       8 of 8 items passed, 208 s
+    SIGNOFF PASS weidenbach_cmp_revc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The configuration names revision C's design file (revision B's copies with
+revision C's patches applied), the bench's own macro models, its netlists
+and layout, and the base's spare-stage database as the frozen start. The
+frozen check found the ports, pins, pin order, outline and the V7, M8, V8
+and M9 mesh equal to it. The record item wrote 15 figures to
+runs/signoff.csv, against which later runs are compared.
