@@ -418,9 +418,11 @@ configurations.
 
 Release 1.5 is the commit tagged v1.5. It adds revision C,
 weidenbach_cmp_revc, the next tapeout of the 1.0 GHz part, signed off in
-run RS5. Its release runs, ``make signoff`` in a clean clone and ``signoff
-run --release`` for all six configurations, are recorded in
-runs/signoff.rst. The five released designs are unchanged, and their
+run RS5. Its release runs are F22, ``make signoff`` in a clean clone of
+the tagged commit f54ac5f (SIGNOFF PASS for all six configurations, every
+own check passing, 1 h 37 min 11 s), and F23, ``signoff run --release`` of
+all six in the checkout (SIGNOFF PASS for each with nothing pending, 49 min
+52 s), recorded in runs/signoff.rst, sections 28 and 29. The five released designs are unchanged, and their
 layouts and netlists equal release 1.2's, revision B's and the portrait's
 digests. Its run records are runs/revision_c.rst.
 

@@ -75,6 +75,8 @@ RC3    routed      +28.9 (1 GHz)    0            +4.3       0           0       
 RS1    sign-off    +33.0 (1 GHz)    0            -0.1       0           \-        54.0   layout groups on RC1, hold at scan_in[3]
 RS2    sign-off    +33.0 (1 GHz)    0            +3.1       0           0         54.0   SIGNOFF FAIL on RC3 (design, mutants)
 RS5    sign-off    +33.0 (1 GHz)    0            +3.1       0           0         54.0   SIGNOFF PASS on RC3, --record
+F22    sign-off    +62.7 / +33.0    0            +3.1       0           0         53.9   make signoff, clean clone, all six
+F23    sign-off    +62.7 / +33.0    0            +3.1       0           0         53.9   release 1.5, --release, all six
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -99,7 +101,10 @@ figures equal those of F13 and F16. Revision C's runs RC1 to RC3 give the
 layout's timer at 1.000 ns on the routed layout (RC1 after finishing, RC2
 and RC3 after the repair round), and RS1 to RS5 its sign-off at 1.000 ns;
 RS3 and RS4, runs of single groups, are in runs/revision_c.rst. Its
-utilization counts the spares (53.7 % without them).
+utilization counts the spares (53.7 % without them). F22 and F23 give the
+base's and revision C's setup slack and the worst hold slack of the six
+designs (revision C's); the other designs' figures equal those of F13, F16
+and PS5.
 Utilization from SP1 on counts the spares; without them it is 53.5 %.
 The sign-off runs F1 to F5 time the base period, at every corner in both
 modes, and give the worst setup slack at SS and hold slack at FF; F5E times
@@ -121,7 +126,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F21, PS5 and RS5: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F23, PS5 and RS5: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7

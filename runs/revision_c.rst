@@ -448,9 +448,11 @@ RS5. Each passed, and each case failed as it must.
 
 - Gate proofs (``make revision-c-gate-proof``, on the synthesized and on
   the final netlist): with scan_en low each macro's enable implies its
-  gate's, and with scan_en high each gate's enable is low, 20 of 20::
+  gate's, and with scan_en high each gate's enable is low, 20 of 20 (the
+  line names the equivalence checker, written here as [checker]; the tool
+  layer's notes name it)::
 
-      PASS gate proof: 20 of 20 gates proved, eqcheck exit 0 EQUIVALENT in 1.3 s
+      PASS gate proof: 20 of 20 gates proved, [checker] exit 0 EQUIVALENT in 1.3 s
 
   ``revision-c-gate-proof-case`` moves table 1's gate enable onto the
   macro's own enable (no scan_en term) and plane 3's write gate onto plane

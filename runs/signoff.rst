@@ -800,3 +800,70 @@ and layout, and the base's spare-stage database as the frozen start. The
 frozen check found the ports, pins, pin order, outline and the V7, M8, V8
 and M9 mesh equal to it. The record item wrote 15 figures to
 runs/signoff.csv, against which later runs are compared.
+
+28 Run F22: make signoff of the six designs
+===========================================
+
+F22 is ``make signoff`` in a fresh clone of commit f54ac5f (tag v1.5), with
+an empty HOME and the build folder inside the clone, so every stage ran
+from the committed files. It took 1 h 37 min 11 s::
+
+    SIGNOFF PASS weidenbach_cmp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_1100: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_portrait: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_revc: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS layout digest: 12 files equal to runs/release-1.2.digest
+    PASS layout digest: 4 files equal to runs/revision-b.digest
+    PASS layout digest: 4 files equal to runs/portrait.digest
+    PASS layout digest: 4 files equal to runs/revision-c.digest
+
+The clone has no lock folder beside it, so the lock check did not apply
+there; F23 runs it. Every own check of the six designs passed, and each
+failing case failed as it must. Those of revision C read (the gate proof's
+line names the equivalence checker, written here as [checker])::
+
+    PASS revision proof: exactly the 23 listed points differ (3 registers, 20 macro pins), 20 clock gates without partner
+    PASS gate proof: 20 of 20 gates proved, [checker] exit 0 EQUIVALENT in 1.2 s
+    PASS revision C bench on revision C netlist build/revision_c/final/weidenbach_cmp.v: 9 runs at 1.000 ns, 20 macro clock pins checked in each
+    PASS revision C clock check cases: the check fails with a gate enable tied high and tied low
+    PASS revision C floorplan case: floorplan: die differs from the slot's (1 here only, first 188838; 1 there only, first 188784)
+    PASS macro power of revision C: 12 macros, arrays 68.00, clock pins 20.19, data pins 0.08, leakage 1.55 mW, sum 89.814 against sign-off's 89.814 mW (estimate, typical-only views)
+
+The record checks passed against the rows of F13, F16, PS5 and RS5, and the
+clone rebuilt revision A's three designs and the frozen base as release
+1.2, revision B as release 1.3, the portrait as PS5 and revision C as RS5,
+bit for bit.
+
+29 Run F23: release 1.5
+=======================
+
+F23 is ``signoff run --release`` on the six configurations in the
+project's checkout at commit f54ac5f (tag v1.5), with the lock check
+applying, one configuration at a time. The session of F22 ended before its
+first try of F23 had finished, and the machine was replaced, so the build
+folder was rebuilt from the checkout first (``make final gds spare eco grade
+metal revision-b-sources revision-b-synth revision-b-difference portrait
+revision-c revision-c-tb``, 7 min 37 s, with a serial make; see the README's
+open items for ``make -j``). The rebuilt layouts and netlists equal their
+digests::
+
+    PASS layout digest: 12 files equal to runs/release-1.2.digest
+    PASS layout digest: 4 files equal to runs/revision-b.digest
+    PASS layout digest: 4 files equal to runs/portrait.digest
+    PASS layout digest: 4 files equal to runs/revision-c.digest
+
+The six release runs took 49 min 52 s (22:56:07 to 23:45:59 UTC)::
+
+    SIGNOFF PASS weidenbach_cmp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_portrait: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS weidenbach_cmp_revc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check passed (3 of 3 items) in each, nothing was pending in any
+configuration, and the record checks passed (17 of 17 items) against the
+rows of F13, F16, PS5 and RS5, so the figures are theirs. Commit f54ac5f is
+therefore release 1.5.
