@@ -11,7 +11,8 @@
 # The claims then hold in every state of the registers, which needs no
 # induction while the gate's enable is formed in the macro's own cycle. A
 # gate whose enable reads a register that the macro's enable does not read
-# fails, since an enable formed earlier needs a proof from reset.
+# fails, since an enable formed earlier needs a proof from reset. --top
+# names the top module of a derivative.
 
 import argparse
 import gzip
@@ -76,10 +77,10 @@ def net_name(token):
     return token.strip().lstrip("\\").strip()
 
 
-def read_netlist(text):
-    header = re.search(r"module\s+" + TOP + r"\s*\((.*?)\);", text, re.S)
+def read_netlist(text, top):
+    header = re.search(r"module\s+" + top + r"\s*\((.*?)\);", text, re.S)
     if not header:
-        fail(f"no module {TOP} in the netlist")
+        fail(f"no module {top} in the netlist")
     inputs = set()
     for width, names in re.findall(r"^\s*input\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
         for name in names.split(","):
@@ -120,8 +121,8 @@ def single_net(instances, instance, pin):
 # ----------------------------------------------------------------------------
 
 class Netlist:
-    def __init__(self, text, cells):
-        self.header, self.inputs, self.instances, self.tokens = read_netlist(text)
+    def __init__(self, text, cells, top=TOP):
+        self.header, self.inputs, self.instances, self.tokens = read_netlist(text, top)
         self.cells = cells
         self.driver = {}
         for name, (cell, pins) in list(self.instances.items()):
@@ -261,6 +262,7 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--budget", type=int, required=True)
+    parser.add_argument("--top", default=TOP)
     args = parser.parse_args()
     gated_pins = [tuple(entry.split(":")) for entry in args.gated_pin]
     if any(len(entry) != 3 for entry in gated_pins):
@@ -268,7 +270,7 @@ def main():
 
     # Gates and their cones
     text = pathlib.Path(args.netlist).read_text()
-    netlist = Netlist(text, library_cells(args.lib))
+    netlist = Netlist(text, library_cells(args.lib), args.top)
     gates = find_gates(netlist, gated_pins)
     check_cones(netlist, gates)
     points = sorted(set(RESULTS) | {gate["point"] for gate in gates})
@@ -287,8 +289,8 @@ def main():
     libraries = ", ".join(f"'{library}'" for library in args.lib)
     job = [
         "input_paths: [in/golden.v, in/candidate.v]",
-        f"verilog_design1_top: {TOP}",
-        f"verilog_design2_top: {TOP}",
+        f"verilog_design1_top: {args.top}",
+        f"verilog_design2_top: {args.top}",
         f"liberty_files: [{libraries}]",
         "registers: paired",
         f"clock: [{', '.join(args.clock)}]",

@@ -18,6 +18,12 @@
 # from eqcheck's diagnosis, since a clock gate in front of a macro pin has no
 # partner and ends the comparison at its first difference. Only candidate
 # clock gates that feed listed macro pins alone may go without a partner.
+# --only-golden FILE and --only-candidate FILE name the registers that only
+# one netlist holds. Each is taken out, and its output becomes an input port
+# of both netlists, so that the registers that read it see a free value. A
+# register of one netlist alone that its list does not name, and a listed
+# register that is missing or has a partner, fail the proof before the run.
+# --golden-top and --candidate-top name the top modules.
 # Every other outcome, an undecided or truncated search included, fails.
 
 import argparse
@@ -30,6 +36,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from equivalence_job import strip_scan_outputs  # noqa: E402
+from gate_proof import library_cells  # noqa: E402
 
 TOP = "weidenbach_cmp"
 
@@ -47,10 +54,10 @@ def read_list(path):
     return names
 
 
-def cut_registers(text, registers):
-    header = re.search(r"module\s+" + TOP + r"\s*\((.*?)\);", text, re.S)
+def cut_registers(text, registers, top=TOP):
+    header = re.search(r"module\s+" + top + r"\s*\((.*?)\);", text, re.S)
     if not header:
-        fail(f"no module {TOP} in the netlist")
+        fail(f"no module {top} in the netlist")
     ports = []
     for index, register in enumerate(registers):
         port = f"revision_cut_{index}"
@@ -64,7 +71,7 @@ def cut_registers(text, registers):
             fail(f"register {register} has no data pin")
         text = text[:start] + new_body + text[end:]
         ports.append(port)
-    header = re.search(r"module\s+" + TOP + r"\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+" + top + r"\s*\((.*?)\);", text, re.S)
     text = text[:header.end(1)] + "".join(f",\n    {port}" for port in ports) + text[header.end(1):]
     declaration = re.search(r"^\s*input\s", text[header.end():], re.M)
     if not declaration:
@@ -72,6 +79,73 @@ def cut_registers(text, registers):
     at = header.end() + declaration.start()
     text = text[:at] + "".join(f"\n  input {port};" for port in ports) + text[at:]
     return text
+
+
+# ----------------------------------------------------------------------------
+# Registers of one netlist alone
+# ----------------------------------------------------------------------------
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+
+
+def register_instances(text, cells):
+    """Flip-flops and latches by name, with the span of their text"""
+    registers = {}
+    for match in INSTANCE.finditer(text):
+        cell = cells.get(match.group(1))
+        if cell and cell["state"] and not cell["memory"] and not cell["gate"]:
+            registers[match.group(2).lstrip("\\")] = match
+    return registers
+
+
+def unpaired_registers(texts, lists, cells):
+    found = [register_instances(text, cells) for text in texts]
+    for side, (own, other, listed) in enumerate(((found[0], found[1], lists[0]), (found[1], found[0], lists[1]))):
+        role = ("golden", "candidate")[side]
+        missing = sorted(set(listed) - set(own))
+        paired = sorted(set(listed) & set(other))
+        unlisted = sorted(set(own) - set(other) - set(listed))
+        if missing:
+            fail(f"listed only in the {role} netlist but not found there: {missing}")
+        if paired:
+            fail(f"listed only in the {role} netlist but present in both: {paired}")
+        if unlisted:
+            fail(f"registers only in the {role} netlist, on no list: {unlisted}")
+    return found
+
+
+def free_registers(text, top, registers, taken, ports, cells):
+    """Takes the registers out, drives their outputs from their ports, and
+    gives the netlist every port of the proof"""
+    pieces, assigns, at = [], [], 0
+    for name in sorted(taken, key=lambda name: registers[name].start()):
+        match = registers[name]
+        outputs = cells[match.group(1)]["outputs"]
+        nets = [(pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", match.group(3))
+                if pin in outputs]
+        if not nets:
+            fail(f"register {name} drives no net")
+        for pin, net in nets:
+            assigns.append(f"  assign {net} = {'~' if pin.startswith('QN') else ''}{taken[name]};")
+        pieces.append(text[at:match.start()])
+        at = match.end()
+    text = "".join(pieces) + text[at:]
+    end = text.rfind("endmodule")
+    text = text[:end] + "".join(line + "\n" for line in assigns) + text[end:]
+    return add_inputs(text, top, ports)
+
+
+def add_inputs(text, top, ports):
+    header = re.search(r"module\s+" + top + r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        fail(f"no module {top} in the netlist")
+    text = text[:header.end(1)] + "".join(f",\n    {port}" for port in ports) + text[header.end(1):]
+    header = re.search(r"module\s+" + top + r"\s*\((.*?)\);", text, re.S)
+    declaration = re.search(r"^\s*input\s", text[header.end():], re.M)
+    if not declaration:
+        fail("no input declaration in the netlist")
+    at = header.end() + declaration.start()
+    return text[:at] + "".join(f"\n  input {port};" for port in ports) + text[at:]
 
 
 def differing_registers(report):
@@ -219,6 +293,10 @@ def main():
     parser.add_argument("--points")
     parser.add_argument("--cut")
     parser.add_argument("--strip-scan", action="store_true")
+    parser.add_argument("--only-golden")
+    parser.add_argument("--only-candidate")
+    parser.add_argument("--golden-top", default=TOP)
+    parser.add_argument("--candidate-top", default=TOP)
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--threads", type=int, required=True)
@@ -233,12 +311,25 @@ def main():
     inputs = folder / "in"
     inputs.mkdir(parents=True, exist_ok=True)
     cut = read_list(args.cut) if args.cut else []
-    for role, source in (("reference", args.golden), ("netlist", args.candidate)):
-        text = pathlib.Path(source).read_text()
+    tops = {"reference": args.golden_top, "netlist": args.candidate_top}
+    texts = {role: pathlib.Path(source).read_text() for role, source in (("reference", args.golden), ("netlist", args.candidate))}
+
+    # Registers of one netlist alone, each given a port of its own
+    only = [read_list(path) if path else [] for path in (args.only_golden, args.only_candidate)]
+    if any(only):
+        if args.strip_scan or cut:
+            fail("--only-golden and --only-candidate go without --strip-scan and --cut")
+        cells = library_cells(args.lib)
+        found = unpaired_registers([texts["reference"], texts["netlist"]], only, cells)
+        ports = [f"revision_free_{index}" for index in range(len(only[0]) + len(only[1]))]
+        taken = [dict(zip(only[0], ports)), dict(zip(only[1], ports[len(only[0]):]))]
+        for side, role in enumerate(("reference", "netlist")):
+            texts[role] = free_registers(texts[role], tops[role], found[side], taken[side], ports, cells)
+    for role, text in texts.items():
         if args.strip_scan:
             text = strip_scan_outputs(text)
         if cut:
-            text = cut_registers(text, cut)
+            text = cut_registers(text, cut, tops[role])
         (inputs / f"{role}.v").write_text(text)
 
     # A job file, since the control rule can be dropped only there: the
@@ -247,8 +338,8 @@ def main():
     libraries = ", ".join(f"'{library}'" for library in args.lib)
     job = [
         "input_paths: [in/reference.v, in/netlist.v]",
-        f"verilog_design1_top: {TOP}",
-        f"verilog_design2_top: {TOP}",
+        f"verilog_design1_top: {args.golden_top}",
+        f"verilog_design2_top: {args.candidate_top}",
         f"liberty_files: [{libraries}]",
         "registers: paired",
         f"clock: [{', '.join(args.clock)}]",
@@ -274,11 +365,12 @@ def main():
     except (OSError, ValueError) as error:
         fail(f"no report: {error}")
     verdict = report.get("verdict")
+    unpaired = f", {len(only[0])} registers only in the golden and {len(only[1])} only in the candidate" if any(only) else ""
 
     if args.expect == "equal":
         if status != 0 or verdict != "EQUIVALENT":
             fail(f"exit {status}, {verdict}, not proved equal")
-        print(f"PASS revision proof: equal ({args.golden} against {args.candidate}{', cut ' + str(len(cut)) if cut else ''})")
+        print(f"PASS revision proof: equal ({args.golden} against {args.candidate}{', cut ' + str(len(cut)) if cut else ''}{unpaired})")
         return
     if status != 1 or verdict != "NOT-EQUIVALENT":
         fail(f"exit {status}, {verdict}, where a difference was expected")
@@ -293,7 +385,7 @@ def main():
         gates = unpaired_gates(report, instances, set(expected))
         pins = sum(1 for name in names if ":" in name)
         print(f"PASS revision proof: exactly the {len(names)} listed points differ "
-              f"({len(names) - pins} registers, {pins} macro pins), {len(gates)} clock gates without partner")
+              f"({len(names) - pins} registers, {pins} macro pins), {len(gates)} clock gates without partner{unpaired}")
         return
     names = differing_registers(report)
     if args.expect == "differ":
@@ -307,7 +399,7 @@ def main():
         extra = sorted(set(names) - set(expected))
         missing = sorted(set(expected) - set(names))
         fail(f"differing registers do not match the list: not listed {extra}, listed but equal {missing}")
-    print(f"PASS revision proof: exactly the {len(names)} listed registers differ")
+    print(f"PASS revision proof: exactly the {len(names)} listed registers differ{unpaired}")
 
 
 if __name__ == "__main__":
