@@ -10,6 +10,7 @@ SHELL          := /bin/bash
 $(shell test -e build || mkdir build)
 
 include tools/tools.mk
+include tools/derivative.mk
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -945,6 +946,7 @@ include flow/portrait/portrait.mk
 include flow/portrait/merge.mk
 include flow/revision_c/revision_c.mk
 include tests/revision_c/power.mk
+include flow/six/six.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

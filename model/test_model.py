@@ -539,6 +539,142 @@ class RevisionCTest(unittest.TestCase):
             self.assertEqual(older.pixel(word), newer.pixel(word))
 
 
+# ----------------------------------------------------------------------------
+# Six-lane derivative
+# ----------------------------------------------------------------------------
+
+SIX_OPACITIES = (0, 1, 32768, 65534, 65535)
+PAINT_ONLY = (6, 7)
+
+
+class SixLaneTest(unittest.TestCase):
+    """weidenbach_cmp_six: revision C with BLEND_CHANNELS = 6, so channels 6
+    and 7 write r = s, the source tint after conversion, with no blend and no
+    opacity, and follow the overprint rules as before; ID 32'h5736_0200."""
+
+    def setUp(self):
+        self.six = wm.Compositor(blend_channels=6, revision=wm.REVISION_C)
+        self.eight = wm.Compositor(revision=wm.REVISION_C)
+        rng = random.Random(36)
+        # d nonzero in every channel, far from the tints of lanes 6 and 7
+        self.before = [rng.randrange(256, 65536) for _ in range(6)] + [0x1234, 0xF00D]
+
+    def apply(self, word, address):
+        painted(self.six, address, self.before)
+        painted(self.eight, address, self.before)
+        six, eight = self.six.pixel(word), self.eight.pixel(word)
+        return six, eight, [self.six.planes[c][address] for c in range(8)]
+
+    def test_id(self):
+        self.assertEqual(self.six.read_reg(wm.REG_ID), 0x5736_0200)
+        self.six.write_reg(wm.REG_ID, 0x5743_0200)
+        self.assertEqual(self.six.read_reg(wm.REG_ID), 0x5736_0200)
+        self.assertEqual(wm.id_value(wm.REVISION_C, blend_channels=6), 0x5736_0200)
+        self.assertEqual(wm.id_value(wm.REVISION_C, blend_channels=8), 0x5743_0200)
+        self.assertEqual(self.eight.read_reg(wm.REG_ID), 0x5743_0200)
+        # bits 15:0 name revision C's function in both blocks
+        self.assertEqual(wm.id_value(wm.REVISION_C, 6) & 0xFFFF, wm.id_value(wm.REVISION_C) & 0xFFFF)
+        for revision, lanes in ((wm.REVISION_A, 6), (wm.REVISION_B, 6), (wm.REVISION_C, 7)):
+            with self.assertRaises(ValueError):
+                wm.id_value(revision, lanes)
+            with self.assertRaises(ValueError):
+                wm.Compositor(blend_channels=lanes, revision=revision).read_reg(wm.REG_ID)
+
+    def test_paint_only_every_mode_and_opacity(self):
+        rng = random.Random(6)
+        for table in range(wm.TABLES):
+            self.six.table_write(table, 0x60, entry((0x4321, 0x8000, 0xFFFF, 1, 0x7FFF, 0xC000, 0xE001, 0x9ABC)))
+            self.eight.table_write(table, 0x60, entry((0x4321, 0x8000, 0xFFFF, 1, 0x7FFF, 0xC000, 0xE001, 0x9ABC)))
+        moved = 0
+        for converted in (False, True):
+            for mode in range(5):
+                for opacity in SIX_OPACITIES:
+                    for overprint in (wm.OVERPRINT_OFF, wm.OVERPRINT_OPM0, wm.OVERPRINT_OPM1):
+                        if converted:
+                            tints = (0x60FF,) + tuple(rng.randrange(1, 65536) for _ in range(7))
+                            conversion = rng.randrange(1, wm.TABLES + 1)
+                        else:
+                            tints = tuple(rng.randrange(1, 65536) for _ in range(6)) + (0xC0DE, 0x0101)
+                            conversion = 0
+                        word = wm.pixel_word(tints=tints, opacity=opacity, mode=mode, mask=ALL_NAMED,
+                                             conversion=conversion, overprint=overprint, address=9)
+                        sources = self.six.source_tints(wm.decode_pixel(word))
+                        six, eight, after = self.apply(word, 9)
+                        case = (converted, mode, opacity, overprint)
+                        for c in range(6):
+                            blended = wm.opacity(opacity, wm.blend(mode, sources[c], self.before[c]), self.before[c])
+                            self.assertEqual(after[c], blended, case)
+                            self.assertEqual(six[c], eight[c], case)
+                        for c in PAINT_ONLY:
+                            self.assertNotEqual(self.before[c], 0)
+                            self.assertEqual(after[c], sources[c], case)
+                            self.assertEqual(six[c], sources[c], case)
+                        moved += any(eight[c] != sources[c] for c in PAINT_ONLY)
+        # an eight-lane model blends there, and differs in most cases
+        self.assertGreater(moved, 120)
+
+    def test_paint_only_actions(self):
+        self.six.table_write(0, 0x10, entry((0x1111, 0x2222, 0x3333, 0x4444, 0x5555, 0x6666, 0, 0)))
+        tints = (0x1000, 0x2000, 0x3000, 0x4000, 0x5000, 0x6000, 0xAAAA, 0xBBBB)
+        # state 0, mask bits of 6 and 7 clear: knocked out
+        six, _, after = self.apply(wm.pixel_word(tints=tints, opacity=0x8000, mode=wm.MODE_SCREEN, mask=0x3F,
+                                                 overprint=wm.OVERPRINT_OFF, address=1), 1)
+        self.assertEqual(after[6:], [0, 0])
+        # state 1, mask bits clear: untouched
+        six, _, after = self.apply(wm.pixel_word(tints=tints, opacity=0x8000, mode=wm.MODE_SCREEN, mask=0x3F,
+                                                 overprint=wm.OVERPRINT_OPM0, address=2), 2)
+        self.assertEqual(six[6:], [None, None])
+        self.assertEqual(after[6:], self.before[6:])
+        # cc 2 with zero tints on 6 and 7: untouched; with nonzero ones: s
+        zero = tints[:6] + (0, 0)
+        six, _, after = self.apply(wm.pixel_word(tints=zero, opacity=1, mode=wm.MODE_DARKEN, mask=ALL_NAMED,
+                                                 overprint=wm.OVERPRINT_OPM1, address=3), 3)
+        self.assertEqual(after[6:], self.before[6:])
+        six, _, after = self.apply(wm.pixel_word(tints=tints, opacity=1, mode=wm.MODE_DARKEN, mask=0xC0,
+                                                 overprint=wm.OVERPRINT_OPM1, address=4), 4)
+        self.assertEqual(after[6:], [0xAAAA, 0xBBBB])
+        self.assertEqual(after[:6], self.before[:6])
+        # converted spot, state 2, zero table tint: painted with 0 (revision B's rule)
+        six, _, after = self.apply(wm.pixel_word(tints=(0x10FF,) + tints[1:], opacity=0x8000,
+                                                 mode=wm.MODE_LIGHTEN, mask=ALL_NAMED, conversion=1,
+                                                 overprint=wm.OVERPRINT_OPM1, address=5), 5)
+        self.assertEqual(six[6:], [0, 0])
+        # reserved mode and cc 15: Normal, state 0, s with no opacity on 6 and 7
+        for mode, cc in ((6, 1), (wm.MODE_MULTIPLY, wm.CC_RESERVED)):
+            six, _, after = self.apply(wm.pixel_word(tints=tints, opacity=3, mode=mode, mask=0x81, cc=cc,
+                                                     address=6), 6)
+            self.assertEqual(after[6:], [0, 0xBBBB])
+            self.assertEqual(after[0], wm.opacity(3, 0x1000, self.before[0]))
+
+    def test_random_pixels_against_revision_c(self):
+        rng = random.Random(60)
+        for table in range(wm.TABLES):
+            for index in range(0, wm.TABLE_ENTRIES, 13):
+                value = entry(tuple(rng.choice((0, rng.randrange(65536))) for _ in range(8)))
+                self.six.table_write(table, index, value)
+                self.eight.table_write(table, index, value)
+        for _ in range(2000):
+            address = rng.randrange(512)
+            planes = [rng.randrange(65536) for _ in range(8)]
+            painted(self.six, address, planes)
+            painted(self.eight, address, planes)
+            tints = tuple(rng.choice((0, rng.randrange(65536))) for _ in range(8))
+            word = wm.pixel_word(tints=tints, opacity=rng.randrange(65536), mode=rng.randrange(8),
+                                 mask=rng.randrange(256), cc=rng.randrange(16), address=address)
+            pixel = wm.decode_pixel(word)
+            sources = self.eight.source_tints(pixel)
+            six, eight = self.six.pixel(word), self.eight.pixel(word)
+            self.assertEqual(six[:6], eight[:6])
+            for c in PAINT_ONLY:
+                action = wm.channel_action(pixel.overprint, bool(pixel.mask >> c & 1), pixel.conversion,
+                                           wm.REVISION_C)
+                if action == wm.ACTION_PAINT_NONZERO:
+                    action = wm.ACTION_UNTOUCHED if sources[c] == 0 else wm.ACTION_PAINT
+                expected = {wm.ACTION_UNTOUCHED: None, wm.ACTION_KNOCK_OUT: 0, wm.ACTION_PAINT: sources[c]}[action]
+                self.assertEqual(six[c], expected, (pixel, c))
+                self.assertEqual(six[c] is None, eight[c] is None, (pixel, c))
+
+
 REVISION_B_TESTS = (RevisionBTest,)
 
 

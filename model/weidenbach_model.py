@@ -50,6 +50,13 @@ REVISION_B      = "B"
 REVISION_C      = "C"
 ID_VALUES       = {REVISION_A: 0x5743_0100, REVISION_B: 0x5743_0101, REVISION_C: 0x5743_0200}
 
+# Bits 31:16 of ID name the block and with it the lane count, bits 15:0 the
+# function revision. The six-lane derivative, weidenbach_cmp_six, is revision C
+# with BLEND_CHANNELS = 6 and reads 32'h5736_0200; no other block has fewer
+# than eight blending lanes.
+BLOCK_IDS       = {CHANNELS: 0x5743, 6: 0x5736}
+LANE_REVISIONS  = {CHANNELS: (REVISION_A, REVISION_B, REVISION_C), 6: (REVISION_C,)}
+
 CMD_TABLE_WRITE = 1
 CMD_TABLE_READ  = 2
 
@@ -132,8 +139,11 @@ def check_revision(revision):
     return revision
 
 
-def id_value(revision=REVISION_A):
-    return ID_VALUES[check_revision(revision)]
+def id_value(revision=REVISION_A, blend_channels=CHANNELS):
+    check_revision(revision)
+    if revision not in LANE_REVISIONS.get(blend_channels, ()):
+        raise ValueError(f"no block of revision {revision} has {blend_channels} blending lanes")
+    return BLOCK_IDS[blend_channels] << 16 | ID_VALUES[revision] & 0xFFFF
 
 
 def channel_action(overprint, named, conversion=0, revision=REVISION_A):
@@ -336,7 +346,7 @@ class Compositor:
             raise ValueError("register address is 6 bits")
 
         if addr == REG_ID:
-            return ID_VALUES[self.revision]
+            return id_value(self.revision, self.blend_channels)
         if addr == REG_CTRL:
             return self.ctrl_enable
         if addr == REG_STATUS:

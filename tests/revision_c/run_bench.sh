@@ -2,23 +2,28 @@
 # ----------------------------------------------------------------------------
 # run_bench.sh  Revision C's bench on a chosen design
 # ----------------------------------------------------------------------------
+# A bench made from revision C's (the six-lane derivative's) runs here too:
+# BENCH_DIR names its folder and BENCH_LIST its design file, relative to the
+# project, and BENCH_NAME names it in the result lines. The defaults are
+# revision C's bench and revision B's list, which holds the same runs.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIMULATE:?the simulator command comes from the make include}"
 : "${RTL_FILES:?RTL_FILES lists the design sources}"
 : "${CELL_LIBERTY:?CELL_LIBERTY lists the cell libraries}"
-: "${BENCH_EXPECT:?BENCH_EXPECT is pass, extra-edge or missing-edge}"
+: "${BENCH_EXPECT:?BENCH_EXPECT is pass, extra-edge, missing-edge or message}"
 : "${BENCH_OUT:?BENCH_OUT names the folder of the runs}"
 label=${BENCH_LABEL:-design}
 period=${BENCH_PERIOD:-1.000}
 limit=${BENCH_SECONDS:-300}
-bench=$root/build/revision_c/tb
+bench=$root/${BENCH_DIR:-build/revision_c/tb}
 design=$root/${BENCH_LIST:-eco/revision_b/design.json}
+bench_name=${BENCH_NAME:-revision C}
 macro_pins=20
 
 fail() {
-  echo "FAIL revision C bench on $label: $1"
+  echo "FAIL $bench_name bench on $label: $1"
   exit 1
 }
 
@@ -26,10 +31,13 @@ case $BENCH_EXPECT in
   pass) ;;
   extra-edge)   message='MACRO CLOCK: .* rising edges\? in a cycle with its enable low' ;;
   missing-edge) message='MACRO CLOCK: .* no rising edge in a cycle with its enable high' ;;
-  *)            fail "BENCH_EXPECT $BENCH_EXPECT is not pass, extra-edge or missing-edge" ;;
+  # every run must fail, with a line matching BENCH_MESSAGE and none matching BENCH_FORBID
+  message)      message=${BENCH_MESSAGE:-}
+                [[ -n $message ]] || fail "BENCH_EXPECT message needs BENCH_MESSAGE" ;;
+  *)            fail "BENCH_EXPECT $BENCH_EXPECT is not pass, extra-edge, missing-edge or message" ;;
 esac
 
-[[ -f $bench/weidenbach_cmp_tb.sv ]] || fail "no revision C bench in $bench"
+[[ -f $bench/weidenbach_cmp_tb.sv ]] || fail "no $bench_name bench in $bench"
 rm -rf "$BENCH_OUT"
 mkdir -p "$BENCH_OUT"
 out=$(cd "$BENCH_OUT" && pwd)
@@ -108,13 +116,28 @@ grep -h '^MACRO CLOCK ' "${logs[@]}" | awk '
       printf "%-58s %10d %10d %10d %7d\n", pin, cycles[pin], enabled[pin], edges[pin], misses[pin]
   }' | sort > "$out/macro_clocks.txt"
 
+# Cases of a design that the bench must reject: every run fails with the message
+if [[ $BENCH_EXPECT = message ]]; then
+  hits=$(cat "${logs[@]}" | grep -c -- "$message" || true)
+  grep -h -m3 -- "$message" "${logs[@]}" || true
+  [[ $failures -eq ${#runs[@]} ]] || fail "a run passed that must fail with '$message'"
+  [[ $hits -gt 0 ]] || fail "the runs failed, but not with '$message'"
+  if [[ -n ${BENCH_FORBID:-} ]]; then
+    forbidden=$(cat "${logs[@]}" | grep -c -- "$BENCH_FORBID" || true)
+    grep -h -m3 -- "$BENCH_FORBID" "${logs[@]}" || true
+    [[ $forbidden -eq 0 ]] || fail "the runs failed with $forbidden lines '$BENCH_FORBID' as well"
+  fi
+  echo "PASS $bench_name bench case on $label: the runs fail with $hits lines '$message'"
+  exit 0
+fi
+
 # Cases with the clock gate's enable tied: the run must fail with the check's own message
 if [[ $BENCH_EXPECT != pass ]]; then
   hits=$(cat "${logs[@]}" | grep -c "$message" || true)
   grep -h -m3 'MACRO CLOCK:' "${logs[@]}" || true
   [[ $failures -eq ${#runs[@]} ]] || fail "a run passed with a tied clock gate enable"
   [[ $hits -gt 0 ]] || fail "the runs failed, but not with the $BENCH_EXPECT message of the macro clock check"
-  echo "PASS revision C clock check case on $label: the runs fail with $hits $BENCH_EXPECT messages"
+  echo "PASS $bench_name clock check case on $label: the runs fail with $hits $BENCH_EXPECT messages"
   exit 0
 fi
 
@@ -123,4 +146,4 @@ cat "$out/macro_clocks.txt"
 [[ $failures -eq 0 ]] || fail "$failures of ${#runs[@]} runs failed"
 python3 "$root/tests/revision_b/judge_cases.py" --expect pass --runs "$out/runs.txt" \
   --report "$out/cases.txt" "${logs[@]}" || fail "see $out/cases.txt"
-echo "PASS revision C bench on $label: ${#runs[@]} runs at $period ns, $macro_pins macro clock pins checked in each"
+echo "PASS $bench_name bench on $label: ${#runs[@]} runs at $period ns, $macro_pins macro clock pins checked in each"

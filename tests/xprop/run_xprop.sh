@@ -17,7 +17,9 @@ fail() {
   exit 1
 }
 
-[[ $revision = A || $revision = B || $revision = C ]] || fail "XPROP_REVISION $revision is not A, B or C"
+# SIX is the six-lane derivative: revision C's macro clock gates, its own ID
+[[ $revision = A || $revision = B || $revision = C || $revision = SIX ]] \
+  || fail "XPROP_REVISION $revision is not A, B, C or SIX"
 
 rm -rf "$build"
 mkdir -p "$build"
@@ -49,9 +51,10 @@ python3 "$root/tests/scan/cell_models.py" "${netlist_option[@]}" --output "$buil
 dut_option=()
 [[ -z ${DUT_MODULE:-} ]] || dut_option=(-D "DUT_MODULE=$DUT_MODULE")
 
-# Revision C's twenty macro clock gates, by their RTL names. A flat netlist
-# must hold each of them as an escaped instance name.
-if [[ $revision = C ]]; then
+# Revision C's twenty macro clock gates, by their RTL names, which the
+# six-lane derivative keeps. A flat netlist must hold each of them as an
+# escaped instance name.
+if [[ $revision = C || $revision = SIX ]]; then
   python3 - "$build/macro_gates.svh" "${XPROP_NETLIST:-}" <<'EOF_GATES' || fail "macro clock gates not found"
 import re
 import sys

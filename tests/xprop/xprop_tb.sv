@@ -35,6 +35,7 @@ module xprop_tb;
   localparam logic [31:0] ID_REVISION_A = 32'h5743_0100;
   localparam logic [31:0] ID_REVISION_B = 32'h5743_0101;
   localparam logic [31:0] ID_REVISION_C = 32'h5743_0200;
+  localparam logic [31:0] ID_SIX_LANES  = 32'h5736_0200;   // six-lane derivative of revision C
 
   // ----------------------------------------------------------------------------
   // Block
@@ -114,7 +115,8 @@ module xprop_tb;
     netlist_run = $test$plusargs("netlist");
   end
 
-  // +revision=A (the default), B or C sets the ID that the run expects
+  // +revision=A (the default), B, C or SIX (the six-lane derivative) sets
+  // the ID that the run expects
   string       revision;
   logic [31:0] expected_id;
 
@@ -126,6 +128,7 @@ module xprop_tb;
       "A":     expected_id = ID_REVISION_A;
       "B":     expected_id = ID_REVISION_B;
       "C":     expected_id = ID_REVISION_C;
+      "SIX":   expected_id = ID_SIX_LANES;
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -392,7 +395,7 @@ module xprop_tb;
     failures        = 0;
     unknown_samples = 0;
     if (!read_revision()) begin
-      $display("FAIL xprop_tb: revision %s is not A, B or C", revision);
+      $display("FAIL xprop_tb: revision %s is not A, B, C or SIX", revision);
       $finish;
     end
     $display("revision %s: ID %h expected", revision, expected_id);
