@@ -405,6 +405,9 @@ $(ECO_DIR)/round$(1)/weidenbach_cmp.odb: $(ECO_DIR)/round$(1).sha256
 	$$(call run_layout_as,eco/round$(1).tcl,eco_round$(1),\
 	  ECO_START_DB=$(call eco_start_db,$(1)) ECO_START_SPEF=$(call eco_start_spef,$(1)) ECO_DIR=$(ECO_DIR)/round$(1))
 
+$(ECO_DIR)/round$(1)/weidenbach_cmp.def $(ECO_DIR)/round$(1)/weidenbach_cmp.v \
+$(ECO_DIR)/round$(1)/weidenbach_cmp.spef: $(ECO_DIR)/round$(1)/weidenbach_cmp.odb ;
+
 $(ECO_DIR)/round$(1)/weidenbach_cmp.gds: $(ECO_DIR)/round$(1)/weidenbach_cmp.odb scripts/merge_gds.py
 	$$(call merge_gds,$(ECO_DIR)/round$(1)/weidenbach_cmp.def,$$@,eco_round$(1)_gds)
 endef
@@ -477,6 +480,9 @@ $(GRADE_DIR)/round$(1).sha256: $(call grade_start,$(1)).odb FORCE
 $(GRADE_DIR)/round$(1)/weidenbach_cmp.odb: $(GRADE_DIR)/round$(1).sha256
 	$$(call run_layout_as,eco/grade_round$(1).tcl,grade_round$(1),\
 	  ECO_START_DB=$(call grade_start,$(1)).odb ECO_START_SPEF=$(call grade_start,$(1)).spef ECO_DIR=$(GRADE_DIR)/round$(1))
+
+$(GRADE_DIR)/round$(1)/weidenbach_cmp.def $(GRADE_DIR)/round$(1)/weidenbach_cmp.v \
+$(GRADE_DIR)/round$(1)/weidenbach_cmp.spef: $(GRADE_DIR)/round$(1)/weidenbach_cmp.odb ;
 
 $(GRADE_DIR)/round$(1)/weidenbach_cmp.gds: $(GRADE_DIR)/round$(1)/weidenbach_cmp.odb scripts/merge_gds.py
 	$$(call merge_gds,$(GRADE_DIR)/round$(1)/weidenbach_cmp.def,$$@,grade_round$(1)_gds)

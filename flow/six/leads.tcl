@@ -188,8 +188,9 @@ proc choose_feeds {} {
 # Delay cells ahead of early gates
 # ----------------------------------------------------------------------------
 
-# A stage goes between the gate's feed and its clock pin. Each delay cell is
-# tried in turn, and the stage stays with the cell that brings the pin
+# A stage goes between the gate's feed and its clock pin. A stage adds 23
+# ps or more at SS, so each delay cell is tried with the leaf buffer in
+# several sizes, and the stage stays with the pair that brings the pin
 # nearest its target within the slew bound, or goes again where none brings
 # it nearer than the branch without it.
 proc hold_back {} {
@@ -212,15 +213,19 @@ proc hold_back {} {
         -buffer_name $name -net_name ${name}_net
       set delay [[$clock_iterm getNet] getFirstDriverInst]
 
+      set buffer_master [[$buffer getMaster] getName]
       set best {}
       foreach cell $::lead_delay_cells {
         $delay swapMaster [[ord::get_db] findMaster $cell]
-        lassign [miss_of $pin $target $gate] trial trial_slew
-        if {$trial_slew > $::clock_max_slew} {
-          continue
-        }
-        if {$best eq "" || abs($trial) < abs([lindex $best 0])} {
-          set best [list $trial $cell]
+        foreach master_name $::lead_buffer_sizes {
+          $buffer swapMaster [[ord::get_db] findMaster $master_name]
+          lassign [miss_of $pin $target $gate] trial trial_slew
+          if {$trial_slew > $::clock_max_slew} {
+            continue
+          }
+          if {$best eq "" || abs($trial) < abs([lindex $best 0])} {
+            set best [list $trial $cell $master_name]
+          }
         }
       }
 
@@ -231,9 +236,11 @@ proc hold_back {} {
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $net
         $clock_iterm connect $feed
+        $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
         incr ::delay_cells -1
         break
       }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $best 2]]
       $delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
       set miss [lindex $best 0]
     }

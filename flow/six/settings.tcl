@@ -58,7 +58,7 @@ set lead_delay_cells   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L HB
 set lead_max_stages    4
 set lead_feed_candidates 12
 set lead_feed_reach    60.0
-set lead_buffer_sizes   {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set lead_buffer_sizes   {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Spare cells
