@@ -379,7 +379,10 @@ ci: bench mutants coverage bound-checks eco-change-cases synth place check-place
   portrait-check-floorplan portrait-early \
   revision-c-bench revision-c-clock-check-cases revision-c-difference revision-c-difference-case \
   revision-c-gate-proof revision-c-gate-proof-case revision-c-floorplan-case revision-c-place \
-  revision-c-check-floorplan revision-c-early
+  revision-c-check-floorplan revision-c-early \
+  six-synth-case six-bench six-paint-case six-difference six-difference-cases six-gate-proof six-gate-proof-case \
+  six-flush-invariant six-flush-invariant-case six-floorplan-cases six-place six-check-floorplan \
+  six-equivalence-placed six-early
 
 # ----------------------------------------------------------------------------
 # ECO revision at 1.0 GHz
@@ -958,15 +961,16 @@ include flow/six/six.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off command on the six designs, then the project's own
+# The whole sign-off command on the seven designs, then the project's own
 # checks of what it does not measure: scan shift on the final netlists,
 # unknowns after reset, clock slew and skew per corner, the floorplan,
 # keep-out and SLVT targets, the spare cells, the round proofs, the
 # portrait's hand-off merge check, revision C's proofs and clock checks,
-# and the layout digests.
+# the six-lane derivative's proofs, cases and merge check, and the layout
+# digests.
 .PHONY: signoff
 signoff: final gds spare eco grade metal revision-b-sources revision-b-synth revision-b-difference portrait \
-  revision-c revision-c-tb
+  revision-c revision-c-tb six
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF)
 	signoff run $(GRADE_SIGNOFF)
@@ -982,6 +986,8 @@ signoff: final gds spare eco grade metal revision-b-sources revision-b-synth rev
 	$(MAKE) portrait-checks handoff handoff-portrait portrait-merge-check portrait-merge-case portrait-merge-via-case portrait-digest
 	signoff run $(REVC_SIGNOFF)
 	$(MAKE) revision-c-checks handoff-revision-c revision-c-digest
+	signoff run $(SIX_SIGNOFF)
+	$(MAKE) six-checks handoff-six six-merge-check six-merge-case six-digest
 
 # The floorplan targets on the final layouts of the grade and of the
 # metal-only revision

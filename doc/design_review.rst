@@ -396,3 +396,151 @@ run on the first form of the macro clock check (C4).
 The bench of revision C, with the ID changed and the macro clock check,
 passed the seed sweep over seeds 1 to 20 in both simulators (360 of 360
 runs).
+
+3 Review of the six-lane derivative
+===================================
+
+The plan for the six-lane derivative, weidenbach_cmp_six (Weidenbach-CMP
+Block Implementation Specification, Section 18), was reviewed in the same
+way. The derivative changes revision C's function in the results of
+channels 6 and 7 and in the ID alone, and the faults lie in the build, the
+outline, the proof and the clock leads. L1 to L5 are the serious findings,
+numbered S1 to S5 by the review in the same order, and L6 to L8 the lesser
+points. The prefix L keeps them apart from findings S1 and S2 of section 1.
+
+The findings are listed in the following table. The covering runs are made
+on the derivative's RTL, its synthesized netlist and its layout stages, and
+their results are kept in the derivative's run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1 A default changed in the RTL leaves an eight-lane netlist
+     - The patch sets the default of BLEND_CHANNELS to 6, but the base's
+       make rules pass BLEND_CHANNELS = 8 to synthesis and to the
+       equivalence reference, which overrides the default. The netlist then
+       keeps the blend math of lanes 6 and 7, and its proof against a
+       reference built the same way passes.
+     - serious
+     - The derivative's make rules pass BLEND_CHANNELS = 6 and the top
+       module to synthesis and to the equivalence reference. The synthesis step stops (lane check) on a
+       netlist whose lanes 6 or 7 hold blend registers, or whose register
+       count lies more than 2 % from the 6,223 of trial synthesis S6. The
+       derivative's netlist has 6,235 registers and 22,319 cells.
+     - make six-synth-case, which stops on the derivative's RTL built with
+       eight lanes; the lane check on the derivative's netlist
+   * - L2 The table row meets the keep-out
+     - The 53 % rule on the derivative's netlist gives a die of 183.816 x
+       131.220 um (24,120.3 um2, 1.4008:1), which puts the keep-out's west
+       edge at 104.29 um. With the base's table channels of 17.28 um the
+       halo of the table row ends at 104.79 um, inside the keep-out.
+     - serious
+     - Table channels of 306 sites (16.524 um) keep 14.38 um of rows inside
+       the halos, above the tap rule of 14 um and under the pin rule of
+       16.8 um, and end the halo 1.008 um west of the keep-out. Trials of 306
+       and 300 sites both routed globally without overflow, and 306 started
+       with 6,962 overflowing tracks against 7,608, ended with 244,279 um of
+       wire against 246,510 um and lies nearer the pin rule. The 13.0 um
+       strip left beside the keep-out between the table row and the west
+       plane column is under the tap rule, so its 181 row pieces are cut with
+       their taps and the strip stays free for the buses that pass the
+       keep-out. The die did not grow, and utilization is 53.1 % at
+       placement.
+     - make six-floorplan-cases, which stops on an aspect of 1.45 ("die
+       187.11 x 129.06 um is 1.4498:1, off 1.4:1"), on channels of 312
+       sites ("halo ends 0.360 um west of the keep-out, under 1.00 um"), on
+       channels of 280 sites ("12.980 um of rows, under the tap rule") and
+       with the trimming off ("181 row pieces under the tap rule")
+   * - L3 Proof against revision C without its differences
+     - Revision C's netlist is the only reference with the same function
+       in lanes 0 to 5, but lanes 6 and 7 lose their blend registers and
+       gain delay registers, and the ID changes. A proof with no lists fails
+       on the clean design, and one that cuts lanes 6 and 7 out proves
+       nothing about them or about the decoder registers that go with them.
+     - serious
+     - The proof against revision C's synthesized netlist takes three lists
+       and passes only when exactly they hold. 37 registers on both sides
+       differ (the 32 result registers of lanes 6 and 7, and read data bits
+       16, 18, 20, 21 and 22). 738 are only in revision C (696 blend
+       registers of lanes 6 and 7, and 42 decoder E1 registers of mode,
+       opacity and slot for those lanes, which only the blend stages read).
+       160 are only in the derivative (the paint-only delay registers tint3
+       to tint7 of lanes 6 and 7). Every other register and every macro pin
+       is proved equal. Read data bits 8 and 9 are not listed, because the
+       two IDs differ by 32'h0075_0000. They differed between revisions B
+       and C.
+     - make six-difference; six-difference-cases, which sees the proof fail
+       with one entry left off each list and with bits 8 and 9 listed
+       ("listed but equal")
+   * - L4 ID that software cannot read
+     - With revision C's ID kept, software cannot tell the derivative from
+       the eight-lane block and expects channels 6 and 7 to blend. An ID
+       that put the lane count in bits 15:0 would make a driver that picks
+       the overprint rule from bits 15:0 read the wrong rule.
+     - serious
+     - ID reads 32'h5736_0200. Bits 31:16 name the block and with it the
+       lane count, and bits 15:0 keep their meaning in both blocks
+       (Weidenbach-CMP Interface Specification, Section 9).
+     - The bench's ID check; the read-back after the four-state reset in
+       make six-xprop and six-xprop-netlist
+   * - L5 Plane leads off their target
+     - Revision C's tree stage feeds each macro gate from a tree net that
+       arrives at least 30 ps before the gate's target, and nothing brings
+       the pin back to its lead. Its plane leads spread from 9.7 to 63.5 ps
+       against 15 ps. A plane clocked 48.5 ps early takes that time from
+       the setup of the paths into the plane, and one 5.3 ps late takes
+       about as much from their hold margin.
+     - serious
+     - A lead step follows the tree stage. It chooses each gate's feed by
+       arrival among the tree nets within 60 um, with the leaf buffer in
+       several sizes, and puts a delay cell ahead of a gate that still
+       arrives early. A delay stage adds 23 ps or more at SS, so it is tried
+       with each buffer size. The step then repairs, and stops before
+       routing where any of the 20 macro clock pins is more than 10 ps off
+       its lead (tables 100 ps, planes 15 ps ahead of the register mean at
+       SS).
+     - The lead report of the tree stage (build/six/flow/reports/
+       4_cts_leads.rpt); make six-clock-report at sign-off
+   * - L6 A frozen table would hold the derivative to the base
+     - With revision C's sign-off configuration as a start, the frozen
+       items would compare the derivative's outline, pins and mesh with the
+       released base database and fail on every one.
+     - minor
+     - The derivative's configuration has no frozen table, because its
+       layout is its own.
+     - The derivative's sign-off configuration, with no frozen items
+   * - L7 Cell names shared with the other blocks
+     - A chip library that holds the derivative beside weidenbach_cmp or
+       weidenbach_cmp_portrait keeps one cell of each name, so a clash
+       would put the wrong layout in a slot.
+     - minor
+     - The derivative is weidenbach_cmp_six in every view, and the
+       hand-off's cell-name clash check reads its LEF and GDS beside those
+       of weidenbach_cmp and weidenbach_cmp_portrait.
+     - The hand-off's cell-name clash check
+   * - L8 A bench that follows the design's lane count
+     - Revision C's bench cannot elaborate the renamed top. A model that
+       took the lane count from the design would blend channels 6 and 7
+       whenever the design did, so a derivative built with eight blending
+       lanes would pass.
+     - minor
+     - The bench patch renames the module under test, and its model follows
+       the bench's own constant of 6. Its directed test paint_only covers
+       channels 6 and 7 in every mode and at the edges of the opacity range
+       over a nonzero d.
+     - test=paint_only; make six-paint-case, in which 52 of the 59 cases
+       fail on the derivative built with eight blending lanes, none of them
+       on lanes 0 to 5
+
+The mutant of cmp_flush.sv line 96 that survived the mutant run rests on an
+invariant of the flush unit. The reserved entries of the output buffer always
+form one unbroken run in ring order, from the head to the entry just before
+that of the next read. The invariant is proved by induction from reset with
+abc pdr (make six-flush-invariant), and the proof fails on a copy that
+releases the entry after the head (make six-flush-invariant-case).

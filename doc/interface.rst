@@ -10,7 +10,8 @@ Weidenbach-CMP (top module weidenbach_cmp, parameter BLEND_CHANNELS from 6 to
 stream, composites them into eight tile planes and sends each finished 32 x 16
 tile to the screening block on a 128-bit valid/ready stream. A register port
 on its own clock loads the tint tables and controls the block. All synchronous
-ports are sampled or launched on the rising edge of its clock.
+ports are sampled or launched on the rising edge of its clock. The six-lane
+derivative (top module weidenbach_cmp_six, section 9.3) has the same ports.
 
 The ports are listed in the following table. The budget is the share of the
 clock period taken outside the block, counted from the mean clock arrival at
@@ -208,16 +209,22 @@ Mode  Name      B
 ====  ========  =========================
 
 The result of a channel below BLEND_CHANNELS applies the opacity a to B.
+BLEND_CHANNELS is 8 in revisions A to C, so every channel blends there. It is
+6 in the six-lane derivative (section 9.3), whose channels 6 and 7 are paint
+only.
 
 .. code-block:: text
 
    r = d + mul(a, B - d)    when B >= d
    r = d - mul(a, d - B)    when B < d
 
-A channel at or above BLEND_CHANNELS is paint only, and its result is r = s,
-with no blend and no opacity. Its action follows section 3.2 like any other
-channel. All values written are 16 bits wide. The Multiply result never
-exceeds 65535, and r always lies between d and B.
+A channel at or above BLEND_CHANNELS is paint only. Where it is painted, its
+result is r = s for every blend mode, the reserved ones included, and for
+every opacity from 0 to 65535, whatever the value of d. Its action follows
+section 3.2 like any other channel, so it is knocked out or left untouched
+exactly where a blending channel would be, and it is written in the same
+cycle. All values written are 16 bits wide. The Multiply result never
+exceeds 65535, and the r of a blending channel always lies between d and B.
 
 4 Tile output
 =============
@@ -286,8 +293,8 @@ Addr    Name          Access            Side   Reset
 ======  ============  ================  =====  ==================================
 
 A read of TABLE_CMD returns 0 and completes in clk_reg alone. Writes to ID are
-ignored. The reset value of ID is that of revision A. Revision B reads
-32'h5743_0101 and revision C 32'h5743_0200 (section 9).
+ignored. The reset value of ID is that of revision A. The values of the later
+revisions and of the six-lane derivative are given in section 9.
 
 5.3 Fields
 ----------
@@ -494,23 +501,38 @@ Specification, Tile flow and throughput).
 
 Revision A is the released block. Revision B is a metal-only change of
 revision A, and revision C is an all-layer revision with the function of
-revision B. The differences seen at the ports and registers are listed in the
-following table.
+revision B. The six-lane derivative is revision C built with six blending
+lanes, as a block of its own. The differences seen at the ports and registers
+are listed in the following table.
 
-==============================  ====================  ====================  ====================
-Item                            Revision A            Revision B            Revision C
-==============================  ====================  ====================  ====================
-cc 5, 8, 11 and 14, mask bit 1  paint, or untouched   paint, s = 0          paint, s = 0
-                                where s = 0           included              included
-cc 5, 8, 11 and 14, mask bit 0  untouched             untouched             untouched
-ID                              32'h5743_0100         32'h5743_0101         32'h5743_0200
-==============================  ====================  ====================  ====================
+==============================  ===============  ===============  ===============  ==================
+Item                            Revision A       Revision B       Revision C       Six-lane
+                                                                                   derivative
+==============================  ===============  ===============  ===============  ==================
+Top module and cell             weidenbach_cmp   weidenbach_cmp   weidenbach_cmp   weidenbach_cmp_six
+BLEND_CHANNELS                  8                8                8                6
+Channels 6 and 7 (section 3.3)  blend            blend            blend            paint only
+cc 5, 8, 11 and 14, mask bit 1  paint, or        paint, s = 0     paint, s = 0     paint, s = 0
+                                untouched where  included         included         included
+                                s = 0
+cc 5, 8, 11 and 14, mask bit 0  untouched        untouched        untouched        untouched
+ID                              32'h5743_0100    32'h5743_0101    32'h5743_0200    32'h5736_0200
+==============================  ===============  ===============  ===============  ==================
 
-ID identifies the block and its revision. Bits 31:16 (16'h5743) name the
-block. Bits 15:8 count all-layer revisions, 1 for revision A and 2 for
-revision C, and bits 7:0 count the metal revisions made on that all-layer
-revision, from 0. Software tells the revisions apart by bits 15:0. The low
-byte alone does not tell revision C from revision A.
+ID has two halves, which software reads apart. Bits 31:16 name the block, and
+with it the number of blending lanes: 16'h5743 is the eight-lane block
+weidenbach_cmp and 16'h5736 the six-lane derivative. Bits 15:0 name the
+function revision and mean the same in both blocks. Bits 15:8 count
+all-layer revisions, 1 for revision A and 2 for revision C, and bits 7:0
+count the metal revisions made on that all-layer revision, from 0. The
+derivative carries 16'h0200, the function of revision C with the overprint
+rule of revision B, and a later all-layer or metal revision of it counts on
+from 16'h0200.
+
+A driver therefore takes the overprint rule from bits 15:0 alone, in either
+block (16'h0100 has revision A's rule, 16'h0101 and 16'h0200 have revision
+B's), and the number of blending lanes from bits 31:16. The low byte alone
+does not tell revision C from revision A.
 
 9.1 Revision B
 --------------
@@ -540,3 +562,22 @@ place in the same cycle as in revision B.
 
 Ports, the rest of the register map, the commands, the pipeline latency,
 throughput, timing, resets and scan ports are those of revision B.
+
+9.3 Six-lane derivative
+-----------------------
+
+The six-lane derivative (top module and cell weidenbach_cmp_six) is the
+1.0 GHz part of revision C built with BLEND_CHANNELS 6. Channels 0 to 5 blend
+as in revision C. Channels 6 (white) and 7 (varnish) are paint only and
+write the source tint as section 3.3 gives, whatever the blend mode and the
+opacity. The action of every channel, including revision B's rule for
+converted spots in overprint state 2, is that of revision C, and so is the
+cycle in which each channel is written. Only these results and the value of
+the ID register differ from revision C.
+
+Ports, the pins on each edge, the register map, the commands, resets, scan
+ports, timing targets, pipeline latency and throughput are those of
+revision C. The derivative is a hard block of its own with a smaller outline
+(Weidenbach-CMP Block Implementation Specification, Section 18), and every
+view carries the cell name weidenbach_cmp_six, so it can stand in one chip
+library beside weidenbach_cmp.

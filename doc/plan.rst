@@ -585,6 +585,7 @@ cells, before the outline is fixed, because a change of one blend lane moves
 utilization by more than two points (see the Weidenbach-CMP Design Review,
 R7). The first synthesis gave 22,364, 24,290 and 26,444 cells at 6, 7 and 8,
 so BLEND_CHANNELS is 8, with every channel blending (runs/synthesis.rst).
+The six-lane derivative of section 18 is built with 6.
 
 15 RTL freeze
 =============
@@ -770,3 +771,212 @@ follows.
 
 The runs and their failing cases are listed in the Weidenbach-CMP Design
 Review, Section 2.
+
+18 Six-lane derivative
+======================
+
+The six-lane derivative (configuration weidenbach_cmp_six, cell
+weidenbach_cmp_six in every view) is the 1.0 GHz part of revision C built
+with BLEND_CHANNELS 6. Channels 6 (white) and 7 (varnish) only paint or knock
+out, and its ID names the six-lane block with revision C's function
+(Weidenbach-CMP Interface Specification, Section 9.3). Ports, pins by edge,
+register map, timing targets, latency and throughput are those of
+revision C. The derivative is synthesized and laid out anew, in an outline
+of its own that is smaller than the base's.
+
+18.1 Sources and netlist
+------------------------
+
+The sources are revision C's RTL with the derivative's RTL patch
+(eco/six/rtl.patch), which renames the top module weidenbach_cmp_six, sets
+the default of BLEND_CHANNELS to 6 and changes the ID. A paint-only lane
+keeps no multiplier. It carries s from its E2 register through five delay
+registers (tint3 to tint7) to the result register at E8, so it writes at E9
+as a blending lane does. The decoder drops the E1 copies of mode, opacity and
+slot for lanes 6 and 7, which only the blend stages read.
+
+The base's make rules pass BLEND_CHANNELS = 8 to synthesis, which would
+override the new default. The derivative's rules pass BLEND_CHANNELS = 6 and
+the top module to synthesis and to the equivalence reference, and the
+synthesis step then runs a lane check (scripts/check_lanes.py). The check
+stops on a netlist in which lane 6 or 7 holds blend registers, or whose
+register count lies more than 2 % from the 6,223 registers of trial
+synthesis S6. The derivative's netlist has 6,235 registers and 22,319
+cells, against 26,450 cells for revision C.
+
+18.2 Outline
+------------
+
+The outline follows the 53 % rule of the Weidenbach-CMP Floorplan,
+Section 1, on the derivative's own scan-inserted netlist. The keep-out keeps
+its shares of the die and so moves west with the die's width. The following
+table sets the result beside the base's.
+
+===============================  ==================  ====================
+Figure                           Base                Six-lane derivative
+===============================  ==================  ====================
+Die                              188.78 x 134.73 um  183.816 x 131.220 um
+Die area                         25,435 um2          24,120.3 um2
+Aspect, east-west                1.4012:1            1.4008:1
+Keep-out, west edge              107.27 um           104.29 um
+Table channel                    17.28 um, 320       16.524 um, 306 sites
+                                 sites
+Table row's halo ends at         104.79 um           103.28 um
+Utilization at placement         53.0 %              53.1 %
+===============================  ==================  ====================
+
+With the base's channels of 17.28 um the table row's halo would end at
+104.79 um, 0.50 um inside the keep-out. The two table channels are therefore
+narrowed, each by the same number of sites. A channel must keep at least
+14 um of rows inside the halos for its taps, and the pin rule of the
+Weidenbach-CMP Floorplan, Section 2, asks for 16.8 um. The floorplan stage
+also holds the table row's halo at least 1 um west of the keep-out. The
+following table gives the widths that were considered. The figures that no
+trial or stop case measured are derived from those of 306 sites.
+
+========  ==========  =============  ==============  =========================================
+Sites     Width (um)  Rows (um)      Halo west of    Result
+                                     keep-out (um)
+========  ==========  =============  ==============  =========================================
+320       17.280      -              -0.50           halo inside the keep-out
+312       16.848      14.70          0.360           under the clearance of 1 um
+306       16.524      14.38          1.008           used
+300       16.200      14.06          1.656           routes, more overflow and wire than 306
+280       15.120      12.98          3.816           under the tap rule
+========  ==========  =============  ==============  =========================================
+
+Trial layouts with channels of 306 and 300 sites both routed globally
+without overflow. The 306-site channels started with 6,962 overflowing
+tracks against 7,608 and ended with 244,279 um of wire against 246,510 um,
+and they lie nearer the pin rule, so 306 sites are used. The die did not
+grow for the macros, and utilization stays that of the 53 % rule.
+
+18.3 Floorplan
+--------------
+
+The arrangement is the base's (Weidenbach-CMP Floorplan, Section 2). The
+tint tables stand along the south-west as two face-to-face pairs. The planes
+stand east of the keep-out as a face-to-face pair of columns of three, which
+share the channel of the plane controller, and a column of two that faces
+the flush strip. Lanes 0 to 5 lie in bands north of the tables, and the
+paint-only lanes 6 and 7, which are small, are placed by the placer beside
+the plane controller.
+
+Between the end of the table row's halo and the west plane column, a strip
+13.0 um wide is left beside the keep-out. It is under the tap rule, so its
+181 row pieces are removed with their taps (flow/six/trim_rows.tcl), as the
+base removes the pieces beside the keep-out. The strip stays free for the
+buses that pass the keep-out.
+
+The floorplan stage stops on any of the following.
+
+* An outline off 1.4:1 by more than 0.5 %
+* A macro or halo that meets the keep-out
+* A table row whose halo ends less than 1 um west of the keep-out
+* A table or plane channel with less than 14 um of rows
+* A row piece under 14 um after the trimming
+
+``make six-floorplan-cases`` runs four of these stops, on an aspect of
+1.45, on channels of 312 and of 280 sites and with the trimming off
+(Weidenbach-CMP Design Review, Section 3, L2). Utilization is held at 53 %
+within 1.5 points by the derivative's own floorplan check on the placed
+design (``make six-check-floorplan``).
+
+18.4 Clock leads
+----------------
+
+The derivative keeps revision C's macro clock gates and leaf buffers
+(section 17.2) and revision A's leads: the tint tables 100 ps and the planes
+15 ps ahead of the register mean at SS (section 17.4). Revision C's tree
+stage alone left its plane leads between 9.7 and 63.5 ps.
+
+A lead step (flow/six/leads.tcl) therefore follows the tree stage. For each
+macro gate it chooses the feed by arrival among the tree nets within 60 um,
+with the leaf buffer in several sizes. A gate that still arrives early gets
+a delay cell ahead of it. One delay stage adds 23 ps or more at SS, more
+than the window of 10 ps, so each number of stages is tried with every
+buffer size. The step then repairs the design, and it stops before routing
+if any of the 20 macro clock pins is more than 10 ps off its lead. The
+tree stage writes a lead report (build/six/flow/reports/4_cts_leads.rpt),
+and ``make six-clock-report`` lists every macro clock pin and macro gate
+with its lead at sign-off.
+
+18.5 Spare cells
+----------------
+
+The spare stage places the base's module (Weidenbach-CMP Floorplan,
+Section 8) on a grid of the derivative's own, which is still to be chosen
+on its routed layout, as the base's was. The spare plan's bars apply,
+every standard cell of the logic within 16 um of the nearest complete
+module and 95 % of them within 12 um, on the spare stage's database
+(``make six-spare-check``). Spares are counted apart from the 53 %
+utilization.
+
+18.6 Checks
+-----------
+
+The bench is revision C's with the derivative's bench patch
+(eco/six/tb.patch). The patch renames the module under test, gives the
+bench's model a lane count of its own (6), which it does not take from the
+design, and sets the ID. It adds the directed test paint_only, in which
+channels 6 and 7 are painted in every blend mode 0 to 4 with the opacities
+0, 1, 32768, 65534 and 65535 over a nonzero d, and must write s, while lanes
+0 to 5 blend as before. The checks are given in the following table.
+
+=====================================  ============================  ===========================================
+Check                                  Run                           Fails on
+=====================================  ============================  ===========================================
+Lane count of the netlist              lane check of six-synth;      blend registers in lane 6 or 7, registers
+                                       six-synth-case                more than 2 % from 6,223
+Paint-only result                      test=paint_only;              a paint-only channel that blends, a
+                                       six-paint-case                blending lane whose result changes
+ID and reset                           the bench's ID check;         an ID other than the derivative's, an
+                                       six-xprop, six-xprop-netlist  unknown read-back after the four-state
+                                                                     reset
+Proof against revision C               six-difference;               a register outside the three lists that
+                                       six-difference-cases          differs, a listed register that is equal
+Flush buffer invariant                 six-flush-invariant;          reserved entries that do not form one run
+                                       six-flush-invariant-case      from the head
+Floorplan                              six-floorplan-cases           the stops of section 18.3
+Clock leads                            tree stage; six-clock-report  a macro clock pin more than 10 ps off its
+                                                                     lead
+=====================================  ============================  ===========================================
+
+The proof compares the derivative's synthesized netlist with revision C's,
+register by register, with the macros compared at their pins. It passes
+only when exactly the registers of three lists (eco/six) differ. The first
+holds the 37 registers of both sides whose next state differs, the 32
+result registers of lanes 6 and 7 and read data bits 16, 18, 20, 21 and 22,
+since the two IDs differ by 32'h0075_0000. The second holds the 738
+registers only in revision C, the 696 blend registers of lanes 6 and 7 and
+the 42 decoder registers of section 18.1. The third holds the 160 delay
+registers only in the derivative. Every other register and every macro pin
+must prove equal. Read data bits 8 and 9, which differed between revisions
+B and C, are equal here and must not be listed.
+
+The flush invariant holds that the reserved entries of the output buffer
+always form one unbroken run in ring order, from the head to the entry just
+before that of the next read. It is proved by induction from reset, and the
+proof must fail on a copy that releases the entry after the head. The
+findings behind these checks and their failing cases are listed in the
+Weidenbach-CMP Design Review, Section 3.
+
+18.7 Targets
+------------
+
+The derivative is held to revision C's targets except for its outline and
+slot. The following table gives the targets that are its own.
+
+======================================  =============================================================
+Target                                  Value
+======================================  =============================================================
+Outline                                 rectangle, 1.4:1 east-west within 0.5 %, by the 53 % rule
+Die area                                at most 24,400 um2
+Utilization                             53 % within 1.5 points at placement, by its own floorplan check
+Power on the workload, TT               at most 110 mW
+Frozen items, change budget             none, the layout is its own
+======================================  =============================================================
+
+clk_core is 1.000 ns from the first placement on, and every other target is
+revision C's (section 17.6). The measured power and timing are kept in the
+derivative's run records.

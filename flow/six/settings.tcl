@@ -33,6 +33,14 @@ set keepout_clearance  1.0
 # of 16.8 um.
 set table_channel      16.524
 
+# The middle and east plane columns stand 0.216 um west of where the base's
+# flush strip would put them, so that their pin edges keep the base's phase
+# on the 0.048 um M5 track grid (the middle column's on a track, the east
+# column's 0.026 um past one). At the base's strip the pins stood half a
+# track off, and the router left 1,071 markers at the two columns' pin
+# edges, most on M4 against the macros' supply pins (layout run SX1).
+set flush_strip        15.336
+
 # Row pieces under the tap rule are removed after the floorplan stage
 # (flow/six/trim_rows.tcl); a stop case turns that off
 set trim_short_rows    1

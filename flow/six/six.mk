@@ -381,3 +381,69 @@ six-digest-file:
 	  echo "# its sign-off runs judged; GDS digests are taken with the stream's time stamps set to zero."; \
 	  python3 scripts/layout_digest.py $(SIX_DIGEST_FILES); } > $(SIX_DIGEST).new
 	mv $(SIX_DIGEST).new $(SIX_DIGEST)
+
+# ----------------------------------------------------------------------------
+# Cell names beside the other designs
+# ----------------------------------------------------------------------------
+
+# The derivative's LEF and GDS are read with those of each landscape design
+# and of the portrait, as integration will read them, and no cell name may
+# be defined differently in two of them
+SIX_MERGE_DIR      := $(SIX_DIR)/merge
+SIX_HANDOFF_VIEWS  := $(addprefix $(SIX_HANDOFF)/$(SIX_TOP).,lef gds)
+SIX_MERGE_DESIGNS  := $(LANDSCAPE_DESIGNS) revision_c
+SIX_MERGE_VIEWS    := $(foreach design,$(SIX_MERGE_DESIGNS),$(addprefix $(HANDOFF_DIR)/$(design)/weidenbach_cmp.,lef gds)) \
+                      $(PORTRAIT_HANDOFF_VIEWS)
+
+.PHONY: six-merge-check six-merge-case
+
+six-merge-check: $(SIX_HANDOFF_VIEWS) $(SIX_MERGE_VIEWS) scripts/check_cell_names.py
+	mkdir -p $(SIX_MERGE_DIR)
+	status=0; for pair in $(foreach design,$(SIX_MERGE_DESIGNS),$(design)=$(HANDOFF_DIR)/$(design)/weidenbach_cmp) \
+	  portrait=$(PORTRAIT_HANDOFF_DIR)/$(PORTRAIT_TOP); do \
+	  design=$${pair%%=*}; stem=$${pair#*=}; \
+	  $(CHECK_CELL_NAMES) --design $$design=$$stem.lef,$$stem.gds \
+	    --design six=$(SIX_HANDOFF)/$(SIX_TOP).lef,$(SIX_HANDOFF)/$(SIX_TOP).gds \
+	    --report $(SIX_MERGE_DIR)/$$design.txt > $(SIX_MERGE_DIR)/$$design.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(SIX_MERGE_DIR)/$$design.log || tail -5 $(SIX_MERGE_DIR)/$$design.log; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  echo "PASS six merge check: no name defined differently with $(SIX_MERGE_DESIGNS) portrait"; \
+	else echo "FAIL six merge check: see $(SIX_MERGE_DIR)"; exit 1; fi
+
+# The check must refuse a copy of the derivative's views whose top cell is
+# named weidenbach_cmp_portrait, read with the portrait's
+SIX_MERGE_CASE_DIR := $(SIX_MERGE_DIR)/case
+
+six-merge-case: $(SIX_HANDOFF_VIEWS) $(PORTRAIT_HANDOFF_VIEWS) scripts/check_cell_names.py
+	rm -rf $(SIX_MERGE_CASE_DIR) && mkdir -p $(SIX_MERGE_CASE_DIR)
+	$(RENAME_GDS_TOP) $(SIX_HANDOFF)/$(SIX_TOP).gds $(SIX_TOP) $(PORTRAIT_TOP) $(SIX_MERGE_CASE_DIR)/$(PORTRAIT_TOP).gds
+	sed -E 's/^(MACRO|END) $(SIX_TOP)$$/\1 $(PORTRAIT_TOP)/; s/^(\s*FOREIGN) $(SIX_TOP) /\1 $(PORTRAIT_TOP) /' \
+	  $(SIX_HANDOFF)/$(SIX_TOP).lef > $(SIX_MERGE_CASE_DIR)/$(PORTRAIT_TOP).lef
+	grep -q '^MACRO $(PORTRAIT_TOP)$$' $(SIX_MERGE_CASE_DIR)/$(PORTRAIT_TOP).lef
+	$(CHECK_CELL_NAMES) --design portrait=$(PORTRAIT_HANDOFF_DIR)/$(PORTRAIT_TOP).lef,$(PORTRAIT_HANDOFF_DIR)/$(PORTRAIT_TOP).gds \
+	  --design renamed=$(SIX_MERGE_CASE_DIR)/$(PORTRAIT_TOP).lef,$(SIX_MERGE_CASE_DIR)/$(PORTRAIT_TOP).gds \
+	  --report $(SIX_MERGE_CASE_DIR)/check.txt > $(SIX_MERGE_CASE_DIR)/check.log 2>&1 && status=0 || status=$$?; \
+	  grep '^FAIL' $(SIX_MERGE_CASE_DIR)/check.log || tail -5 $(SIX_MERGE_CASE_DIR)/check.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL cell names: GDS cell $(PORTRAIT_TOP) differs' $(SIX_MERGE_CASE_DIR)/check.log; then \
+	    echo "PASS six merge case: the derivative's views under the portrait's name clash with the portrait's"; \
+	  else echo "FAIL six merge case: the clash on $(PORTRAIT_TOP) was not found"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Every own check of the derivative, after its sign-off run
+.PHONY: six-checks
+six-checks: six-synth-case six-floorplan-cases six-check-floorplan six-check-final \
+  six-difference six-difference-cases six-gate-proof-final six-gate-proof-case six-equivalence-placed six-equivalence-case \
+  six-flush-invariant six-flush-invariant-case six-bench six-paint-case six-bench-netlist \
+  six-xprop six-xprop-netlist six-xprop-case six-scan-shift six-scan-shift-case \
+  six-clock-report six-spare-check six-correlate
+
+.PHONY: six-gate-proof-final six-equivalence-placed
+six-gate-proof-final: $(SIX_FINAL)
+	$(MAKE) --no-print-directory six-gate-proof SIX_GATE_NETLIST=$(SIX_STEM).v
+
+six-equivalence-placed: $(SIX_FLOW)/3_place.def
+	$(MAKE) --no-print-directory six-equivalence SIX_EQUIVALENCE_NETLIST=$(SIX_FLOW)/3_place.v

@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set min_row [ord::microns_to_dbu $min_row_width]
 set removed_rows 0
 set removed_cells 0
+set removed_boxes {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box dx] >= $min_row || !$trim_short_rows} {
@@ -32,9 +33,29 @@ foreach row [$block getRows] {
       incr removed_cells
     }
   }
+  lappend removed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbRow_destroy $row
   incr removed_rows
 }
 puts "trim rows: $removed_rows row pieces under $min_row_width um removed with $removed_cells taps"
+
+# The pieces become placement blockages, joined where they stack, so that
+# later stages see the strip as closed and not as free sites
+set blockages 0
+set stacks {}
+foreach box [lsort -integer -index 1 [lsort -integer -index 0 $removed_boxes]] {
+  lassign $box x1 y1 x2 y2
+  set last [lindex $stacks end]
+  if {$last ne "" && [lindex $last 0] == $x1 && [lindex $last 2] == $x2 && [lindex $last 3] == $y1} {
+    lset stacks end 3 $y2
+  } else {
+    lappend stacks $box
+  }
+}
+foreach box $stacks {
+  odb::dbBlockage_create $block {*}$box
+  incr blockages
+}
+puts "trim rows: $blockages placement blockages over the removed pieces"
 
 write_db $flow_dir/2_1_trimmed.odb
