@@ -58,14 +58,16 @@ set macro_gate_delay   30.0
 # The lead step (flow/six/leads.tcl) then chooses each gate's feed by
 # arrival among the tree nets within reach, and puts delay cells ahead of a
 # gate that still arrives early. It aims within 3 ps and stops the stage
-# where a macro lead ends more than 10 ps off its aim.
+# where a macro lead ends more than 10 ps off its aim. Within 60 um a table
+# gate in the west channel found no net early enough and stayed 10.6 ps
+# late (layout run SX4), so the reach takes in the trunk.
 set lead_aim_tolerance 3.0
 set lead_tolerance     10.0
 set lead_delay_cells   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
                         HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set lead_max_stages    4
-set lead_feed_candidates 12
-set lead_feed_reach    60.0
+set lead_feed_candidates 16
+set lead_feed_reach    120.0
 set lead_buffer_sizes   {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
