@@ -189,7 +189,7 @@ CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shift,$(S
 clock-report: $(CLOCK_REPORTS)
 	cat $(CLOCK_REPORTS) | tee $(SPARE_DIR)/reports/clock_report.txt
 
-$(SPARE_DIR)/reports/clock_report_%.txt: $(SPARE_STEM).odb scripts/clock_report.tcl
+$(SPARE_DIR)/reports/clock_report_%.txt: $(SPARE_STEM).odb $(SPARE_STEM).spef scripts/clock_report.tcl
 	$(call run_layout_as,scripts/clock_report.tcl,clock_report_$*,\
 	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)) \
 	  CLOCK_STEM=$(SPARE_STEM) CLOCK_DIR=$(SPARE_DIR)/reports)
@@ -547,7 +547,7 @@ GRADE_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shi
 grade-clock-report: $(GRADE_CLOCK_REPORTS)
 	cat $(GRADE_CLOCK_REPORTS) | tee $(GRADE_DIR)/reports/clock_report.txt
 
-$(GRADE_DIR)/reports/clock_report_%.txt: $(GRADE_DIR)/final/weidenbach_cmp.odb scripts/clock_report.tcl
+$(GRADE_DIR)/reports/clock_report_%.txt: $(GRADE_DIR)/final/weidenbach_cmp.odb $(GRADE_DIR)/final/weidenbach_cmp.spef scripts/clock_report.tcl
 	$(call run_layout_as,scripts/clock_report.tcl,grade_clock_report_$*,\
 	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)) CORE_PERIOD=$(GRADE_PERIOD) \
 	  CLOCK_STEM=$(GRADE_DIR)/final/weidenbach_cmp CLOCK_DIR=$(GRADE_DIR)/reports)
@@ -799,7 +799,7 @@ METAL_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shi
 metal-clock-report: $(METAL_CLOCK_REPORTS)
 	cat $(METAL_CLOCK_REPORTS) | tee $(METAL_DIR)/reports/clock_report.txt
 
-$(METAL_DIR)/reports/clock_report_%.txt: $(METAL_DIR)/final/weidenbach_cmp.odb scripts/clock_report.tcl
+$(METAL_DIR)/reports/clock_report_%.txt: $(METAL_DIR)/final/weidenbach_cmp.odb $(METAL_DIR)/final/weidenbach_cmp.spef scripts/clock_report.tcl
 	$(call run_layout_as,scripts/clock_report.tcl,metal_clock_report_$*,\
 	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)) CORE_PERIOD=1000 \
 	  CLOCK_STEM=$(METAL_DIR)/final/weidenbach_cmp CLOCK_DIR=$(METAL_DIR)/reports)
@@ -874,16 +874,16 @@ HANDOFF_DIR  := build/handoff
 views: $(foreach corner,$(VIEW_CORNERS),$(SPARE_DIR)/views/weidenbach_cmp_$(corner).lib)
 
 # One session a corner, so that each view holds its own corner's delays
-$(SPARE_DIR)/views/weidenbach_cmp_%.lib: $(SPARE_STEM).odb flow/views.tcl
+$(SPARE_DIR)/views/weidenbach_cmp_%.lib: $(SPARE_STEM).odb $(SPARE_STEM).spef flow/views.tcl
 	$(call run_layout_as,flow/views.tcl,views_$*,\
 	  VIEW_CORNER=$* VIEW_DB=$(SPARE_STEM).odb VIEW_SPEF=$(SPARE_STEM).spef VIEW_DIR=$(SPARE_DIR)/views)
 
-$(ECO_DIR)/views/weidenbach_cmp_%.lib: $(ECO_DIR)/final/weidenbach_cmp.odb flow/views.tcl
+$(ECO_DIR)/views/weidenbach_cmp_%.lib: $(ECO_DIR)/final/weidenbach_cmp.odb $(ECO_DIR)/final/weidenbach_cmp.spef flow/views.tcl
 	$(call run_layout_as,flow/views.tcl,eco_views_$*,\
 	  VIEW_CORNER=$* VIEW_DB=$(ECO_DIR)/final/weidenbach_cmp.odb VIEW_SPEF=$(ECO_DIR)/final/weidenbach_cmp.spef \
 	  VIEW_DIR=$(ECO_DIR)/views CORE_PERIOD=1000)
 
-$(GRADE_DIR)/views/weidenbach_cmp_%.lib: $(GRADE_DIR)/final/weidenbach_cmp.odb flow/views.tcl
+$(GRADE_DIR)/views/weidenbach_cmp_%.lib: $(GRADE_DIR)/final/weidenbach_cmp.odb $(GRADE_DIR)/final/weidenbach_cmp.spef flow/views.tcl
 	$(call run_layout_as,flow/views.tcl,grade_views_$*,\
 	  VIEW_CORNER=$* VIEW_DB=$(GRADE_DIR)/final/weidenbach_cmp.odb VIEW_SPEF=$(GRADE_DIR)/final/weidenbach_cmp.spef \
 	  VIEW_DIR=$(GRADE_DIR)/views CORE_PERIOD=$(GRADE_PERIOD))
@@ -933,7 +933,7 @@ handoff-grade: $(foreach corner,$(VIEW_CORNERS),$(GRADE_DIR)/views/weidenbach_cm
 	  cp $(GRADE_DIR)/round$(round)/after.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_after.rpt; \
 	  cp $(GRADE_DIR)/round$(round)/changes.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_changes.rpt;)
 
-$(METAL_DIR)/views/weidenbach_cmp_%.lib: $(METAL_DIR)/final/weidenbach_cmp.odb flow/views.tcl
+$(METAL_DIR)/views/weidenbach_cmp_%.lib: $(METAL_DIR)/final/weidenbach_cmp.odb $(METAL_DIR)/final/weidenbach_cmp.spef flow/views.tcl
 	$(call run_layout_as,flow/views.tcl,metal_views_$*,\
 	  VIEW_CORNER=$* VIEW_DB=$(METAL_DIR)/final/weidenbach_cmp.odb VIEW_SPEF=$(METAL_DIR)/final/weidenbach_cmp.spef \
 	  VIEW_DIR=$(METAL_DIR)/views CORE_PERIOD=1000)

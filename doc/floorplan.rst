@@ -457,3 +457,85 @@ Every budgeted path keeps more than 200 ps, against about 30 ps that the
 clock tree, extraction and routing took from the worst path between
 placement and sign-off. The lanes' multiplies (+55.4 ps) stay the
 limit, as in the base.
+
+10 Six-lane derivative
+======================
+
+weidenbach_cmp_six takes the base's arrangement and floorplan stage
+(flow/floorplan.tcl) with the settings of flow/six/settings.tcl, in an
+outline sized by the rule of Section 1 on its own scan-inserted netlist
+with the base's growth of 1.065. Placement grew the cells by 1.071, so the
+placed design sits at 53.1 %, inside the band of Section 1. Two steps
+follow the stage: flow/six/trim_rows.tcl cuts the row pieces under the tap
+rule, and flow/six/floorplan_check.tcl stops on an outline off 1.4:1 by
+more than 0.5 %, a macro or halo that meets the keep-out, a table row whose
+halo ends less than 1 um west of the keep-out, a table or plane channel
+under the tap rule, and any row piece under it.
+
+10.1 Table channels
+-------------------
+
+The keep-out keeps its shares of the die, so its west edge moves to
+104.29 um, while the table row, which starts at the core's west edge, ends
+its halo at 104.79 um with the base's channels. The channels were therefore
+narrowed between the tap rule (14 um of rows inside the halos) and the pin
+rule of Section 2 (16.8 um). The following table gives the widths that were
+considered. Trials channel_306 and channel_300 (flow/six/trials) were
+placed and routed globally with the flow's layer adjustments; the other
+rows are the floorplan stop cases or the first run.
+
+========  ==========  ==========  ==============  =========================================
+Sites     Width (um)  Rows (um)   Halo west of    Result
+                                  keep-out (um)
+========  ==========  ==========  ==============  =========================================
+320       17.280      15.12       -0.50           halo inside the keep-out, stage stops
+312       16.848      14.69       0.360           under the clearance of 1 um, stage stops
+306       16.524      14.38       1.008           routes, 6,962 first overflow, 244,279 um
+300       16.200      14.06       1.656           routes, 7,608 first overflow, 246,510 um
+280       15.120      12.98       3.816           under the tap rule, stage stops
+========  ==========  ==========  ==============  =========================================
+
+306 sites are used, since they route with less overflow and wire and lie
+nearer the pin rule. No arrangement needed a larger die.
+
+10.2 Strip beside the keep-out
+------------------------------
+
+Between the table row's halo (103.28 um) and the west plane column's halo
+(116.29 um) the rows are 13.0 um long wherever both the tables and the
+planes stand beside them, under the tap rule. flow/six/trim_rows.tcl
+removes these 181 pieces with their taps and puts placement blockages over
+them, so that the placer and the spare stage treat the strip as closed.
+The strip stays free for the buses that pass the keep-out on M5 to M7.
+
+10.3 Plane columns
+------------------
+
+The columns stand on the placement grid, but their pins are reached from
+M5 tracks on a grid of 0.048 um. The base's flush strip of 15.12 um put the
+middle and east columns' pin edges 0.024 um off the phase that the base's
+columns have, and the router left 1,071 markers at those edges (layout run
+SX1). A flush strip of 15.336 um moves both columns four sites west, which
+restores the phase, and the layout routed with no marker. The shared plane
+channel keeps 19.50 um of rows.
+
+10.4 Spare grid
+---------------
+
+The derivative's spare grid is its own (flow/six/spare_settings.tcl). The
+following table gives the grids that were tried on its routed layout, with
+the distances of ``make six-spare-grid``, which places grid points as the
+spare stage does, and the spare check's on the spare stage's layout.
+
+===================  ======  ==========  =================  =================
+Grid (um)            Share   Worst (um)  95th pct. (um)     Spare check
+===================  ======  ==========  =================  =================
+17 x 19 from 8.0     1.87 %  19.31       13.12              fails (SX5)
+16 x 19 from 10.5    1.79 %  16.19       11.51              fails, 16.35 um
+16 x 18 from 10.5    1.59 %  18.23       12.26              fails, 18.21 um
+16 x 19 from 9.0     1.79 %  15.44       11.58              passes, 15.46 um
+===================  ======  ==========  =================  =================
+
+The grid used puts a column into each table channel, into the strip of
+Section 10.2 south and north of its blockages, into the shared plane
+channel and into the flush strip.

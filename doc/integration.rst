@@ -435,3 +435,76 @@ Repair      The repair round's scripts and settings and its before, after and
 Spares      The spare list and the spare check's report
 Sources     Revision C's RTL and macro models as plain files
 ==========  ====================================================================
+
+13 Six-lane derivative
+======================
+
+weidenbach_cmp_six is revision C with six blending lanes (Weidenbach-CMP
+Interface Specification, Section 9.3). Channels 6 (white) and 7 (varnish)
+write the source tint wherever they paint, whatever the blend mode and
+opacity, and knock out or stay untouched as in every other channel. Ports,
+register map, port budgets, clocks, resets, scan chains and throughput are
+those of revision C. It is a block of its own, for a compositor slot of its
+own, and carries the cell name weidenbach_cmp_six in every view, so that
+its views and the eight-lane block's can stand in one chip library. Its GDS
+names its generated via cells with the prefix weidenbach_cmp_six\_, and
+``make six-merge-check`` reads its LEF and GDS beside those of each
+landscape design and of the portrait and finds no cell name defined
+differently. The following table gives what the chip sees.
+
+=============================  ===========================================
+Item                           Six-lane derivative
+=============================  ===========================================
+Cell name                      weidenbach_cmp_six
+Outline                        183.816 x 131.220 um (24,120.3 um2)
+Pixel pins                     west edge
+Tile pins                      east edge
+Register port                  north edge
+clk_core, resets, scan         south edge
+Supply pins                    VDD and VSS, 17 straps each on M9, 1.6 um
+                               wide at a pitch of 10.8 um
+Signal layers                  M1 to M7, M8 and M9 for the grid only
+Keep-out                       12 x 12 um at (104.29, 53.05) um, no cells
+                               and no metal below M5
+ID                             32'h5736_0200
+=============================  ===========================================
+
+Bits 31:16 of ID name the block and its lane count (16'h5743 for the
+eight-lane block, 16'h5736 for the derivative), and bits 15:0 name the
+function revision as in the eight-lane block. A driver that tells the
+overprint rule by bits 15:0 therefore treats the derivative as revision C,
+and one that needs the lane count reads bits 31:16.
+
+13.1 Power
+----------
+
+The chip should budget the derivative with the figures of its sign-off
+run SS2, given in the following table beside revision C's (RS5), at TT on
+the same workload at 1.000 ns.
+
+===========================  ==================  ==================
+Figure                       Revision C, RS5     Derivative, SS2
+===========================  ==================  ==================
+Internal                     24.48 mW            24.02 mW
+Switching                    2.78 mW             2.48 mW
+Leakage                      1.59 mW             1.59 mW
+Clock                        2.23 mW             2.05 mW
+Sequential                   2.74 mW             2.43 mW
+Combinational                2.07 mW             1.80 mW
+Macro                        89.81 mW            89.81 mW
+Power on the workload        96.85 mW            96.09 mW
+Setup slack at SS            +33.0 ps            +33.7 ps
+Hold slack at FF             +3.1 ps             +5.8 ps
+Static IR drop, worse rail   1.02 %              1.13 %
+===========================  ==================  ==================
+
+The macro figures rest on the typical-only views and are estimates. The
+block's own static drop stays well under the chip grid's share of about
+1.6 % in Section 8.
+
+13.2 Hand-off
+-------------
+
+``make handoff-six`` writes the derivative's hand-off to build/handoff/six,
+with the views of Section 12.2 under the cell name weidenbach_cmp_six and
+the derivative's RTL and macro models as plain files.

@@ -802,7 +802,7 @@ synthesis step then runs a lane check (scripts/check_lanes.py). The check
 stops on a netlist in which lane 6 or 7 holds blend registers, or whose
 register count lies more than 2 % from the 6,223 registers of trial
 synthesis S6. The derivative's netlist has 6,235 registers and 22,319
-cells, against 26,450 cells for revision C.
+cells, against 26,438 cells for revision C.
 
 18.2 Outline
 ------------
@@ -827,29 +827,13 @@ Utilization at placement         53.0 %              53.1 %
 
 With the base's channels of 17.28 um the table row's halo would end at
 104.79 um, 0.50 um inside the keep-out. The two table channels are therefore
-narrowed, each by the same number of sites. A channel must keep at least
-14 um of rows inside the halos for its taps, and the pin rule of the
-Weidenbach-CMP Floorplan, Section 2, asks for 16.8 um. The floorplan stage
-also holds the table row's halo at least 1 um west of the keep-out. The
-following table gives the widths that were considered. The figures that no
-trial or stop case measured are derived from those of 306 sites.
-
-========  ==========  =============  ==============  =========================================
-Sites     Width (um)  Rows (um)      Halo west of    Result
-                                     keep-out (um)
-========  ==========  =============  ==============  =========================================
-320       17.280      -              -0.50           halo inside the keep-out
-312       16.848      14.70          0.360           under the clearance of 1 um
-306       16.524      14.38          1.008           used
-300       16.200      14.06          1.656           routes, more overflow and wire than 306
-280       15.120      12.98          3.816           under the tap rule
-========  ==========  =============  ==============  =========================================
-
-Trial layouts with channels of 306 and 300 sites both routed globally
-without overflow. The 306-site channels started with 6,962 overflowing
-tracks against 7,608 and ended with 244,279 um of wire against 246,510 um,
-and they lie nearer the pin rule, so 306 sites are used. The die did not
-grow for the macros, and utilization stays that of the 53 % rule.
+narrowed, each by the same number of sites, to 306 sites (16.524 um). They
+keep 14.38 um of rows inside the halos, above the tap rule, and end the
+halo 1.008 um west of the keep-out, above the clearance of 1 um that the
+floorplan stage holds. The widths that were considered and the trials that
+decided between them are given in the Weidenbach-CMP Floorplan, Section 10.
+The die did not grow for the macros, and utilization stays that of the
+53 % rule.
 
 18.3 Floorplan
 --------------
@@ -865,8 +849,12 @@ the plane controller.
 Between the end of the table row's halo and the west plane column, a strip
 13.0 um wide is left beside the keep-out. It is under the tap rule, so its
 181 row pieces are removed with their taps (flow/six/trim_rows.tcl), as the
-base removes the pieces beside the keep-out. The strip stays free for the
-buses that pass the keep-out.
+base removes the pieces beside the keep-out, and placement blockages take
+their place. The strip stays free for the buses that pass the keep-out.
+
+The middle and east plane columns stand 0.216 um west of where the base's
+flush strip of 15.12 um would put them, so that their pin edges keep the
+base's phase on the M5 track grid (Weidenbach-CMP Floorplan, Section 10).
 
 The floorplan stage stops on any of the following.
 
@@ -891,7 +879,7 @@ The derivative keeps revision C's macro clock gates and leaf buffers
 stage alone left its plane leads between 9.7 and 63.5 ps.
 
 A lead step (flow/six/leads.tcl) therefore follows the tree stage. For each
-macro gate it chooses the feed by arrival among the tree nets within 60 um,
+macro gate it chooses the feed by arrival among the tree nets within 120 um,
 with the leaf buffer in several sizes. A gate that still arrives early gets
 a delay cell ahead of it. One delay stage adds 23 ps or more at SS, more
 than the window of 10 ps, so each number of stages is tried with every
@@ -905,12 +893,14 @@ with its lead at sign-off.
 ----------------
 
 The spare stage places the base's module (Weidenbach-CMP Floorplan,
-Section 8) on a grid of the derivative's own, which is still to be chosen
-on its routed layout, as the base's was. The spare plan's bars apply,
-every standard cell of the logic within 16 um of the nearest complete
-module and 95 % of them within 12 um, on the spare stage's database
-(``make six-spare-check``). Spares are counted apart from the 53 %
-utilization.
+Section 8) on a grid of the derivative's own, 16 um by 19 um from
+(9.0, 12.66) um, chosen on its routed layout as the base's was. The grid
+puts a column into each table channel, into the strip beside the keep-out
+(south and north of its blockages), into the shared plane channel and into
+the flush strip. The spare plan's bars apply, every standard cell of the
+logic within 16 um of the nearest complete module and 95 % of them within
+12 um, on the spare stage's database (``make six-spare-check``). Spares are
+counted apart from the 53 % utilization.
 
 18.6 Checks
 -----------

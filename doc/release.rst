@@ -478,3 +478,70 @@ hold slack at FF is 3.1 ps. The hold of its port-fed table pins and the
 setup of its gate enables are read by the router's timer, not by sign-off.
 It has no metal revision. Nothing is pending in any of the six
 configurations.
+
+12 Release 1.6
+==============
+
+Release 1.6 is the commit tagged v1.6. It adds the six-lane derivative,
+weidenbach_cmp_six, signed off in run SS2. Its run records are
+runs/six.rst, and its release runs are recorded in runs/signoff.rst. The
+six released designs are unchanged, and their layouts and netlists equal
+the digests of release 1.2, revision B, the portrait and revision C.
+
+12.1 Six-lane derivative
+------------------------
+
+The derivative is revision C with BLEND_CHANNELS = 6, so that channels 6
+(white) and 7 (varnish) write the source tint wherever they paint, and it
+reads ID 32'h5736_0200, whose upper half names the six-lane block and whose
+lower half names revision C's function (Weidenbach-CMP Interface
+Specification, Section 9.3). Its ports, register map, timing and throughput
+are revision C's, and it carries its own cell name, weidenbach_cmp_six, in
+every view. Its sources and bench are revision C's with the derivative's
+patches, and its synthesis takes the lane count and top from make and
+stops on a netlist with eight blending lanes. A proof against revision C's
+netlist keeps three lists of registers (37 differing, 738 only in
+revision C, 160 only in the derivative), and a proof by induction from
+reset closes the argument behind revision C's flush-unit survivor. Each
+check was seen to fail on its case.
+
+It is laid out anew in its own outline of 183.82 x 131.22 um, 1.4:1 at 53 %
+by the rule of the Weidenbach-CMP Floorplan, Section 1, with table channels
+of 306 sites so that the table row clears the keep-out by 1.0 um, and with
+its own spare grid (Weidenbach-CMP Floorplan, Section 10). A lead step
+after the clock tree brings each gated macro branch to its lead and stops
+the stage where one is more than 10 ps off. Its hand-off is
+build/handoff/six.
+
+The flow's rules also changed. The ECO and grade rounds' DEF, netlist and
+SPEF have rules of their own, and the views and clock reports depend on the
+SPEF they read, so that a parallel make builds the layouts.
+
+12.2 Figures
+------------
+
+The figures of the derivative beside revision C's are given in the
+following table, from sign-off runs SS2 and RS5.
+
+==========================  ===================  ===================
+Figure                      Revision C, 1.0 GHz  Six-lane, 1.0 GHz
+==========================  ===================  ===================
+Die area                    25,435 um2           24,120 um2
+Setup slack at SS           +33.0 ps             +33.7 ps
+Hold slack at FF            +3.1 ps              +5.8 ps
+Static IR drop, worse rail  1.02 %               1.13 %
+Power on the workload, TT   96.9 mW              96.1 mW
+Wire length                 229,593 um           203,514 um
+Cells, synthesis            26,438               22,307
+Spare cells                 570 (1.91 %)         460 (1.79 %)
+==========================  ===================  ===================
+
+12.3 Listed misses
+------------------
+
+The misses of sections 4, 7.3, 8.4, 9.3, 10.3 and 11.3 stand, with revision
+C's flush-unit survivor now proved equivalent under every legal input
+sequence. Two of the derivative's twenty macro leads drift past 10 ps of
+their aim on the final extraction, though the tree stage holds all twenty
+within it, and the derivative has no metal revision. Nothing is pending in
+any of the seven configurations.

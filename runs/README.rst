@@ -77,6 +77,16 @@ RS2    sign-off    +33.0 (1 GHz)    0            +3.1       0           0       
 RS5    sign-off    +33.0 (1 GHz)    0            +3.1       0           0         54.0   SIGNOFF PASS on RC3, --record
 F22    sign-off    +62.7 / +33.0    0            +3.1       0           0         53.9   make signoff, clean clone, all six
 F23    sign-off    +62.7 / +33.0    0            +3.1       0           0         53.9   release 1.5, --release, all six
+S6X    synthesis   -170 (ideal)     -13,259      \-         \-          \-        \-     11,214 (22,319 cells), six lanes
+SXT1   trial       +46.9 (1 GHz)    0            -3.5       0           \-        53.1   six-lane trial, 306-site channels
+SXT2   trial       +38.7 (1 GHz)    0            -2.4       0           \-        53.1   six-lane trial, 300-site channels
+SX1    routed      +30.0 (1 GHz)    0            +1.1       0           1,071     53.6   six-lane, base's flush strip
+SX2    routed      +24.3 (1 GHz)    0            +6.8       0           0         53.8   plane columns 4 sites west
+SX4    clock tree  +20.3 (1 GHz)    0            \-         \-          \-        \-     table lead 10.6 ps late; stage stops
+SX5    routed      +27.7 (1 GHz)    0            +6.0       0           0         53.8   feed reach 120 um; spare check fails
+SX8    routed      +27.4 (1 GHz)    0            +6.0       0           0         53.8   spare grid 16 x 19 um; six-lane final
+SS1    sign-off    +33.7 (1 GHz)    0            +5.8       0           0         53.6   six-lane, FAIL on record alone
+SS2    sign-off    +33.7 (1 GHz)    0            +5.8       0           0         53.6   SIGNOFF PASS on SX8, --record
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -104,7 +114,12 @@ RS3 and RS4, runs of single groups, are in runs/revision_c.rst. Its
 utilization counts the spares (53.7 % without them). F22 and F23 give the
 base's and revision C's setup slack and the worst hold slack of the six
 designs (revision C's); the other designs' figures equal those of F13, F16
-and PS5.
+and PS5. The six-lane derivative's trials SXT1 and SXT2 give the layout's
+timer at placement and the overflow of a trial global route, SX1 to SX8 the
+layout's timer at 1.000 ns on the routed layout (SX4 at the tree stage,
+which it stopped; SX3, SX6 and SX7 changed only the spare grid and are in
+runs/six.rst), and SS1 and SS2 its sign-off at 1.000 ns, whose utilization
+counts the spares.
 Utilization from SP1 on counts the spares; without them it is 53.5 %.
 The sign-off runs F1 to F5 time the base period, at every corner in both
 modes, and give the worst setup slack at SS and hold slack at FF; F5E times
@@ -127,7 +142,8 @@ synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
 signoff.rst        F1 to F23, PS5 and RS5: the whole sign-off runs, their fixes, freeze, releases
-mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2
+mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2;
+                   the flush-unit survivor and its proof
 timing.rst         T1: the layout's timer against sign-off, term by term
 hold.rst           H1: hold endpoints and hold cells by class, R4 against R7
 paths.rst          W1: the worst path of each path group at SS, both periods;
@@ -150,4 +166,8 @@ revision_c.rst     Revision C: the power reason; RC1 to RC3: its layout runs
                    and repair round; RS1 to RS5: its sign-off runs; the table
                    beside revisions A and B, the clock report, gate timing,
                    proofs, bench and own checks
+six.rst            S6X: the six-lane derivative's synthesis; SXT1, SXT2: its
+                   channel trials; SX1 to SX8: its layout runs; SS1, SS2: its
+                   sign-off runs; the table beside revision C, cells by unit,
+                   clock report, proofs and cases
 =================  ==========================================================

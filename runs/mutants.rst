@@ -64,3 +64,22 @@ The score is that of M1, and the two survivors are the two of section 2::
 The reasoning of section 2 is unchanged, since the change touched only the
 pixels that test=blend draws. The mutant check of the clean-clone sign-off
 run F8 gave the same result (runs/signoff.rst).
+
+5 Flush-unit survivor of revision C
+===================================
+
+Revision C's mutant run (RS5, runs/revision_c.rst, section 6) and the
+six-lane derivative's (SS2, runs/six.rst) leave a third survivor,
+cmp_flush.sv:96 (head == read_entry stuck at 1 in entry_free). Its argument,
+that a read goes to a reserved entry only when that entry is the head, is
+now proved by induction from reset on the derivative's flush unit, which is
+revision C's (``make six-flush-invariant``, tests/formal). The property is
+that the reserved entries always form one unbroken run in ring order, from
+the head to the entry just before the next read's, or cover all four when
+the two meet. It holds with two input constraints, the unit in reset in its
+first cycle and a clear taken only while requested, and the proof fails at
+step 8 on a copy that releases the entry after the head
+(``make six-flush-invariant-case``). From it, entry_free takes the same
+value with the head compare removed in every reachable state, so the mutant
+is equivalent under every legal input sequence, and no test can kill it.
+The two survivors of section 2 still rest on reasoning alone.

@@ -89,3 +89,18 @@ weidenbach_cmp_revc,setup_slack_ns,0.033033
 weidenbach_cmp_revc,synth_cells,26438
 weidenbach_cmp_revc,timed_endpoints,27274
 weidenbach_cmp_revc,wire_length_um,229593
+weidenbach_cmp_six,bench_inner_stall_cycles,0
+weidenbach_cmp_six,bench_tile_stall_cycles,512
+weidenbach_cmp_six,cell_area_um2,4351.05
+weidenbach_cmp_six,core_area_um2,22778
+weidenbach_cmp_six,die_area_um2,24120.3
+weidenbach_cmp_six,excepted_endpoints,1652
+weidenbach_cmp_six,exceptions,11
+weidenbach_cmp_six,hold_slack_ns,0.005813
+weidenbach_cmp_six,max_delays_ns,11
+weidenbach_cmp_six,period_ns,1
+weidenbach_cmp_six,power_mw,96.0929
+weidenbach_cmp_six,setup_slack_ns,0.033684
+weidenbach_cmp_six,synth_cells,22307
+weidenbach_cmp_six,timed_endpoints,24962
+weidenbach_cmp_six,wire_length_um,203514

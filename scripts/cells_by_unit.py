@@ -14,6 +14,8 @@ import collections
 import re
 import sys
 
+from spare_grid import read_sizes
+
 UNITS = [
     ("Blending lanes", re.compile(r"^g_lane\\\[([0-5])\\\]")),
     ("Paint-only lanes", re.compile(r"^g_lane\\\[([67])\\\]")),
@@ -29,22 +31,6 @@ UNITS = [
     ("Repair and port buffers", re.compile(r"^(rebuffer|input|output|remap|load_slew|split|wire|max_cap|max_length)")),
 ]
 FILLER = re.compile(r"^FILLER")
-
-
-def read_sizes(paths):
-    sizes = {}
-    name = None
-    for path in paths:
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = float(words[1]) * float(words[3])
-                elif name and words[:2] == ["END", name]:
-                    name = None
-    return sizes
 
 
 def count(path, sizes, blend_lanes):
@@ -75,7 +61,8 @@ def count(path, sizes, blend_lanes):
             if unit == "Paint-only lanes" and blend_lanes:
                 unit = "Blending lanes"
             cells[unit] += 1
-            area[unit] += sizes[master]
+            width, height = sizes[master]
+            area[unit] += width * height
     return cells, area
 
 

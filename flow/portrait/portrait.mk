@@ -299,7 +299,7 @@ PORTRAIT_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func 
 portrait-clock-report: $(PORTRAIT_CLOCK_REPORTS)
 	cat $(PORTRAIT_CLOCK_REPORTS) | tee $(PORTRAIT_FINAL_DIR)/reports/clock_report.txt
 
-$(PORTRAIT_FINAL_DIR)/reports/clock_report_%.txt: $(PORTRAIT_STEM).odb scripts/clock_report.tcl
+$(PORTRAIT_FINAL_DIR)/reports/clock_report_%.txt: $(PORTRAIT_STEM).odb $(PORTRAIT_STEM).spef scripts/clock_report.tcl
 	$(call run_layout_in,scripts/clock_report.tcl,$(PORTRAIT_FLOW),clock_report_$*,$(PORTRAIT_ENV) THREADS=$(TIMING_THREADS) \
 	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)) \
 	  CLOCK_STEM=$(PORTRAIT_STEM) CLOCK_DIR=$(PORTRAIT_FINAL_DIR)/reports)
@@ -338,7 +338,7 @@ PORTRAIT_HANDOFF := $(HANDOFF_DIR)/portrait
 portrait-views: $(foreach corner,$(VIEW_CORNERS),$(PORTRAIT_VIEWS)/$(PORTRAIT_TOP)_$(corner).lib)
 
 # One session a corner, so that each view holds its own corner's delays
-$(PORTRAIT_VIEWS)/$(PORTRAIT_TOP)_%.lib: $(PORTRAIT_STEM).odb flow/views.tcl
+$(PORTRAIT_VIEWS)/$(PORTRAIT_TOP)_%.lib: $(PORTRAIT_STEM).odb $(PORTRAIT_STEM).spef flow/views.tcl
 	$(call run_layout_in,flow/views.tcl,$(PORTRAIT_FLOW),views_$*,$(PORTRAIT_ENV) THREADS=$(TIMING_THREADS) \
 	  VIEW_CORNER=$* VIEW_DB=$(PORTRAIT_STEM).odb VIEW_SPEF=$(PORTRAIT_STEM).spef VIEW_DIR=$(PORTRAIT_VIEWS))
 

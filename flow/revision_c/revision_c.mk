@@ -216,7 +216,7 @@ REVC_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shif
 revision-c-clock-report: $(REVC_CLOCK_REPORTS)
 	cat $(REVC_CLOCK_REPORTS) | tee $(REVC_FINAL_DIR)/reports/clock_report.txt
 
-$(REVC_FINAL_DIR)/reports/clock_report_%.txt: $(REVC_STEM).odb scripts/clock_report.tcl
+$(REVC_FINAL_DIR)/reports/clock_report_%.txt: $(REVC_STEM).odb $(REVC_STEM).spef scripts/clock_report.tcl
 	$(call run_layout_in,scripts/clock_report.tcl,$(REVC_FLOW),clock_report_$*,$(REVC_ENV) THREADS=$(TIMING_THREADS) \
 	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)) \
 	  CLOCK_STEM=$(REVC_STEM) CLOCK_DIR=$(REVC_FINAL_DIR)/reports)
@@ -238,7 +238,7 @@ REVC_HANDOFF := $(HANDOFF_DIR)/revision_c
 revision-c-views: $(foreach corner,$(VIEW_CORNERS),$(REVC_VIEWS)/weidenbach_cmp_$(corner).lib)
 
 # One session a corner, so that each view holds its own corner's delays
-$(REVC_VIEWS)/weidenbach_cmp_%.lib: $(REVC_STEM).odb flow/views.tcl
+$(REVC_VIEWS)/weidenbach_cmp_%.lib: $(REVC_STEM).odb $(REVC_STEM).spef flow/views.tcl
 	$(call run_layout_in,flow/views.tcl,$(REVC_FLOW),views_$*,$(REVC_ENV) THREADS=$(TIMING_THREADS) \
 	  VIEW_CORNER=$* VIEW_DB=$(REVC_STEM).odb VIEW_SPEF=$(REVC_STEM).spef VIEW_DIR=$(REVC_VIEWS))
 

@@ -309,7 +309,7 @@ SIX_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shift
 six-clock-report: $(SIX_CLOCK_REPORTS)
 	cat $(SIX_CLOCK_REPORTS) | tee $(SIX_FINAL_DIR)/reports/clock_report.txt
 
-$(SIX_FINAL_DIR)/reports/clock_report_%.txt: $(SIX_STEM).odb scripts/clock_report.tcl
+$(SIX_FINAL_DIR)/reports/clock_report_%.txt: $(SIX_STEM).odb $(SIX_STEM).spef scripts/clock_report.tcl
 	$(call run_layout_in,scripts/clock_report.tcl,$(SIX_FLOW),clock_report_$*,$(SIX_ENV) THREADS=$(TIMING_THREADS) \
 	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)) \
 	  CLOCK_STEM=$(SIX_STEM) CLOCK_DIR=$(SIX_FINAL_DIR)/reports)
@@ -317,6 +317,15 @@ $(SIX_FINAL_DIR)/reports/clock_report_%.txt: $(SIX_STEM).odb scripts/clock_repor
 # The spare plan's bars on the derivative's own grid
 SIX_SPARE_ARGS := $(foreach lef,$(SPARE_LEFS),--lef $(lef)) --settings flow/spare_settings.tcl \
                   --min-share 1 --max-share 2 --max-distance 16 --max-p95 12
+
+# Spare distances of the grids tried, on the routed layout before the spare
+# stage, with grid points placed by the spare stage's rule
+SIX_SPARE_GRIDS := 17,19,8,12.66 16,19,10.5,12.66 16,18,10.5,12.66 16,19,9,12.66
+
+.PHONY: six-spare-grid
+six-spare-grid: $(SIX_FLOW)/6_final.def scripts/spare_grid.py
+	python3 scripts/spare_grid.py --def $< $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+	  $(foreach grid,$(SIX_SPARE_GRIDS),--grid $(grid))
 
 six-spare-check: $(SIX_FINAL)
 	mkdir -p $(SIX_FINAL_DIR)/check
@@ -334,7 +343,7 @@ SIX_HANDOFF := $(HANDOFF_DIR)/six
 six-views: $(foreach corner,$(VIEW_CORNERS),$(SIX_VIEWS)/$(SIX_TOP)_$(corner).lib)
 
 # One session a corner, so that each view holds its own corner's delays
-$(SIX_VIEWS)/$(SIX_TOP)_%.lib: $(SIX_STEM).odb flow/views.tcl
+$(SIX_VIEWS)/$(SIX_TOP)_%.lib: $(SIX_STEM).odb $(SIX_STEM).spef flow/views.tcl
 	$(call run_layout_in,flow/views.tcl,$(SIX_FLOW),views_$*,$(SIX_ENV) THREADS=$(TIMING_THREADS) \
 	  VIEW_CORNER=$* VIEW_DB=$(SIX_STEM).odb VIEW_SPEF=$(SIX_STEM).spef VIEW_DIR=$(SIX_VIEWS))
 

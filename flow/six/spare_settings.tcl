@@ -18,10 +18,10 @@ source flow/spare_settings.tcl
 # SX3). The others fall on macros and take points only in the bands above
 # and below them. Rows keep the base's pitch and origin, whose row at 50.66
 # um stays 1.5 um clear of the rows cleared around the keep-out (52.65 to
-# 65.34 um). Of the grids that keep the share under 2 %, this one gave the
-# lowest worst distance on the routed layout's cells (15.4 um against 16.4
-# um at 10.5 um, layout run SX6), by the spare stage's own rule for grid
-# points.
+# 65.34 um). Moved from 10.5 um (worst distance 16.35 um, layout run SX6),
+# the grid meets the bars with 1.79 % spares, a worst distance of 15.46 um
+# and a 95th percentile of 11.56 um (SX8). make six-spare-grid gives the
+# grids tried on the routed layout before the spare stage.
 #                       um
 set spare_pitch_x       16.0
 set spare_pitch_y       19.0
