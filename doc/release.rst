@@ -483,8 +483,13 @@ configurations.
 ==============
 
 Release 1.6 is the commit tagged v1.6. It adds the six-lane derivative,
-weidenbach_cmp_six, signed off in run SS2. Its run records are
-runs/six.rst, and its release runs are recorded in runs/signoff.rst. The
+weidenbach_cmp_six, signed off in run SS2. Its release runs are F24, a
+parallel build of every layout and ``make signoff`` in a clean clone of the
+tagged commit a34797c (SIGNOFF PASS for all seven configurations, every own
+check passing, 1 h 26 min 33 s), and F25, ``signoff run --release`` of all
+seven in the checkout (SIGNOFF PASS for each with nothing pending,
+1 h 4 min 54 s), recorded in runs/signoff.rst, sections 30 and 31. Its run
+records are runs/six.rst. The
 six released designs are unchanged, and their layouts and netlists equal
 the digests of release 1.2, revision B, the portrait and revision C.
 

@@ -87,6 +87,8 @@ SX5    routed      +27.7 (1 GHz)    0            +6.0       0           0       
 SX8    routed      +27.4 (1 GHz)    0            +6.0       0           0         53.8   spare grid 16 x 19 um; six-lane final
 SS1    sign-off    +33.7 (1 GHz)    0            +5.8       0           0         53.6   six-lane, FAIL on record alone
 SS2    sign-off    +33.7 (1 GHz)    0            +5.8       0           0         53.6   SIGNOFF PASS on SX8, --record
+F24    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   make -j 2, make signoff, clean clone, seven
+F25    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.6, --release, all seven
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -119,7 +121,8 @@ timer at placement and the overflow of a trial global route, SX1 to SX8 the
 layout's timer at 1.000 ns on the routed layout (SX4 at the tree stage,
 which it stopped; SX3, SX6 and SX7 changed only the spare grid and are in
 runs/six.rst), and SS1 and SS2 its sign-off at 1.000 ns, whose utilization
-counts the spares.
+counts the spares. F24 and F25 give the base's and the derivative's setup
+slack and the worst hold slack of the seven designs (revision C's).
 Utilization from SP1 on counts the spares; without them it is 53.5 %.
 The sign-off runs F1 to F5 time the base period, at every corner in both
 modes, and give the worst setup slack at SS and hold slack at FF; F5E times
@@ -141,7 +144,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F23, PS5 and RS5: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F25, PS5 and RS5: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2;
                    the flush-unit survivor and its proof
 timing.rst         T1: the layout's timer against sign-off, term by term

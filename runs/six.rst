@@ -86,6 +86,12 @@ SX7    spare check    \-         \-         \-       \-        worst distance 18
 SX8    final          +27.4 ps   +6.0 ps    0        53.8 %    spare check passes; signed off
 =====  =============  =========  =========  =======  ========  =====================================
 
+On SX8's own stages the layout's timer read, at 1.000 ns, +40.8 ps of
+setup at placement (24,101 cells, 53.1 %, hold -5.8 ps with ideal clocks),
++20.3 ps of setup and +6.5 ps of hold at FF after the tree and lead steps,
++19.2 ps and +6.2 ps at global route, and +27.7 ps and +6.0 ps on the
+detailed route, with no overflow and no marker.
+
 SX1 routed with the base's flush strip of 15.12 um. The router stopped
 after seven rounds with 1,071 markers, all at x 140 to 170 um, mostly on
 M4 against the plane macros' supply pins::
@@ -190,6 +196,7 @@ Power on the workload, TT     96.85 mW            96.09 mW
 Wire length, M2 to M7         229,593 um          203,514 um
 clk_core skew at SS           30.1 ps             30.8 ps
 Mean clk_core arrival at SS   288.7 ps            314.0 ps
+Register insertion at SS      295.7 to 331.8 ps   322.3 to 355.0 ps
 Plane leads at SS             9.7 to 63.5 ps      11.6 to 27.7 ps
 Table leads at SS             98.3 to 103.7 ps    86.3 to 99.6 ps
 ============================  ==================  ==================
