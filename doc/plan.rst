@@ -671,7 +671,7 @@ Each gate's enable is the enable that its macro samples, so no read or
 write loses its edge and no cycle without one gets an edge. The eight planes
 share one read enable but keep one read gate each, twenty gates in all. A
 gate may open on a superset formed from earlier terms where a table enable
-comes too late for it (Weidenbach-CMP Architecture, Section 16), but none
+comes too late for it, but none
 was needed. At placement every macro gate's enable met 1.000 ns with 227 to
 387 ps of slack under ideal clocks (the table gates 229 to 252 ps), more
 than the lead of the gate's clock in section 17.4.

@@ -6,7 +6,8 @@ Revision C run records
 ==============
 
 Revision C gates each of the twenty macro clock pins by its port's enable
-(Weidenbach-CMP Architecture, Section 16). Its power goal is at most
+(Weidenbach-CMP Block Implementation
+Specification, Section 17). Its power goal is at most
 110 mW at TT on the workload. This section derives that figure from the
 last sign-off of revision A's 1.0 GHz part and from enabled cycles counted
 on revision A's RTL.

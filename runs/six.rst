@@ -4,7 +4,8 @@ Weidenbach-CMP Six-Lane Derivative
 
 weidenbach_cmp_six is revision C built with BLEND_CHANNELS = 6, ID
 32'h5736_0200 and its own cell name, laid out anew in its own outline at
-1.000 ns (Weidenbach-CMP Architecture, Section 17). The runs below were
+1.000 ns (Weidenbach-CMP Block Implementation
+Specification, Section 18). The runs below were
 made in the checkout with the tools of tools/README.rst. Layout runs SX1
 to SX8 give the router's timer at 1.000 ns, and sign-off runs SS1 and SS2
 give sign-off's figures. Every figure that includes a macro path or macro

@@ -2,7 +2,8 @@
 # rtl.patch  Revision C changes to revision B's RTL
 # ----------------------------------------------------------------------------
 # A clock gate of the library in front of each of the twenty macro clock
-# pins, and ID 32'h5743_0200 (Weidenbach-CMP Architecture, Section 16)
+# pins, and ID 32'h5743_0200 (Weidenbach-CMP Block
+# Implementation Specification, Section 17)
 --- a/rtl/cmp_clock_gate.sv
 +++ b/rtl/cmp_clock_gate.sv
 @@ -17,3 +17,26 @@

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # ID 32'h5743_0200, and the check of every macro clock pin, which runs in
 # models of the two macros that revision C's bench uses in place of the
-# block's own (Weidenbach-CMP Architecture, Section 16)
+# block's own (Weidenbach-CMP Block Implementation Specification, Section 17)
 --- /dev/null
 +++ b/tb/cmp_macro_models.sv
 @@ -0,0 +1,203 @@

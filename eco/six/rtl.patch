@@ -2,7 +2,8 @@
 # rtl.patch  Six-lane derivative changes to revision C's RTL
 # ----------------------------------------------------------------------------
 # Top renamed weidenbach_cmp_six, BLEND_CHANNELS default 6 and ID
-# 32'h5736_0200 (Weidenbach-CMP Architecture, Section 17)
+# 32'h5736_0200 (Weidenbach-CMP Block
+# Implementation Specification, Section 18)
 --- a/rtl/cmp_regs.sv
 +++ b/rtl/cmp_regs.sv
 @@ -40,7 +40,7 @@

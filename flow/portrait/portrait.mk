@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # weidenbach_cmp_portrait is the 1.0 GHz part of revision A laid out anew in
-# an outline 1.4:1 north-south (Weidenbach-CMP Architecture, Section 15).
+# an outline 1.4:1 north-south (Weidenbach-CMP Floorplan, Section 9).
 # Its RTL and bench are copies of revision A's with the top module renamed,
 # its netlist is that RTL through the block's synthesis script and settings,
 # and its layout runs the block's stages with its own settings and

@@ -5,7 +5,7 @@
 # Read last by flow/settings.tcl when FLOW_SETTINGS names this file, so
 # every value here overrides the landscape block's. The derivative is the
 # 1.0 GHz part of revision A laid out anew in an outline 1.4:1 north-south
-# (Weidenbach-CMP Architecture, Section 15).
+# (Weidenbach-CMP Floorplan, Section 9).
 
 set top_module         weidenbach_cmp_portrait
 

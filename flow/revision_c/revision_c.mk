@@ -4,7 +4,8 @@
 
 # Revision C is revision B's function with a clock gate in front of each
 # macro clock pin and ID 32'h5743_0200, laid out anew in revision A's slot
-# (Weidenbach-CMP Architecture, Section 16). Its sources are revision B's
+# (Weidenbach-CMP Block Implementation
+# Specification, Section 17). Its sources are revision B's
 # copy with eco/revision_c/rtl.patch applied.
 
 REVC_DIR      := build/revision_c

@@ -4,7 +4,7 @@
 
 # Read last by flow/settings.tcl when FLOW_SETTINGS names this file.
 # Revision C is laid out anew in revision A's slot (Weidenbach-CMP
-# Architecture, Section 16), so every other value is the base's.
+# Block Implementation Specification, Section 17), so every other value is the base's.
 
 # ----------------------------------------------------------------------------
 # Outline

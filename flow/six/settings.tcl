@@ -4,7 +4,8 @@
 
 # Read last by flow/settings.tcl when FLOW_SETTINGS names this file. The
 # derivative is laid out anew in its own outline, 1.4:1 east-west at 53 %
-# (Weidenbach-CMP Architecture, Section 17), so every value not set here is
+# (Weidenbach-CMP Block Implementation
+# Specification, Section 18), so every value not set here is
 # the base's.
 
 set top_module         weidenbach_cmp_six

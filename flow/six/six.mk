@@ -4,7 +4,8 @@
 
 # weidenbach_cmp_six is revision C with BLEND_CHANNELS = 6, ID 32'h5736_0200
 # and its own cell name, laid out anew in its own outline at 1.000 ns
-# (Weidenbach-CMP Architecture, Section 17). Its sources are revision C's
+# (Weidenbach-CMP Block Implementation
+# Specification, Section 18). Its sources are revision C's
 # copy with eco/six/rtl.patch applied.
 
 SIX_TOP        := weidenbach_cmp_six
