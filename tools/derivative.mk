@@ -20,3 +20,9 @@ define run_derivative_equivalence
 	cd -P $(1) && { $(EQUIVALENCE) --config job.yaml > check.log 2>&1 && status=0 || status=$$?; \
 	  tail -5 check.log; [ $$status -eq 0 ] || { echo "equivalence: exit $$status, not proved"; exit 1; }; }
 endef
+
+# Log lines of a refused proof, without their time and source prefix, and the
+# verdict when no relation between the registers is found. $(1): log
+derivative_refusal = grep -E 'registers have no partner|rest on registers|Verdict|^equivalence:' $(1) \
+  | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'
+DERIVATIVE_NO_RELATION := Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
