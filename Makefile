@@ -374,7 +374,7 @@ $(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
 
 .PHONY: ci clean versions
 
-ci: bench mutants coverage bound-checks eco-change-cases synth place check-place equivalence early check-floorplan \
+ci: citation-check citation-cases bench mutants coverage bound-checks eco-change-cases synth place check-place equivalence early check-floorplan \
   portrait-sources-case portrait-proof portrait-proof-case portrait-start-check portrait-floorplan-cases portrait-place \
   portrait-check-floorplan portrait-early \
   revision-c-bench revision-c-clock-check-cases revision-c-difference revision-c-difference-case \
@@ -383,6 +383,18 @@ ci: bench mutants coverage bound-checks eco-change-cases synth place check-place
   six-synth-case six-bench six-paint-case six-difference six-difference-cases six-gate-proof six-gate-proof-case \
   six-flush-invariant six-flush-invariant-case six-floorplan-cases six-place six-check-floorplan \
   six-equivalence-placed six-early
+
+# ----------------------------------------------------------------------------
+# Citations of the documents
+# ----------------------------------------------------------------------------
+
+.PHONY: citation-check citation-cases
+
+citation-check:
+	python3 scripts/check_citations.py
+
+citation-cases:
+	python3 tests/cases/citations.py --folder build/citation_cases
 
 # ----------------------------------------------------------------------------
 # ECO revision at 1.0 GHz

@@ -1,11 +1,9 @@
 # ----------------------------------------------------------------------------
 # tb.patch  Six-lane derivative changes to revision C's testbench
 # ----------------------------------------------------------------------------
-# The module under test renamed weidenbach_cmp_six, the bench model's own
-# BLEND_CHANNELS set to 6 (lanes 6 and 7 write s, whatever lane count the
-# design takes), ID 32'h5736_0200, revision B's case plan told per lane group,
-# and a directed test of the paint-only channels, +test=paint_only
-# (Weidenbach-CMP Architecture, Section 17). The macro clock check stays.
+# Renamed module under test, the model's own lane count of 6, ID
+# 32'h5736_0200 and the directed test +test=paint_only (Weidenbach-CMP Block
+# Implementation Specification, Section 18)
 --- a/tb/cmp_tb_tests.svh
 +++ b/tb/cmp_tb_tests.svh
 @@ -869,6 +869,9 @@
@@ -50,24 +48,15 @@
            fail($sformatf("case %s does not separate the revisions as planned", name));
          address++;
        end
-@@ -988,6 +1006,287 @@
+@@ -988,6 +1006,273 @@
  endtask
  
  // ============================================================================
 +// 10. Paint-only channels
 +// ============================================================================
-+// In the six-lane derivative a channel at or above BLEND_CHANNELS writes
-+// r = s, the source tint after conversion, with no blend and no opacity, and
-+// its action (paint, knock out or untouched) follows the overprint rules as
-+// in the blending lanes (Weidenbach-CMP Architecture, Section 17). Each case
-+// is one pixel at an address of its own over a background pixel that leaves a
-+// nonzero plane value d in every channel, at least 256. In the paint-only
-+// lanes s and d lie at least 32769 apart, s above d in every other case, so
-+// that a lane that blended would move r off s in nearly every case, at
-+// opacity 65534 too. The expectation is the bench's model, which follows the
-+// bench's BLEND_CHANNELS and not the design's. Each beat is compared lane
-+// group by lane group and printed as a line PAINT name PASS, or PAINT name
-+// FAIL on paint-only lanes or on blending lanes.
++// The model follows the bench's own BLEND_CHANNELS, not the design's. In the
++// paint-only lanes d stays at least 256 and at least 32769 away from s, so a
++// lane that blended would move r off s in nearly every case.
 +typedef struct {
 +  string        name;
 +  logic [167:0] word;
@@ -99,8 +88,7 @@
 +  return text;
 +endfunction
 +
-+// Tint of every paint-only lane high (49152 to 65535) or low (1 to 16383),
-+// and of every blending lane nonzero, corners among them
++// Paint-only lanes high or low, blending lanes nonzero
 +function automatic logic [127:0] paint_source(input bit high);
 +  logic [127:0] value;
 +
@@ -115,7 +103,7 @@
 +  return value;
 +endfunction
 +
-+// Background under a case: d far from s in the paint-only lanes
++// Background far from s in the paint-only lanes
 +function automatic logic [127:0] paint_background(input logic [127:0] s);
 +  logic [127:0] value;
 +
@@ -215,8 +203,7 @@
 +  end
 +  set_enable(1'b1);
 +
-+  // every blend mode at every opacity, with own tints and converted spots,
-+  // in each overprint state with every mask bit set, so every channel paints
++  // every mode and opacity, all mask bits set
 +  opacities = '{16'd0, 16'd1, 16'd32768, 16'd65534, 16'd65535};
 +  for (int converted = 0; converted < 2; converted++)
 +    for (int m = 0; m < 5; m++)
@@ -241,9 +228,7 @@
 +        end
 +      end
 +
-+  // actions of the paint-only lanes: knocked out and untouched with their
-+  // mask bits clear, untouched on a zero tint with cc 2, painted with a zero
-+  // converted tint in state 2, and reserved codes processed as Normal, state 0
++  // knock out, untouched, zero tints and reserved codes
 +  mode = 3'($urandom_range(4, 1));
 +  tint = paint_source(1'b1);
 +  cases.push_back(paint_case("own_cc0_mask_clear", tint, tint, 16'h8000, mode, blend_lanes, 4'd0,
@@ -293,8 +278,7 @@
 +  foreach (cases[k]) begin
 +    put_case(cases[k].name, cases[k].word, plane[k], cases[k].s, cases[k].mode, cases[k].paint, cases[k].knock);
 +
-+    // The model writes s in each painted paint-only lane. A lane that
-+    // blended would write something else in most cases.
++    // model must write s in each painted paint-only lane
 +    expected   = overprint_cases[$].expected;
 +    would_move = 1'b0;
 +    for (int c = BLEND_CHANNELS; c < CHANNELS; c++) begin
@@ -338,7 +322,7 @@
  // Dispatch
  // ============================================================================
  task automatic run_test();
-@@ -1001,6 +1300,7 @@
+@@ -1001,6 +1286,7 @@
      "both_resets":  test_both_resets();
      "registers":    test_registers();
      "revision_b":   test_revision_b();
@@ -375,11 +359,3 @@
      .clk_core   (clk_core),
      .rst_core_n (rst_core_n),
      .clk_reg    (clk_reg),
-@@ -1357,6 +1357,7 @@
-       "core_reset":   watchdog_ns = 120_000.0;
-       "reg_reset":    watchdog_ns = 80_000.0;
-       "both_resets":  watchdog_ns = 120_000.0;
-+      "paint_only":   watchdog_ns = 60_000.0;
-       default:        watchdog_ns = 60_000.0;
-     endcase
-     #(watchdog_ns);

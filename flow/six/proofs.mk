@@ -148,13 +148,12 @@ $(SIX_EQUIVALENCE_DIR)/proved: $(SIX_EQUIVALENCE_DIR).sha256
 	touch $@
 
 # A reference with eight blending lanes must not prove equal to the
-# six-lane netlist. The case runs as a make call of its own, whose failure
-# the check expects. The blend registers of lanes 6 and 7 find no partner,
-# and with no reset in the job the checker ends with no relation between the
-# registers instead of a trace. The case passes on that verdict alone, so a
-# time-out or a refused job fails it.
+# six-lane netlist. The blend registers of lanes 6 and 7 have no partner, and
+# with no reset in the job the checker finds no relation between the
+# registers. The case passes on that verdict alone, so a time-out or a
+# refused job fails it.
 SIX_EIGHT_DIR     := $(SIX_DIR)/equivalence_eight
-SIX_EIGHT_VERDICT := Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+SIX_EIGHT_VERDICT := $(DERIVATIVE_NO_RELATION)
 
 .PHONY: six-equivalence-case-run
 six-equivalence-case-run: $(SIX_NETLIST) $(SIX_EQUIVALENCE_FILES)
@@ -162,7 +161,7 @@ six-equivalence-case-run: $(SIX_NETLIST) $(SIX_EQUIVALENCE_FILES)
 
 six-equivalence-case: $(SIX_NETLIST) $(SIX_EQUIVALENCE_FILES)
 	@$(MAKE) --no-print-directory six-equivalence-case-run > $(SIX_DIR)/equivalence_eight.log 2>&1 && status=0 || status=$$?; \
-	  grep -E 'registers have no partner|rest on registers|Verdict|^equivalence:' $(SIX_DIR)/equivalence_eight.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'; \
+	  $(call derivative_refusal,$(SIX_DIR)/equivalence_eight.log); \
 	  if [ $$status -ne 0 ] && grep -qF '$(SIX_EIGHT_VERDICT)' $(SIX_DIR)/equivalence_eight.log \
 	    && grep -q '^equivalence: exit 2, not proved' $(SIX_DIR)/equivalence_eight.log; then \
 	    echo "PASS six equivalence case: the eight-lane reference does not prove equal to the six-lane netlist"; \

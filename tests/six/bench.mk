@@ -2,10 +2,8 @@
 # bench.mk  Six-lane derivative bench, reset and scan runs
 # ----------------------------------------------------------------------------
 
-# The derivative's bench is revision C's with eco/six/tb.patch applied, run by
-# revision C's runner with the bench folder, the design file and the name
-# given here (Weidenbach-CMP Block Implementation
-# Specification, Section 18).
+# Revision C's bench with eco/six/tb.patch, run by revision C's runner
+# (Weidenbach-CMP Block Implementation Specification, Section 18)
 
 .PHONY: six-tb six-bench six-bench-netlist seed-sweep-six six-paint-case
 .PHONY: six-xprop six-xprop-netlist six-xprop-case six-scan-shift six-scan-shift-case
