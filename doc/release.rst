@@ -1,10 +1,12 @@
 =========================================
-Weidenbach-CMP Release Notes, 1.0 to 1.4
+Weidenbach-CMP Release Notes, 1.0 to 1.7
 =========================================
 
 Sections 1 to 5 are the notes of release 1.0. Section 6 gives what release
 1.0.1 changes, section 7 what release 1.1 adds, section 8 release 1.2,
-section 9 release 1.3 and section 10 release 1.4.
+section 9 release 1.3, section 10 release 1.4, section 11 release 1.5,
+section 12 release 1.6 and section 13 release 1.7. Section 14 lists the open
+items and listed misses of release 1.7.
 
 1 Release
 =========
@@ -550,3 +552,207 @@ sequence. Two of the derivative's twenty macro leads drift past 10 ps of
 their aim on the final extraction, though the tree stage holds all twenty
 within it, and the derivative has no metal revision. Nothing is pending in
 any of the seven configurations.
+
+13 Release 1.7
+==============
+
+Release 1.7 is the commit whose README states it. It is a maintenance
+release of the seven designs of release 1.6 and changes no design. Its
+release runs check the layouts and netlists of all seven against the digest
+files.
+
+13.1 What changed
+-----------------
+
+* Citations name the repository's own documents, among them those of the
+  portrait's outline (Weidenbach-CMP Floorplan, Section 9), of revision C
+  (Weidenbach-CMP Block Implementation Specification, Section 17) and of
+  the six-lane derivative (Weidenbach-CMP Block Implementation
+  Specification, Section 18). A citation check in CI fails on any citation
+  whose title is not that of a document in doc/ or whose section number is
+  not a heading of that document, also where a citation runs across a line
+  break.
+* The README is short. It gives the design, its configurations, the targets
+  against the measured figures, the commands and the status. The portrait's
+  table beside revision A moved to runs/portrait.rst, section 7, and the
+  derivation of the utilization to runs/README.rst, section 3. Revision C's
+  table beside revisions A and B is that of runs/revision_c.rst, section 4.
+* These notes cover releases 1.0 to 1.7, and section 14 lists the open
+  items with the status of each.
+* Flow steps that the layout stages repeat are shared. SCAN-FIGURES
+* The six-lane derivative's bench patch (eco/six/tb.patch) and make rules
+  (flow/six/six.mk, tests/six/bench.mk) were read in full against the
+  project's style rules.
+
+13.2 Release runs
+-----------------
+
+RELEASE-RUNS
+
+14 Open items and listed misses
+===============================
+
+Nothing is pending in any of the seven configurations. The following table
+lists the open items and listed misses of release 1.7, each with its figure,
+the run that gave it and its status. A proved item rests on a proof or a
+check seen to fail on its case in the run records, an argued item on
+reasoning written down there, and an accepted item is a known limit that
+the release takes as it is. The misses of the earlier sections that still
+stand are among them.
+
+===  ==================================================  ======================  ================  ================
+No.  Item                                                Figure                  Run               Status
+===  ==================================================  ======================  ================  ================
+1    Branch coverage misses the reply state's else arm   1 of 188 branches       C1                argued
+     in rtl/cmp_core_cmd.sv (line 139), which only a     uncovered; 99.4 % of
+     reset order that the specification forbids can      lines, 99.5 % of
+     reach, because a command request stays high at      branches
+     least 20 ns and the core decides within 7.3 ns. A
+     bound assertion checks it in every run
+     (runs/coverage.rst).
+2    Two mutants survive, which no legal input can       28 of 30 caught         M2, RS5, SS2      argued
+     show: lane 2's action7[1] stuck at 1 in the
+     knock-out compare (cmp_lane.sv:309) and lane 5's
+     stage_valid reset (cmp_lane.sv:51). Revision C's
+     and the six-lane derivative's runs leave them too
+     (runs/mutants.rst, section 2).
+3    The layout's own timer reads up to 26 ps more       26 ps on single         T1 on R7, F5      accepted
+     pessimistic than sign-off on single setup           endpoints, 6.3 ps on
+     endpoints, from its extraction and its delays of    the worst slack
+     some complex gates. The worst slacks agree within
+     6.3 ps (runs/timing.rst).
+4    172 hold cells serve the pixel inputs, whose        172 hold cells, 28 ps   H1 on R7          accepted
+     register is clocked about 28 ps after the mean
+     clock arrival at FF (runs/hold.rst).
+5    On the portrait derivative the layout's timer       13.2 ps apart before,   PS4 on PR6, PS5   accepted
+     reads the lanes' multiplies up to 17 ps more        6.7 ps after            on PR7
+     pessimistic than sign-off. With the block's setup
+     margin its worst slack was 13.2 ps under
+     sign-off's, outside the 10 ps bar of ``make
+     portrait-correlate``, so the portrait's repair
+     round repairs setup up to 20 ps by that timer. It
+     resized one gate, and the worst slacks now agree
+     within 6.7 ps (runs/portrait.rst, section 3).
+6    The portrait's clk_core skew at SS is 39.9 ps       39.9 against 26.2 ps;   PS5; F13 and F18  accepted
+     against revision A's 26.2 ps, and its hold slack    +4.3 against +5.2 ps    for revision A
+     at FF is 4.3 ps against 5.2 ps (runs/portrait.rst,
+     section 7).
+7    The portrait's pixel pins stand one M4 track apart  1 track; 20 to 40 um    PR7               accepted
+     (the base's two), because 13.5 um of the west edge
+     stand free above the tables. Its register block
+     settles in the north table channel and the pixel
+     band, 20 to 40 um west of the register pins,
+     rather than under them.
+8    The portrait's merge check compares the LEF and     LEF and GDS only        PS5               accepted
+     GDS of each pair of designs. Its other views name
+     the derivative throughout (Liberty library and
+     cell, SDC design, SPEF design, netlist module),
+     which was read once in the hand-off of PS5 and is
+     not checked by a make target.
+9    The portrait derivative has no metal revision, so   \-                      PS5               accepted
+     it is revision A.
+10   Revision B uses modules m28 and m38, so it has 55   55 of 57 modules; 16    MR2               accepted
+     complete spare modules, and a further fix beside    to 17 um; 20.5 um
+     the decoder or the register block has the next
+     modules 16 to 17 um away. Its overprint buffer
+     lies 20.5 um from the nearest of the eight gates
+     it drives (runs/revision_b.rst, section 8).
+11   A metal change of the 960 MHz base or of the 1.1    \-                      F13               accepted
+     GHz grade was not made, so both stay revision A.
+12   Revision C's mutant run leaves three survivors,     28 of 30 caught, 19 of  RS5               proved for
+     the two of item 2 and cmp_flush.sv:96 stuck at 1    20 in control logic                       cmp_flush.sv:96,
+     in entry_free, which the flush's entries, used in                                             argued for the
+     order, cannot show (runs/revision_c.rst, section                                              other two
+     6). The invariant behind the third is proved by
+     induction from reset on the six-lane derivative's
+     flush unit, which is revision C's (item 19).
+13   Revision C's plane clock leads spread from 9.7 to   9.7 to 63.5 ps against  RC3, RS5          accepted
+     63.5 ps at SS against the 15 ps aimed at, and its   15 ps; +3.1 ps
+     hold slack at FF is 3.1 ps. Its repair round keeps
+     4 ps of hold on the input ports' paths, because
+     the router's timer reads them about 2 ps above
+     sign-off (runs/revision_c.rst, section 2.3).
+14   The hold of revision C's port-fed table pins        +37.2 ps; +87.9 ps      RC3               accepted
+     (+37.2 ps and more) and the setup of its gate
+     enables (+87.9 ps and more) are the router's
+     timer's figures on the final extraction, not
+     sign-off's.
+15   Revision C has no metal revision. It shares the     \-                      RS5               accepted
+     cell name weidenbach_cmp with revisions A and B,
+     so a chip library holds one of them.
+16   Until release 1.6 ``make -j`` stopped at the ECO    6 min 5 s for the       F24               accepted
+     revision's final copies, whose sources (the         parallel build, 28
+     round's DEF, netlist and SPEF) had no rule of       files equal to their
+     their own. They and the grade rounds' have rules    digests
+     now, and the views and clock reports depend on the
+     SPEF that they read. ``make signoff`` itself runs
+     serially, since it runs the sign-off command one
+     design at a time, and its layouts were built
+     beforehand with ``make -j 2`` in run F24.
+17   The six-lane derivative's tree stage holds every    27.7 against 15 ps;     SX8, SS2          accepted
+     macro lead within 10 ps of its aim on placement     86.3 against 100 ps
+     parasitics (SX8). On the routed and extracted
+     layout at SS two pins drift past that window:
+     plane 1's rclk leads the register mean by 27.7 ps
+     against 15 ps, and table 1's clk by 86.3 ps
+     against 100 ps (``make six-clock-report``). The
+     other plane leads lie between 11.6 and 19.8 ps,
+     against revision C's 9.7 to 63.5 ps.
+18   The derivative's outline was sized with the base's  1.071 against 1.065;    SX8               accepted
+     growth of 1.065 from the scan netlist to the        53.1 %
+     placed design. Its own placement grew the cells by
+     1.071, so it is placed at 53.1 %, inside the band
+     of 1.5 points.
+19   The derivative's mutant run leaves revision C's     3 survivors; the proof  SS2, F24          proved for
+     three survivors. The invariant behind               fails at step 8 on its                    cmp_flush.sv:96,
+     cmp_flush.sv:96 is now proved by induction from     case                                      argued for the
+     reset (``make six-flush-invariant``), so that                                                 other two
+     survivor is shown equivalent under every legal
+     input sequence, and the proof fails on a copy that
+     breaks it. The other two rest on reasoning
+     (runs/mutants.rst, section 5).
+20   Against revision C, the derivative's ID changes     5 bits differ           F24 (six-checks)  proved
+     read data bits 16, 18, 20, 21 and 22 only. Bits 8
+     and 9 changed between revisions B and C and are
+     equal here, so the proof's list leaves them out,
+     and a case sees the proof fail with them listed
+     (runs/six.rst, section 7).
+21   The derivative has no metal revision, and its seed  400 of 400 runs         make              accepted
+     sweep (seeds 1 to 20 in both simulators, 400 runs                           seed-sweep-six
+     passing) runs as ``make seed-sweep-six``, outside
+     ``make seed-sweep``.
+22   The duplicate-code scan (on commit 9872ddf) lists   131 pairs, 30 listed;   the               accepted
+     131 pairs of places that share six or more          2 added with revision   duplicate-code
+     identical or same-shape lines. The thirty it        C; 18 added with        scan on 9872ddf
+     printed include the layout stages' common headers,  release 1.6
+     the ECO rounds' shared steps and same-shape RTL
+     and bench lines, and the other 101 were not listed
+     or read. Revision C added two pairs that were not
+     factored out, its bench runner repeating revision
+     B's (tests/revision_b/run_bench.sh and
+     tests/revision_c/run_bench.sh, three runs of
+     lines) and its gate picture repeating the spare
+     picture's drawing code (scripts/render_gates.py
+     and scripts/render_spares.py, five runs). Release
+     1.6 added 18 more pairs (the scan of the change
+     since 5570a7a, all 19 rows read, one since
+     removed). The derivative's make rules repeat the
+     portrait's and revision C's in shape, and its lead
+     step repeats the layout stages' common header and
+     the tree stage's ungated_port procedure, which
+     flow/cts.tcl cannot share without a change to the
+     released designs' stamped stage scripts.
+23   The spare flop has no scan, so a register that a    1 flop of 10 spares a   SP1               accepted
+     fix adds is in no scan chain, and the mix has no    module
+     AND, OR or mux, which take two spares each
+     (runs/spares.rst, section 7).
+24   Sign-off's logic and clock_tree items count each    57 spare flops          F13               accepted
+     spare flop as an added register. The base
+     configuration excepts spare_*_dff with that
+     reason.
+25   The grade holds 12.4 ps of setup slack at SS. Its   +12.4 ps; 12 to 30 ps   F13, W2           accepted
+     lane pipeline loses 12 to 30 ps a stage to the      a stage
+     clock derate below the leaf buffers, which skew
+     between the banks cannot recover while every stage
+     is tight (runs/paths.rst, section 5).
+===  ==================================================  ======================  ================  ================

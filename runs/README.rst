@@ -164,7 +164,8 @@ revision_b.rst     RB1: revision B's netlist; RD1: the difference proof; MR2:
                    case; BF1: the bench on revision A; MC2: the frozen case
 portrait.rst       PT1, PT2: the portrait's arrangement trials; PR1 to PR7: its
                    layout runs and repair round; PS1 to PS5: its sign-off runs;
-                   its proofs, own checks, hand-off and merge check
+                   its proofs, own checks, hand-off and merge check; the table
+                   beside revision A
 revision_c.rst     Revision C: the power reason; RC1 to RC3: its layout runs
                    and repair round; RS1 to RS5: its sign-off runs; the table
                    beside revisions A and B, the clock report, gate timing,
@@ -174,3 +175,15 @@ six.rst            S6X: the six-lane derivative's synthesis; SXT1, SXT2: its
                    sign-off runs; the table beside revision C, cells by unit,
                    clock report, proofs and cases
 =================  ==========================================================
+
+3 Utilization
+=============
+
+Utilization is defined on the scan-inserted design placed before the clock
+tree, where it was 53.0 % when the outline was set (P2) and is 52.9 % on
+layout R7. The clock tree and 489 hold cells bring the routed design to
+53.5 % (R4 had 7,926 hold cells and 56.2 %, runs/hold.rst). The spare
+modules bring it to 53.9 % (SP1), and they are counted apart from the 53 %
+(53.5 % without them). The grade's two rounds add 0.01 points. The cell
+count is about half the plan's estimate with all eight channels blending
+(BLEND_CHANNELS = 8), and nothing was added to reach it.

@@ -248,3 +248,28 @@ landscape designs and 104 x 86 nm in the derivative. The GDS merge now gives
 the derivative's via cells its name as a prefix (--via-prefix), and ``make
 portrait-merge-via-case`` merges the derivative's DEF without it and sees
 the check fail on that cell again. The landscape designs' GDS are unchanged.
+
+7 Portrait beside revision A
+============================
+
+The following table sets the portrait derivative beside revision A at
+1.0 GHz. Revision A's timing, drop and power are from F13 and its wire, cell
+and clock figures from F18 on the same layout, and the portrait's are from
+PS5. The arrival and skew are sign-off's figures, and the register insertion
+is the clock report's (``make portrait-clock-report``, and for revision A
+``make metal-clock-report`` on revision B, whose clock tree is revision A's).
+
+===========================  ===================  =================
+Figure                       Revision A, 1.0 GHz  Portrait, 1.0 GHz
+===========================  ===================  =================
+Setup slack at SS            +22.2 ps             +27.6 ps
+Hold slack at FF             +5.2 ps              +4.3 ps
+Static IR drop, worse rail   1.41 %               1.33 %
+Power on the workload, TT    130.5 mW             130.3 mW
+Wire length, M2 to M7        222,105 um           230,620 um
+Vias                         292,604              291,642
+Placed cells                 30,183               29,760
+Mean clk_core arrival at SS  310.5 ps             321.4 ps
+clk_core skew at SS          26.2 ps              39.9 ps
+Register insertion at SS     321.2 to 347.1 ps    321.7 to 363.8 ps
+===========================  ===================  =================
