@@ -37,8 +37,8 @@ EQUIVALENCE_DIR := build/equivalence
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_RTL  := $(filter-out rtl/models/%,$(RTL_FILES))
 SDC_FILES  := $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_FILES := $(addprefix flow/,settings.tcl report.tcl floorplan.tcl pdn.tcl scan_swap.tcl \
-                place.tcl scan_rules.tcl scan_stitch.tcl) $(wildcard tools/hooks/*.tcl)
+FLOW_FILES := $(addprefix flow/,settings.tcl session.tcl stage.tcl report.tcl floorplan.tcl floorplan_steps.tcl \
+                pdn.tcl scan_swap.tcl place.tcl scan_rules.tcl scan_stitch.tcl) $(wildcard tools/hooks/*.tcl)
 
 # Every flavour that placement may use, and the macros' typical views
 EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,\
@@ -113,7 +113,7 @@ final: $(FLOW_DIR)/6_final.def
 gds:   $(FLOW_DIR)/6_final.gds
 
 PYTHON_EXE    ?= python3
-LATE_FILES    := flow/settings.tcl flow/report.tcl $(wildcard tools/hooks/*.tcl) $(SDC_FILES) tools/tools.mk
+LATE_FILES    := flow/settings.tcl flow/session.tcl flow/stage.tcl flow/report.tcl flow/tree.tcl $(wildcard tools/hooks/*.tcl) $(SDC_FILES) tools/tools.mk
 LATE_SETTINGS  = LAYOUT_THREADS=$(LAYOUT_THREADS) $(ROUTER_VERSION)
 
 GDS_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -394,7 +394,7 @@ ci: bench mutants coverage bound-checks eco-change-cases synth place check-place
 ECO_DIR        := build/eco
 ECO_ROUNDS     := 1
 ECO_LAST       := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
-ECO_FILES      := eco/repair.tcl eco/settings.tcl
+ECO_FILES      := eco/repair.tcl eco/settings.tcl eco/round_open.tcl
 ECO_SIGNOFF    := signoff/weidenbach_cmp_eco.toml
 
 eco_start_db    = $(if $(filter 1,$(1)),$(SPARE_STEM).odb,$(ECO_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp.odb)
@@ -470,7 +470,7 @@ $(ECO_DIR)/timing/%.slack: $(ECO_DIR)/final/weidenbach_cmp.odb $(ECO_DIR)/final/
 GRADE_DIR      := build/grade
 GRADE_ROUNDS   := 1 2
 GRADE_LAST     := $(GRADE_DIR)/round$(lastword $(GRADE_ROUNDS))
-GRADE_FILES    := eco/repair.tcl eco/settings.tcl eco/grade_settings.tcl eco/grade_open.tcl eco/grade_close.tcl
+GRADE_FILES    := eco/repair.tcl eco/settings.tcl eco/round_open.tcl eco/grade_settings.tcl eco/grade_open.tcl eco/grade_close.tcl
 GRADE_SIGNOFF  := signoff/weidenbach_cmp_1100.toml
 GRADE_PERIOD   := 909
 
@@ -702,7 +702,7 @@ bound-checks-revision-b: $(REVB_DIR)/rtl.applied $(REVB_DIR)/tb.applied
 METAL_DIR      := build/metal
 METAL_ROUNDS   := 1
 METAL_LAST     := $(METAL_DIR)/round$(lastword $(METAL_ROUNDS))
-METAL_FILES    := eco/metal_settings.tcl
+METAL_FILES    := eco/metal_settings.tcl eco/round_open.tcl
 METAL_SIGNOFF  := signoff/weidenbach_cmp_metal.toml
 METAL_USED     := $(shell grep -o 'spare_m[0-9]*_[a-z0-9]*' eco/metal_settings.tcl | sort -u)
 

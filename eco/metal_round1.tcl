@@ -2,42 +2,18 @@
 # metal_round1.tcl  Revision B patch built from spare gates
 # ----------------------------------------------------------------------------
 
-source flow/settings.tcl
-source flow/report.tcl
+source flow/stage.tcl
 source eco/metal_settings.tcl
-set_thread_count $::env(THREADS)
-
-set start_db   $::env(ECO_START_DB)
-set start_spef $::env(ECO_START_SPEF)
-set round_dir  $::env(ECO_DIR)
-file mkdir $round_dir
-file delete -force {*}[glob -nocomplain $round_dir/*]
 set started [clock milliseconds]
 
 # ----------------------------------------------------------------------------
 # Design at the sign-off corners
 # ----------------------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-define_corners slow typical fast
-foreach {corner name} {SS slow TT typical FF fast} {
-  foreach lib $corner_libs($corner) {
-    read_liberty -corner $name $lib
-  }
-}
-read_db $start_db
-
-source $platform_dir/setRC.tcl
-read_spef $start_spef
-set ::clock_tree_built 1
-set ::env(CORE_PERIOD) $eco_core_period
-read_sdc $sdc_file
-set_routing_layers -signal $signal_layers -clock $clock_layers
-run_hook constraints
-read_spef $start_spef
+# A patch of spare gates repairs nothing and leaves the cell choice unset
+set round_period  $eco_core_period
+set round_repairs 0
+source eco/round_open.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -2,35 +2,17 @@
 # cts.tcl  Clock trees, macro clock pins and repair after them
 # ----------------------------------------------------------------------------
 
-source flow/settings.tcl
-source flow/report.tcl
-set_thread_count $::env(THREADS)
-file mkdir $report_dir
-file delete -force {*}[glob -nocomplain $report_dir/4_*]
+source flow/stage.tcl
+source flow/tree.tcl
+clear_reports 4
 
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $corner_libs(SS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $corner_libs(FF) {
-  read_liberty -corner fast $lib
-}
-
+read_libraries slow SS fast FF
 read_db $flow_dir/3_place.odb
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-unset_dont_use $hold_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-run_hook constraints
+read_stage_constraints -hold_cells
 
 set block [ord::get_db_block]
 
@@ -109,10 +91,6 @@ clock_tree_synthesis {*}$tree_options
 
 # The tree builder can leave a clock of a few registers on its port net. Such
 # a clock gets one buffer, so that the port drives a single cell.
-proc is_tree_cell {inst} {
-  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
-}
-
 foreach clock_port {clk_core clk_reg} {
   set net [[$block findBTerm $clock_port] getNet]
   set loads [$net getITerms]
@@ -150,22 +128,6 @@ estimate_parasitics -placement
 # own beside its clock pins, fed first from the net that drives the nearest
 # ungated leaf buffer. A gated branch is never used, since its clock gate
 # would stop the macro.
-proc ungated_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL" || ![is_tree_cell $driver]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -194,6 +156,25 @@ foreach net [$block getNets] {
 }
 puts "clock tree: [llength $leaf_buffers] ungated leaf buffers"
 
+# Feed net of the port's ungated leaf buffer nearest to a point, and its
+# distance, or nothing
+proc nearest_leaf {port point_x point_y} {
+  set best ""
+  set best_distance 0
+  foreach leaf $::leaf_buffers {
+    lassign $leaf feed leaf_port x y
+    if {$leaf_port ne $port} {
+      continue
+    }
+    set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $feed
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 foreach held $held_pins {
   lassign $held iterm port
   lappend pins_of([[$iterm getInst] getName]) $iterm
@@ -203,19 +184,7 @@ foreach held $held_pins {
 foreach name [lsort [array names pins_of]] {
   set iterms $pins_of($name)
   lassign [iterm_centre [lindex $iterms 0]] pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaf_buffers {
-    lassign $leaf feed leaf_port x y
-    if {$leaf_port ne $port_of($name)} {
-      continue
-    }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $feed
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_leaf $port_of($name) $pin_x $pin_y] best best_distance
   if {$best eq ""} {
     error "clock tree: no ungated leaf buffer of $port_of($name) for $name"
   }
@@ -257,19 +226,7 @@ foreach held $held_gates {
   set origin_of($name)    [iterm_centre $input_of($name)]
   set allowance_of($name) [expr {$macro_buffer_delay + $macro_gate_delay}]
   lassign $origin_of($name) gate_x gate_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaf_buffers {
-    lassign $leaf feed leaf_port x y
-    if {$leaf_port ne $port} {
-      continue
-    }
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $feed
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_leaf $port $gate_x $gate_y] best best_distance
   if {$best eq ""} {
     error "clock tree: no ungated leaf buffer of $port for $name"
   }
@@ -283,18 +240,6 @@ global_connect
 # and keeps the feed and size whose arrival at SS comes nearest to the
 # registers' mean less the lead. The lead makes room for the 50 ps of hold at
 # the macro inputs and stays inside the window of the port registers.
-proc mean_register_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![info exists ::macro_clock_pins([get_property [$pin instance] ref_name])]} {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-
 # Latest arrival and slew at the macro's clock pins for one feed and size.
 # The feed goes to the leaf buffer's input, or behind a gate to the gate's
 # clock pin.

@@ -2,31 +2,14 @@
 # finish.tcl  Fill, checks, final views and parasitics
 # ----------------------------------------------------------------------------
 
-source flow/settings.tcl
-source flow/report.tcl
-set_thread_count $::env(THREADS)
-file mkdir $report_dir
-
-# Reports of the last run go first, since a clean check may write no rule
-# or grid report
-file delete -force {*}[glob -nocomplain $report_dir/6_*]
+source flow/stage.tcl
+clear_reports 6
 
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $corner_libs(SS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $corner_libs(FF) {
-  read_liberty -corner fast $lib
-}
-
+read_libraries slow SS fast FF
 read_db $flow_dir/5_route.odb
 source $platform_dir/setRC.tcl
 

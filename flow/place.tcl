@@ -2,33 +2,16 @@
 # place.tcl  Placement, scan chains and setup repair at SS
 # ----------------------------------------------------------------------------
 
-source flow/settings.tcl
-set_thread_count $::env(THREADS)
-file mkdir $report_dir
-file delete -force {*}[glob -nocomplain $report_dir/3_*]
+source flow/stage.tcl
+clear_reports 3
 
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $corner_libs(SS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $corner_libs(FF) {
-  read_liberty -corner fast $lib
-}
-
+read_libraries slow SS fast FF
 read_db $flow_dir/2_floorplan.odb
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-run_hook constraints
+read_stage_constraints
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -102,30 +85,9 @@ tee -file $report_dir/3_place_hold.rpt -quiet {
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 set block [ord::get_db_block]
-set cell_area  0.0
-set macro_area 0.0
-set cells 0
-set slvt_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[$master getType] eq "CORE_WELLTAP"} {
-    continue
-  }
-  incr cells
-  if {[string match $slvt_pattern [$master getName]]} {
-    incr slvt_cells
-  }
-}
+lassign [cell_figures] cells cell_area macro_area utilization slvt_share
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set slvt_share  [expr {double($slvt_cells) / $cells}]
 
 set summary [open $report_dir/3_place_summary.rpt w]
 puts $summary [format "%-28s %10.1f ps" "setup WNS at base period"  $base_wns]
@@ -136,9 +98,9 @@ puts $summary [format "%-28s %10.1f ps" "hold WNS at FF (ideal)"    $hold_wns]
 puts $summary [format "%-28s %10.1f um2" "cell area"                $cell_area]
 puts $summary [format "%-28s %10.1f um2" "macro area"               $macro_area]
 puts $summary [format "%-28s %10.1f um2" "core area"                $core_area]
-puts $summary [format "%-28s %10.1f %%" "utilization"               [expr {100.0 * $utilization}]]
+puts $summary [format "%-28s %10.1f %%" "utilization"               $utilization]
 puts $summary [format "%-28s %10d" "cells"                          $cells]
-puts $summary [format "%-28s %10.1f %%" "SLVT share"                [expr {100.0 * $slvt_share}]]
+puts $summary [format "%-28s %10.1f %%" "SLVT share"                $slvt_share]
 close $summary
 
 # check_placement stops the stage on a fault, so the report records a pass
@@ -148,8 +110,8 @@ puts $check "check_placement: no fault in [llength [$block getInsts]] instances"
 close $check
 report_design_area
 
-if {$slvt_share > $max_slvt_share} {
-  puts [format "place: SLVT share %.1f %% is over %.1f %%" [expr {100.0 * $slvt_share}] [expr {100.0 * $max_slvt_share}]]
+if {$slvt_share > 100.0 * $max_slvt_share} {
+  puts [format "place: SLVT share %.1f %% is over %.1f %%" $slvt_share [expr {100.0 * $max_slvt_share}]]
 }
 
 # ----------------------------------------------------------------------------

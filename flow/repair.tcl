@@ -7,46 +7,16 @@
 # the margins of the block's ECO rounds and the layout's own setup margin,
 # and writes its final layout. It adds no flop and changes no function.
 
-source flow/settings.tcl
-source flow/report.tcl
+source flow/stage.tcl
 source eco/repair.tcl
-set_thread_count $::env(THREADS)
-
-set start_db   $::env(ECO_START_DB)
-set start_spef $::env(ECO_START_SPEF)
-set round_dir  $::env(ECO_DIR)
-file mkdir $round_dir
-file delete -force {*}[glob -nocomplain $round_dir/*]
 
 # ----------------------------------------------------------------------------
 # Design at the sign-off corners
 # ----------------------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-define_corners slow typical fast
-foreach {corner name} {SS slow TT typical FF fast} {
-  foreach lib $corner_libs($corner) {
-    read_liberty -corner $name $lib
-  }
-}
-read_db $start_db
-
-# The layout constraints leave scan_en free, so that the chains keep their
-# hold checks, and are read once, at the revision's period. The parasitics
-# come first, since the port budgets count from the mean clock arrival.
-source $platform_dir/setRC.tcl
-read_spef $start_spef
-set ::clock_tree_built 1
-set ::env(CORE_PERIOD) $eco_core_period
-read_sdc $sdc_file
-set_dont_use $dont_use
-unset_dont_use $hold_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-run_hook constraints
-read_spef $start_spef
+set round_period  $eco_core_period
+set round_repairs 1
+source eco/round_open.tcl
 
 # ----------------------------------------------------------------------------
 # Repair

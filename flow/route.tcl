@@ -2,39 +2,16 @@
 # route.tcl  Global route, repair on its wires, detailed route
 # ----------------------------------------------------------------------------
 
-source flow/settings.tcl
-source flow/report.tcl
-set_thread_count $::env(THREADS)
-file mkdir $report_dir
-
-# Reports of the last run go first, since a clean route may write no rule
-# report
-file delete -force {*}[glob -nocomplain $report_dir/5_*]
+source flow/stage.tcl
+clear_reports 5
 
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $corner_libs(SS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $corner_libs(FF) {
-  read_liberty -corner fast $lib
-}
-
+read_libraries slow SS fast FF
 read_db $flow_dir/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-unset_dont_use $hold_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-run_hook constraints
+read_stage_constraints -clock_tree -hold_cells
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -146,20 +146,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
 
   # The first and last flop rules of the stitch still hold
-  if {![can_end_chain [lindex $order end]]} {
-    for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
-      if {[can_end_chain [lindex $order $k]]} {
-        set order [linsert [lreplace $order $k $k] end [lindex $order $k]]
-        break
-      }
-    }
-  }
-  if {[[lindex $order 0] getName] in $first_stages} {
-    set order [linsert [lrange $order 1 end] 1 [lindex $order 0]]
-  }
-  if {![can_end_chain [lindex $order end]]} {
-    error "scan reorder: chain $index must not end on [[lindex $order end] getName]"
-  }
+  set order [order_chain_ends $order "scan reorder: chain $index"]
 
   # Scan output: the port's buffer, or the port itself, moves to the new end
   set scan_out [$block findBTerm "$scan_out_port\[$index\]"]

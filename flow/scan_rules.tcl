@@ -104,3 +104,28 @@ proc can_end_chain {inst} {
   }
   return [expr {![reaches_port [[$inst findITerm QN] getNet]]}]
 }
+
+# ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+
+# The nearest flop that may end the chain moves to its end, and a first
+# stage at its start moves one place in. The stage stops on a chain that
+# still cannot end.
+proc order_chain_ends {order label} {
+  if {![can_end_chain [lindex $order end]]} {
+    for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
+      if {[can_end_chain [lindex $order $k]]} {
+        set order [linsert [lreplace $order $k $k] end [lindex $order $k]]
+        break
+      }
+    }
+  }
+  if {[[lindex $order 0] getName] in $::first_stages} {
+    set order [linsert [lrange $order 1 end] 1 [lindex $order 0]]
+  }
+  if {![can_end_chain [lindex $order end]]} {
+    error "$label must not end on [[lindex $order end] getName]"
+  }
+  return $order
+}

@@ -48,22 +48,7 @@ foreach clock $scan_clock_order {
       incr pass
     }
 
-    # The nearest flop that may end the chain moves to its end, and a first
-    # stage at its start moves one place in
-    if {![can_end_chain [lindex $order end]]} {
-      for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
-        if {[can_end_chain [lindex $order $k]]} {
-          set order [linsert [lreplace $order $k $k] end [lindex $order $k]]
-          break
-        }
-      }
-    }
-    if {[[lindex $order 0] getName] in $first_stages} {
-      set order [linsert [lrange $order 1 end] 1 [lindex $order 0]]
-    }
-    if {![can_end_chain [lindex $order end]]} {
-      error "scan stitch: chain $chain_index must not end on [[lindex $order end] getName]"
-    }
+    set order [order_chain_ends $order "scan stitch: chain $chain_index"]
 
     # ------------------------------------------------------------------------
     # Connect

@@ -2,10 +2,8 @@
 # spare.tcl  Spare-cell modules on the routed base
 # ----------------------------------------------------------------------------
 
-source flow/settings.tcl
-source flow/report.tcl
+source flow/stage.tcl
 source $spare_settings
-set_thread_count $::env(THREADS)
 
 set spare_dir $::env(SPARE_DIR)
 file mkdir $spare_dir
@@ -15,17 +13,7 @@ file delete -force {*}[glob -nocomplain $spare_dir/*]
 # Design
 # ----------------------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $corner_libs(SS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $corner_libs(FF) {
-  read_liberty -corner fast $lib
-}
+read_libraries slow SS fast FF
 read_db $flow_dir/6_final.odb
 source $platform_dir/setRC.tcl
 

@@ -2,7 +2,7 @@
 # timing.tcl  Final layout timed as sign-off times one mode
 # ----------------------------------------------------------------------------
 
-source flow/settings.tcl
+source flow/session.tcl
 set_thread_count $::env(THREADS)
 
 # One mode and corner a session, with the constraints read once: a second
@@ -17,25 +17,10 @@ file mkdir $out_dir
 # Design
 # ----------------------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $corner_libs($corner) {
-  read_liberty $lib
-}
+read_libraries $corner
 read_db $::env(TIMING_DB)
-
-# The port budgets count from the registers' mean clock arrival, which the
-# constraints compute as they are read, so the parasitics come first. They
-# are read again afterwards, since the output loads are timed wrongly until
-# then.
 source $platform_dir/setRC.tcl
-read_spef $::env(TIMING_SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-run_hook constraints
-read_spef $::env(TIMING_SPEF)
+read_signoff_constraints constraints/$mode.sdc $::env(TIMING_SPEF)
 
 # The constraints as timed, with every value resolved, for the hand-off
 if {$corner eq "SS"} {

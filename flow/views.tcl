@@ -2,7 +2,7 @@
 # views.tcl  Abstract and timing view of the final layout
 # ----------------------------------------------------------------------------
 
-source flow/settings.tcl
+source flow/session.tcl
 set_thread_count $::env(THREADS)
 
 # One corner a session, named by VIEW_CORNER (SS, TT or FF), because with
@@ -13,28 +13,17 @@ set corner   $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $corner_libs($corner) {
-  read_liberty $lib
-}
+read_libraries $corner
 read_db $::env(VIEW_DB)
 
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
-# The functional constraints, with ideal drivers at the inputs, read between
-# two reads of the parasitics, since the port budgets count from the mean
-# clock arrival
-source $platform_dir/setRC.tcl
-read_spef $::env(VIEW_SPEF)
-set ::clock_tree_built 1
+# The functional constraints, with ideal drivers at the inputs
 set ::env(IDEAL_PORT_DRIVE) 1
-read_sdc constraints/func.sdc
-read_spef $::env(VIEW_SPEF)
+source $platform_dir/setRC.tcl
+read_signoff_constraints constraints/func.sdc $::env(VIEW_SPEF) -no_hook
 
 # ----------------------------------------------------------------------------
 # Views

@@ -6,24 +6,14 @@
 # times it: GATE_CORNER SS gives the setup slack of every macro clock gate's
 # enable, FF the hold slack of every tint table pin that the pixel port
 # feeds. GATE_DB and GATE_SPEF name the layout, GATE_REPORT the table.
-source flow/settings.tcl
+source flow/session.tcl
 set_thread_count $::env(THREADS)
 
 set corner $::env(GATE_CORNER)
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $corner_libs($corner) {
-  read_liberty $lib
-}
+read_libraries $corner
 read_db $::env(GATE_DB)
 source $platform_dir/setRC.tcl
-read_spef $::env(GATE_SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-run_hook constraints
-read_spef $::env(GATE_SPEF)
+read_signoff_constraints constraints/func.sdc $::env(GATE_SPEF)
 
 set report [open $::env(GATE_REPORT) w]
 set rows 0

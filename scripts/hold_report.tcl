@@ -2,7 +2,7 @@
 # hold_report.tcl  Hold endpoints and hold cells by class
 # ----------------------------------------------------------------------------
 
-source flow/settings.tcl
+source flow/session.tcl
 set_thread_count $::env(THREADS)
 
 # Endpoints are counted under the tree stage's margin unless HOLD_MARGIN
@@ -17,13 +17,7 @@ if {[info exists ::env(HOLD_MARGIN)]} {
 # Design
 # ----------------------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $corner_libs(FF) {
-  read_liberty $lib
-}
+read_libraries FF
 
 # The tree checkpoint is the design before hold repair, timed on placement
 # parasitics as the repair sees it; the final layout is timed on its SPEF.

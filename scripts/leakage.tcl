@@ -9,15 +9,9 @@
 # Settings: LEAK_DB, LEAK_SPEF, LEAK_CORNER (SS, TT or FF), LEAK_REPORT,
 # CORE_PERIOD.
 
-source flow/settings.tcl
+source flow/session.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $corner_libs($::env(LEAK_CORNER)) {
-  read_liberty $lib
-}
+read_libraries $::env(LEAK_CORNER)
 read_db $::env(LEAK_DB)
 
 source $platform_dir/setRC.tcl

@@ -14,20 +14,11 @@
 # Settings: PATH_DB, PATH_SPEF, PATH_CORNER (SS, TT or FF), PATH_SIDE (max
 # or min), PATH_SLACK, PATH_REPORT, CORE_PERIOD.
 
-source flow/settings.tcl
+source flow/session.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $corner_libs($::env(PATH_CORNER)) {
-  read_liberty $lib
-}
+read_libraries $::env(PATH_CORNER)
 read_db $::env(PATH_DB)
-read_spef $::env(PATH_SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-read_spef $::env(PATH_SPEF)
+read_signoff_constraints constraints/func.sdc $::env(PATH_SPEF) -no_hook
 
 set side      $::env(PATH_SIDE)
 set slack_max $::env(PATH_SLACK)

@@ -9,25 +9,12 @@
 #
 # Settings: ROUND_DB, ROUND_SPEF, ROUND_REPORT, CORE_PERIOD.
 
-source flow/settings.tcl
+source flow/session.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-define_corners slow typical fast
-foreach {corner name} {SS slow TT typical FF fast} {
-  foreach lib $corner_libs($corner) {
-    read_liberty -corner $name $lib
-  }
-}
+read_libraries slow SS typical TT fast FF
 read_db $::env(ROUND_DB)
 source $platform_dir/setRC.tcl
-read_spef $::env(ROUND_SPEF)
-set ::clock_tree_built 1
-read_sdc $sdc_file
-run_hook constraints
-read_spef $::env(ROUND_SPEF)
+read_signoff_constraints $sdc_file $::env(ROUND_SPEF)
 
 set channel [open $::env(ROUND_REPORT) w]
 puts $channel [format "%-6s %-6s %10s %12s %8s" corner check wns tns failing]

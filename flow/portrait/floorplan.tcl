@@ -9,28 +9,14 @@
 # stops on an outline off its aspect, a macro or halo that meets the
 # keep-out, and a channel or row piece under the tap rule.
 
-source flow/settings.tcl
-set_thread_count $::env(THREADS)
+source flow/floorplan_steps.tcl
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $corner_libs(SS) {
-  read_liberty $lib
-}
-
-read_verilog $flow_dir/1_synth.v
-link_design $top_module
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-run_hook constraints
+read_synthesized_design
 
 # ----------------------------------------------------------------------------
 # Scan flops
@@ -44,32 +30,10 @@ source flow/scan_swap.tcl
 
 # Cells and macros over the core, on the scan netlist as it will be placed,
 # sized as the base sizes its core
-set block [ord::get_db_block]
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+lassign [design_areas] cell_area macro_area
 set core_area [expr {($cell_area * $placement_growth + $macro_area) / $target_utilization}]
-
-# With the die r h wide and h high (r = width over height), h solves
-# (r h - 2 m) (h - 2 m) = core area
 set m $core_margin
-set r $die_aspect
-set die_height [expr {(2.0 * $m * ($r + 1.0) + sqrt(pow(2.0 * $m * ($r + 1.0), 2) - 4.0 * $r * (4.0 * $m * $m - $core_area))) / (2.0 * $r)}]
-set core_rows  [expr {int(round(($die_height - 2.0 * $m) / $row_height))}]
-set core_sites [expr {int(round(($r * $die_height - 2.0 * $m) / $site_width))}]
-
-set core_width  [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
-set die_width  [expr {$core_width + 2.0 * $m}]
-set die_height [expr {$core_height + 2.0 * $m}]
+lassign [outline_for $core_area] core_width core_height die_width die_height
 
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
@@ -80,39 +44,15 @@ if {abs($aspect / $outline_aspect - 1.0) > $aspect_tolerance} {
     $die_width $die_height $aspect $outline_aspect [expr {100.0 * $aspect_tolerance}]]
 }
 
-initialize_floorplan \
-  -site      $site_name \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
-source $platform_dir/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+make_floorplan $core_width $core_height $die_width $die_height
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Process-monitor keep-out
 # ----------------------------------------------------------------------------
 
-set keepout_x [expr {$keepout_x_share * $die_width - $keepout_size / 2.0}]
-set keepout_y [expr {$keepout_y_share * $die_height - $keepout_size / 2.0}]
-set keepout_box [list \
-  [ord::microns_to_dbu $keepout_x] \
-  [ord::microns_to_dbu $keepout_y] \
-  [ord::microns_to_dbu [expr {$keepout_x + $keepout_size}]] \
-  [ord::microns_to_dbu [expr {$keepout_y + $keepout_size}]]]
+lassign [place_keepout $die_width $die_height] keepout_x keepout_box cleared_low cleared_high
 lassign $keepout_box keepout_x1 keepout_y1 keepout_x2 keepout_y2
-
-odb::dbBlockage_create $block {*}$keepout_box
-foreach layer_name $keepout_layers {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$keepout_box
-}
-
-# As in the base, every row that the keep-out touches is cleared over its
-# width, and so is the row on either side, which shares a rail with them,
-# so that no rail via comes near the M4 blockage.
-set row_step     [ord::microns_to_dbu $row_height]
-set core_y       [[$block getCoreArea] yMin]
-set cleared_low  [expr {$core_y + (($keepout_y1 - $core_y) / $row_step - 1) * $row_step}]
-set cleared_high [expr {$core_y + (($keepout_y2 - $core_y + $row_step - 1) / $row_step + 1) * $row_step}]
-odb::dbBlockage_create $block $keepout_x1 $cleared_low $keepout_x2 $cleared_high
 puts [format "floorplan: keep-out %.3f to %.3f um wide, %.3f to %.3f um high, rows cleared from %.3f to %.3f um" \
   $keepout_x [expr {$keepout_x + $keepout_size}] \
   [ord::dbu_to_microns $keepout_y1] [ord::dbu_to_microns $keepout_y2] \
@@ -127,46 +67,16 @@ set core_bottom $m
 set core_right  [expr {$m + $core_width}]
 set core_top    [expr {$m + $core_height}]
 
-proc instances_of {master_name} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found [$inst getName]
-    }
-  }
-  return [lsort -dictionary $found]
-}
-
-proc master_size {master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
-}
-
-# Round a length up to whole sites, or to whole macro steps
-proc sites_up {length} {
-  return [expr {ceil($length / $::site_width - 1e-6) * $::site_width}]
-}
-proc steps_up {length} {
-  return [expr {ceil($length / $::macro_y_step - 1e-6) * $::macro_y_step}]
-}
-
-set tables [instances_of $table_master]
-set planes [instances_of $plane_master]
-if {[llength $tables] != 4 || [llength $planes] != 8} {
-  error "floorplan: expected 4 $table_master and 8 $plane_master, found [llength $tables] and [llength $planes]"
-}
+lassign [block_macros] tables planes
 lassign [master_size $table_master] table_width table_height
 lassign [master_size $plane_master] plane_width plane_height
 
 # Tint tables against the west core edge: two face-to-face pairs, the first
-# pair in the south. The first of each pair is mirrored, so both pin edges
-# of a pair face its channel.
+# pair in the south
 set table_pitch [steps_up [expr {$table_height + $table_stack_gap}]]
 set y $core_bottom
 foreach {first second} $tables {
-  place_macro -macro_name $first  -location [list $core_left $y] -orientation MY -exact
-  set x [expr {$core_left + [sites_up $table_width] + $table_channel}]
-  place_macro -macro_name $second -location [list $x $y] -orientation R0 -exact
+  set x [place_table_pair $first $second $core_left $y]
   set tables_east [expr {$x + $table_width}]
   set table_top   [expr {$y + $table_height}]
   set y [expr {$y + $table_pitch}]
@@ -202,23 +112,15 @@ puts [format "floorplan: tables %.2f um wide to %.2f um high; plane columns at %
   $tables_east $table_top $west_column $east_column $column_bottom $column_top $shared_channel]
 
 # Halos, and the stops on the keep-out and the tap rule
+set macros [place_halos]
 set halo_x [ord::microns_to_dbu $macro_halo]
 set halo_y [ord::microns_to_dbu $macro_halo_rows]
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  lappend macros $inst
-  $inst setPlacementStatus FIRM
+foreach inst $macros {
   set box [$inst getBBox]
-  set halo [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-                 [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-  lassign $halo x1 y1 x2 y2
-  if {$x1 < $keepout_x2 && $keepout_x1 < $x2 && $y1 < $keepout_y2 && $keepout_y1 < $y2} {
+  if {[$box xMin] - $halo_x < $keepout_x2 && $keepout_x1 < [$box xMax] + $halo_x &&
+      [$box yMin] - $halo_y < $keepout_y2 && $keepout_y1 < [$box yMax] + $halo_y} {
     error "floorplan: [$inst getName] or its halo meets the keep-out"
   }
-  odb::dbBlockage_create $block {*}$halo
 }
 
 set channels [list \
@@ -232,54 +134,7 @@ foreach {name width} $channels {
   puts [format "floorplan: %s %.2f um of rows inside the halos" $name $width]
 }
 
-# Rows are cut over the cleared band before the taps go in, so that taps
-# and end caps stand at the keep-out's sides and none inside. A piece left
-# between the keep-out and a macro's halo that is under the minimum row
-# width would get no taps, so it is cut away too.
-set min_row [ord::microns_to_dbu $min_row_width]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $cleared_low || [$box yMin] >= $cleared_high ||
-      [$box xMax] <= $keepout_x1 || [$box xMin] >= $keepout_x2} {
-    continue
-  }
-  set name      [$row getName]
-  set site      [$row getSite]
-  set orient    [$row getOrient]
-  set pitch     [$site getWidth]
-  set row_left  [$box xMin]
-  set row_right [$box xMax]
-  set row_y     [$box yMin]
-  set row_top   [$box yMax]
-
-  set west_end   $keepout_x1
-  set east_start $keepout_x2
-  foreach inst $macros {
-    set macro [$inst getBBox]
-    if {[$macro yMax] + $halo_y <= $row_y || [$macro yMin] - $halo_y >= $row_top} {
-      continue
-    }
-    set edge [expr {[$macro xMax] + $halo_x}]
-    if {$edge <= $keepout_x1 && $keepout_x1 - $edge < $min_row} {
-      set west_end [expr {min($west_end, $edge)}]
-    }
-    set edge [expr {[$macro xMin] - $halo_x}]
-    if {$edge >= $keepout_x2 && $edge - $keepout_x2 < $min_row} {
-      set east_start [expr {max($east_start, $edge)}]
-    }
-  }
-
-  odb::dbRow_destroy $row
-  set west_sites [expr {($west_end - $row_left) / $pitch}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $west_sites $pitch
-  }
-  set east_start [expr {$row_left + (($east_start - $row_left + $pitch - 1) / $pitch) * $pitch}]
-  set east_sites [expr {($row_right - $east_start) / $pitch}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_start $row_y $orient HORIZONTAL $east_sites $pitch
-  }
-}
+cut_rows_at_keepout $macros $keepout_box $cleared_low $cleared_high
 
 # The plane columns stop 1.77 um short of the north core edge, since they
 # stand on the macro step. The four rows left above them lie far from every
@@ -310,12 +165,7 @@ if {$plane_band eq "north"} {
 # Taps
 # ----------------------------------------------------------------------------
 
-tapcell \
-  -distance       $tap_distance \
-  -tapcell_master $tap_master \
-  -endcap_master  $tap_master \
-  -halo_width_x   $macro_halo \
-  -halo_width_y   $macro_halo_rows
+insert_taps
 
 # Every row piece left must hold the tap rule, or its cells get no tap
 set short_rows 0
@@ -335,21 +185,7 @@ if {$short_rows > 0} {
 # Pins
 # ----------------------------------------------------------------------------
 
-# Scan pins stand in pairs, one pair per chain: chains 0 to 7 at the centres
-# of eight slices of the south edge, the register-clock chain beside chain 0.
-set slice [expr {$core_width / $scan_chains(clk_core)}]
-set pin_size [list 0.024 0.240]
-for {set i 0} {$i < $scan_chains(clk_core) + $scan_chains(clk_reg)} {incr i} {
-  if {$i < $scan_chains(clk_core)} {
-    set centre [expr {$core_left + ($i + 0.5) * $slice}]
-  } else {
-    set centre [expr {$core_left + 0.25 * $slice}]
-  }
-  place_pin -pin_name "$scan_in_port\[$i\]"  -layer $pin_layer_vertical -pin_size $pin_size \
-    -location [list [expr {$centre - 0.48}] 0] -force_to_die_boundary
-  place_pin -pin_name "$scan_out_port\[$i\]" -layer $pin_layer_vertical -pin_size $pin_size \
-    -location [list [expr {$centre + 0.48}] 0] -force_to_die_boundary
-}
+place_scan_pins $core_left $core_width
 
 # Pixel pins on the west edge above the table column; tile pins on the east
 # edge in the flush band; register pins on the north edge over the lanes
@@ -369,16 +205,7 @@ switch $register_pins_over {
 puts [format "floorplan: pixel pins %.2f to %.2f um, tile pins %.2f to %.2f um, register pins %s" \
   $pixel_low $pixel_high $tile_low $tile_high $register_region]
 
-set_io_pin_constraint -pin_names [get_ports $edge_ports(west)]  -region left:$pixel_low-$pixel_high
-set_io_pin_constraint -pin_names [get_ports $edge_ports(east)]  -region right:$tile_low-$tile_high
-set_io_pin_constraint -pin_names [get_ports $edge_ports(north)] -region $register_region
-set_io_pin_constraint -pin_names [get_ports $edge_ports(south)] -region bottom:*
-
-place_pins \
-  -hor_layers $pin_layer_horizontal \
-  -ver_layers $pin_layer_vertical \
-  -corner_avoidance $core_margin \
-  -min_distance $pin_min_tracks -min_distance_in_tracks
+place_edge_pins left:$pixel_low-$pixel_high right:$tile_low-$tile_high $register_region $pin_min_tracks
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -2,35 +2,17 @@
 # leads.tcl  Gated macro branches brought to their leads
 # ----------------------------------------------------------------------------
 
-source flow/settings.tcl
-source flow/report.tcl
-set_thread_count $::env(THREADS)
+source flow/stage.tcl
+source flow/tree.tcl
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $corner_libs(SS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $corner_libs(FF) {
-  read_liberty -corner fast $lib
-}
-
+read_libraries slow SS fast FF
 read_db $flow_dir/4_0_tree.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-unset_dont_use $hold_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-run_hook constraints
+read_stage_constraints -clock_tree -hold_cells
 set_wire_rc -clock -layer $clock_wire_layer
 read_constraints eco {estimate_parasitics -placement}
 
@@ -39,10 +21,6 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Gated branches
 # ----------------------------------------------------------------------------
-
-proc is_tree_cell {inst} {
-  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
-}
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -70,18 +48,6 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "clock leads: [llength $branches] gated macro clock pins"
 
-proc register_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-    if {![info exists ::macro_clock_pins([get_property [$pin instance] ref_name])]} {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-
 proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
@@ -95,24 +61,6 @@ proc slew {pin_name} {
 proc miss_of {pin target gate} {
   estimate_parasitics -placement
   return [list [expr {[arrival $pin] - $target}] [expr {max([slew "[$gate getName]/CLK"], [slew $pin])}]]
-}
-
-# The clock port that a tree net comes from through buffers alone, or
-# nothing for a net behind a gate
-proc ungated_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL" || ![is_tree_cell $driver]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
 }
 
 set leaf_buffers [lmap branch $branches {lindex $branch 2}]
@@ -134,7 +82,7 @@ foreach net [$block getNets] {
 # several sizes. It keeps the pair that brings the pin nearest its target
 # within the slew bound.
 proc choose_feeds {} {
-  set mean [register_mean]
+  set mean [mean_register_arrival clk_core]
   foreach branch $::branches {
     lassign $branch pin gate buffer lead
     set target [expr {$mean - $lead}]
@@ -194,7 +142,7 @@ proc choose_feeds {} {
 # nearest its target within the slew bound, or goes again where none brings
 # it nearer than the branch without it.
 proc hold_back {} {
-  set mean [register_mean]
+  set mean [mean_register_arrival clk_core]
   foreach branch $::branches {
     lassign $branch pin gate buffer lead
     set target [expr {$mean - $lead}]
@@ -286,7 +234,7 @@ puts "clock leads: $delay_cells delay cells ahead of gates"
 
 # Every macro clock pin within the tolerance of its lead at SS, or the stage
 # stops before routing
-set mean [register_mean]
+set mean [mean_register_arrival clk_core]
 set report [open $report_dir/4_cts_leads.rpt w]
 puts $report [format "register mean at SS %.1f ps" $mean]
 puts $report [format "%-10s %-10s %-10s %-9s  %s" "arrival" "lead" "aim" "miss" "pin"]
