@@ -940,7 +940,7 @@ handoff-grade: $(foreach corner,$(VIEW_CORNERS),$(GRADE_DIR)/views/weidenbach_cm
 	cp $(GRADE_DIR)/final/weidenbach_cmp.odb $(HANDOFF_DIR)/grade/weidenbach_cmp.odb
 	cp $(GRADE_DIR)/check/spares.txt $(GRADE_DIR)/check/spare_check.txt $(HANDOFF_DIR)/grade/
 	mkdir -p $(HANDOFF_DIR)/grade/rounds
-	cp eco/grade_*.tcl eco/repair.tcl eco/settings.tcl $(GRADE_DIR)/eco_change.rst $(HANDOFF_DIR)/grade/rounds/
+	cp eco/grade_*.tcl eco/round_open.tcl eco/repair.tcl eco/settings.tcl $(GRADE_DIR)/eco_change.rst $(HANDOFF_DIR)/grade/rounds/
 	$(foreach round,$(GRADE_ROUNDS),cp $(GRADE_DIR)/round$(round)/before.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_before.rpt; \
 	  cp $(GRADE_DIR)/round$(round)/after.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_after.rpt; \
 	  cp $(GRADE_DIR)/round$(round)/changes.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_changes.rpt;)
@@ -956,7 +956,7 @@ handoff-metal: $(foreach corner,$(VIEW_CORNERS),$(METAL_DIR)/views/weidenbach_cm
 	cp $(METAL_DIR)/final/weidenbach_cmp.odb $(HANDOFF_DIR)/metal/weidenbach_cmp.odb
 	cp $(METAL_DIR)/check/spares.txt $(METAL_DIR)/check/spare_check.txt $(HANDOFF_DIR)/metal/
 	mkdir -p $(HANDOFF_DIR)/metal/rounds
-	cp eco/metal_round*.tcl eco/metal_settings.tcl $(METAL_DIR)/wire_changes.txt $(REVB_REGISTERS) $(HANDOFF_DIR)/metal/rounds/
+	cp eco/metal_round*.tcl eco/round_open.tcl eco/metal_settings.tcl $(METAL_DIR)/wire_changes.txt $(REVB_REGISTERS) $(HANDOFF_DIR)/metal/rounds/
 	$(foreach round,$(METAL_ROUNDS),cp $(METAL_DIR)/round$(round)/changes.rpt $(HANDOFF_DIR)/metal/rounds/round$(round)_changes.rpt;)
 
 # ----------------------------------------------------------------------------
