@@ -252,6 +252,38 @@ def proof_netlist(text, header, tokens, gates, tied):
     return text[:at] + declarations + text[at:]
 
 
+def run_check(folder, inputs, tops, args, options, tail, timeout=None):
+    """Runs eqcheck in folder on the two netlists of inputs, register by
+    register, with the libraries, clocks, budget and threads of args, and
+    prints the last lines of its output. Gives its exit status, or None
+    where it ran out of time."""
+    libraries = ", ".join(f"'{library}'" for library in args.lib)
+    job = [
+        f"input_paths: [{', '.join(inputs)}]",
+        f"verilog_design1_top: {tops[0]}",
+        f"verilog_design2_top: {tops[1]}",
+        f"liberty_files: [{libraries}]",
+        "registers: paired",
+        f"clock: [{', '.join(args.clock)}]",
+        *options,
+        f"budget_wall_s: {args.budget}",
+        f"threads: {args.threads}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    (folder / "job.yaml").write_text("\n".join(job) + "\n")
+    command = ["eqcheck", "--config", "job.yaml"]
+    (folder / "command.txt").write_text(" ".join(command) + "\n")
+    try:
+        with open(folder / "check.log", "w") as log:
+            status = subprocess.run(command, cwd=folder, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        status = None
+    print("".join((folder / "check.log").read_text().splitlines(keepends=True)[-tail:]), end="")
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -286,31 +318,9 @@ def main():
     # The control rule is dropped because the added outputs are plain logic
     # that may pulse within a cycle, where their tied copies cannot; the rest
     # of the two copies is the same netlist
-    libraries = ", ".join(f"'{library}'" for library in args.lib)
-    job = [
-        "input_paths: [in/golden.v, in/candidate.v]",
-        f"verilog_design1_top: {args.top}",
-        f"verilog_design2_top: {args.top}",
-        f"liberty_files: [{libraries}]",
-        "registers: paired",
-        f"clock: [{', '.join(args.clock)}]",
-        "control_rule: off",
-        f"max_reported_differences: {4 * len(gates) + 16}",
-        f"budget_wall_s: {args.budget}",
-        f"threads: {args.threads}",
-        "report_json: report.json",
-        "log_file: eqcheck.log",
-    ]
-    (folder / "job.yaml").write_text("\n".join(job) + "\n")
-    command = ["eqcheck", "--config", "job.yaml"]
-    (folder / "command.txt").write_text(" ".join(command) + "\n")
-    try:
-        with open(folder / "check.log", "w") as log:
-            status = subprocess.run(command, cwd=folder, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=args.budget + 300).returncode
-    except subprocess.TimeoutExpired:
-        status = None
-    print("".join((folder / "check.log").read_text().splitlines(keepends=True)[-3:]), end="")
+    options = ["control_rule: off", f"max_reported_differences: {4 * len(gates) + 16}"]
+    status = run_check(folder, ("in/golden.v", "in/candidate.v"), (args.top, args.top), args, options, 3,
+                       timeout=args.budget + 300)
     try:
         report = json.loads((folder / "report.json").read_text())
     except (OSError, ValueError):

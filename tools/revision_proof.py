@@ -31,12 +31,11 @@ import gzip
 import json
 import pathlib
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from equivalence_job import strip_scan_outputs  # noqa: E402
-from gate_proof import library_cells  # noqa: E402
+from gate_proof import library_cells, run_check  # noqa: E402
 
 TOP = "weidenbach_cmp"
 
@@ -335,31 +334,12 @@ def main():
     # A job file, since the control rule can be dropped only there: the
     # scan links of a layout read registers that the synthesized netlist
     # leaves unread, and scan_en is held low
-    libraries = ", ".join(f"'{library}'" for library in args.lib)
-    job = [
-        "input_paths: [in/reference.v, in/netlist.v]",
-        f"verilog_design1_top: {args.golden_top}",
-        f"verilog_design2_top: {args.candidate_top}",
-        f"liberty_files: [{libraries}]",
-        "registers: paired",
-        f"clock: [{', '.join(args.clock)}]",
-    ]
+    options = []
     if args.strip_scan:
-        job += ["constants: {scan_en: 0}", "control_rule: off"]
+        options += ["constants: {scan_en: 0}", "control_rule: off"]
     if args.points:
-        job += ["max_reported_differences: 256"]
-    job += [
-        f"budget_wall_s: {args.budget}",
-        f"threads: {args.threads}",
-        "report_json: report.json",
-        "log_file: eqcheck.log",
-    ]
-    (folder / "job.yaml").write_text("\n".join(job) + "\n")
-    command = ["eqcheck", "--config", "job.yaml"]
-    (folder / "command.txt").write_text(" ".join(command) + "\n")
-    with open(folder / "check.log", "w") as log:
-        status = subprocess.run(command, cwd=folder, stdout=log, stderr=subprocess.STDOUT).returncode
-    print("".join((folder / "check.log").read_text().splitlines(keepends=True)[-6:]), end="")
+        options += ["max_reported_differences: 256"]
+    status = run_check(folder, ("in/reference.v", "in/netlist.v"), (args.golden_top, args.candidate_top), args, options, 6)
     try:
         report = json.loads((folder / "report.json").read_text())
     except (OSError, ValueError) as error:
