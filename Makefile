@@ -145,13 +145,16 @@ $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/5_route.odb FORCE
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/final.sha256
 	$(call run_layout,flow/finish.tcl)
 
-# $(1): DEF, $(2): GDS, $(3): log name
+# $(1): DEF, $(2): GDS, $(3): log name, $(4): flow folder, $(5): top cell,
+# $(6): prefix of the via cells. A derivative under its own cell name gives
+# its via cells that name as a prefix, since the other designs' GDS hold via
+# cells of the same names with other shapes.
 define merge_gds
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(1) --tech $(GDS_TECH) --top weidenbach_cmp \
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(1) --tech $(GDS_TECH) --top $(or $(5),weidenbach_cmp) \
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
-	  --allow-empty '$(GDS_EMPTY)' -o $(2) > $(FLOW_DIR)/logs/$(3).log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/$(3).log; exit 1; }
-	tail -1 $(FLOW_DIR)/logs/$(3).log
+	  --allow-empty '$(GDS_EMPTY)'$(if $(6), --via-prefix $(6)) -o $(2) > $(or $(4),$(FLOW_DIR))/logs/$(3).log 2>&1 \
+	  || { tail -20 $(or $(4),$(FLOW_DIR))/logs/$(3).log; exit 1; }
+	tail -1 $(or $(4),$(FLOW_DIR))/logs/$(3).log
 endef
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
@@ -323,7 +326,7 @@ scan-shift: $(DFT_DIR)/scan_shift.passed
 xprop: $(DFT_DIR)/xprop.passed
 
 $(DFT_DIR)/scan_shift.sha256: $(SPARE_STEM).odb FORCE
-	$(call stamp,$(SCAN_NETLIST) $(wildcard tests/scan/*.*) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x128.sv tools/tools.mk,$(SIMULATION_VERSION))
+	$(call stamp,$(SCAN_NETLIST) $(wildcard tests/scan/*.*) tests/simulation.sh rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x128.sv tools/tools.mk,$(SIMULATION_VERSION))
 
 $(DFT_DIR)/scan_shift.passed: $(DFT_DIR)/scan_shift.sha256
 	SIMULATE_GATES='$(SIMULATE_GATES)' NETLIST=$(SCAN_NETLIST) CELL_LIBERTY='$(CELL_LIBERTY)' \
@@ -360,8 +363,12 @@ netlist-xprop:
 	RTL_FILES='$(XPROP_NETLIST) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x128.sv' \
 	tests/xprop/run_xprop.sh
 
+# The reset runs also read the cell models, the block's instance and the
+# simulation steps shared with the scan run
+XPROP_SHARED := tests/scan/cell_models.py tests/scan/block_instance.svh tests/simulation.sh
+
 $(DFT_DIR)/xprop.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard tests/xprop/*.*) tests/scan/cell_models.py tools/tools.mk,$(SIMULATION_VERSION))
+	$(call stamp,$(RTL_FILES) $(wildcard tests/xprop/*.*) $(XPROP_SHARED) tools/tools.mk,$(SIMULATION_VERSION))
 
 $(DFT_DIR)/xprop.passed: $(DFT_DIR)/xprop.sha256
 	SIMULATE='$(SIMULATE)' RTL_FILES='$(RTL_FILES)' CELL_LIBERTY='$(CELL_LIBERTY)' \
@@ -409,40 +416,52 @@ ECO_LAST       := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
 ECO_FILES      := eco/repair.tcl eco/settings.tcl
 ECO_SIGNOFF    := signoff/weidenbach_cmp_eco.toml
 
-eco_start_db    = $(if $(filter 1,$(1)),$(SPARE_STEM).odb,$(ECO_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp.odb)
-eco_start_spef  = $(if $(filter 1,$(1)),$(SPARE_STEM).spef,$(ECO_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp.spef)
+# A round starts from the round before it, and round 1 from $(3), the
+# stem of a released database. $(1): folder of the rounds, $(2): round
+round_start = $(if $(filter 1,$(2)),$(3),$(1)/round$(shell echo $$(($(2) - 1)))/weidenbach_cmp)
 
-define eco_round_rule
-$(ECO_DIR)/round$(1).sha256: $(call eco_start_db,$(1)) FORCE
-	$$(call stamp,$(call eco_start_db,$(1)) $(call eco_start_spef,$(1)) eco/round$(1).tcl $(ECO_FILES) $(LATE_FILES),$(LATE_SETTINGS))
+# $(1): folder of the rounds, $(2): round, $(3): stem it starts from,
+# $(4): label of its logs, $(5): round script, $(6): files of the stage
+define round_rule
+$(1)/round$(2).sha256: $(3).odb $(3).spef FORCE
+	$$(call stamp,$(3).odb $(3).spef $(5) $(6) $(LATE_FILES),$(LATE_SETTINGS))
 
-$(ECO_DIR)/round$(1)/weidenbach_cmp.odb: $(ECO_DIR)/round$(1).sha256
-	$$(call run_layout_as,eco/round$(1).tcl,eco_round$(1),\
-	  ECO_START_DB=$(call eco_start_db,$(1)) ECO_START_SPEF=$(call eco_start_spef,$(1)) ECO_DIR=$(ECO_DIR)/round$(1))
+$(1)/round$(2)/weidenbach_cmp.odb: $(1)/round$(2).sha256
+	$$(call run_layout_as,$(5),$(4)_round$(2),\
+	  ECO_START_DB=$(3).odb ECO_START_SPEF=$(3).spef ECO_DIR=$(1)/round$(2))
 
-$(ECO_DIR)/round$(1)/weidenbach_cmp.def $(ECO_DIR)/round$(1)/weidenbach_cmp.v \
-$(ECO_DIR)/round$(1)/weidenbach_cmp.spef: $(ECO_DIR)/round$(1)/weidenbach_cmp.odb ;
+$(1)/round$(2)/weidenbach_cmp.def $(1)/round$(2)/weidenbach_cmp.v \
+$(1)/round$(2)/weidenbach_cmp.spef: $(1)/round$(2)/weidenbach_cmp.odb ;
 
-$(ECO_DIR)/round$(1)/weidenbach_cmp.gds: $(ECO_DIR)/round$(1)/weidenbach_cmp.odb scripts/merge_gds.py
-	$$(call merge_gds,$(ECO_DIR)/round$(1)/weidenbach_cmp.def,$$@,eco_round$(1)_gds)
+$(1)/round$(2)/weidenbach_cmp.gds: $(1)/round$(2)/weidenbach_cmp.odb scripts/merge_gds.py
+	$$(call merge_gds,$(1)/round$(2)/weidenbach_cmp.def,$$@,$(4)_round$(2)_gds)
 endef
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round_rule,$(round))))
+
+# The last round is the final layout. $(1): folder of the rounds, $(2): last round
+define final_round
+$(1)/final/weidenbach_cmp.%: $(2)/weidenbach_cmp.%
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# Every round against the spare database's netlist, with the scan chains
+# and the spares in both. $(1): folder of the rounds, $(2): rounds,
+# $(3): target prefix
+define round_proofs
+$(1)/round%/proved: $(1)/round%/weidenbach_cmp.odb $(SPARE_STEM).odb tools/tools.mk
+	$$(call run_netlist_equivalence,$(1)/round$$*/equivalence,$(SPARE_STEM).v,$(1)/round$$*/weidenbach_cmp.v)
+	touch $$@
+
+$(3)-equivalence: $(foreach round,$(2),$(1)/round$(round)/proved)
+endef
+
+$(foreach round,$(ECO_ROUNDS),$(eval $(call round_rule,$(ECO_DIR),$(round),$(call round_start,$(ECO_DIR),$(round),$(SPARE_STEM)),eco,eco/round$(round).tcl,$(ECO_FILES))))
+$(eval $(call final_round,$(ECO_DIR),$(ECO_LAST)))
+$(eval $(call round_proofs,$(ECO_DIR),$(ECO_ROUNDS),eco))
 
 ECO_FINAL := $(addprefix $(ECO_DIR)/final/weidenbach_cmp.,odb def v spef gds)
 
 eco: $(ECO_FINAL)
-
-$(ECO_DIR)/final/weidenbach_cmp.%: $(ECO_LAST)/weidenbach_cmp.%
-	mkdir -p $(@D)
-	cp $< $@
-
-# Every round against the spare database's netlist, with the scan chains
-# and the spares in both
-$(ECO_DIR)/round%/proved: $(ECO_DIR)/round%/weidenbach_cmp.odb $(SPARE_STEM).odb tools/tools.mk
-	$(call run_netlist_equivalence,$(ECO_DIR)/round$*/equivalence,$(SPARE_STEM).v,$(ECO_DIR)/round$*/weidenbach_cmp.v)
-	touch $@
-
-eco-equivalence: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round)/proved)
 
 # The chains of the revision's final netlist, flushed as on the base
 .PHONY: eco-scan-shift
@@ -486,39 +505,13 @@ GRADE_FILES    := eco/repair.tcl eco/settings.tcl eco/grade_settings.tcl eco/gra
 GRADE_SIGNOFF  := signoff/weidenbach_cmp_1100.toml
 GRADE_PERIOD   := 909
 
-grade_start     = $(if $(filter 1,$(1)),$(SPARE_STEM),$(GRADE_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp)
-
-define grade_round_rule
-$(GRADE_DIR)/round$(1).sha256: $(call grade_start,$(1)).odb FORCE
-	$$(call stamp,$(call grade_start,$(1)).odb $(call grade_start,$(1)).spef eco/grade_round$(1).tcl $(GRADE_FILES) $(LATE_FILES),$(LATE_SETTINGS))
-
-$(GRADE_DIR)/round$(1)/weidenbach_cmp.odb: $(GRADE_DIR)/round$(1).sha256
-	$$(call run_layout_as,eco/grade_round$(1).tcl,grade_round$(1),\
-	  ECO_START_DB=$(call grade_start,$(1)).odb ECO_START_SPEF=$(call grade_start,$(1)).spef ECO_DIR=$(GRADE_DIR)/round$(1))
-
-$(GRADE_DIR)/round$(1)/weidenbach_cmp.def $(GRADE_DIR)/round$(1)/weidenbach_cmp.v \
-$(GRADE_DIR)/round$(1)/weidenbach_cmp.spef: $(GRADE_DIR)/round$(1)/weidenbach_cmp.odb ;
-
-$(GRADE_DIR)/round$(1)/weidenbach_cmp.gds: $(GRADE_DIR)/round$(1)/weidenbach_cmp.odb scripts/merge_gds.py
-	$$(call merge_gds,$(GRADE_DIR)/round$(1)/weidenbach_cmp.def,$$@,grade_round$(1)_gds)
-endef
-$(foreach round,$(GRADE_ROUNDS),$(eval $(call grade_round_rule,$(round))))
+$(foreach round,$(GRADE_ROUNDS),$(eval $(call round_rule,$(GRADE_DIR),$(round),$(call round_start,$(GRADE_DIR),$(round),$(SPARE_STEM)),grade,eco/grade_round$(round).tcl,$(GRADE_FILES))))
+$(eval $(call final_round,$(GRADE_DIR),$(GRADE_LAST)))
+$(eval $(call round_proofs,$(GRADE_DIR),$(GRADE_ROUNDS),grade))
 
 GRADE_FINAL := $(addprefix $(GRADE_DIR)/final/weidenbach_cmp.,odb def v spef gds)
 
 grade: $(GRADE_FINAL)
-
-$(GRADE_DIR)/final/weidenbach_cmp.%: $(GRADE_LAST)/weidenbach_cmp.%
-	mkdir -p $(@D)
-	cp $< $@
-
-# Every round against the spare database's netlist, with the scan chains
-# and the spares in both
-$(GRADE_DIR)/round%/proved: $(GRADE_DIR)/round%/weidenbach_cmp.odb $(SPARE_STEM).odb tools/tools.mk
-	$(call run_netlist_equivalence,$(GRADE_DIR)/round$*/equivalence,$(SPARE_STEM).v,$(GRADE_DIR)/round$*/weidenbach_cmp.v)
-	touch $@
-
-grade-equivalence: $(foreach round,$(GRADE_ROUNDS),$(GRADE_DIR)/round$(round)/proved)
 
 # The chains and the reset run on the grade's final netlist
 grade-scan-shift: $(GRADE_FINAL)
@@ -718,31 +711,13 @@ METAL_FILES    := eco/metal_settings.tcl
 METAL_SIGNOFF  := signoff/weidenbach_cmp_metal.toml
 METAL_USED     := $(shell grep -o 'spare_m[0-9]*_[a-z0-9]*' eco/metal_settings.tcl | sort -u)
 
-metal_start     = $(if $(filter 1,$(1)),$(ECO_DIR)/final/weidenbach_cmp,$(METAL_DIR)/round$(shell echo $$(($(1) - 1)))/weidenbach_cmp)
+$(foreach round,$(METAL_ROUNDS),$(eval $(call round_rule,$(METAL_DIR),$(round),$(call round_start,$(METAL_DIR),$(round),$(ECO_DIR)/final/weidenbach_cmp),metal,eco/metal_round$(round).tcl,$(METAL_FILES))))
 
-define metal_round_rule
-$(METAL_DIR)/round$(1).sha256: $(call metal_start,$(1)).odb $(call metal_start,$(1)).spef FORCE
-	$$(call stamp,$(call metal_start,$(1)).odb $(call metal_start,$(1)).spef eco/metal_round$(1).tcl $(METAL_FILES) $(LATE_FILES),$(LATE_SETTINGS))
-
-$(METAL_DIR)/round$(1)/weidenbach_cmp.odb: $(METAL_DIR)/round$(1).sha256
-	$$(call run_layout_as,eco/metal_round$(1).tcl,metal_round$(1),\
-	  ECO_START_DB=$(call metal_start,$(1)).odb ECO_START_SPEF=$(call metal_start,$(1)).spef ECO_DIR=$(METAL_DIR)/round$(1))
-
-$(METAL_DIR)/round$(1)/weidenbach_cmp.def $(METAL_DIR)/round$(1)/weidenbach_cmp.v \
-$(METAL_DIR)/round$(1)/weidenbach_cmp.spef: $(METAL_DIR)/round$(1)/weidenbach_cmp.odb ;
-
-$(METAL_DIR)/round$(1)/weidenbach_cmp.gds: $(METAL_DIR)/round$(1)/weidenbach_cmp.odb scripts/merge_gds.py
-	$$(call merge_gds,$(METAL_DIR)/round$(1)/weidenbach_cmp.def,$$@,metal_round$(1)_gds)
-endef
-$(foreach round,$(METAL_ROUNDS),$(eval $(call metal_round_rule,$(round))))
+$(eval $(call final_round,$(METAL_DIR),$(METAL_LAST)))
 
 METAL_FINAL := $(addprefix $(METAL_DIR)/final/weidenbach_cmp.,odb def v spef gds)
 
 metal: $(METAL_FINAL)
-
-$(METAL_DIR)/final/weidenbach_cmp.%: $(METAL_LAST)/weidenbach_cmp.%
-	mkdir -p $(@D)
-	cp $< $@
 
 # Revision B's final netlist against revision B's synthesized netlist,
 # whole, and against revision A's final netlist: the two differ in exactly
@@ -963,6 +938,7 @@ handoff-metal: $(foreach corner,$(VIEW_CORNERS),$(METAL_DIR)/views/weidenbach_cm
 # Portrait derivative
 # ----------------------------------------------------------------------------
 
+include flow/derivative.mk
 include flow/portrait/portrait.mk
 include flow/portrait/merge.mk
 include flow/revision_c/revision_c.mk
@@ -1030,13 +1006,26 @@ layout-digest:
 	python3 scripts/layout_digest.py $(LAYOUT_FILES) --compare $(LAYOUT_DIGEST) --subset
 	python3 scripts/layout_digest.py $(REVB_FILES) --compare $(REVB_DIGEST)
 
+define newline
+
+
+endef
+
+# $(1): digest file, $(2): NAME=PATH pairs, $(3): comment lines at its head
+define write_digest
+	{ echo "$(subst $(newline),"; echo ",$(3))"; python3 scripts/layout_digest.py $(2); } > $(1).new
+	mv $(1).new $(1)
+endef
+
+define REVB_DIGEST_HEADER
+# Digests of revision B's layout, netlist and synthesized netlist, written by
+# scripts/layout_digest.py (make layout-digest-file) from the files that its sign-off
+# runs judged; GDS digests are taken with the stream's time stamps set to zero.
+endef
+
 # Writes revision B's digest file from the layout just built
 layout-digest-file:
-	{ echo "# Digests of revision B's layout, netlist and synthesized netlist, written by"; \
-	  echo "# scripts/layout_digest.py (make layout-digest-file) from the files that its sign-off"; \
-	  echo "# runs judged; GDS digests are taken with the stream's time stamps set to zero."; \
-	  python3 scripts/layout_digest.py $(REVB_FILES); } > $(REVB_DIGEST).new
-	mv $(REVB_DIGEST).new $(REVB_DIGEST)
+	$(call write_digest,$(REVB_DIGEST),$(REVB_FILES),$(REVB_DIGEST_HEADER))
 
 versions:
 	$(TOOL_VERSIONS)

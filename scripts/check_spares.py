@@ -6,10 +6,14 @@
 import argparse
 import gzip
 import math
+import os
 import re
 import sys
 
 import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from report_text import write_report  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -356,10 +360,7 @@ def main():
                 module, kind, master, x, y = spares.get(name) or ties[name]
                 state = "used" if name in arguments.used else "tie" if name in ties else "free"
                 handle.write(f"{name:<24} {master:<22} {module:<6} {x / units:>9.3f} {y / units:>9.3f} {state}\n")
-    text = "\n".join(lines) + "\n"
-    open(arguments.report, "w").write(text)
-    print(text, end="")
-    return 1 if failures else 0
+    return write_report(arguments.report, lines, failures)
 
 
 if __name__ == "__main__":

@@ -11,6 +11,9 @@ import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from report_text import rst_table  # noqa: E402
+
 GROUPS = [
     ("internal", "internal_power_mw"),
     ("switching", "switching_power_mw"),
@@ -276,18 +279,6 @@ def split_design(label, folder, limits_path, tolerance, standard):
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
-
-def rst_table(rows, right):
-    widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
-    rule = "  ".join("=" * width for width in widths)
-
-    def line(row):
-        cells = [cell.rjust(width) if i in right else cell.ljust(width)
-                 for i, (cell, width) in enumerate(zip(row, widths))]
-        return "  ".join(cells).rstrip()
-
-    return "\n".join([rule, line(rows[0]), rule] + [line(row) for row in rows[1:]] + [rule])
-
 
 def figure(value):
     return f"{value:.2f}"

@@ -11,42 +11,13 @@ import sys
 import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_picture import CORE_CELL, MACRO, Canvas, def_units, read_wires  # noqa: E402
 from render_changes import read_def, read_sizes, write_png  # noqa: E402
 
-BACKGROUND = (24, 24, 28)
-CORE_CELL = (70, 70, 78)
-MACRO = (52, 70, 110)
-WIRE = {"M2": (60, 90, 120), "M3": (110, 70, 70), "M4": (70, 110, 70),
-        "M5": (120, 110, 60), "M6": (100, 70, 120), "M7": (70, 115, 115)}
 MODULE = (250, 170, 40)
 USED = (255, 60, 60)
 PATCH = (255, 255, 90)
 FRAME = (220, 220, 220)
-
-POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
-SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(M\d)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)")
-
-
-def read_wires(path, units):
-    """Wire paths of every net as lists of (layer, points)"""
-    with open(path) as handle:
-        text = handle.read()
-    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
-    if not section:
-        raise SystemExit(f"render spares: no NETS section in {path}")
-    wires = {}
-    for net in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(1), re.M | re.S):
-        paths = []
-        for segment in SEGMENT.finditer(net.group(2)):
-            points = []
-            last = (0, 0)
-            for x, y in POINT.findall(segment.group(2)):
-                point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
-                points.append((point[0] / units, point[1] / units))
-                last = point
-            paths.append((segment.group(1), points))
-        wires[net.group(1)] = paths
-    return wires
 
 
 def main():
@@ -62,8 +33,7 @@ def main():
 
     sizes = read_sizes(args.lef)
     (x0, y0, x1, y1), components = read_def(args.def_file)
-    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", open(args.def_file).read(4096)).group(1))
-    wires = read_wires(args.def_file, units)
+    wires = read_wires(args.def_file, def_units(args.def_file), "render spares")
 
     spares = {}
     with open(args.spares) as handle:
@@ -90,51 +60,21 @@ def main():
     window = (centre_x - args.zoom / 2, centre_y - args.zoom / 2, centre_x + args.zoom / 2, centre_y + args.zoom / 2)
 
     def render(view, width, thick):
-        left_edge, bottom_edge, right_edge, top_edge = view
-        scale = width / (right_edge - left_edge)
-        height = int(round((top_edge - bottom_edge) * scale))
-        image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
-        image[:, :] = BACKGROUND
-
-        def box(x, y, w, h, colour, grow=0):
-            left = int((x - left_edge) * scale) - grow
-            right = max(int((x + w - left_edge) * scale), left + 1) + grow
-            top = height - int((y + h - bottom_edge) * scale) - grow
-            bottom = max(height - int((y - bottom_edge) * scale), top + 1) + grow
-            left, right = max(left, 0), min(right, width)
-            top, bottom = max(top, 0), min(bottom, height)
-            if left < right and top < bottom:
-                image[top:bottom, left:right] = colour
-
-        def cell(name, colour, grow=0):
-            master, x, y, orient = components[name]
-            w, h = sizes[master]
-            if orient in ("E", "W", "FE", "FW"):
-                w, h = h, w
-            box(x, y, w, h, colour, grow)
-
-        def line(points, colour, weight):
-            for (ax, ay), (bx, by) in zip(points, points[1:]):
-                half = weight / scale / 2
-                box(min(ax, bx) - half, min(ay, by) - half, abs(bx - ax) + 2 * half, abs(by - ay) + 2 * half, colour)
-
+        canvas = Canvas(view, width, sizes, components)
         for name, (master, _, _, _) in components.items():
             if master not in sizes or re.search(r"FILLER|TAPCELL|DECAP", master):
                 if master not in sizes and not master.startswith("fake"):
                     raise SystemExit(f"render spares: no LEF size of {master}")
                 if not master.startswith("fake"):
                     continue
-            cell(name, CORE_CELL if re.search(r"_ASAP7_75t_", master) else MACRO)
-        for net, paths in wires.items():
-            for layer, points in paths:
-                if layer in WIRE:
-                    line(points, WIRE[layer], 1)
+            canvas.cell(name, CORE_CELL if re.search(r"_ASAP7_75t_", master) else MACRO)
+        canvas.signal_wires(wires)
         for name, (module, state) in spares.items():
-            cell(name, USED if state == "used" else MODULE, grow=thick)
+            canvas.cell(name, USED if state == "used" else MODULE, grow=thick)
         for net in patched:
             for layer, points in wires[net]:
-                line(points, PATCH, 2 + thick)
-        return image, scale, height
+                canvas.line(points, PATCH, 2 + thick)
+        return canvas.image, canvas.scale, canvas.height
 
     whole, scale, height = render((x0, y0, x1, y1), args.width, 1)
 

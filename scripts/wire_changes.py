@@ -4,9 +4,13 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from report_text import write_report  # noqa: E402
 
 LAYER = re.compile(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(\S+)")
 
@@ -86,10 +90,7 @@ def main():
         lines += [f"FAIL wire changes: {failure}" for failure in failures]
         if not failures:
             lines.append(f"PASS wire changes: nets on {' '.join(arguments.layers)} only, no special net")
-    text = "\n".join(lines) + "\n"
-    open(arguments.report, "w").write(text)
-    print(text, end="")
-    return 1 if failures else 0
+    return write_report(arguments.report, lines, failures)
 
 
 if __name__ == "__main__":

@@ -20,18 +20,26 @@ CHECK_CELL_NAMES   = $(PYTHON_EXE) scripts/check_cell_names.py
 # One landscape design at a time
 # ----------------------------------------------------------------------------
 
-# Every pair runs even after one fails, so the reports show all four
-portrait-merge-check: $(PORTRAIT_HANDOFF_VIEWS) $(LANDSCAPE_VIEWS) scripts/check_cell_names.py
-	mkdir -p $(PORTRAIT_MERGE_DIR)
-	status=0; for design in $(LANDSCAPE_DESIGNS); do \
-	  $(CHECK_CELL_NAMES) --design $$design=$(HANDOFF_DIR)/$$design/weidenbach_cmp.lef,$(HANDOFF_DIR)/$$design/weidenbach_cmp.gds \
-	    --design portrait=$(PORTRAIT_HANDOFF_DIR)/$(PORTRAIT_TOP).lef,$(PORTRAIT_HANDOFF_DIR)/$(PORTRAIT_TOP).gds \
-	    --report $(PORTRAIT_MERGE_DIR)/$$design.txt > $(PORTRAIT_MERGE_DIR)/$$design.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL)' $(PORTRAIT_MERGE_DIR)/$$design.log || tail -5 $(PORTRAIT_MERGE_DIR)/$$design.log; \
+# The derivative's views read with each design's, one pair at a time. Every
+# pair runs even after one fails, so the reports show them all.
+# $(1): label, $(2): the derivative's stem, $(3): design=stem pairs,
+# $(4): folder of the reports
+define merge_check
+	mkdir -p $(4)
+	status=0; for pair in $(3); do \
+	  design=$${pair%%=*}; stem=$${pair#*=}; \
+	  $(CHECK_CELL_NAMES) --design $$design=$$stem.lef,$$stem.gds \
+	    --design $(1)=$(2).lef,$(2).gds \
+	    --report $(4)/$$design.txt > $(4)/$$design.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(4)/$$design.log || tail -5 $(4)/$$design.log; \
 	done; \
 	if [ $$status -eq 0 ]; then \
-	  echo "PASS portrait merge check: no name defined differently with $(LANDSCAPE_DESIGNS)"; \
-	else echo "FAIL portrait merge check: see $(PORTRAIT_MERGE_DIR)"; exit 1; fi
+	  echo "PASS $(1) merge check: no name defined differently with $(foreach pair,$(3),$(firstword $(subst =, ,$(pair))))"; \
+	else echo "FAIL $(1) merge check: see $(4)"; exit 1; fi
+endef
+
+portrait-merge-check: $(PORTRAIT_HANDOFF_VIEWS) $(LANDSCAPE_VIEWS) scripts/check_cell_names.py
+	$(call merge_check,portrait,$(PORTRAIT_HANDOFF_DIR)/$(PORTRAIT_TOP),$(foreach design,$(LANDSCAPE_DESIGNS),$(design)=$(HANDOFF_DIR)/$(design)/weidenbach_cmp),$(PORTRAIT_MERGE_DIR))
 
 # ----------------------------------------------------------------------------
 # Views without the rename

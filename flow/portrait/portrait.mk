@@ -11,19 +11,16 @@
 
 PORTRAIT_TOP      := weidenbach_cmp_portrait
 PORTRAIT_DIR      := build/portrait
-PORTRAIT_FLOW     := $(PORTRAIT_DIR)/flow
-PORTRAIT_SPARE    := $(PORTRAIT_DIR)/spare
-PORTRAIT_REPAIR   := $(PORTRAIT_DIR)/repair
-PORTRAIT_FINAL_DIR := $(PORTRAIT_DIR)/final
-PORTRAIT_STEM     := $(PORTRAIT_FINAL_DIR)/$(PORTRAIT_TOP)
-PORTRAIT_SPARE_STEM := $(PORTRAIT_SPARE)/$(PORTRAIT_TOP)
+$(eval $(call derivative_folders,PORTRAIT))
 PORTRAIT_SIGNOFF  := signoff/$(PORTRAIT_TOP).toml
 PORTRAIT_SETTINGS := flow/portrait/settings.tcl
 PORTRAIT_PERIOD   := 1000
 PORTRAIT_ENV      := FLOW_SETTINGS=$(PORTRAIT_SETTINGS) CORE_PERIOD=$(PORTRAIT_PERIOD)
+PORTRAIT_VIA_PREFIX := $(PORTRAIT_TOP)_
+PORTRAIT_SPARE_SETTINGS := flow/portrait/spare_settings.tcl
+PORTRAIT_STAMP     = $(PORTRAIT_SETTINGS_STAMP)
 
 .PHONY: portrait portrait-sources portrait-synth portrait-proof portrait-proof-case portrait-sources-case
-.PHONY: portrait-floorplan portrait-place portrait-route portrait-final portrait-early portrait-check-floorplan
 
 # The final layout, and the bench copy that sign-off runs on it
 portrait: $(PORTRAIT_STEM).def $(PORTRAIT_STEM).gds $(PORTRAIT_DIR)/tb.copied
@@ -128,24 +125,8 @@ PORTRAIT_FLOW_FILES := $(PORTRAIT_SETTINGS) flow/portrait/floorplan.tcl $(wildca
                        $(filter-out flow/floorplan.tcl,$(FLOW_FILES))
 PORTRAIT_SETTINGS_STAMP = LAYOUT_THREADS=$(LAYOUT_THREADS) $(PORTRAIT_ENV) $(ROUTER_VERSION)
 
-portrait-floorplan: $(PORTRAIT_FLOW)/2_floorplan.odb
-portrait-place: $(PORTRAIT_FLOW)/3_place.def
-
-$(PORTRAIT_FLOW)/1_synth.v: $(PORTRAIT_NETLIST)
-	mkdir -p $(@D)
-	cp $< $@
-
-$(PORTRAIT_FLOW)/floorplan.sha256: $(PORTRAIT_FLOW)/1_synth.v FORCE
-	$(call stamp,$(PORTRAIT_FLOW)/1_synth.v $(SDC_FILES) $(PORTRAIT_FLOW_FILES) tools/tools.mk,$(PORTRAIT_SETTINGS_STAMP))
-
 $(PORTRAIT_FLOW)/2_floorplan.odb: $(PORTRAIT_FLOW)/floorplan.sha256
 	$(call run_layout_in,flow/portrait/floorplan.tcl,$(PORTRAIT_FLOW),floorplan,$(PORTRAIT_ENV))
-
-$(PORTRAIT_FLOW)/place.sha256: $(PORTRAIT_FLOW)/2_floorplan.odb FORCE
-	$(call stamp,$(PORTRAIT_FLOW)/2_floorplan.odb $(SDC_FILES) $(PORTRAIT_FLOW_FILES) tools/tools.mk,$(PORTRAIT_SETTINGS_STAMP))
-
-$(PORTRAIT_FLOW)/3_place.def: $(PORTRAIT_FLOW)/place.sha256
-	$(call run_layout_in,flow/place.tcl,$(PORTRAIT_FLOW),place,$(PORTRAIT_ENV))
 
 # An arrangement trial: floorplan and placement with the overrides of
 # flow/portrait/trials/NAME.tcl, in a folder of its own
@@ -158,91 +139,20 @@ portrait-trial-%: $(PORTRAIT_FLOW)/1_synth.v flow/portrait/trials/%.tcl
 	cat $(PORTRAIT_DIR)/trial_$*/reports/3_place_summary.rpt
 
 # ----------------------------------------------------------------------------
-# Clock tree, routing and finishing
+# Clock tree, routing, spare cells and the repair round
 # ----------------------------------------------------------------------------
 
 PORTRAIT_LATE_FILES := $(PORTRAIT_SETTINGS) $(LATE_FILES)
 
-portrait-route: $(PORTRAIT_FLOW)/5_route.odb
-portrait-final: $(PORTRAIT_FLOW)/6_final.def
-
-$(PORTRAIT_FLOW)/cts.sha256: $(PORTRAIT_FLOW)/3_place.def FORCE
-	$(call stamp,$(PORTRAIT_FLOW)/3_place.odb flow/cts.tcl flow/scan_rules.tcl flow/scan_reorder.tcl $(PORTRAIT_LATE_FILES),$(PORTRAIT_SETTINGS_STAMP))
-
-$(PORTRAIT_FLOW)/4_cts.odb: $(PORTRAIT_FLOW)/cts.sha256
-	$(call run_layout_in,flow/cts.tcl,$(PORTRAIT_FLOW),cts,$(PORTRAIT_ENV))
-
-$(PORTRAIT_FLOW)/route.sha256: $(PORTRAIT_FLOW)/4_cts.odb FORCE
-	$(call stamp,$(PORTRAIT_FLOW)/4_cts.odb flow/route.tcl $(PORTRAIT_LATE_FILES),$(PORTRAIT_SETTINGS_STAMP))
-
-$(PORTRAIT_FLOW)/5_route.odb: $(PORTRAIT_FLOW)/route.sha256
-	$(call run_layout_in,flow/route.tcl,$(PORTRAIT_FLOW),route,$(PORTRAIT_ENV))
-
-$(PORTRAIT_FLOW)/final.sha256: $(PORTRAIT_FLOW)/5_route.odb FORCE
-	$(call stamp,$(PORTRAIT_FLOW)/5_route.odb flow/finish.tcl $(PORTRAIT_LATE_FILES),$(PORTRAIT_SETTINGS_STAMP))
-
-$(PORTRAIT_FLOW)/6_final.def: $(PORTRAIT_FLOW)/final.sha256
-	$(call run_layout_in,flow/finish.tcl,$(PORTRAIT_FLOW),finish,$(PORTRAIT_ENV))
-
-# The via cells take the derivative's name as a prefix, since the landscape
-# designs' GDS hold via cells of the same names with other shapes.
-# $(1): DEF, $(2): GDS, $(3): log name
-define portrait_gds
-	mkdir -p $(PORTRAIT_FLOW)/logs
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(1) --tech $(GDS_TECH) --top $(PORTRAIT_TOP) \
-	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
-	  --allow-empty '$(GDS_EMPTY)' --via-prefix $(PORTRAIT_TOP)_ -o $(2) > $(PORTRAIT_FLOW)/logs/$(3).log 2>&1 \
-	  || { tail -20 $(PORTRAIT_FLOW)/logs/$(3).log; exit 1; }
-	tail -1 $(PORTRAIT_FLOW)/logs/$(3).log
-endef
+$(eval $(call derivative_layout,PORTRAIT,portrait))
 
 $(PORTRAIT_FLOW)/6_final.gds: $(PORTRAIT_FLOW)/6_final.def scripts/merge_gds.py
-	$(call portrait_gds,$<,$@,merge_gds)
+	mkdir -p $(PORTRAIT_FLOW)/logs
+	$(call merge_gds,$<,$@,merge_gds,$(PORTRAIT_FLOW),$(PORTRAIT_TOP),$(PORTRAIT_VIA_PREFIX))
 
 # ----------------------------------------------------------------------------
-# Spare cells and the repair round
+# Checks
 # ----------------------------------------------------------------------------
-
-# The spare modules go onto free sites of the routed layout, and a repair
-# round on that database, as the block's ECO rounds run, writes the final
-# layout
-$(PORTRAIT_SPARE).sha256: $(PORTRAIT_FLOW)/6_final.def FORCE
-	$(call stamp,$(PORTRAIT_FLOW)/6_final.odb $(PORTRAIT_FLOW)/6_final.spef flow/spare.tcl flow/portrait/spare_settings.tcl $(PORTRAIT_LATE_FILES),$(PORTRAIT_SETTINGS_STAMP))
-
-$(PORTRAIT_SPARE_STEM).odb: $(PORTRAIT_SPARE).sha256
-	$(call run_layout_in,flow/spare.tcl,$(PORTRAIT_FLOW),spare,$(PORTRAIT_ENV) SPARE_DIR=$(PORTRAIT_SPARE))
-
-$(PORTRAIT_SPARE_STEM).def $(PORTRAIT_SPARE_STEM).v $(PORTRAIT_SPARE_STEM).spef: $(PORTRAIT_SPARE_STEM).odb ;
-
-$(PORTRAIT_REPAIR).sha256: $(PORTRAIT_SPARE_STEM).odb FORCE
-	$(call stamp,$(PORTRAIT_SPARE_STEM).odb $(PORTRAIT_SPARE_STEM).spef flow/repair.tcl $(ECO_FILES) $(PORTRAIT_LATE_FILES),$(PORTRAIT_SETTINGS_STAMP))
-
-$(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).odb: $(PORTRAIT_REPAIR).sha256
-	$(call run_layout_in,flow/repair.tcl,$(PORTRAIT_FLOW),repair,$(PORTRAIT_ENV) \
-	  ECO_START_DB=$(PORTRAIT_SPARE_STEM).odb ECO_START_SPEF=$(PORTRAIT_SPARE_STEM).spef ECO_DIR=$(PORTRAIT_REPAIR))
-
-$(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).def $(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).v $(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).spef: \
-  $(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).odb ;
-
-$(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).gds: $(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).odb scripts/merge_gds.py
-	$(call portrait_gds,$(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).def,$@,repair_gds)
-
-PORTRAIT_FINAL := $(addprefix $(PORTRAIT_STEM).,odb def v spef gds)
-
-$(PORTRAIT_FINAL_DIR)/$(PORTRAIT_TOP).%: $(PORTRAIT_REPAIR)/$(PORTRAIT_TOP).%
-	mkdir -p $(@D)
-	cp $< $@
-
-# ----------------------------------------------------------------------------
-# Checks before routing
-# ----------------------------------------------------------------------------
-
-portrait-check-floorplan: $(PORTRAIT_FLOW)/3_place.def
-	FLOW_DIR=$(PORTRAIT_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) $(PORTRAIT_ENV) python3 scripts/check_floorplan.py
-
-# sign-off's early checks on the placed database, given as DEF
-portrait-early: $(PORTRAIT_FLOW)/3_place.def
-	signoff run $(PORTRAIT_SIGNOFF) --early $<
 
 # Worst setup paths of the budgeted groups on a placed database at SS and
 # 1.000 ns (PATH_FOLDER: a trial's folder or the flow's)
@@ -253,18 +163,9 @@ portrait-path-budgets:
 	  PATH_DB=$(PATH_FOLDER)/3_place.odb PATH_REPORT=$(PATH_FOLDER)/reports/path_budgets.txt)
 	cat $(PATH_FOLDER)/reports/path_budgets.txt
 
-# ----------------------------------------------------------------------------
-# Checks of the final layout
-# ----------------------------------------------------------------------------
-
-.PHONY: portrait-check-final portrait-scan-shift portrait-xprop portrait-timing portrait-clock-report
-.PHONY: portrait-spare-check portrait-correlate portrait-checks
+.PHONY: portrait-scan-shift portrait-xprop portrait-checks
 
 PORTRAIT_DFT := $(PORTRAIT_DIR)/dft
-
-# Floorplan targets on the final layout, utilization aside
-portrait-check-final: $(PORTRAIT_STEM).def
-	FLOW_DIR=$(PORTRAIT_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) $(PORTRAIT_ENV) python3 scripts/check_floorplan.py --routed --def $<
 
 # Every chain of the final netlist flushed, and the reset run from all-X
 # state on the final netlist
@@ -276,42 +177,6 @@ portrait-xprop: $(PORTRAIT_FINAL)
 	SIMULATE='$(SIMULATE_GATES)' XPROP_NETLIST=$(PORTRAIT_STEM).v CELL_LIBERTY='$(CELL_LIBERTY)' DFT_DIR=$(PORTRAIT_DFT) \
 	RTL_FILES='$(PORTRAIT_STEM).v rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x128.sv' \
 	DUT_MODULE=$(PORTRAIT_TOP) tests/xprop/run_xprop.sh
-
-# Both modes at the three corners, one session each, as sign-off times them
-PORTRAIT_TIMING_FILES := $(foreach run,func_eco shift,$(foreach corner,$(CLOCK_CORNERS),$(PORTRAIT_FINAL_DIR)/timing/$(run)_$(corner).slack))
-
-portrait-timing: $(PORTRAIT_TIMING_FILES)
-
-$(PORTRAIT_FINAL_DIR)/timing/%.slack: $(PORTRAIT_STEM).odb $(PORTRAIT_STEM).spef flow/timing.tcl $(PORTRAIT_LATE_FILES)
-	$(call run_layout_in,flow/timing.tcl,$(PORTRAIT_FLOW),timing_$*,$(PORTRAIT_ENV) THREADS=$(TIMING_THREADS) \
-	  TIMING_MODE=$(if $(filter shift,$(call timing_label,$*)),shift,func) TIMING_CORNER=$(call timing_corner,$*) \
-	  TIMING_LABEL=$(call timing_label,$*) TIMING_DIR=$(PORTRAIT_FINAL_DIR)/timing \
-	  TIMING_DB=$(PORTRAIT_STEM).odb TIMING_SPEF=$(PORTRAIT_STEM).spef)
-
-# The layout's timer against the derivative's last sign-off run
-portrait-correlate: portrait-timing
-	python3 scripts/correlate.py --layout $(PORTRAIT_FINAL_DIR)/timing --runs func_eco shift \
-	  --signoff build/signoff/$(PORTRAIT_TOP) --report $(PORTRAIT_FINAL_DIR)/timing/correlation.rst
-
-# Clock insertion, skew and clock-pin slew per corner and mode
-PORTRAIT_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shift,$(PORTRAIT_FINAL_DIR)/reports/clock_report_$(corner)_$(mode).txt))
-
-portrait-clock-report: $(PORTRAIT_CLOCK_REPORTS)
-	cat $(PORTRAIT_CLOCK_REPORTS) | tee $(PORTRAIT_FINAL_DIR)/reports/clock_report.txt
-
-$(PORTRAIT_FINAL_DIR)/reports/clock_report_%.txt: $(PORTRAIT_STEM).odb $(PORTRAIT_STEM).spef scripts/clock_report.tcl
-	$(call run_layout_in,scripts/clock_report.tcl,$(PORTRAIT_FLOW),clock_report_$*,$(PORTRAIT_ENV) THREADS=$(TIMING_THREADS) \
-	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)) \
-	  CLOCK_STEM=$(PORTRAIT_STEM) CLOCK_DIR=$(PORTRAIT_FINAL_DIR)/reports)
-
-# The spare plan's bars on the derivative's own grid
-PORTRAIT_SPARE_ARGS := $(foreach lef,$(SPARE_LEFS),--lef $(lef)) --settings flow/spare_settings.tcl \
-                       --min-share 1 --max-share 2 --max-distance 16 --max-p95 12
-
-portrait-spare-check: $(PORTRAIT_FINAL)
-	mkdir -p $(PORTRAIT_FINAL_DIR)/check
-	python3 scripts/check_spares.py --def $(PORTRAIT_STEM).def $(PORTRAIT_SPARE_ARGS) \
-	  --report $(PORTRAIT_FINAL_DIR)/check/spare_check.txt --list $(PORTRAIT_FINAL_DIR)/check/spares.txt
 
 # The project's own checks of the derivative
 portrait-checks: portrait-sources-case portrait-proof portrait-proof-case portrait-start-check portrait-start-case \
@@ -331,34 +196,10 @@ portrait-bands:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: portrait-views handoff-portrait
-PORTRAIT_VIEWS   := $(PORTRAIT_FINAL_DIR)/views
-PORTRAIT_HANDOFF := $(HANDOFF_DIR)/portrait
-
-portrait-views: $(foreach corner,$(VIEW_CORNERS),$(PORTRAIT_VIEWS)/$(PORTRAIT_TOP)_$(corner).lib)
-
-# One session a corner, so that each view holds its own corner's delays
-$(PORTRAIT_VIEWS)/$(PORTRAIT_TOP)_%.lib: $(PORTRAIT_STEM).odb $(PORTRAIT_STEM).spef flow/views.tcl
-	$(call run_layout_in,flow/views.tcl,$(PORTRAIT_FLOW),views_$*,$(PORTRAIT_ENV) THREADS=$(TIMING_THREADS) \
-	  VIEW_CORNER=$* VIEW_DB=$(PORTRAIT_STEM).odb VIEW_SPEF=$(PORTRAIT_STEM).spef VIEW_DIR=$(PORTRAIT_VIEWS))
-
-# Netlist, DEF, GDS, abstract LEF, Liberty and SPEF per corner (one
-# extraction serves the three), the constraints of each mode as timed, the
-# database and the spare list, all under the derivative's cell name
+.PHONY: handoff-portrait
 handoff-portrait: portrait-views $(PORTRAIT_FINAL) portrait-timing portrait-spare-check
-	rm -rf $(PORTRAIT_HANDOFF) && mkdir -p $(PORTRAIT_HANDOFF)
-	$(foreach kind,def gds v odb,cp $(PORTRAIT_STEM).$(kind) $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP).$(kind);)
-	$(foreach corner,$(VIEW_CORNERS),cp $(PORTRAIT_STEM).spef $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP)_$(corner).spef;)
-	cp $(PORTRAIT_VIEWS)/$(PORTRAIT_TOP).lef $(PORTRAIT_HANDOFF)/
-	$(foreach corner,$(VIEW_CORNERS),cp $(PORTRAIT_VIEWS)/$(PORTRAIT_TOP)_$(corner).lib $(PORTRAIT_HANDOFF)/;)
-	cp $(PORTRAIT_FINAL_DIR)/timing/func_eco.sdc $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP)_func.sdc
-	cp $(PORTRAIT_FINAL_DIR)/timing/shift.sdc $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP)_shift.sdc
-	cp $(PORTRAIT_FINAL_DIR)/check/spares.txt $(PORTRAIT_FINAL_DIR)/check/spare_check.txt $(PORTRAIT_HANDOFF)/
-	mkdir -p $(PORTRAIT_HANDOFF)/repair
-	cp flow/repair.tcl $(PORTRAIT_HANDOFF)/repair/round.tcl
-	cp flow/portrait/settings.tcl $(PORTRAIT_HANDOFF)/repair/portrait_settings.tcl
-	cp eco/repair.tcl eco/settings.tcl $(PORTRAIT_HANDOFF)/repair/
-	cp $(PORTRAIT_REPAIR)/before.rpt $(PORTRAIT_REPAIR)/after.rpt $(PORTRAIT_REPAIR)/changes.rpt $(PORTRAIT_HANDOFF)/repair/
+	$(call derivative_handoff,PORTRAIT)
+	$(call derivative_handoff_repair,PORTRAIT)
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -378,22 +219,13 @@ portrait-pictures: $(PORTRAIT_FLOW)/3_place.def $(PORTRAIT_STEM).def
 # Layout digest
 # ----------------------------------------------------------------------------
 
-# The derivative's layout, netlists and GDS against runs/portrait.digest,
-# which portrait-digest-file writes from the layout just built
-.PHONY: portrait-digest portrait-digest-file
 PORTRAIT_DIGEST := runs/portrait.digest
-PORTRAIT_DIGEST_FILES := $(foreach kind,def gds v,portrait.$(kind)=$(PORTRAIT_STEM).$(kind)) \
-                         portrait_synth.v=$(PORTRAIT_NETLIST)
 
-portrait-digest:
-	python3 scripts/layout_digest.py $(PORTRAIT_DIGEST_FILES) --compare $(PORTRAIT_DIGEST)
-
-portrait-digest-file:
-	{ echo "# Digests of the portrait derivative's layout, netlist and synthesized netlist,"; \
-	  echo "# written by scripts/layout_digest.py (make portrait-digest-file) from the files that"; \
-	  echo "# its sign-off runs judged; GDS digests are taken with the stream's time stamps set to zero."; \
-	  python3 scripts/layout_digest.py $(PORTRAIT_DIGEST_FILES); } > $(PORTRAIT_DIGEST).new
-	mv $(PORTRAIT_DIGEST).new $(PORTRAIT_DIGEST)
+define PORTRAIT_DIGEST_HEADER
+# Digests of the portrait derivative's layout, netlist and synthesized netlist,
+# written by scripts/layout_digest.py (make portrait-digest-file) from the files that
+# its sign-off runs judged; GDS digests are taken with the stream's time stamps set to zero.
+endef
 
 # ----------------------------------------------------------------------------
 # Floorplan stop cases
@@ -412,11 +244,4 @@ portrait-floorplan-case-%: $(PORTRAIT_FLOW)/1_synth.v flow/portrait/cases/%.tcl
 	$(call run_layout_in,flow/portrait/floorplan.tcl,$(PORTRAIT_DIR)/case_$*,floorplan,$(PORTRAIT_ENV) PORTRAIT_TRIAL=flow/portrait/cases/$*.tcl)
 
 portrait-floorplan-cases: $(PORTRAIT_FLOW)/1_synth.v $(wildcard flow/portrait/cases/*.tcl)
-	@status=0; for case in $(PORTRAIT_CASES); do \
-	  name=$${case%%:*}; pattern=$${case#*:}; folder=$(PORTRAIT_DIR)/case_$$name; \
-	  $(MAKE) --no-print-directory portrait-floorplan-case-$$name > $(PORTRAIT_DIR)/case_$$name.log 2>&1 && stage=0 || stage=$$?; \
-	  if [ $$stage -ne 0 ] && grep -q "floorplan: .*$$pattern" $$folder/logs/floorplan.log \
-	    && [ ! -f $$folder/2_floorplan.odb ]; then \
-	    echo "PASS portrait floorplan case $$name: $$(grep -o 'floorplan: .*' $$folder/logs/floorplan.log | grep "$$pattern" | head -1)"; \
-	  else echo "FAIL portrait floorplan case $$name: the stage did not stop on it"; status=1; fi; \
-	done; exit $$status
+	+$(call floorplan_cases,portrait,$(PORTRAIT_DIR),portrait,floorplan.log,floorplan:,$(PORTRAIT_CASES),the stage did not stop on it)

@@ -11,6 +11,7 @@
 SIX_TOP        := weidenbach_cmp_six
 SIX_CHANNELS   := 6
 SIX_DIR        := build/six
+$(eval $(call derivative_folders,SIX))
 SIX_PATCHES    := eco/six
 SIX_RTL        := $(patsubst rtl/%,$(SIX_DIR)/rtl/%,$(SYNTH_RTL))
 SIX_SIM_RTL    := $(patsubst rtl/%,$(SIX_DIR)/rtl/%,$(RTL_FILES))
@@ -88,23 +89,20 @@ include tests/six/bench.mk
 include flow/six/proofs.mk
 
 # ----------------------------------------------------------------------------
-# Layout through global placement
+# Layout
 # ----------------------------------------------------------------------------
 
-SIX_FLOW       := $(SIX_DIR)/flow
 SIX_SETTINGS   := flow/six/settings.tcl
 SIX_ENV        := FLOW_SETTINGS=$(SIX_SETTINGS) CORE_PERIOD=1000
 SIX_FLOW_FILES := $(SIX_SETTINGS) flow/six/trim_rows.tcl flow/six/floorplan_check.tcl $(FLOW_FILES)
 SIX_STAMP       = LAYOUT_THREADS=$(LAYOUT_THREADS) $(SIX_ENV) $(ROUTER_VERSION)
+SIX_SIGNOFF        := signoff/$(SIX_TOP).toml
+SIX_VIA_PREFIX     := $(SIX_TOP)_
+SIX_SPARE_SETTINGS := flow/six/spare_settings.tcl
+SIX_OWN_TREE       := yes
 
-.PHONY: six-floorplan six-place
-
-six-floorplan: $(SIX_FLOW)/2_floorplan.odb
-six-place: $(SIX_FLOW)/3_place.def
-
-$(SIX_FLOW)/1_synth.v: $(SIX_NETLIST)
-	mkdir -p $(@D)
-	cp $< $@
+.PHONY: six
+six: $(SIX_FINAL) $(SIX_DIR)/tb.applied
 
 # The floorplan stage, the short row pieces cut, then the stops on the
 # outline, the keep-out and the tap rule, which write the floorplan only
@@ -119,17 +117,8 @@ define six_floorplan
 	grep '^floorplan check:' $(1)/logs/floorplan_check.log
 endef
 
-$(SIX_FLOW)/floorplan.sha256: $(SIX_FLOW)/1_synth.v FORCE
-	$(call stamp,$(SIX_FLOW)/1_synth.v $(SDC_FILES) $(SIX_FLOW_FILES) tools/tools.mk,$(SIX_STAMP))
-
 $(SIX_FLOW)/2_floorplan.odb: $(SIX_FLOW)/floorplan.sha256
 	$(call six_floorplan,$(SIX_FLOW),)
-
-$(SIX_FLOW)/place.sha256: $(SIX_FLOW)/2_floorplan.odb FORCE
-	$(call stamp,$(SIX_FLOW)/2_floorplan.odb $(SDC_FILES) $(SIX_FLOW_FILES) tools/tools.mk,$(SIX_STAMP))
-
-$(SIX_FLOW)/3_place.def: $(SIX_FLOW)/place.sha256
-	$(call run_layout_in,flow/place.tcl,$(SIX_FLOW),place,$(SIX_ENV))
 
 # An arrangement trial: floorplan and placement with the overrides of
 # flow/six/trials/NAME.tcl, in a folder of its own (make six-trial-NAME)
@@ -140,23 +129,11 @@ six-trial-%: $(SIX_FLOW)/1_synth.v flow/six/trials/%.tcl
 	$(call run_layout_in,flow/place.tcl,$(SIX_DIR)/trial_$*,place,$(SIX_ENV) SIX_CASE=flow/six/trials/$*.tcl)
 	cat $(SIX_DIR)/trial_$*/reports/3_place_summary.rpt
 
-# ----------------------------------------------------------------------------
-# Clock tree, routing and finishing
-# ----------------------------------------------------------------------------
-
 # The tree stage builds the tree and hangs the macro clock pins on it as in
 # revision C. A second step then brings every gated branch to its lead and
 # repairs again, and it stops where a macro lead misses its aim by more
 # than 10 ps, so that no early write clock reaches routing.
 SIX_LATE_FILES := $(SIX_SETTINGS) $(LATE_FILES)
-
-.PHONY: six-cts six-route six-final
-six-cts: $(SIX_FLOW)/4_cts.odb
-six-route: $(SIX_FLOW)/5_route.odb
-six-final: $(SIX_FLOW)/6_final.def
-
-$(SIX_FLOW)/cts.sha256: $(SIX_FLOW)/3_place.def FORCE
-	$(call stamp,$(SIX_FLOW)/3_place.odb flow/cts.tcl flow/scan_rules.tcl flow/scan_reorder.tcl $(SIX_LATE_FILES),$(SIX_STAMP))
 
 $(SIX_FLOW)/4_0_tree.odb: $(SIX_FLOW)/cts.sha256
 	$(call run_layout_in,flow/cts.tcl,$(SIX_FLOW),cts,$(SIX_ENV))
@@ -169,84 +146,9 @@ $(SIX_FLOW)/4_cts.odb: $(SIX_FLOW)/leads.sha256
 	$(call run_layout_in,flow/six/leads.tcl,$(SIX_FLOW),leads,$(SIX_ENV))
 	grep '^clock leads:' $(SIX_FLOW)/logs/leads.log | tail -3
 
-$(SIX_FLOW)/route.sha256: $(SIX_FLOW)/4_cts.odb FORCE
-	$(call stamp,$(SIX_FLOW)/4_cts.odb flow/route.tcl $(SIX_LATE_FILES),$(SIX_STAMP))
+$(eval $(call derivative_layout,SIX,six))
 
-$(SIX_FLOW)/5_route.odb: $(SIX_FLOW)/route.sha256
-	$(call run_layout_in,flow/route.tcl,$(SIX_FLOW),route,$(SIX_ENV))
-
-$(SIX_FLOW)/final.sha256: $(SIX_FLOW)/5_route.odb FORCE
-	$(call stamp,$(SIX_FLOW)/5_route.odb flow/finish.tcl $(SIX_LATE_FILES),$(SIX_STAMP))
-
-$(SIX_FLOW)/6_final.def: $(SIX_FLOW)/final.sha256
-	$(call run_layout_in,flow/finish.tcl,$(SIX_FLOW),finish,$(SIX_ENV))
-
-$(SIX_FLOW)/6_final.odb $(SIX_FLOW)/6_final.spef $(SIX_FLOW)/6_final.v: $(SIX_FLOW)/6_final.def ;
-
-# The via cells take the derivative's name as a prefix, as the portrait's
-# do, since the other designs' GDS hold via cells of the same names.
-# $(1): DEF, $(2): GDS, $(3): log name
-define six_gds
-	mkdir -p $(SIX_FLOW)/logs
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(1) --tech $(GDS_TECH) --top $(SIX_TOP) \
-	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
-	  --allow-empty '$(GDS_EMPTY)' --via-prefix $(SIX_TOP)_ -o $(2) > $(SIX_FLOW)/logs/$(3).log 2>&1 \
-	  || { tail -20 $(SIX_FLOW)/logs/$(3).log; exit 1; }
-	tail -1 $(SIX_FLOW)/logs/$(3).log
-endef
-
-# ----------------------------------------------------------------------------
-# Spare cells and the repair round
-# ----------------------------------------------------------------------------
-
-SIX_SPARE       := $(SIX_DIR)/spare
-SIX_SPARE_STEM  := $(SIX_SPARE)/$(SIX_TOP)
-SIX_REPAIR      := $(SIX_DIR)/repair
-SIX_FINAL_DIR   := $(SIX_DIR)/final
-SIX_STEM        := $(SIX_FINAL_DIR)/$(SIX_TOP)
-SIX_FINAL       := $(addprefix $(SIX_STEM).,odb def v spef gds)
-SIX_SIGNOFF     := signoff/$(SIX_TOP).toml
-
-.PHONY: six
-six: $(SIX_FINAL) $(SIX_DIR)/tb.applied
-
-$(SIX_SPARE).sha256: $(SIX_FLOW)/6_final.def FORCE
-	$(call stamp,$(SIX_FLOW)/6_final.odb $(SIX_FLOW)/6_final.spef flow/spare.tcl flow/six/spare_settings.tcl $(SIX_LATE_FILES),$(SIX_STAMP))
-
-$(SIX_SPARE_STEM).odb: $(SIX_SPARE).sha256
-	$(call run_layout_in,flow/spare.tcl,$(SIX_FLOW),spare,$(SIX_ENV) SPARE_DIR=$(SIX_SPARE))
-
-$(SIX_SPARE_STEM).def $(SIX_SPARE_STEM).v $(SIX_SPARE_STEM).spef: $(SIX_SPARE_STEM).odb ;
-
-$(SIX_REPAIR).sha256: $(SIX_SPARE_STEM).odb FORCE
-	$(call stamp,$(SIX_SPARE_STEM).odb $(SIX_SPARE_STEM).spef flow/repair.tcl $(ECO_FILES) $(SIX_LATE_FILES),$(SIX_STAMP))
-
-$(SIX_REPAIR)/$(SIX_TOP).odb: $(SIX_REPAIR).sha256
-	$(call run_layout_in,flow/repair.tcl,$(SIX_FLOW),repair,$(SIX_ENV) \
-	  ECO_START_DB=$(SIX_SPARE_STEM).odb ECO_START_SPEF=$(SIX_SPARE_STEM).spef ECO_DIR=$(SIX_REPAIR))
-
-$(SIX_REPAIR)/$(SIX_TOP).def $(SIX_REPAIR)/$(SIX_TOP).v $(SIX_REPAIR)/$(SIX_TOP).spef: $(SIX_REPAIR)/$(SIX_TOP).odb ;
-
-$(SIX_REPAIR)/$(SIX_TOP).gds: $(SIX_REPAIR)/$(SIX_TOP).odb scripts/merge_gds.py
-	$(call six_gds,$(SIX_REPAIR)/$(SIX_TOP).def,$@,repair_gds)
-
-$(SIX_FINAL_DIR)/$(SIX_TOP).%: $(SIX_REPAIR)/$(SIX_TOP).%
-	mkdir -p $(@D)
-	cp $< $@
-
-# ----------------------------------------------------------------------------
-# Checks before routing
-# ----------------------------------------------------------------------------
-
-.PHONY: six-check-floorplan six-early six-path-budgets
-
-six-check-floorplan: $(SIX_FLOW)/3_place.def
-	FLOW_DIR=$(SIX_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) $(SIX_ENV) python3 scripts/check_floorplan.py
-
-# sign-off's early checks on the placed database, given as DEF
-six-early: $(SIX_FLOW)/3_place.def
-	signoff run $(SIX_SIGNOFF) --early $<
-
+.PHONY: six-path-budgets
 six-path-budgets: $(SIX_FLOW)/3_place.def
 	$(call run_layout_in,scripts/path_budgets.tcl,$(SIX_FLOW),path_budgets,$(SIX_ENV) \
 	  PATH_DB=$(SIX_FLOW)/3_place.odb PATH_REPORT=$(SIX_FLOW)/reports/path_budgets.txt)
@@ -269,55 +171,7 @@ six-floorplan-case-%: $(SIX_FLOW)/1_synth.v flow/six/cases/%.tcl
 	$(call six_floorplan,$(SIX_DIR)/case_$*,SIX_CASE=flow/six/cases/$*.tcl)
 
 six-floorplan-cases: $(SIX_FLOW)/1_synth.v $(wildcard flow/six/cases/*.tcl)
-	@status=0; for case in $(SIX_CASES); do \
-	  name=$${case%%:*}; pattern=$${case#*:}; folder=$(SIX_DIR)/case_$$name; \
-	  $(MAKE) --no-print-directory six-floorplan-case-$$name > $(SIX_DIR)/case_$$name.log 2>&1 && stage=0 || stage=$$?; \
-	  if [ $$stage -ne 0 ] && grep -q "floorplan check: .*$$pattern" $$folder/logs/floorplan_check.log \
-	    && [ ! -f $$folder/2_floorplan.odb ]; then \
-	    echo "PASS six floorplan case $$name: $$(grep -o 'floorplan check: .*' $$folder/logs/floorplan_check.log | grep "$$pattern" | head -1)"; \
-	  else echo "FAIL six floorplan case $$name: the stage did not stop"; status=1; fi; \
-	done; exit $$status
-
-# ----------------------------------------------------------------------------
-# Checks of the final layout
-# ----------------------------------------------------------------------------
-
-.PHONY: six-check-final six-timing six-correlate six-clock-report six-spare-check six-checks
-
-six-check-final: $(SIX_STEM).def
-	FLOW_DIR=$(SIX_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) $(SIX_ENV) python3 scripts/check_floorplan.py --routed --def $<
-
-# Both modes at the three corners, one session each, as sign-off times them
-SIX_TIMING_FILES := $(foreach run,func_eco shift,$(foreach corner,$(CLOCK_CORNERS),$(SIX_FINAL_DIR)/timing/$(run)_$(corner).slack))
-
-six-timing: $(SIX_TIMING_FILES)
-
-$(SIX_FINAL_DIR)/timing/%.slack: $(SIX_STEM).odb $(SIX_STEM).spef flow/timing.tcl $(SIX_LATE_FILES)
-	$(call run_layout_in,flow/timing.tcl,$(SIX_FLOW),timing_$*,$(SIX_ENV) THREADS=$(TIMING_THREADS) \
-	  TIMING_MODE=$(if $(filter shift,$(call timing_label,$*)),shift,func) TIMING_CORNER=$(call timing_corner,$*) \
-	  TIMING_LABEL=$(call timing_label,$*) TIMING_DIR=$(SIX_FINAL_DIR)/timing \
-	  TIMING_DB=$(SIX_STEM).odb TIMING_SPEF=$(SIX_STEM).spef)
-
-# The layout's timer against the derivative's last sign-off run
-six-correlate: six-timing
-	python3 scripts/correlate.py --layout $(SIX_FINAL_DIR)/timing --runs func_eco shift \
-	  --signoff build/signoff/$(SIX_TOP) --report $(SIX_FINAL_DIR)/timing/correlation.rst
-
-# Clock insertion, skew and clock-pin slew per corner and mode, with every
-# macro clock pin and macro gate
-SIX_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func shift,$(SIX_FINAL_DIR)/reports/clock_report_$(corner)_$(mode).txt))
-
-six-clock-report: $(SIX_CLOCK_REPORTS)
-	cat $(SIX_CLOCK_REPORTS) | tee $(SIX_FINAL_DIR)/reports/clock_report.txt
-
-$(SIX_FINAL_DIR)/reports/clock_report_%.txt: $(SIX_STEM).odb $(SIX_STEM).spef scripts/clock_report.tcl
-	$(call run_layout_in,scripts/clock_report.tcl,$(SIX_FLOW),clock_report_$*,$(SIX_ENV) THREADS=$(TIMING_THREADS) \
-	  CLOCK_CORNER=$(firstword $(subst _, ,$*)) CLOCK_MODE=$(lastword $(subst _, ,$*)) \
-	  CLOCK_STEM=$(SIX_STEM) CLOCK_DIR=$(SIX_FINAL_DIR)/reports)
-
-# The spare plan's bars on the derivative's own grid
-SIX_SPARE_ARGS := $(foreach lef,$(SPARE_LEFS),--lef $(lef)) --settings flow/spare_settings.tcl \
-                  --min-share 1 --max-share 2 --max-distance 16 --max-p95 12
+	+$(call floorplan_cases,six,$(SIX_DIR),six,floorplan_check.log,floorplan check:,$(SIX_CASES),the stage did not stop)
 
 # Spare distances of the grids tried, on the routed layout before the spare
 # stage, with grid points placed by the spare stage's rule
@@ -328,45 +182,16 @@ six-spare-grid: $(SIX_FLOW)/6_final.def scripts/spare_grid.py
 	python3 scripts/spare_grid.py --def $< $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
 	  $(foreach grid,$(SIX_SPARE_GRIDS),--grid $(grid))
 
-six-spare-check: $(SIX_FINAL)
-	mkdir -p $(SIX_FINAL_DIR)/check
-	python3 scripts/check_spares.py --def $(SIX_STEM).def $(SIX_SPARE_ARGS) \
-	  --report $(SIX_FINAL_DIR)/check/spare_check.txt --list $(SIX_FINAL_DIR)/check/spares.txt
-
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: six-views handoff-six
-SIX_VIEWS   := $(SIX_FINAL_DIR)/views
-SIX_HANDOFF := $(HANDOFF_DIR)/six
-
-six-views: $(foreach corner,$(VIEW_CORNERS),$(SIX_VIEWS)/$(SIX_TOP)_$(corner).lib)
-
-# One session a corner, so that each view holds its own corner's delays
-$(SIX_VIEWS)/$(SIX_TOP)_%.lib: $(SIX_STEM).odb $(SIX_STEM).spef flow/views.tcl
-	$(call run_layout_in,flow/views.tcl,$(SIX_FLOW),views_$*,$(SIX_ENV) THREADS=$(TIMING_THREADS) \
-	  VIEW_CORNER=$* VIEW_DB=$(SIX_STEM).odb VIEW_SPEF=$(SIX_STEM).spef VIEW_DIR=$(SIX_VIEWS))
-
-# Netlist, DEF, GDS, abstract LEF, Liberty and SPEF per corner, the
-# constraints of each mode as timed, the spare list, the repair round and
-# the derivative's sources, all under its cell name
+# The views, the spare list, the repair round and the derivative's sources,
+# all under its cell name
+.PHONY: handoff-six
 handoff-six: six-views $(SIX_FINAL) six-timing six-spare-check $(SIX_DIR)/rtl.applied
-	rm -rf $(SIX_HANDOFF) && mkdir -p $(SIX_HANDOFF)
-	$(foreach kind,def gds v odb,cp $(SIX_STEM).$(kind) $(SIX_HANDOFF)/$(SIX_TOP).$(kind);)
-	$(foreach corner,$(VIEW_CORNERS),cp $(SIX_STEM).spef $(SIX_HANDOFF)/$(SIX_TOP)_$(corner).spef;)
-	cp $(SIX_VIEWS)/$(SIX_TOP).lef $(SIX_HANDOFF)/
-	$(foreach corner,$(VIEW_CORNERS),cp $(SIX_VIEWS)/$(SIX_TOP)_$(corner).lib $(SIX_HANDOFF)/;)
-	cp $(SIX_FINAL_DIR)/timing/func_eco.sdc $(SIX_HANDOFF)/$(SIX_TOP)_func.sdc
-	cp $(SIX_FINAL_DIR)/timing/shift.sdc $(SIX_HANDOFF)/$(SIX_TOP)_shift.sdc
-	cp $(SIX_FINAL_DIR)/check/spares.txt $(SIX_FINAL_DIR)/check/spare_check.txt $(SIX_HANDOFF)/
-	mkdir -p $(SIX_HANDOFF)/repair $(SIX_HANDOFF)/rtl/models
-	cp flow/repair.tcl $(SIX_HANDOFF)/repair/round.tcl
-	cp flow/six/settings.tcl $(SIX_HANDOFF)/repair/six_settings.tcl
-	cp eco/repair.tcl eco/settings.tcl $(SIX_HANDOFF)/repair/
-	cp $(SIX_REPAIR)/before.rpt $(SIX_REPAIR)/after.rpt $(SIX_REPAIR)/changes.rpt $(SIX_HANDOFF)/repair/
-	cp $(SIX_RTL) $(SIX_HANDOFF)/rtl/
-	cp $(filter %/models/fakeregfile_128x64.sv %/models/fakeram_256x128.sv,$(SIX_SIM_RTL)) $(SIX_HANDOFF)/rtl/models/
+	$(call derivative_handoff,SIX)
+	$(call derivative_handoff_repair,SIX,sources)
 
 # ----------------------------------------------------------------------------
 # Picture and digest
@@ -374,23 +199,18 @@ handoff-six: six-views $(SIX_FINAL) six-timing six-spare-check $(SIX_DIR)/rtl.ap
 
 # The routed layout with the twenty macro gates (red), the leaf buffers of
 # the macro pins behind them (orange) and the branches between them
-.PHONY: six-picture six-digest six-digest-file
+.PHONY: six-picture
 six-picture: $(SIX_STEM).def scripts/render_gates.py
 	python3 scripts/render_gates.py --def $(SIX_STEM).def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
 	  --gates 20 --output doc/images/six.png
 
-SIX_DIGEST       := runs/six.digest
-SIX_DIGEST_FILES := $(foreach kind,def gds v,six.$(kind)=$(SIX_STEM).$(kind)) six_synth.v=$(SIX_NETLIST)
+SIX_DIGEST := runs/six.digest
 
-six-digest:
-	python3 scripts/layout_digest.py $(SIX_DIGEST_FILES) --compare $(SIX_DIGEST)
-
-six-digest-file:
-	{ echo "# Digests of the six-lane derivative's layout, netlist and synthesized netlist,"; \
-	  echo "# written by scripts/layout_digest.py (make six-digest-file) from the files that"; \
-	  echo "# its sign-off runs judged; GDS digests are taken with the stream's time stamps set to zero."; \
-	  python3 scripts/layout_digest.py $(SIX_DIGEST_FILES); } > $(SIX_DIGEST).new
-	mv $(SIX_DIGEST).new $(SIX_DIGEST)
+define SIX_DIGEST_HEADER
+# Digests of the six-lane derivative's layout, netlist and synthesized netlist,
+# written by scripts/layout_digest.py (make six-digest-file) from the files that
+# its sign-off runs judged; GDS digests are taken with the stream's time stamps set to zero.
+endef
 
 # ----------------------------------------------------------------------------
 # Cell names beside the other designs
@@ -408,18 +228,8 @@ SIX_MERGE_VIEWS    := $(foreach design,$(SIX_MERGE_DESIGNS),$(addprefix $(HANDOF
 .PHONY: six-merge-check six-merge-case
 
 six-merge-check: $(SIX_HANDOFF_VIEWS) $(SIX_MERGE_VIEWS) scripts/check_cell_names.py
-	mkdir -p $(SIX_MERGE_DIR)
-	status=0; for pair in $(foreach design,$(SIX_MERGE_DESIGNS),$(design)=$(HANDOFF_DIR)/$(design)/weidenbach_cmp) \
-	  portrait=$(PORTRAIT_HANDOFF_DIR)/$(PORTRAIT_TOP); do \
-	  design=$${pair%%=*}; stem=$${pair#*=}; \
-	  $(CHECK_CELL_NAMES) --design $$design=$$stem.lef,$$stem.gds \
-	    --design six=$(SIX_HANDOFF)/$(SIX_TOP).lef,$(SIX_HANDOFF)/$(SIX_TOP).gds \
-	    --report $(SIX_MERGE_DIR)/$$design.txt > $(SIX_MERGE_DIR)/$$design.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL)' $(SIX_MERGE_DIR)/$$design.log || tail -5 $(SIX_MERGE_DIR)/$$design.log; \
-	done; \
-	if [ $$status -eq 0 ]; then \
-	  echo "PASS six merge check: no name defined differently with $(SIX_MERGE_DESIGNS) portrait"; \
-	else echo "FAIL six merge check: see $(SIX_MERGE_DIR)"; exit 1; fi
+	$(call merge_check,six,$(SIX_HANDOFF)/$(SIX_TOP),$(foreach design,$(SIX_MERGE_DESIGNS),$(design)=$(HANDOFF_DIR)/$(design)/weidenbach_cmp) \
+	  portrait=$(PORTRAIT_HANDOFF_DIR)/$(PORTRAIT_TOP),$(SIX_MERGE_DIR))
 
 # The check must refuse a copy of the derivative's views whose top cell is
 # named weidenbach_cmp_portrait, read with the portrait's

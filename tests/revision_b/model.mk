@@ -35,7 +35,7 @@ model-revision-b-case:
 xprop-revision-b: $(REVB_DFT_DIR)/xprop.passed
 
 $(REVB_DFT_DIR)/xprop.sha256: $(REVB_DIR)/rtl.applied FORCE
-	$(call stamp,$(REVB_XPROP_RTL) $(wildcard tests/xprop/*.*) tests/scan/cell_models.py tools/tools.mk,$(SIMULATION_VERSION) XPROP_REVISION=B)
+	$(call stamp,$(REVB_XPROP_RTL) $(wildcard tests/xprop/*.*) $(XPROP_SHARED) tools/tools.mk,$(SIMULATION_VERSION) XPROP_REVISION=B)
 
 $(REVB_DFT_DIR)/xprop.passed: $(REVB_DFT_DIR)/xprop.sha256
 	SIMULATE='$(SIMULATE)' RTL_FILES='$(REVB_XPROP_RTL)' CELL_LIBERTY='$(CELL_LIBERTY)' \

@@ -97,23 +97,32 @@ revision-c-xprop-netlist:
 
 # Two copies of the RTL: one with revision B's ID, one with the macro gates'
 # enable unknown. Each run must fail on that alone.
-revision-c-xprop-case: $(REVC_DIR)/rtl.applied
-	@for case in id:cmp_regs.sv:'s/32.h5743_0200/32'"'"'h5743_0101/':'read of 0x00 gave 57430101, expected 57430200' \
-	             gate:cmp_clock_gate.sv:'s/\.ENA  (enable \& ~scan_en)/.ENA  (1'"'"'bx)/':'u_icg.GCLK is'; do \
+REVC_XPROP_CASES := id:cmp_regs.sv:'s/32.h5743_0200/32'"'"'h5743_0101/':'read of 0x00 gave 57430101, expected 57430200' \
+                    gate:cmp_clock_gate.sv:'s/\.ENA  (enable \& ~scan_en)/.ENA  (1'"'"'bx)/':'u_icg.GCLK is'
+
+# Each case is name:file:edit:message, and the run of each copy must fail
+# with that message. $(1): label, $(2): derivative folder, $(3): folder of
+# the runs, $(4): simulation sources, $(5): settings of the run, $(6): cases
+define xprop_cases
+	@for case in $(6); do \
 	  name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; rest=$${rest#*:}; edit=$${rest%%:*}; expect=$${rest#*:}; \
-	  folder=$(REVC_DFT_DIR)/case_$$name; \
-	  rm -rf $$folder && mkdir -p $$folder && cp -r $(REVC_DIR)/rtl $$folder/; \
+	  folder=$(3)/case_$$name; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r $(2)/rtl $$folder/; \
 	  sed -i "$$edit" $$folder/rtl/$$file; \
-	  if cmp -s $(REVC_DIR)/rtl/$$file $$folder/rtl/$$file; then \
-	    echo "FAIL revision C xprop case $$name: $$file was not changed"; exit 1; fi; \
-	  SIMULATE='$(SIMULATE)' RTL_FILES='$(patsubst $(REVC_DIR)/rtl/%,$(REVC_DFT_DIR)/case_'$$name'/rtl/%,$(REVC_SIM_RTL))' \
-	  CELL_LIBERTY='$(CELL_LIBERTY)' DFT_DIR=$$folder XPROP_REVISION=C tests/xprop/run_xprop.sh \
+	  if cmp -s $(2)/rtl/$$file $$folder/rtl/$$file; then \
+	    echo "FAIL $(1) xprop case $$name: $$file was not changed"; exit 1; fi; \
+	  SIMULATE='$(SIMULATE)' RTL_FILES='$(patsubst $(2)/rtl/%,$(3)/case_'$$name'/rtl/%,$(4))' \
+	  CELL_LIBERTY='$(CELL_LIBERTY)' DFT_DIR=$$folder $(5) tests/xprop/run_xprop.sh \
 	    > $$folder/run.log 2>&1 && status=0 || status=$$?; \
 	  grep -E '^FAIL|Error|error' $$folder/run.log | head -4; \
 	  if [ $$status -ne 0 ] && grep -q "$$expect" $$folder/run.log && grep -q '^FAIL xprop_tb' $$folder/run.log; then \
-	    echo "PASS revision C xprop case $$name: the run fails on it"; \
-	  else echo "FAIL revision C xprop case $$name: the run did not fail with '$$expect'"; exit 1; fi; \
+	    echo "PASS $(1) xprop case $$name: the run fails on it"; \
+	  else echo "FAIL $(1) xprop case $$name: the run did not fail with '$$expect'"; exit 1; fi; \
 	done
+endef
+
+revision-c-xprop-case: $(REVC_DIR)/rtl.applied
+	$(call xprop_cases,revision C,$(REVC_DIR),$(REVC_DFT_DIR),$(REVC_SIM_RTL),XPROP_REVISION=C,$(REVC_XPROP_CASES))
 
 # Every chain flushed, with no edge at any of the twenty macro clock pins in shift
 revision-c-scan-shift:

@@ -22,29 +22,18 @@ fail() {
   exit 1
 }
 
+# shellcheck source=../simulation.sh
+source "$root/tests/simulation.sh"
+
 [[ -f $bench/weidenbach_cmp_tb.sv ]] || fail "no bench in $bench"
 [[ -f $ENABLE_ACTIVITY ]] || fail "no activity file $ENABLE_ACTIVITY"
 rm -rf "$ENABLE_OUT"
 mkdir -p "$ENABLE_OUT"
 out=$(cd "$ENABLE_OUT" && pwd)
 
-# Cell models
-# shellcheck disable=SC2086
-python3 "$root/tests/scan/cell_models.py" --output "$out/cells.v" $CELL_LIBERTY \
-  || fail "no cell models"
-
-# Sources
-{
-  echo "$out/cells.v"
-  for file in $RTL_FILES; do
-    [[ $file = /* ]] && echo "$file" || echo "$root/$file"
-  done
-  echo "$bench/weidenbach_cmp_tb.sv"
-  echo "$root/tests/revision_c/enable_count.sv"
-} > "$out/files.f"
-while read -r file; do
-  [[ -f $file ]] || fail "no source $file"
-done < "$out/files.f"
+cell_models "$out/cells.v"
+source_list "$out/files.f" "$out/cells.v" "$bench/weidenbach_cmp_tb.sv" "$root/tests/revision_c/enable_count.sv"
+check_sources "$out/files.f"
 
 # Workload runs
 # The four-state simulator's random stream differs from Verilator's, so only

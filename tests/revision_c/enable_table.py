@@ -7,6 +7,10 @@ import argparse
 import csv
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from report_text import rst_table  # noqa: E402
 
 LINE = re.compile(r"^ENABLE (\S+) pin (\S+) enable (\S+) edges (\d+) enabled (\d+) unknown (\d+)\s*$")
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
@@ -58,18 +62,6 @@ def read_duty(path, names):
 def order(key):
     numbers = [int(n) for n in re.findall(r"\d+", key[0])]
     return (key[0].split(".")[0], numbers, key[1])
-
-
-def rst_table(rows, right):
-    widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
-    rule = "  ".join("=" * width for width in widths)
-
-    def line(row):
-        cells = [cell.rjust(width) if i in right else cell.ljust(width)
-                 for i, (cell, width) in enumerate(zip(row, widths))]
-        return "  ".join(cells).rstrip()
-
-    return "\n".join([rule, line(rows[0]), rule] + [line(row) for row in rows[1:]] + [rule])
 
 
 def main():

@@ -27,6 +27,9 @@ fail() {
   exit 1
 }
 
+# shellcheck source=../simulation.sh
+source "$root/tests/simulation.sh"
+
 case $BENCH_EXPECT in
   pass) ;;
   extra-edge)   message='MACRO CLOCK: .* rising edges\? in a cycle with its enable low' ;;
@@ -37,75 +40,17 @@ case $BENCH_EXPECT in
   *)            fail "BENCH_EXPECT $BENCH_EXPECT is not pass, extra-edge, missing-edge or message" ;;
 esac
 
-[[ -f $bench/weidenbach_cmp_tb.sv ]] || fail "no $bench_name bench in $bench"
-rm -rf "$BENCH_OUT"
-mkdir -p "$BENCH_OUT"
-out=$(cd "$BENCH_OUT" && pwd)
-
-# Cell models, of the netlist's cells when BENCH_NETLIST names one
-netlist_option=()
-if [[ -n ${BENCH_NETLIST:-} ]]; then
-  [[ -f $BENCH_NETLIST ]] || fail "no netlist $BENCH_NETLIST"
-  netlist_option=(--netlist "$BENCH_NETLIST")
-fi
-# shellcheck disable=SC2086
-python3 "$root/tests/scan/cell_models.py" "${netlist_option[@]}" --output "$out/cells.v" $CELL_LIBERTY \
-  || fail "no cell models"
-
-# Sources
-{
-  echo "$out/cells.v"
-  for file in $RTL_FILES; do
-    [[ $file = /* ]] && echo "$file" || echo "$root/$file"
-  done
-  echo "$bench/weidenbach_cmp_tb.sv"
-} > "$out/files.f"
-while read -r file; do
-  [[ -f $file ]] || fail "no source $file"
-done < "$out/files.f"
+bench_prepare
 
 # Runs: the bench list, or BENCH_RUNS (plusargs of each run, one per line)
 if [[ -n ${BENCH_RUNS:-} ]]; then
   mapfile -t runs <<< "$BENCH_RUNS"
 else
-  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+  mapfile -t runs < <(bench_list "$design")
 fi
 [[ ${#runs[@]} -gt 0 && -n ${runs[0]} ]] || fail "no bench runs"
 
-cd "$root"
-logs=()
-failures=0
-for plusargs in "${runs[@]}"; do
-  name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
-  log=$out/$name.log
-  logs+=("$log")
-  set +e
-  # shellcheck disable=SC2086
-  timeout "$limit" $SIMULATE -I "$bench" -f "$out/files.f" --top weidenbach_cmp_tb \
-    $plusargs +period_ns="$period" > "$log" 2>&1
-  status=$?
-  set -e
-  error=$(grep -m1 'ERROR' "$log" || true)
-  reports=$(grep -c '^MACRO CLOCK ' "$log" || true)
-  missed=$(grep '^MACRO CLOCK ' "$log" | grep -vc ' misses 0$' || true)
-  if [[ $status -eq 124 ]]; then
-    result="FAIL no result within $limit s"
-  elif [[ $status -ne 0 ]]; then
-    result="FAIL exit status $status"
-  elif [[ $reports -ne $macro_pins ]]; then
-    result="FAIL $reports macro clock reports, not $macro_pins"
-  elif ! grep -q '^BENCH PASS' "$log"; then
-    result="FAIL no BENCH PASS${error:+: $error}"
-  elif [[ -n $error ]]; then
-    result="FAIL $error"
-  elif [[ $missed -ne 0 ]]; then
-    result="FAIL $missed macro clock pins with misses"
-  else
-    result="PASS"
-  fi
-  [[ $result = PASS ]] || failures=$((failures + 1))
-  printf 'RUN %-28s %s\n' "$name" "$result" | tee -a "$out/runs.txt"
-done
+bench_runs
 
 # Edges per macro clock pin, summed over the runs
 grep -h '^MACRO CLOCK ' "${logs[@]}" | awk '

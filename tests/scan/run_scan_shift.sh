@@ -16,14 +16,14 @@ fail() {
   exit 1
 }
 
+# shellcheck source=../simulation.sh
+source "$root/tests/simulation.sh"
+
 [[ -f $NETLIST ]] || fail "no netlist $NETLIST"
 rm -rf "$build"
 mkdir -p "$build"
 
-# Cell models
-# shellcheck disable=SC2086
-python3 "$root/tests/scan/cell_models.py" --netlist "$NETLIST" --output "$build/cells.v" $CELL_LIBERTY \
-  || fail "no cell models"
+cell_models "$build/cells.v" "$NETLIST"
 
 # Chains
 python3 "$root/tests/scan/scan_chains.py" --netlist "$NETLIST" --output "$build/scan_chains.svh" \
@@ -37,22 +37,15 @@ printf '%s\n' "$build/cells.v" \
   "$NETLIST" \
   "$root/tests/scan/scan_shift_tb.sv" > "$build/files.f"
 
-# A derivative's netlist names its own top module (DUT_MODULE)
-dut_option=()
-[[ -z ${DUT_MODULE:-} ]] || dut_option=(-D "DUT_MODULE=$DUT_MODULE")
+# The block's instance, under the top module that a derivative names
+# (DUT_MODULE)
+dut_option=(-I "$root/tests/scan")
+[[ -z ${DUT_MODULE:-} ]] || dut_option+=(-D "DUT_MODULE=$DUT_MODULE")
 
 # SCAN_MACRO_CLOCKS=20 counts the edges at that many macro clock pins, which
 # a design with gated macro clocks must keep still through shift
 [[ -z ${SCAN_MACRO_CLOCKS:-} ]] || dut_option+=(-D "MACRO_CLOCKS=$SCAN_MACRO_CLOCKS")
 
-log=$build/scan_shift.log
-set +e
 # shellcheck disable=SC2086
-timeout "$limit" $SIMULATE_GATES -f "$build/files.f" -I "$build" "${dut_option[@]}" --top scan_shift_tb > "$log" 2>&1
-status=$?
-set -e
-cat "$log"
-
-[[ $status -ne 124 ]] || fail "no result within $limit s"
-[[ $status -eq 0 ]] || fail "simulator exit status $status"
-grep -q '^PASS scan_shift_tb' "$log" || fail "no pass line in $log"
+simulate_to_pass "$build/scan_shift.log" 'PASS scan_shift_tb' \
+  $SIMULATE_GATES -f "$build/files.f" -I "$build" "${dut_option[@]}" --top scan_shift_tb

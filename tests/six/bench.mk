@@ -106,23 +106,11 @@ six-xprop-netlist:
 
 # Two copies of the RTL: one with revision C's ID, one with the macro gates'
 # enable unknown. Each run must fail on that alone.
+SIX_XPROP_CASES := id:cmp_regs.sv:'s/32.h5736_0200/32'"'"'h5743_0200/':'read of 0x00 gave 57430200, expected 57360200' \
+                   gate:cmp_clock_gate.sv:'s/\.ENA  (enable \& ~scan_en)/.ENA  (1'"'"'bx)/':'u_icg.GCLK is'
+
 six-xprop-case: $(SIX_DIR)/rtl.applied
-	@for case in id:cmp_regs.sv:'s/32.h5736_0200/32'"'"'h5743_0200/':'read of 0x00 gave 57430200, expected 57360200' \
-	             gate:cmp_clock_gate.sv:'s/\.ENA  (enable \& ~scan_en)/.ENA  (1'"'"'bx)/':'u_icg.GCLK is'; do \
-	  name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; rest=$${rest#*:}; edit=$${rest%%:*}; expect=$${rest#*:}; \
-	  folder=$(SIX_DFT_DIR)/case_$$name; \
-	  rm -rf $$folder && mkdir -p $$folder && cp -r $(SIX_DIR)/rtl $$folder/; \
-	  sed -i "$$edit" $$folder/rtl/$$file; \
-	  if cmp -s $(SIX_DIR)/rtl/$$file $$folder/rtl/$$file; then \
-	    echo "FAIL six xprop case $$name: $$file was not changed"; exit 1; fi; \
-	  SIMULATE='$(SIMULATE)' RTL_FILES='$(patsubst $(SIX_DIR)/rtl/%,$(SIX_DFT_DIR)/case_'$$name'/rtl/%,$(SIX_SIM_RTL))' \
-	  CELL_LIBERTY='$(CELL_LIBERTY)' DFT_DIR=$$folder XPROP_REVISION=SIX DUT_MODULE=$(SIX_TOP) tests/xprop/run_xprop.sh \
-	    > $$folder/run.log 2>&1 && status=0 || status=$$?; \
-	  grep -E '^FAIL|Error|error' $$folder/run.log | head -4; \
-	  if [ $$status -ne 0 ] && grep -q "$$expect" $$folder/run.log && grep -q '^FAIL xprop_tb' $$folder/run.log; then \
-	    echo "PASS six xprop case $$name: the run fails on it"; \
-	  else echo "FAIL six xprop case $$name: the run did not fail with '$$expect'"; exit 1; fi; \
-	done
+	$(call xprop_cases,six,$(SIX_DIR),$(SIX_DFT_DIR),$(SIX_SIM_RTL),XPROP_REVISION=SIX DUT_MODULE=$(SIX_TOP),$(SIX_XPROP_CASES))
 
 # Every chain of the final netlist flushed, with no edge at any of the twenty
 # macro clock pins in shift

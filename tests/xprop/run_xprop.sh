@@ -17,6 +17,9 @@ fail() {
   exit 1
 }
 
+# shellcheck source=../simulation.sh
+source "$root/tests/simulation.sh"
+
 # SIX is the six-lane derivative: revision C's macro clock gates, its own ID
 [[ $revision = A || $revision = B || $revision = C || $revision = SIX ]] \
   || fail "XPROP_REVISION $revision is not A, B, C or SIX"
@@ -27,29 +30,17 @@ mkdir -p "$build"
 # Cell models
 # The clock gate is the one kit cell that the RTL instantiates. A netlist
 # (XPROP_NETLIST) runs in place of the RTL with a model of each of its cells.
-netlist_option=()
+cell_models "$build/cells.v" "${XPROP_NETLIST:-}"
 run_option=()
-if [[ -n ${XPROP_NETLIST:-} ]]; then
-  [[ -f $XPROP_NETLIST ]] || fail "no netlist $XPROP_NETLIST"
-  netlist_option=(--netlist "$XPROP_NETLIST")
-  run_option=(+netlist)
-fi
-# shellcheck disable=SC2086
-python3 "$root/tests/scan/cell_models.py" "${netlist_option[@]}" --output "$build/cells.v" $CELL_LIBERTY \
-  || fail "no cell models"
+[[ -z ${XPROP_NETLIST:-} ]] || run_option=(+netlist)
 
 # Simulate
-{
-  echo "$build/cells.v"
-  for file in $RTL_FILES; do
-    [[ $file = /* ]] && echo "$file" || echo "$root/$file"
-  done
-  echo "$root/tests/xprop/xprop_tb.sv"
-} > "$build/files.f"
+source_list "$build/files.f" "$build/cells.v" "$root/tests/xprop/xprop_tb.sv"
 
-# A derivative names its own top module (DUT_MODULE)
-dut_option=()
-[[ -z ${DUT_MODULE:-} ]] || dut_option=(-D "DUT_MODULE=$DUT_MODULE")
+# The block's instance, under the top module that a derivative names
+# (DUT_MODULE)
+dut_option=(-I "$root/tests/scan")
+[[ -z ${DUT_MODULE:-} ]] || dut_option+=(-D "DUT_MODULE=$DUT_MODULE")
 
 # Revision C's twenty macro clock gates, by their RTL names, which the
 # six-lane derivative keeps. A flat netlist must hold each of them as an
@@ -83,14 +74,6 @@ EOF_GATES
   dut_option+=(-D MACRO_GATES -I "$build")
 fi
 
-log=$build/xprop.log
-set +e
 # shellcheck disable=SC2086
-timeout "$limit" $SIMULATE -f "$build/files.f" "${dut_option[@]}" --top xprop_tb "${run_option[@]}" +revision="$revision" > "$log" 2>&1
-status=$?
-set -e
-cat "$log"
-
-[[ $status -ne 124 ]] || fail "no result within $limit s"
-[[ $status -eq 0 ]] || fail "simulator exit status $status"
-grep -q '^PASS xprop_tb' "$log" || fail "no pass line in $log"
+simulate_to_pass "$build/xprop.log" 'PASS xprop_tb' \
+  $SIMULATE -f "$build/files.f" "${dut_option[@]}" --top xprop_tb "${run_option[@]}" +revision="$revision"
