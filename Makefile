@@ -565,12 +565,12 @@ GRADE_FIGURES := $(GRADE_DIR)/reports/figures_base.txt $(foreach round,$(GRADE_R
 grade-figures: $(GRADE_FIGURES)
 	tail -n +1 $(GRADE_FIGURES)
 
-$(GRADE_DIR)/reports/figures_base.txt: $(SPARE_STEM).odb scripts/round_figures.tcl
+$(GRADE_DIR)/reports/figures_base.txt: $(SPARE_STEM).odb scripts/round_figures.tcl flow/session.tcl
 	mkdir -p $(@D)
 	$(call run_layout_as,scripts/round_figures.tcl,grade_figures_base,\
 	  ROUND_DB=$(SPARE_STEM).odb ROUND_SPEF=$(SPARE_STEM).spef CORE_PERIOD=$(GRADE_PERIOD) ROUND_REPORT=$@)
 
-$(GRADE_DIR)/reports/figures_round%.txt: $(GRADE_DIR)/round%/weidenbach_cmp.odb scripts/round_figures.tcl
+$(GRADE_DIR)/reports/figures_round%.txt: $(GRADE_DIR)/round%/weidenbach_cmp.odb scripts/round_figures.tcl flow/session.tcl
 	mkdir -p $(@D)
 	$(call run_layout_as,scripts/round_figures.tcl,grade_figures_round$*,\
 	  ROUND_DB=$(GRADE_DIR)/round$*/weidenbach_cmp.odb ROUND_SPEF=$(GRADE_DIR)/round$*/weidenbach_cmp.spef \
@@ -583,7 +583,7 @@ GRADE_LEAKAGE := $(foreach design,eco grade,$(foreach corner,SS TT,$(GRADE_DIR)/
 grade-leakage: $(GRADE_LEAKAGE)
 	cat $(GRADE_LEAKAGE)
 
-$(GRADE_DIR)/reports/leakage_%.txt: $(ECO_FINAL) $(GRADE_FINAL) scripts/leakage.tcl
+$(GRADE_DIR)/reports/leakage_%.txt: $(ECO_FINAL) $(GRADE_FINAL) scripts/leakage.tcl flow/session.tcl
 	mkdir -p $(@D)
 	$(call run_layout_as,scripts/leakage.tcl,leakage_$*,\
 	  LEAK_DB=build/$(firstword $(subst _, ,$*))/final/weidenbach_cmp.odb \
@@ -598,7 +598,7 @@ LEAKAGE_FILES := $(foreach design,base eco grade metal,$(foreach corner,SS TT,$(
 leakage: $(LEAKAGE_FILES)
 	cat $(LEAKAGE_FILES)
 
-$(LEAKAGE_DIR)/leakage_%.txt: $(SPARE_FINAL) $(ECO_FINAL) $(GRADE_FINAL) $(METAL_FINAL) scripts/leakage.tcl
+$(LEAKAGE_DIR)/leakage_%.txt: $(SPARE_FINAL) $(ECO_FINAL) $(GRADE_FINAL) $(METAL_FINAL) scripts/leakage.tcl flow/session.tcl
 	mkdir -p $(@D)
 	$(call run_layout_as,scripts/leakage.tcl,leakage_$*,\
 	  LEAK_DB=$(call design_stem,$(firstword $(subst _, ,$*))).odb \
@@ -861,16 +861,16 @@ HANDOFF_DIR  := build/handoff
 views: $(foreach corner,$(VIEW_CORNERS),$(SPARE_DIR)/views/weidenbach_cmp_$(corner).lib)
 
 # One session a corner, so that each view holds its own corner's delays
-$(SPARE_DIR)/views/weidenbach_cmp_%.lib: $(SPARE_STEM).odb $(SPARE_STEM).spef flow/views.tcl
+$(SPARE_DIR)/views/weidenbach_cmp_%.lib: $(SPARE_STEM).odb $(SPARE_STEM).spef flow/views.tcl flow/session.tcl
 	$(call run_layout_as,flow/views.tcl,views_$*,\
 	  VIEW_CORNER=$* VIEW_DB=$(SPARE_STEM).odb VIEW_SPEF=$(SPARE_STEM).spef VIEW_DIR=$(SPARE_DIR)/views)
 
-$(ECO_DIR)/views/weidenbach_cmp_%.lib: $(ECO_DIR)/final/weidenbach_cmp.odb $(ECO_DIR)/final/weidenbach_cmp.spef flow/views.tcl
+$(ECO_DIR)/views/weidenbach_cmp_%.lib: $(ECO_DIR)/final/weidenbach_cmp.odb $(ECO_DIR)/final/weidenbach_cmp.spef flow/views.tcl flow/session.tcl
 	$(call run_layout_as,flow/views.tcl,eco_views_$*,\
 	  VIEW_CORNER=$* VIEW_DB=$(ECO_DIR)/final/weidenbach_cmp.odb VIEW_SPEF=$(ECO_DIR)/final/weidenbach_cmp.spef \
 	  VIEW_DIR=$(ECO_DIR)/views CORE_PERIOD=1000)
 
-$(GRADE_DIR)/views/weidenbach_cmp_%.lib: $(GRADE_DIR)/final/weidenbach_cmp.odb $(GRADE_DIR)/final/weidenbach_cmp.spef flow/views.tcl
+$(GRADE_DIR)/views/weidenbach_cmp_%.lib: $(GRADE_DIR)/final/weidenbach_cmp.odb $(GRADE_DIR)/final/weidenbach_cmp.spef flow/views.tcl flow/session.tcl
 	$(call run_layout_as,flow/views.tcl,grade_views_$*,\
 	  VIEW_CORNER=$* VIEW_DB=$(GRADE_DIR)/final/weidenbach_cmp.odb VIEW_SPEF=$(GRADE_DIR)/final/weidenbach_cmp.spef \
 	  VIEW_DIR=$(GRADE_DIR)/views CORE_PERIOD=$(GRADE_PERIOD))
@@ -920,7 +920,7 @@ handoff-grade: $(foreach corner,$(VIEW_CORNERS),$(GRADE_DIR)/views/weidenbach_cm
 	  cp $(GRADE_DIR)/round$(round)/after.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_after.rpt; \
 	  cp $(GRADE_DIR)/round$(round)/changes.rpt $(HANDOFF_DIR)/grade/rounds/round$(round)_changes.rpt;)
 
-$(METAL_DIR)/views/weidenbach_cmp_%.lib: $(METAL_DIR)/final/weidenbach_cmp.odb $(METAL_DIR)/final/weidenbach_cmp.spef flow/views.tcl
+$(METAL_DIR)/views/weidenbach_cmp_%.lib: $(METAL_DIR)/final/weidenbach_cmp.odb $(METAL_DIR)/final/weidenbach_cmp.spef flow/views.tcl flow/session.tcl
 	$(call run_layout_as,flow/views.tcl,metal_views_$*,\
 	  VIEW_CORNER=$* VIEW_DB=$(METAL_DIR)/final/weidenbach_cmp.odb VIEW_SPEF=$(METAL_DIR)/final/weidenbach_cmp.spef \
 	  VIEW_DIR=$(METAL_DIR)/views CORE_PERIOD=1000)

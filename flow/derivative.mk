@@ -152,7 +152,7 @@ $(2)-spare-check: $$($(1)_FINAL)
 # One session a corner, so that each view holds its own corner's delays
 $(2)-views: $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS)/$$($(1)_TOP)_$$(corner).lib)
 
-$$($(1)_VIEWS)/$$($(1)_TOP)_%.lib: $$($(1)_STEM).odb $$($(1)_STEM).spef flow/views.tcl
+$$($(1)_VIEWS)/$$($(1)_TOP)_%.lib: $$($(1)_STEM).odb $$($(1)_STEM).spef flow/views.tcl flow/session.tcl
 	$$(call run_layout_in,flow/views.tcl,$$($(1)_FLOW),views_$$*,$$($(1)_ENV) THREADS=$$(TIMING_THREADS) \
 	  VIEW_CORNER=$$* VIEW_DB=$$($(1)_STEM).odb VIEW_SPEF=$$($(1)_STEM).spef VIEW_DIR=$$($(1)_VIEWS))
 

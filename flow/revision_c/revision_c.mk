@@ -160,7 +160,7 @@ REVC_GATE_TIMING := $(foreach corner,SS FF,$(REVC_FINAL_DIR)/reports/gate_timing
 revision-c-gate-timing: $(REVC_GATE_TIMING)
 	cat $(REVC_GATE_TIMING)
 
-$(REVC_FINAL_DIR)/reports/gate_timing_%.txt: $(REVC_STEM).odb $(REVC_STEM).spef scripts/gate_timing.tcl
+$(REVC_FINAL_DIR)/reports/gate_timing_%.txt: $(REVC_STEM).odb $(REVC_STEM).spef scripts/gate_timing.tcl flow/session.tcl
 	mkdir -p $(@D)
 	$(call run_layout_in,scripts/gate_timing.tcl,$(REVC_FLOW),gate_timing_$*,$(REVC_ENV) THREADS=$(TIMING_THREADS) \
 	  GATE_CORNER=$* GATE_DB=$(REVC_STEM).odb GATE_SPEF=$(REVC_STEM).spef GATE_REPORT=$@)
