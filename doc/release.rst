@@ -579,15 +579,27 @@ files.
   table beside revisions A and B is that of runs/revision_c.rst, section 4.
 * These notes cover releases 1.0 to 1.7, and section 14 lists the open
   items with the status of each.
-* Flow steps that the layout stages repeat are shared. SCAN-FIGURES
+* Work that several places repeated is done by one shared piece: the
+  opening of the layout stages and of the ECO rounds, the floorplan steps
+  of the base and the portrait, the clock-tree helpers, the path tables,
+  one make pattern for the three derivatives, and the runners and block
+  instance of the benches. The duplicate-code scan fell from 149 pairs to
+  86, and the forty largest remaining rows are given with their reasons in
+  runs/maintenance.rst, section 3. Every layout and netlist rebuilt equal
+  to its digest (section 4 of that record).
 * The six-lane derivative's bench patch (eco/six/tb.patch) and make rules
-  (flow/six/six.mk, tests/six/bench.mk) were read in full against the
-  project's style rules.
+  (tests/six/bench.mk, flow/six/proofs.mk, tools/derivative.mk and
+  tools/derivative_job.py) were read in full against the project's style,
+  tool and registry rules. Comments were cut to labels, the checker's
+  messages moved to the tool layer, and no check of the bench changed
+  (runs/maintenance.rst, section 5).
 
 13.2 Release runs
 -----------------
 
-RELEASE-RUNS
+The release runs are F26, a clean-clone build and ``make signoff`` of the
+seven designs, and F27, ``signoff run --release`` of the seven in the
+checkout (runs/signoff.rst, sections 32 and 33).
 
 14 Open items and listed misses
 ===============================
@@ -721,27 +733,14 @@ No.  Item                                                Figure                 
      sweep (seeds 1 to 20 in both simulators, 400 runs                           seed-sweep-six
      passing) runs as ``make seed-sweep-six``, outside
      ``make seed-sweep``.
-22   The duplicate-code scan (on commit 9872ddf) lists   131 pairs, 30 listed;   the               accepted
-     131 pairs of places that share six or more          2 added with revision   duplicate-code
-     identical or same-shape lines. The thirty it        C; 18 added with        scan on 9872ddf
-     printed include the layout stages' common headers,  release 1.6
-     the ECO rounds' shared steps and same-shape RTL
-     and bench lines, and the other 101 were not listed
-     or read. Revision C added two pairs that were not
-     factored out, its bench runner repeating revision
-     B's (tests/revision_b/run_bench.sh and
-     tests/revision_c/run_bench.sh, three runs of
-     lines) and its gate picture repeating the spare
-     picture's drawing code (scripts/render_gates.py
-     and scripts/render_spares.py, five runs). Release
-     1.6 added 18 more pairs (the scan of the change
-     since 5570a7a, all 19 rows read, one since
-     removed). The derivative's make rules repeat the
-     portrait's and revision C's in shape, and its lead
-     step repeats the layout stages' common header and
-     the tree stage's ungated_port procedure, which
-     flow/cts.tcl cannot share without a change to the
-     released designs' stamped stage scripts.
+22   The duplicate-code scan lists 86 pairs of places    86 pairs, from 149      scan of release   accepted
+     that share six or more identical or same-shape                              1.7
+     lines, down from 149 at release 1.6. The forty
+     largest stand within the frozen RTL, with the
+     locked bench, between round scripts kept whole and
+     the stages that they repeat, or between a
+     testbench or proof harness and the RTL
+     (runs/maintenance.rst, section 3).
 23   The spare flop has no scan, so a register that a    1 flop of 10 spares a   SP1               accepted
      fix adds is in no scan chain, and the mix has no    module
      AND, OR or mux, which take two spares each
@@ -755,4 +754,9 @@ No.  Item                                                Figure                 
      clock derate below the leaf buffers, which skew
      between the banks cannot recover while every stage
      is tight (runs/paths.rst, section 5).
+26   The grade's picture of its changed cells            698 cells in the        G2, G4            accepted
+     (doc/images/grade_changes.png) is that of round     picture, 710 in G4
+     G2. ``make grade-picture`` on the present grade,
+     round G4, draws a different picture, which is not
+     committed (runs/maintenance.rst, section 4).
 ===  ==================================================  ======================  ================  ================

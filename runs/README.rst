@@ -144,7 +144,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F25, PS5 and RS5: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F27, PS5 and RS5: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2;
                    the flush-unit survivor and its proof
 timing.rst         T1: the layout's timer against sign-off, term by term
@@ -174,6 +174,9 @@ six.rst            S6X: the six-lane derivative's synthesis; SXT1, SXT2: its
                    channel trials; SX1 to SX8: its layout runs; SS1, SS2: its
                    sign-off runs; the table beside revision C, cells by unit,
                    clock report, proofs and cases
+maintenance.rst    Release 1.7: the citation check and its cases, the shared
+                   flow steps, the duplicate-code scan before and after, the
+                   layouts rebuilt equal, the six-lane bench patch read
 =================  ==========================================================
 
 3 Utilization
