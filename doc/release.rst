@@ -597,9 +597,24 @@ files.
 13.2 Release runs
 -----------------
 
-The release runs are F26, a clean-clone build and ``make signoff`` of the
-seven designs, and F27, ``signoff run --release`` of the seven in the
-checkout (runs/signoff.rst, sections 32 and 33).
+Release 1.7 is commit f80cc12 (tag v1.7). Its release runs are given in
+the following table (runs/signoff.rst, sections 32 and 33).
+
+======  ==========================================  ==================  ================
+Run     What ran                                    Time                Result
+======  ==========================================  ==================  ================
+F26     Fresh clone of f80cc12, empty HOME:         7 min 52 s,         SIGNOFF PASS for
+        parallel build of every layout, then        1 h 28 min 10 s     all seven; every
+        ``make signoff``                                                own check passes;
+                                                                        digests 12/4/4/4/4
+                                                                        equal
+F27     ``signoff run --release`` of the seven in   1 h 3 min 41 s      SIGNOFF PASS for
+        the checkout at f80cc12                                         each; lock 3/3,
+                                                                        record 17/17,
+                                                                        nothing pending
+CI      ``.ci/run`` in a clean clone of f80cc12,    18 min 46 s         passed
+        empty HOME, beside F27
+======  ==========================================  ==================  ================
 
 14 Open items and listed misses
 ===============================

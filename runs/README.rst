@@ -89,6 +89,8 @@ SS1    sign-off    +33.7 (1 GHz)    0            +5.8       0           0       
 SS2    sign-off    +33.7 (1 GHz)    0            +5.8       0           0         53.6   SIGNOFF PASS on SX8, --record
 F24    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   make -j 2, make signoff, clean clone, seven
 F25    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.6, --release, all seven
+F26    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.7, make signoff, clean clone, seven
+F27    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.7, --release, all seven
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then

@@ -103,14 +103,17 @@ eco/round_open.tcl with their round scripts.
 The duplicate-code scan lists every pair of places in the tracked tree that
 share six or more identical or same-shape lines. It was run over the whole
 tree, with room for 200 rows, on commit 3412f9f (release 1.6 and its
-records) and on the tree of this release before its release runs, and every
-row of both was read. The counts are given in the following table.
+records) and on commit f80cc12, the release commit of 1.7. Every row of both
+lists was read. The rows in scripts, make files and tests were opened and
+judged by the change that shared them, and the rows within the frozen RTL
+and the locked bench were judged from their places, since those files do
+not change. The counts are given in the following table.
 
 ==========================  =========  ==========  ================  ==========
 Tree                        Pairs      Shape only  Boilerplate       Files read
 ==========================  =========  ==========  ================  ==========
 Commit 3412f9f              149        92          30                151
-Release 1.7                 86         64          24                163
+Commit f80cc12              86         64          24                163
 ==========================  =========  ==========  ================  ==========
 
 The forty largest rows that remain are given in the following table, with
