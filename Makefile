@@ -62,6 +62,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A stop case runs its steps as a make call of its own, with a log and a
+# verdict around it. In a dry run (make -n) the call runs as a dry run that
+# lists the case's steps, and the line ends there with $(3) (exit 0, or
+# continue in a loop), so that no log is written and no verdict is read.
+# $(1): target and settings of the call, $(2): its log
+DRY_RUN    = $(findstring n,$(firstword -$(MAKEFLAGS)))
+case_make  = $(MAKE) --no-print-directory $(1)$(if $(DRY_RUN),; $(3), > $(2) 2>&1)
+
 .PHONY: FORCE
 FORCE:
 

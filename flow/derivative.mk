@@ -210,7 +210,7 @@ endef
 define floorplan_cases
 	@status=0; for case in $(6); do \
 	  name=$${case%%:*}; pattern=$${case#*:}; folder=$(2)/case_$$name; \
-	  $(MAKE) --no-print-directory $(1)-floorplan-case-$$name > $(2)/case_$$name.log 2>&1 && stage=0 || stage=$$?; \
+	  $(call case_make,$(1)-floorplan-case-$$name,$(2)/case_$$name.log,continue) && stage=0 || stage=$$?; \
 	  if [ $$stage -ne 0 ] && grep -q "$(5) .*$$pattern" $$folder/logs/$(4) \
 	    && [ ! -f $$folder/2_floorplan.odb ]; then \
 	    echo "PASS $(3) floorplan case $$name: $$(grep -o '$(5) .*' $$folder/logs/$(4) | grep "$$pattern" | head -1)"; \

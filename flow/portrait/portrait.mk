@@ -99,7 +99,7 @@ portrait-proof-case: $(PORTRAIT_NETLIST) $(SYNTH_DIR)/weidenbach_cmp.v
 	mkdir -p $(PORTRAIT_DIR)/proof
 	sed '0,/ NAND2x1_ASAP7_75t_[LR] /s// NOR2x1_ASAP7_75t_L /' $(PORTRAIT_NETLIST) > $(PORTRAIT_DIR)/proof/one_gate.v
 	! cmp -s $(PORTRAIT_NETLIST) $(PORTRAIT_DIR)/proof/one_gate.v
-	$(MAKE) --no-print-directory portrait-proof-one-gate > $(PORTRAIT_DIR)/proof/case.log 2>&1 && status=0 || status=$$?; \
+	+$(call case_make,portrait-proof-one-gate,$(PORTRAIT_DIR)/proof/case.log,exit 0) && status=0 || status=$$?; \
 	  tail -6 $(PORTRAIT_DIR)/proof/case/check.log; \
 	  if [ $$status -ne 0 ] && grep -q '^NOT-EQUIVALENT' $(PORTRAIT_DIR)/proof/case/check.log; then \
 	    echo "PASS portrait proof case: one changed gate is found"; \

@@ -92,8 +92,8 @@ revision-c-floorplan-case-run: $(REVC_FLOW)/1_synth.v $(REVC_FLOW)/base_outline.
 	  REVISION_C_CASE=flow/revision_c/cases/one_site.tcl)
 
 revision-c-floorplan-case: $(REVC_FLOW)/1_synth.v $(REVC_FLOW)/base_outline.tcl flow/revision_c/cases/one_site.tcl
-	@folder=$(REVC_DIR)/case_one_site; \
-	  $(MAKE) --no-print-directory revision-c-floorplan-case-run > $(REVC_DIR)/case_one_site.log 2>&1 && stage=0 || stage=$$?; \
+	+@folder=$(REVC_DIR)/case_one_site; \
+	  $(call case_make,revision-c-floorplan-case-run,$(REVC_DIR)/case_one_site.log,exit 0) && stage=0 || stage=$$?; \
 	  if [ $$stage -ne 0 ] && grep -q 'floorplan: die differs from the slot' $$folder/logs/floorplan.log \
 	    && [ ! -f $$folder/2_floorplan.odb ]; then \
 	    echo "PASS revision C floorplan case: $$(grep -o 'floorplan: die differs.*' $$folder/logs/floorplan.log | head -1)"; \

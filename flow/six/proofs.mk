@@ -160,7 +160,7 @@ six-equivalence-case-run: $(SIX_NETLIST) $(SIX_EQUIVALENCE_FILES)
 	$(call run_derivative_equivalence,$(SIX_EIGHT_DIR),$(SIX_NETLIST),$(SIX_TOP),8,$(SIX_SYNTH_DIR),$(SIX_RTL))
 
 six-equivalence-case: $(SIX_NETLIST) $(SIX_EQUIVALENCE_FILES)
-	@$(MAKE) --no-print-directory six-equivalence-case-run > $(SIX_DIR)/equivalence_eight.log 2>&1 && status=0 || status=$$?; \
+	+@$(call case_make,six-equivalence-case-run,$(SIX_DIR)/equivalence_eight.log,exit 0) && status=0 || status=$$?; \
 	  $(call derivative_refusal,$(SIX_DIR)/equivalence_eight.log); \
 	  if [ $$status -ne 0 ] && grep -qF '$(SIX_EIGHT_VERDICT)' $(SIX_DIR)/equivalence_eight.log \
 	    && grep -q '^equivalence: exit 2, not proved' $(SIX_DIR)/equivalence_eight.log; then \

@@ -75,7 +75,7 @@ six-synth-case-run: $(SIX_DIR)/rtl.applied
 	  --blend-channels $(SIX_CHANNELS) --expected-registers $(SIX_REGISTERS)
 
 six-synth-case: $(SIX_DIR)/rtl.applied scripts/check_lanes.py
-	@$(MAKE) --no-print-directory six-synth-case-run > $(SIX_DIR)/synth_eight.log 2>&1 && stage=0 || stage=$$?; \
+	+@$(call case_make,six-synth-case-run,$(SIX_DIR)/synth_eight.log,exit 0) && stage=0 || stage=$$?; \
 	  grep 'check_lanes' $(SIX_DIR)/synth_eight.log; \
 	  if [ $$stage -ne 0 ] && grep -q '^FAIL check_lanes: lane 6 holds [0-9]* blend registers' $(SIX_DIR)/synth_eight.log; then \
 	    echo "PASS six synthesis case: the step stops on eight blending lanes"; \
@@ -264,6 +264,10 @@ six-checks: six-synth-case six-floorplan-cases six-check-floorplan six-check-fin
 .PHONY: six-gate-proof-final six-equivalence-placed
 six-gate-proof-final: $(SIX_FINAL)
 	$(MAKE) --no-print-directory six-gate-proof SIX_GATE_NETLIST=$(SIX_STEM).v
+
+# The placement stage writes its netlist beside the DEF; the rule names it,
+# so that a dry run, which makes neither, can list the proof's steps
+$(SIX_FLOW)/3_place.v: $(SIX_FLOW)/3_place.def ;
 
 six-equivalence-placed: $(SIX_FLOW)/3_place.def
 	$(MAKE) --no-print-directory six-equivalence SIX_EQUIVALENCE_NETLIST=$(SIX_FLOW)/3_place.v
