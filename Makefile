@@ -851,7 +851,7 @@ spare-equivalence: $(SPARE_DIR)/proved
 
 # The picture of revision B's patch: the spare modules, the used spares and
 # the rerouted nets. doc/images/spares.png is release 1.2's picture of its
-# qualification patch, made by this target at tag v1.2.
+# qualification patch, made by this target at release 1.2 (commit 22d582b).
 .PHONY: spare-picture
 spare-picture: spare-check metal-wires
 	python3 scripts/render_spares.py --def $(METAL_DIR)/final/weidenbach_cmp.def \
@@ -984,6 +984,52 @@ signoff: final gds spare eco grade metal revision-b-sources revision-b-synth rev
 	$(MAKE) revision-c-checks handoff-revision-c revision-c-digest
 	signoff run $(SIX_SIGNOFF)
 	$(MAKE) six-checks handoff-six six-merge-check six-merge-case six-digest
+	$(MAKE) view-names view-names-case
+
+# ----------------------------------------------------------------------------
+# Names in the hand-off views
+# ----------------------------------------------------------------------------
+
+# Every view that the hand-off targets write must name the configuration's
+# own cell, read after those targets as make signoff runs them. The
+# database's block name is read in a layout session of its own.
+VIEW_NAME_DESIGNS := base:weidenbach_cmp eco:weidenbach_cmp grade:weidenbach_cmp metal:weidenbach_cmp \
+                     portrait:$(PORTRAIT_TOP) revision_c:$(REVC_TOP) six:$(SIX_TOP)
+VIEW_NAMES_DIR    := build/view_names
+VIEW_CASE_DIR     := $(VIEW_NAMES_DIR)/case
+view_label         = $(firstword $(subst :, ,$(1)))
+view_cell          = $(lastword $(subst :, ,$(filter $(1):%,$(VIEW_NAME_DESIGNS))))
+
+.PHONY: view-names view-names-case
+view-names: $(foreach design,$(VIEW_NAME_DESIGNS),$(VIEW_NAMES_DIR)/$(call view_label,$(design)).odb_name) \
+  scripts/check_view_names.py
+	$(PYTHON_EXE) scripts/check_view_names.py --report $(VIEW_NAMES_DIR)/report.txt \
+	  $(foreach design,$(VIEW_NAME_DESIGNS),--design $(call view_label,$(design))=$(call view_cell,$(call view_label,$(design))),$(HANDOFF_DIR)/$(call view_label,$(design)),$(VIEW_NAMES_DIR)/$(call view_label,$(design)).odb_name)
+
+$(VIEW_NAMES_DIR)/%.odb_name: FORCE
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_layout_as,scripts/odb_name.tcl,odb_name_$*,\
+	  ODB_FILE=$(HANDOFF_DIR)/$*/$(call view_cell,$*).odb ODB_NAME_FILE=$@)
+
+# The portrait's views with its Liberty and SPEF copied from a rename that
+# missed them, so that they still name weidenbach_cmp. The check must fail
+# on exactly those six views, on the library, cell and design names.
+VIEW_CASE_LINE := ^FAIL view names case: $(PORTRAIT_TOP)_(SS|TT|FF)\.(lib: (library weidenbach_cmp_(SS|TT|FF)|cell weidenbach_cmp)|spef: design weidenbach_cmp), expected
+
+view-names-case: $(VIEW_NAMES_DIR)/portrait.odb_name scripts/check_view_names.py
+	rm -rf $(VIEW_CASE_DIR) && mkdir -p $(VIEW_CASE_DIR)
+	ln -s $(foreach kind,def gds lef v odb,$(abspath $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP).$(kind))) \
+	  $(foreach mode,func shift,$(abspath $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP)_$(mode).sdc)) $(VIEW_CASE_DIR)/
+	$(foreach corner,$(VIEW_CORNERS),$(foreach kind,lib spef,\
+	  sed 's/$(PORTRAIT_TOP)/weidenbach_cmp/g' $(PORTRAIT_HANDOFF)/$(PORTRAIT_TOP)_$(corner).$(kind) > $(VIEW_CASE_DIR)/$(PORTRAIT_TOP)_$(corner).$(kind);))
+	@$(PYTHON_EXE) scripts/check_view_names.py --report $(VIEW_CASE_DIR).txt \
+	  --design case=$(PORTRAIT_TOP),$(VIEW_CASE_DIR),$(VIEW_NAMES_DIR)/portrait.odb_name > $(VIEW_CASE_DIR).log && status=0 || status=$$?; \
+	  cat $(VIEW_CASE_DIR).log; \
+	  expected=$$(grep -cE '$(VIEW_CASE_LINE)' $(VIEW_CASE_DIR).log || true); \
+	  views=$$(grep -c '^FAIL view names case: [^ ]*: ' $(VIEW_CASE_DIR).log || true); \
+	  if [ $$status -eq 1 ] && [ $$expected -eq 9 ] && [ $$views -eq 9 ]; then \
+	    echo "PASS view names case: the Liberty and SPEF that name weidenbach_cmp fail, 9 of 9 names"; \
+	  else echo "FAIL view names case: exit $$status, $$expected of 9 expected failures, $$views in all"; exit 1; fi
 
 # The floorplan targets on the final layouts of the grade and of the
 # metal-only revision
