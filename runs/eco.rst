@@ -179,8 +179,10 @@ all    frozen       2        0       94         602     32      698      2.365
 The 698 changed instances are 2.365 % of 29,511, against the grade's budget
 of 25 %. The SLVT share of the last round is 8.708 % (2,569 of 29,501
 standard cells), against 7.339 % frozen and the limit of 32 %. The changed
-cells lie in the eight lane bands (doc/images/grade_changes.png, from ``make
-grade-picture``: swaps orange, resizes red, added cells blue, moves green).
+cells lie in the eight lane bands (``make grade-picture``: swaps orange,
+resizes red, added cells blue, moves green). The committed picture,
+doc/images/grade_changes.png, is that of the present grade, round G4 with
+710 changed instances, since release 1.7.1 (runs/maintenance.rst, section 7).
 
 5.4 Sign-off of the grade
 -------------------------
