@@ -1,17 +1,37 @@
-=========================================
-Weidenbach-CMP Release Notes, 1.0 to 1.7
-=========================================
+===========================================
+Weidenbach-CMP Release Notes, 1.0 to 1.7.1
+===========================================
 
-Sections 1 to 5 are the notes of release 1.0. Section 6 gives what release
-1.0.1 changes, section 7 what release 1.1 adds, section 8 release 1.2,
-section 9 release 1.3, section 10 release 1.4, section 11 release 1.5,
-section 12 release 1.6 and section 13 release 1.7. Section 14 lists the open
-items and listed misses of release 1.7.
+Weidenbach-CMP is the eight-channel overprint compositor of a print-engine
+controller, delivered as flat ASAP7 hard blocks. Each release is a commit
+of the repository's main branch. A clone holds no tags, so a release is
+named by its commit, as given in the following table with its date (UTC)
+and the section of these notes that describes it.
+
+=======  =======  ==========  ===========================================  =======
+Release  Commit   Date        Adds                                         Section
+=======  =======  ==========  ===========================================  =======
+1.0      862cc1c  2026-12-26  Base revision at 960 MHz, ECO revision at    1 to 5
+                              1.0 GHz
+1.0.1    cfaada7  2026-12-26  Testbench change                             6
+1.1      58e16e8  2026-12-26  The 1.1 GHz grade                            7
+1.2      22d582b  2026-12-26  Spare cells, metal-only revision             8
+1.3      4e775ef  2026-12-26  Revision B, a functional change in metal     9
+1.4      60b79ed  2026-12-26  Portrait derivative                          10
+1.5      f54ac5f  2026-12-26  Revision C                                   11
+1.6      a34797c  2026-12-27  Six-lane derivative                          12
+1.7      f80cc12  2026-12-27  Citations, shared flow steps, short README   13
+1.7.1    \-       2026-12-27  Release names, grade picture, view names     14
+=======  =======  ==========  ===========================================  =======
+
+Section 15 lists the open items and listed misses of release 1.7.1. The
+commit of release 1.7.1 is named with its release runs in section 14,
+because a commit cannot hold its own name.
 
 1 Release
 =========
 
-Release 1.0 of Weidenbach-CMP is the commit whose README states it. It
+Release 1.0 of Weidenbach-CMP is commit 862cc1c, whose README states it. It
 delivers the eight-channel overprint
 compositor as one flat ASAP7 hard block in two revisions: the base revision,
 signed off at 960 MHz, and the ECO revision, signed off at 1.0 GHz. Both have
@@ -156,7 +176,7 @@ same uncovered arm.
 7 Release 1.1
 =============
 
-Release 1.1 is commit 58e16e8 (tag v1.1), whose README states it. It adds
+Release 1.1 is commit 58e16e8, whose README states it. It adds
 the 1.1 GHz grade of the frozen netlist, signed off in run F10 and in the
 clean-clone run F11, with ``signoff run --release`` passing for all three
 configurations (F12), and delivers the base and ECO revisions of release 1.0
@@ -238,7 +258,7 @@ configurations.
 8 Release 1.2
 =============
 
-Release 1.2 is commit 22d582b (tag v1.2), whose README states it. It adds
+Release 1.2 is commit 22d582b, whose README states it. It adds
 spare cells to the tapeout database and a metal-only revision that runs the
 metal-change flow end to end, signed off with the other three designs in
 run F13, from a clean clone in F14, and with ``signoff run --release``
@@ -299,7 +319,7 @@ pending in any of the four configurations.
 9 Release 1.3
 =============
 
-Release 1.3 is commit 4e775ef (tag v1.3), whose README states it. It adds
+Release 1.3 is commit 4e775ef, whose README states it. It adds
 revision B of the 1.0 GHz part, a functional change made in metal alone,
 signed off in run F16, from a clean clone in F17, and with ``signoff run
 --release`` passing for all four configurations in F18. The 960 MHz base,
@@ -358,7 +378,7 @@ was not made. Nothing is pending in any of the four configurations.
 10 Release 1.4
 ==============
 
-Release 1.4 is commit 60b79ed (tag v1.4), whose README states it. It adds the
+Release 1.4 is commit 60b79ed, whose README states it. It adds the
 portrait derivative, weidenbach_cmp_portrait, signed off in run PS5, from a
 clean clone in F20, and with ``signoff run --release`` for all five
 configurations in F21. The four released designs are unchanged, and their
@@ -418,10 +438,10 @@ configurations.
 11 Release 1.5
 ==============
 
-Release 1.5 is the commit tagged v1.5. It adds revision C,
+Release 1.5 is commit f54ac5f. It adds revision C,
 weidenbach_cmp_revc, the next tapeout of the 1.0 GHz part, signed off in
 run RS5. Its release runs are F22, ``make signoff`` in a clean clone of
-the tagged commit f54ac5f (SIGNOFF PASS for all six configurations, every
+that commit (SIGNOFF PASS for all six configurations, every
 own check passing, 1 h 37 min 11 s), and F23, ``signoff run --release`` of
 all six in the checkout (SIGNOFF PASS for each with nothing pending, 49 min
 52 s), recorded in runs/signoff.rst, sections 28 and 29. The five released designs are unchanged, and their
@@ -484,10 +504,10 @@ configurations.
 12 Release 1.6
 ==============
 
-Release 1.6 is the commit tagged v1.6. It adds the six-lane derivative,
+Release 1.6 is commit a34797c. It adds the six-lane derivative,
 weidenbach_cmp_six, signed off in run SS2. Its release runs are F24, a
-parallel build of every layout and ``make signoff`` in a clean clone of the
-tagged commit a34797c (SIGNOFF PASS for all seven configurations, every own
+parallel build of every layout and ``make signoff`` in a clean clone of
+that commit (SIGNOFF PASS for all seven configurations, every own
 check passing, 1 h 26 min 33 s), and F25, ``signoff run --release`` of all
 seven in the checkout (SIGNOFF PASS for each with nothing pending,
 1 h 4 min 54 s), recorded in runs/signoff.rst, sections 30 and 31. Its run
@@ -556,7 +576,7 @@ any of the seven configurations.
 13 Release 1.7
 ==============
 
-Release 1.7 is the commit whose README states it. It is a maintenance
+Release 1.7 is commit f80cc12, whose README states it. It is a maintenance
 release of the seven designs of release 1.6 and changes no design. Its
 release runs check the layouts and netlists of all seven against the digest
 files.
@@ -577,8 +597,8 @@ files.
   table beside revision A moved to runs/portrait.rst, section 7, and the
   derivation of the utilization to runs/README.rst, section 3. Revision C's
   table beside revisions A and B is that of runs/revision_c.rst, section 4.
-* These notes cover releases 1.0 to 1.7, and section 14 lists the open
-  items with the status of each.
+* These notes cover releases 1.0 to 1.7, and a last section lists the
+  open items with the status of each.
 * Work that several places repeated is done by one shared piece: the
   opening of the layout stages and of the ECO rounds, the floorplan steps
   of the base and the portrait, the clock-tree helpers, the path tables,
@@ -597,7 +617,7 @@ files.
 13.2 Release runs
 -----------------
 
-Release 1.7 is commit f80cc12 (tag v1.7). Its release runs are given in
+Release 1.7 is commit f80cc12. Its release runs are given in
 the following table (runs/signoff.rst, sections 32 and 33).
 
 ======  ==========================================  ==================  ================
@@ -616,16 +636,69 @@ CI      ``.ci/run`` in a clean clone of f80cc12,    18 min 46 s         passed
         empty HOME, beside F27
 ======  ==========================================  ==================  ================
 
-14 Open items and listed misses
+14 Release 1.7.1
+================
+
+Release 1.7.1 corrects three statements of the hand-off that did not hold
+for a fresh clone, and changes no design. No RTL, constraint, floorplan,
+layout stage, ECO round, sign-off configuration or locked file changed, and
+its release runs compare every layout and netlist with the digest files.
+
+14.1 What changed
+-----------------
+
+* Releases are named by commit. A fresh clone holds no tags, so the table
+  at the head of these notes gives each release with its commit, date and
+  section, and the README, these notes, runs/signoff.rst and the Makefile
+  name commits where they named tags. Each hash was checked against the
+  log of the main branch (runs/maintenance.rst, section 6).
+* The grade's picture of its changed cells (doc/images/grade_changes.png)
+  is that of the signed-off grade, round G4, with 710 changed instances. It
+  was drawn by ``make grade-picture`` in a clean clone (run GP1,
+  runs/maintenance.rst, section 7).
+* ``make view-names`` reads every view that the hand-off targets write for
+  the seven configurations: the DEF's design, the GDS top cell, the LEF
+  macro, the netlist's module, the database's block, the Liberty library
+  and cell at SS, TT and FF, the SPEF's design at each corner and the
+  current design of both constraint files. It fails where a view names
+  another cell or design, where an expected view or its name line is
+  missing or cannot be read, or where the folder holds a view of another
+  name. ``make signoff`` runs it after the hand-off targets, with its case
+  ``make view-names-case``: the portrait's views with their Liberty and
+  SPEF copied so that they still name weidenbach_cmp, on which the check
+  must fail on exactly those nine names (runs/maintenance.rst, section 8).
+* ``make -n ci`` lists every step of CI and writes nothing under build/. A
+  stop case's recursive make runs as a dry run of its own and ends the
+  line, so that no log is written and no verdict read, and the six-lane
+  placed netlist has a rule beside its DEF (runs/maintenance.rst,
+  section 9).
+
+14.2 Closed items
+-----------------
+
+Three items of release 1.7 are closed, as given in the following table.
+
+=====================================  ============================================  ========
+Item of release 1.7                    Closed by                                     Run
+=====================================  ============================================  ========
+8, the portrait's views other than     ``make view-names`` on every view of the      VN1
+LEF and GDS checked by no target       seven configurations, and its case
+26, the grade's picture of round G2    The picture of round G4, from a clean build   GP1
+``make -n ci`` stopped at the          The dry run lists every step and writes       D1
+portrait's proof case                  nothing
+=====================================  ============================================  ========
+
+15 Open items and listed misses
 ===============================
 
 Nothing is pending in any of the seven configurations. The following table
-lists the open items and listed misses of release 1.7, each with its figure,
+lists the open items and listed misses of release 1.7.1, each with its figure,
 the run that gave it and its status. A proved item rests on a proof or a
 check seen to fail on its case in the run records, an argued item on
 reasoning written down there, and an accepted item is a known limit that
 the release takes as it is. The misses of the earlier sections that still
-stand are among them.
+stand are among them. Items 8 and 26 were closed by release 1.7.1
+(section 14.2), and the other items keep their numbers.
 
 ===  ==================================================  ======================  ================  ================
 No.  Item                                                Figure                  Run               Status
@@ -670,12 +743,6 @@ No.  Item                                                Figure                 
      settles in the north table channel and the pixel
      band, 20 to 40 um west of the register pins,
      rather than under them.
-8    The portrait's merge check compares the LEF and     LEF and GDS only        PS5               accepted
-     GDS of each pair of designs. Its other views name
-     the derivative throughout (Liberty library and
-     cell, SDC design, SPEF design, netlist module),
-     which was read once in the hand-off of PS5 and is
-     not checked by a make target.
 9    The portrait derivative has no metal revision, so   \-                      PS5               accepted
      it is revision A.
 10   Revision B uses modules m28 and m38, so it has 55   55 of 57 modules; 16    MR2               accepted
@@ -748,14 +815,18 @@ No.  Item                                                Figure                 
      sweep (seeds 1 to 20 in both simulators, 400 runs                           seed-sweep-six
      passing) runs as ``make seed-sweep-six``, outside
      ``make seed-sweep``.
-22   The duplicate-code scan lists 86 pairs of places    86 pairs, from 149      scan of release   accepted
-     that share six or more identical or same-shape                              1.7
+22   The duplicate-code scan lists 88 pairs of places    88 pairs, from 149      scan of release   accepted
+     that share six or more identical or same-shape                              1.7.1
      lines, down from 149 at release 1.6. The forty
      largest stand within the frozen RTL, with the
      locked bench, between round scripts kept whole and
      the stages that they repeat, or between a
      testbench or proof harness and the RTL
-     (runs/maintenance.rst, section 3).
+     (runs/maintenance.rst, section 3). The two rows
+     that release 1.7.1 adds share only the shape of
+     the view name check's patterns and argument
+     parsing with the cell-name check and the scan
+     chain reader (section 8 of that record).
 23   The spare flop has no scan, so a register that a    1 flop of 10 spares a   SP1               accepted
      fix adds is in no scan chain, and the mix has no    module
      AND, OR or mux, which take two spares each
@@ -769,9 +840,4 @@ No.  Item                                                Figure                 
      clock derate below the leaf buffers, which skew
      between the banks cannot recover while every stage
      is tight (runs/paths.rst, section 5).
-26   The grade's picture of its changed cells            698 cells in the        G2, G4            accepted
-     (doc/images/grade_changes.png) is that of round     picture, 710 in G4
-     G2. ``make grade-picture`` on the present grade,
-     round G4, draws a different picture, which is not
-     committed (runs/maintenance.rst, section 4).
 ===  ==================================================  ======================  ================  ================

@@ -178,7 +178,10 @@ six.rst            S6X: the six-lane derivative's synthesis; SXT1, SXT2: its
                    clock report, proofs and cases
 maintenance.rst    Release 1.7: the citation check and its cases, the shared
                    flow steps, the duplicate-code scan before and after, the
-                   layouts rebuilt equal, the six-lane bench patch read
+                   layouts rebuilt equal, the six-lane bench patch read;
+                   release 1.7.1: the release names, GP1: the grade's
+                   picture, VN1: the view name check and its case, D1: the
+                   dry run of CI
 =================  ==========================================================
 
 3 Utilization

@@ -1,11 +1,14 @@
-==============================================
-Weidenbach-CMP Release 1.7 Maintenance Runs
-==============================================
+=======================================================
+Weidenbach-CMP Maintenance Runs, Releases 1.7 and 1.7.1
+=======================================================
 
-Release 1.7 changes no design. Its runs show that the citations of the
-repository resolve, that the shared flow steps rebuild every layout and
-netlist of the seven designs unchanged, and how far the duplicate-code scan
-fell. They were made in the checkout with the tools of tools/README.rst.
+Releases 1.7 and 1.7.1 change no design. The runs of release 1.7 (sections
+1 to 5) show that the citations of the repository resolve, that the shared
+flow steps rebuild every layout and netlist of the seven designs unchanged,
+and how far the duplicate-code scan fell. Those of release 1.7.1 (sections
+6 to 9) check the release names, draw the grade's picture from a clean
+build, and show the name check of the hand-off views and the dry run of CI.
+They were made with the tools of tools/README.rst.
 
 1 Citation check
 ================
@@ -210,10 +213,10 @@ revision, replaced in release 1.2. The clean-clone run F26
 (runs/signoff.rst, section 32) rebuilds every layout from the release
 commit and compares it with the same digests.
 
-The grade's picture of its changed cells (doc/images/grade_changes.png) is
-that of round G2 (698 changed cells), which runs/eco.rst describes. ``make
-grade-picture`` on the present grade (G4, 710 changed cells) draws a
-different picture, so the committed one was kept as G2's record.
+At release 1.7 the grade's picture of its changed cells
+(doc/images/grade_changes.png) was that of round G2 (698 changed cells),
+while ``make grade-picture`` on the present grade (G4, 710 changed cells)
+draws a different one. Release 1.7.1 replaced it (section 7).
 
 5 Six-lane bench patch and make rules
 =====================================
@@ -247,3 +250,134 @@ the derivative's RTL the bench passed its ten runs (81 directed cases, 0
 failed, 20 macro clock pins checked in each), the paint-only case failed
 on the RTL with eight blending lanes with 52 lines on lanes 6 to 7, and the
 eight-lane equivalence case was refused with the same verdict as before.
+
+6 Release names
+===============
+
+A fresh clone of the main branch holds no tags, and ``git tag -l`` prints
+nothing in it. The README, the release notes, runs/signoff.rst and a
+Makefile comment named the tags of releases 1.1 to 1.7, and now name
+commits. Each hash of the release notes' table was checked against the log
+of the main branch (``git log -1 --format='%h %ci %s' HASH``), which gave
+the following subjects.
+
+=======  =======  ================  ==========================================
+Release  Commit   Committed (UTC)   Subject, shortened
+=======  =======  ================  ==========================================
+1.0      862cc1c  2026-12-26 00:53  Declare netlist freeze at d910229 and
+                                    release 1.0
+1.0.1    cfaada7  2026-12-26 03:20  Release 1.0.1: the testbench change
+1.1      58e16e8  2026-12-26 06:03  Release 1.1: the 1.1 GHz grade
+1.2      22d582b  2026-12-26 09:23  Release 1.2: spare cells and the
+                                    metal-only revision
+1.3      4e775ef  2026-12-26 12:24  Release 1.3: revision B of the 1.0 GHz part
+1.4      60b79ed  2026-12-26 16:47  Release 1.4: the portrait derivative
+1.5      f54ac5f  2026-12-26 20:30  Release 1.5: revision C
+1.6      a34797c  2026-12-27 02:14  Six-lane derivative signed off (SS2) and
+                                    documented
+1.7      f80cc12  2026-12-27 06:38  Release 1.7 records
+=======  =======  ================  ==========================================
+
+After the change ``git grep`` finds no tag name of the form v1.N in any
+tracked file.
+
+7 Grade picture (GP1)
+=====================
+
+Run GP1 is ``make grade-picture`` in a fresh clone of commit d02995c, whose
+layout scripts are those of release 1.7. It built the frozen base's spare
+stage, both grade rounds and the final copies from the committed files, and
+drew the picture in 2 min 49 s (10:14:04 to 10:16:53 UTC). The grade's
+layout and netlist equal their digests::
+
+    PASS layout digest: 3 files equal to runs/release-1.2.digest
+    render changes: doc/images/grade_changes.png written, 35 moved, 618 swapped, 90 resized, 2 added
+
+The 745 marks fall on 710 instances, because each of the 35 moved cells is
+also swapped or resized. The change measure of the build is that of round
+G4, 710 of 29,511 instances (2.406 %). The picture was read before it was
+committed. Its marks lie in the standard-cell areas between and beside
+the macros, as in G2's picture, from which it differs in single marks.
+
+8 View names (VN1)
+==================
+
+``make view-names`` reads the 13 views that the hand-off targets write for
+each configuration. The following table gives the name that each view must
+carry, where CELL is the configuration's own cell (weidenbach_cmp, or
+weidenbach_cmp_portrait or weidenbach_cmp_six for the derivatives).
+
+===========================  ======================================  =============
+View                         Name line                               Must be
+===========================  ======================================  =============
+DEF                          ``DESIGN``                              CELL
+GDS                          the one top cell                        CELL
+LEF                          the one ``MACRO``, with its ``END``     CELL
+Netlist                      the one ``module``                      CELL
+Database                     the block, read by the router           CELL
+Liberty at SS, TT, FF        ``library``, the one ``cell``           CELL_corner,
+                                                                     CELL
+SPEF at SS, TT, FF           ``*DESIGN``                             CELL
+Constraints, func and shift  every ``current_design``                CELL
+===========================  ======================================  =============
+
+A GDS must also hold no cell named as another configuration's cell, a
+Liberty view must balance its braces, and a folder must hold no other view.
+Run VN1 ran ``make view-names view-names-case`` in the checkout at commit
+c935142, in 24 s, on the hand-off folders that the checkout's build held
+(written from 06:14 to 06:16 UTC on 2026-12-27)::
+
+    PASS view names base: 13 of 13 views read, failures: 0, cell weidenbach_cmp
+    PASS view names portrait: 13 of 13 views read, failures: 0, cell weidenbach_cmp_portrait
+    PASS view names six: 13 of 13 views read, failures: 0, cell weidenbach_cmp_six
+    FAIL view names case: weidenbach_cmp_portrait_SS.lib: library weidenbach_cmp_SS, expected weidenbach_cmp_portrait_SS
+    FAIL view names case: weidenbach_cmp_portrait_SS.lib: cell weidenbach_cmp, expected weidenbach_cmp_portrait
+    FAIL view names case: weidenbach_cmp_portrait_SS.spef: design weidenbach_cmp, expected weidenbach_cmp_portrait
+    PASS view names case: the Liberty and SPEF that name weidenbach_cmp fail, 9 of 9 names
+
+The eco, grade, metal and revision_c folders passed as the base did. The
+case copies the portrait's three Liberty and three SPEF views with
+weidenbach_cmp_portrait replaced by weidenbach_cmp and links its other
+views. The check fails on exactly the nine names of those six views (the
+lines above show the SS corner) and on no other. Before it was committed,
+the check was also run by hand on a folder with a missing SPEF, a
+truncated Liberty, a database name file of another folder, a revision A
+Liberty beside the six-lane views and a missing folder, and it failed on
+each. The hand-off folders also hold the spare lists, the round and repair
+scripts and reports, and revision C's and the six-lane derivative's RTL
+sources. These are not views, and the check does not read them.
+
+The duplicate-code scan of the whole tree at commit c935142, with room for
+200 rows, lists 88 pairs (66 by shape alone), two more than at release
+1.7. Both new rows share only the shape of their lines. The check's
+patterns and exception class (scripts/check_view_names.py, lines 20 to 29)
+match those of the scan chain reader (tests/scan/scan_chains.py), and its
+argument parsing (lines 22 to 33) that of the cell-name check. They are
+kept, because each reads its own format.
+
+9 Dry run of CI (D1)
+====================
+
+On commit d5d3623, ``make -n ci`` in a fresh clone stopped at
+portrait-proof-case after 623 lines, with exit status 2. A stop case runs
+its steps in a recursive make whose log and verdict surround it, and make
+runs a line that calls make even in a dry run. The redirect into a folder
+that the dry run never made failed, and so did the verdict.
+
+The case lines now call make through one function. In a dry run it runs
+the recursive make as a dry run without the log, and the line ends there
+with ``exit 0`` (``continue`` in the floorplan cases' loop). A real run
+expands the line as before. The six-lane placed netlist, which the
+placement stage writes beside its DEF, has a rule, so that the six-lane
+proof's dry run can name it. Run D1 gave the following results on commit
+d02995c.
+
+===========================================  ===========  =========  ==============================
+Tree                                         Exit status  Lines      build/ afterwards
+===========================================  ===========  =========  ==============================
+Fresh clone, build/ empty                    0            674        empty
+Checkout with every layout built             0            674        14,218 entries, each equal in
+                                                                     path, size and time
+===========================================  ===========  =========  ==============================
+
+A real run expands each case line as before, so CI runs the same commands.
