@@ -21,12 +21,10 @@ Release  Commit   Date        Adds                                         Secti
 1.5      f54ac5f  2026-12-26  Revision C                                   11
 1.6      a34797c  2026-12-27  Six-lane derivative                          12
 1.7      f80cc12  2026-12-27  Citations, shared flow steps, short README   13
-1.7.1    \-       2026-12-27  Release names, grade picture, view names     14
+1.7.1    66e0d29  2026-12-27  Release names, grade picture, view names     14
 =======  =======  ==========  ===========================================  =======
 
-Section 15 lists the open items and listed misses of release 1.7.1. The
-commit of release 1.7.1 is named with its release runs in section 14,
-because a commit cannot hold its own name.
+Section 15 lists the open items and listed misses of release 1.7.1.
 
 1 Release
 =========
@@ -688,6 +686,30 @@ LEF and GDS checked by no target       seven configurations, and its case
 portrait's proof case                  nothing
 =====================================  ============================================  ========
 
+14.3 Release runs
+-----------------
+
+Release 1.7.1 is commit 66e0d29. Its release runs are given in the
+following table (runs/signoff.rst, sections 34 and 35).
+
+======  ==========================================  ==================  ================
+Run     What ran                                    Time                Result
+======  ==========================================  ==================  ================
+F28     Fresh clone of 66e0d29, empty HOME:         7 min 0 s,          SIGNOFF PASS for
+        parallel build of every layout, then        1 h 36 min 3 s      all seven; every
+        ``make signoff``                                                own check passes,
+                                                                        the view names
+                                                                        among them;
+                                                                        digests 12/4/4/4/4
+                                                                        equal
+F29     ``signoff run --release`` of the seven in   1 h 8 min 57 s      SIGNOFF PASS for
+        the checkout at 66e0d29                                         each; lock 3/3,
+                                                                        record 17/17,
+                                                                        nothing pending
+CI      ``.ci/run`` in a clean clone of 66e0d29,    20 min 40 s         passed
+        empty HOME, beside F28
+======  ==========================================  ==================  ================
+
 15 Open items and listed misses
 ===============================
 
@@ -698,7 +720,7 @@ check seen to fail on its case in the run records, an argued item on
 reasoning written down there, and an accepted item is a known limit that
 the release takes as it is. The misses of the earlier sections that still
 stand are among them. Items 8 and 26 were closed by release 1.7.1
-(section 14.2), and the other items keep their numbers.
+(section 14.2), the other items keep their numbers, and item 27 is new.
 
 ===  ==================================================  ======================  ================  ================
 No.  Item                                                Figure                  Run               Status
@@ -840,4 +862,9 @@ No.  Item                                                Figure                 
      clock derate below the leaf buffers, which skew
      between the banks cannot recover while every stage
      is tight (runs/paths.rst, section 5).
+27   A dry run of ``make signoff`` stops at the          stops after 1,581       D1                accepted
+     portrait's merge check, whose hand-off views the    lines
+     hand-off target of the same make call writes, so
+     no rule names them. CI's dry run is complete
+     (runs/maintenance.rst, section 9).
 ===  ==================================================  ======================  ================  ================

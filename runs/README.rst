@@ -91,6 +91,8 @@ F24    sign-off    +62.7 / +33.7    0            +3.1       0           0       
 F25    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.6, --release, all seven
 F26    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.7, make signoff, clean clone, seven
 F27    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.7, --release, all seven
+F28    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.7.1, make signoff, clean clone, seven
+F29    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.7.1, --release, all seven
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
@@ -146,7 +148,7 @@ Record             Runs
 synthesis.rst      S6, S7, S8: cells by unit and the choice of BLEND_CHANNELS
 placement.rst      P1, P2: the outline at 53 % and the plane arrangement
 routing.rst        R1 to R4: rule markers, scan_en bound, hold at the tables
-signoff.rst        F1 to F27, PS5 and RS5: the whole sign-off runs, their fixes, freeze, releases
+signoff.rst        F1 to F29, PS5 and RS5: the whole sign-off runs, their fixes, freeze, releases
 mutants.rst        M1, M2: the mutant check and its two survivors, before and after B2;
                    the flush-unit survivor and its proof
 timing.rst         T1: the layout's timer against sign-off, term by term

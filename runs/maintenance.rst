@@ -381,3 +381,8 @@ Checkout with every layout built             0            674        14,218 entr
 ===========================================  ===========  =========  ==============================
 
 A real run expands each case line as before, so CI runs the same commands.
+A dry run of ``make signoff`` in the fresh clone of commit 66e0d29 still
+stops, after 1,581 lines with exit status 2, at portrait-merge-check. Its
+prerequisites are the portrait's hand-off views, which the phony hand-off
+target of the same make call writes and no rule names. This dry run was
+not asked of the release and is listed as open.
