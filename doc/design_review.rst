@@ -62,10 +62,13 @@ runs/signoff.rst).
      - serious
      - The flush starts at once, reads a word only when no pixel in the
        pipeline still writes it, runs ahead of the stream into the buffer and
-       clears behind its reads. The limit on tile_stall_cycles is 512, and the
-       plan's worst case gives 510.
+       clears behind its reads. The limit on tile_stall_cycles is 512. The
+       plan's trace gives 510 for a tile whose predecessor has finished
+       streaming, and short tiles back to back reach 512, the limit with no
+       margin.
      - test=workload, tile_stall_cycles against the limit, with tiles whose
-       last pixels write words 0 and 1
+       last pixels write words 0 and 1 and a one-pixel tile sent while the
+       tile before it still streams
    * - R4 Overprint mode fixed for a whole tile
      - The nonzero overprint mode was a core register. Two objects of one
        tile sent back to back, black with OPM 0 and then text with OPM 1, had

@@ -21,9 +21,9 @@ power grid and spare cells, so any of them fits the same place in the chip.
 =============  =====================  ==========================================
 Design         clk_core               Use
 =============  =====================  ==========================================
-Base           960 MHz (1.0417 ns)    Speed grades up to 960 MHz
-ECO            1.0 GHz (1.000 ns)     Speed grades up to 1.0 GHz
-1.1 GHz grade  1.1 GHz (0.909 ns)     Speed grades up to 1.1 GHz
+Base           960 MHz (1.0417 ns)    Speed grades from 400 MHz to 960 MHz
+ECO            1.0 GHz (1.000 ns)     Speed grades from 400 MHz to 1.0 GHz
+1.1 GHz grade  1.1 GHz (0.909 ns)     Speed grades from 400 MHz to 1.1 GHz
 Metal-only     1.0 GHz (1.000 ns)     Qualification of the metal-change flow
 =============  =====================  ==========================================
 
@@ -53,12 +53,15 @@ The chip must provide the clocks in the following table. The two clocks are
 asynchronous to each other, and the block needs no phase relation between
 them.
 
-========  ============================================  ===================
-Clock     Functional                                    Scan shift
-========  ============================================  ===================
-clk_core  960 MHz, 1.0 GHz or 1.1 GHz, by design          100 MHz
-clk_reg   100 MHz                                       100 MHz
-========  ============================================  ===================
+========  ==============================================  ==========
+Clock     Functional                                      Scan shift
+========  ==============================================  ==========
+clk_core  400 MHz to the design's frequency (Section 1)   100 MHz
+clk_reg   100 MHz                                         100 MHz
+========  ==============================================  ==========
+
+The lowest clk_core frequency is derived in the Weidenbach-CMP Block
+Implementation Specification, Clock-domain crossing.
 
 rst_core_n and rst_reg_n are asynchronous and active low, and each is
 synchronized inside the block in its own domain. rst_core_n must be held low
@@ -105,7 +108,10 @@ The rasterizer must keep the following rules, which the block does not check.
 * For a converted spot it sets the paint mask bit of each device channel that
   the spot's conversion paints. For an object without conversion it sets the
   bit of each channel that the object names.
-* After a core reset it sends the interrupted tile again from its start.
+* After a core reset it sends again, from its start, every tile whose last
+  beat had not been transferred. These can be two tiles, the one being sent
+  and the open one, since pix_ready rises while the last beats of a tile are
+  still sent.
 * It sends no reserved blend mode or colour-control code. Such a pixel is
   processed as Normal without conversion and sets STATUS.CODE_ERROR.
 
@@ -265,7 +271,9 @@ Software tells the revisions apart by bits 15:0 of ID, whose low byte counts
 metal revisions (Weidenbach-CMP Interface Specification, Section 9). A driver
 that relies on a converted spot of state 2 leaving channels with a zero tint
 untouched must send such an object with overprint state 1 and a mask that
-names only the painted separations, which both revisions treat alike.
+names only the painted separations, which both revisions treat alike. A
+driver that needs PDF's result for a converted spot on revision A sends it as
+the Weidenbach-CMP Interface Specification, Section 3.2, gives.
 
 The integrator takes revision B's hand-off (build/handoff/metal) in place of
 the 1.0 GHz revision's. Its abstract, pins and power grid are those of

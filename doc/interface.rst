@@ -129,8 +129,8 @@ pix_ready is high except in the following cases, in which it is low.
 
 * From the cycle after a pixel with pix_last is accepted until the tile's last
   plane word has been cleared (section 4)
-* While the planes are cleared after a core reset (128 cycles, with
-  STATUS.CLEARING high)
+* While the planes are cleared after a core reset (the 128 cycles that follow
+  the third clk_core edge after rst_core_n rises, with STATUS.CLEARING high)
 * While CTRL.ENABLE is 0
 * During a core reset
 * For exactly one cycle for each tint-table command (section 5.4)
@@ -180,7 +180,9 @@ Overprint state  Mask bit   Action
 Painting writes the result r of section 3.3 to the plane of the channel at the
 address of the pixel. The table is that of revision A. Revision B changes the
 row of overprint state 2 for converted spots, and revision C keeps that change
-(section 9).
+(section 9). On revision A a converted spot with overprint on gets PDF's
+result, in which every separation of the conversion is painted, a zero tint
+included, only when it is sent with overprint state 1.
 
 3.3 Arithmetic
 --------------
@@ -241,10 +243,12 @@ A beat is transferred at a rising clk_core edge at which tile_valid and
 tile_ready are both high. tile_valid does not depend on tile_ready in the same
 cycle. Once tile_valid is high, tile_valid, tile_data and tile_last hold their
 values until the beat is transferred, unless a core reset drops the tile
-(section 6). tile_ready may be low for any number of cycles, and no beat is
-lost. Tiles leave in the order in which their pix_last pixels were accepted,
-and the beats of two tiles never interleave. tile_data and tile_last have no
-meaning while tile_valid is low.
+(section 6). Between beats of a tile, tile_valid may be low only before edge
+L + 13, where L is the edge that accepts the tile's last pixel, or when a core
+reset drops the tile. tile_ready may be low for any number of cycles, and no
+beat is lost. Tiles leave in the order in which their pix_last pixels were
+accepted, and the beats of two tiles never interleave. tile_data and tile_last
+have no meaning while tile_valid is low.
 
 5 Register port
 ===============
@@ -260,16 +264,17 @@ reg_addr is a word index. The phases of an access are the following.
 2. The block raises reg_ack when the access is complete. For a read, reg_rdata
    is valid while reg_ack is high.
 3. The host lowers reg_req.
-4. The block lowers reg_ack. The host may start the next access once it sees
-   reg_ack low.
+4. The block lowers reg_ack at the first clk_reg edge that samples reg_req
+   low. The host may start the next access once it sees reg_ack low.
 
 The block runs one access at a time, in the order the host issues them. An
 access to a reg-side register completes in clk_reg alone, within 8 clk_reg
 cycles of the edge that samples reg_req high. An access to a core-side
 register is executed as a command in the clk_core domain and completes within
-32 clk_reg cycles while the core is out of reset. When reg_ack rises for a
-core-side write, the command has taken effect in the core. reg_rdata has no
-meaning while reg_ack is low or after a write.
+32 clk_reg cycles while the core is out of reset. An access that waits through
+a core reset completes within 32 clk_reg cycles after rst_core_n rises. When
+reg_ack rises for a core-side write, the command has taken effect in the core.
+reg_rdata has no meaning while reg_ack is low or after a write.
 
 5.2 Register map
 ----------------
@@ -364,15 +369,16 @@ The effect of a reset of one domain alone is given in the following table.
 Item                               Core reset alone                               Register reset alone
 =================================  =============================================  ======================================
 Pixel pipeline and open tile       Dropped, the rasterizer resends the tile       Unaffected
-Tile being sent                    Dropped, tile_valid low, the rest is lost      Unaffected
+Tile being sent                    Dropped, tile_valid low, the rasterizer        Unaffected
+                                   resends the tile
 Planes                             Cleared (128 cycles), then pix_ready follows   Unaffected
                                    CTRL.ENABLE
 CTRL.ENABLE, STATUS.CODE_ERROR     0                                              Unaffected
 Tint tables                        Keep their contents                            Keep their contents
 TABLE_SEL, TABLE_DATA0 to 3        Keep their values                              Keep their values
 Reg-side access in progress        Completes normally                             Abandoned, the host restarts it
-Core-side access in progress       Waits, and its command is executed after the   Abandoned, the host restarts it
-                                   reset
+Core-side access in progress       Waits and completes after the reset, with the  Abandoned, the host restarts it
+                                   exception of section 7.7
 =================================  =============================================  ======================================
 
 A core-side command that the core had executed, but whose acknowledge had not
@@ -448,8 +454,8 @@ A write of CTRL that clears ENABLE in the middle of a tile stops acceptance at
 a pixel boundary. Pixels accepted before it are composited as usual, the tile
 stays open, and acceptance resumes with the next pixel of the same tile when
 ENABLE is set again. A flush that is under way is not affected by ENABLE. A
-write that sets ENABLE during the clear after a core reset takes effect when
-the clear is done.
+write that sets ENABLE during the clear after a core reset sets it at once,
+and pix_ready rises when the clear is done.
 
 7.6 STATUS clear and code errors
 --------------------------------
@@ -463,12 +469,14 @@ anew.
 --------------------------------
 
 A core-side access waits while the core is in reset and completes after the
-reset ends. A reg-side access is not affected by a core reset. Any access in
-progress during a register reset is abandoned. A core reset that arrives
-during a tint-table write leaves the entry either written in full or
-unchanged, and a command still pending is then executed after the reset. After
-a core reset ENABLE is 0 unless a pending write of CTRL sets it again, so the
-host reads or writes CTRL before it resumes the pixel stream.
+reset ends, except that an access whose command the core executed before the
+reset may complete within 3 clk_reg cycles after rst_core_n falls. A reg-side
+access is not affected by a core reset. Any access in progress during a
+register reset is abandoned. A core reset that arrives during a tint-table
+write leaves the entry either written in full or unchanged, and a command
+still pending is then executed after the reset. After a core reset ENABLE is 0
+unless a pending write of CTRL sets it again, so the host reads or writes CTRL
+before it resumes the pixel stream.
 
 8 Throughput
 ============
@@ -492,9 +500,11 @@ inner_stall_cycles    0      The number of cycles, between the first and the las
                              is high and pix_ready is low
 ====================  =====  ================================================================
 
-The limit of 512 is met with a plan margin of 2 cycles for a tile whose last
-pixels write plane words 0 and 1 (Weidenbach-CMP Block Implementation
-Specification, Tile flow and throughput).
+The largest gap is 512 cycles, which meets the limit with no margin. It is
+reached by short tiles back to back, since a tile that starts while the
+previous tile still streams its last beats waits for that stream. A tile whose
+predecessor has finished streaming waits at most 510 cycles (Weidenbach-CMP
+Block Implementation Specification, Tile flow and throughput).
 
 9 Revisions
 ===========

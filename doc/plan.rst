@@ -270,10 +270,11 @@ read can be issued against it at the next edge. A clear is written one edge
 after the read of the word at the earliest, because a write at the same edge
 as a read of the word would make the read data unknown.
 
-The worst case is a tile whose last pixels write words 0 and 1, the last pixel
-on word 0 and the one before it on word 1. Word 0 is written at L + 9, so its
-read waits until L + 10, and word 1, written at L + 8, follows in order at
-L + 11. The following table traces the flush from there.
+When the previous tile has finished streaming, the slowest tile is one whose
+last pixels write words 0 and 1, the last pixel on word 0 and the one before
+it on word 1. Word 0 is written at L + 9, so its read waits until L + 10, and
+word 1, written at L + 8, follows in order at L + 11. The following table
+traces the flush from there.
 
 ====================================================================  ========
 Event                                                                 Edge
@@ -291,15 +292,26 @@ pix_ready high, next tile's first pixel accepted                      L + 510
 Beat 511 transferred with tile_last                                   L + 524
 ====================================================================  ========
 
-The gap is 510 cycles against the limit of 512. With a four-word buffer, word
-127 waits only for word 123 to leave. A three-word buffer would make it wait
-for word 124, four beats later, and give a gap of 514 cycles, over the limit.
-If the last two pixels write the two words in the other order, word 0 is read
-at L + 9 and the gap is 509 cycles. In all other cases the first read comes
-earlier still, the clears that wait behind lane writes are done long before
-word 127, and the gap is smaller. Once the stream has started, one read per
-cycle refills the buffer four times faster than the stream drains it, so the
-output never runs empty inside a tile.
+The gap of that tile is 510 cycles. With a four-word buffer, word 127 waits
+only for word 123 to leave. A three-word buffer would make it wait for word
+124, four beats later, and give a gap of 514 cycles, over the limit. If the
+last two pixels write the two words in the other order, word 0 is read at
+L + 9 and the gap is 509 cycles. For any other tile whose predecessor has
+finished streaming, the first read comes earlier still, the clears that wait
+behind lane writes are done long before word 127, and the gap is smaller.
+
+The largest gap is 512 cycles, which meets the limit with no margin. It is
+reached by short tiles back to back. A tile that starts while the previous
+tile still streams its last beats waits for that stream, because its reads
+need the buffer entries that the previous tile frees, and its own stream then
+follows without a gap. One-pixel tiles back to back are therefore accepted
+every 512 cycles, the time of one tile's 512 beats at one beat per cycle.
+
+A word that waits for the last pixels' writes is read at L + 10 at the
+latest, so the stream may pause between beats only before edge L + 13. Once
+those words have been read, one read per cycle refills the buffer four times
+faster than the stream drains it, and the output never runs empty inside the
+tile.
 
 Inside a tile, pix_ready is low only for a tint-table command or while
 CTRL.ENABLE is 0, so with neither during the workload no cycle inside a tile
@@ -407,6 +419,18 @@ either side is harmless. Configuration (CTRL.ENABLE) lives in core registers
 written by command, so no static signal crosses between the domains. A
 tint-table command takes one cycle of the pixel input, in which the table port
 serves the command.
+
+A register reset withdraws a command request two clk_reg cycles (20 ns) after
+it rises at the earliest. The core's longest command, a table read, samples
+the synchronized request for its reply six clk_core cycles after the sample
+that first saw it, and the bound check of the testbench asserts that the
+request is still seen there. That first sample comes at most one clk_core
+period after the rise, so seven clk_core periods must be shorter than 20 ns,
+which holds above 350 MHz. The lowest clk_core is set at 400 MHz, where seven
+periods take 17.5 ns. Where the rule does not hold, the core can reach the
+reply state with the request withdrawn. It then returns to idle without an
+acknowledge and the next access runs, but that sequence is outside the checked
+behaviour.
 
 11 Scan and clock gating
 ========================
