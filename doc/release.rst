@@ -721,17 +721,23 @@ reasoning written down there, and an accepted item is a known limit that
 the release takes as it is. The misses of the earlier sections that still
 stand are among them. Items 8 and 26 were closed by release 1.7.1
 (section 14.2), the other items keep their numbers, and item 27 is new.
+Item 28 and the lowest clk_core in item 1 come from the document
+corrections after release 1.7.1 (runs/maintenance.rst, section 10).
 
 ===  ==================================================  ======================  ================  ================
 No.  Item                                                Figure                  Run               Status
 ===  ==================================================  ======================  ================  ================
-1    Branch coverage misses the reply state's else arm   1 of 188 branches       C1                argued
+1    Branch coverage misses the reply state's else arm   1 of 188 branches       C1, B3            argued
      in rtl/cmp_core_cmd.sv (line 139), which only a     uncovered; 99.4 % of
-     reset order that the specification forbids can      lines, 99.5 % of
-     reach, because a command request stays high at      branches
-     least 20 ns and the core decides within 7.3 ns. A
-     bound assertion checks it in every run
-     (runs/coverage.rst).
+     reset order that the specification forbids, or a    lines, 99.5 % of
+     clk_core below its lowest frequency, can reach,     branches
+     because a command request stays high at least
+     20 ns and the core samples it for its decision
+     within seven clk_core periods of its rise, 7.3 ns
+     at 960 MHz and 17.5 ns at the lowest clk_core of
+     400 MHz. A bound assertion checks it in every run
+     (runs/coverage.rst), and fails at 5.0 ns
+     (runs/bench.rst, section 12).
 2    Two mutants survive, which no legal input can       28 of 30 caught         M2, RS5, SS2      argued
      show: lane 2's action7[1] stuck at 1 in the
      knock-out compare (cmp_lane.sv:309) and lane 5's
@@ -867,4 +873,13 @@ No.  Item                                                Figure                 
      hand-off target of the same make call writes, so
      no rule names them. CI's dry run is complete
      (runs/maintenance.rst, section 9).
+28   The bench is paced for the design periods: its      19 of 20 tiles at       B3                accepted
+     watchdogs are in ns and the register reset test's   2.5 ns
+     tile quota counts tiles finished during accesses
+     timed on clk_reg. At the lowest clk_core of 2.5 ns
+     (400 MHz) that run fails its quota with 19 tiles
+     and no other error, and the other runs pass, the
+     bound assertion included (runs/bench.rst, sections
+     11 to 13). The sign-off bench runs at the design
+     periods only.
 ===  ==================================================  ======================  ================  ================

@@ -159,7 +159,8 @@ eco.rst            E1: the ECO procedure and round 1, the repair path at 960 ps;
                    G1, G2: the 1.1 GHz grade's rounds, its sign-off and paths
 coverage.rst       C1: the uncovered reply arm and its bound assertion
 bench.rst          B1: seed sweep of the reset tests, two testbench defects fixed;
-                   B2: sweep of all eight tests, the blend stimulus fixed
+                   B2: sweep of all eight tests, the blend stimulus fixed; B3:
+                   the bench and bound assertion at slower clk_core periods
 spares.rst         SP1: the spare stage and its check; SC1: the check's failing
                    cases; E2, G3, G4: the rounds on the spare database; MR1:
                    the metal round; MC1: the frozen check's failing case
@@ -183,7 +184,7 @@ maintenance.rst    Release 1.7: the citation check and its cases, the shared
                    layouts rebuilt equal, the six-lane bench patch read;
                    release 1.7.1: the release names, GP1: the grade's
                    picture, VN1: the view name check and its case, D1: the
-                   dry run of CI
+                   dry run of CI; the document corrections after 1.7.1
 =================  ==========================================================
 
 3 Utilization

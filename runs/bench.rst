@@ -1,9 +1,11 @@
 =======================================
-Weidenbach-CMP Testbench Runs B1 and B2
+Weidenbach-CMP Testbench Runs B1 to B3
 =======================================
 
 Run B1 (sections 1 to 5) swept the two reset tests over seeds. Run B2
-(sections 6 to 10) swept all eight tests.
+(sections 6 to 10) swept all eight tests. Run B3 (sections 11 to 13) ran the
+bench with the bound assertion at slower clk_core periods, for the lowest
+clk_core frequency.
 
 1 Run
 =====
@@ -259,3 +261,68 @@ decisions per run as in section 4, test=blend at seed 3 included (29).
 The sweep runs the RTL only; the gate-level runs and the mutant check use
 the sign-off runs and seeds, and were run again in the sign-off run that
 follows this change (runs/signoff.rst). Seeds above 100 were not run.
+
+11 Run B3
+=========
+
+Run B3 checks the lowest clk_core frequency of the Weidenbach-CMP Integration
+Notes, Section 2, which the Weidenbach-CMP Block Implementation
+Specification, Section 10, derives from the bound assertion on the reply
+state of the core command sequence (tb/cmp_core_cmd_checks.sv). It was run
+by hand from a shell loop on commit 458646f, not by a make target. Each run
+of a design's bench list was compiled as ``make bound-checks`` compiles it:
+the cell models, the design's RTL, its bench and the assertion module. For
+revisions B and C and the six-lane derivative the RTL and bench are the
+patched copies that ``make`` writes under build/, and revision C and the
+derivative use the bench's own macro models, as their bench targets do.
+Each run was started in the simulator of the make include with
+``+period_ns`` set to the period and the seed of its list, clk_reg staying at
+10 ns.
+
+12 Results
+==========
+
+The results are given in the following table. A decision is a cycle in which
+the core command sequence is in its reply state after a reset, and the
+assertion fails a decision whose request has been withdrawn.
+
+=================  ===========  =========================  ===========  ==========  ==========================================
+RTL                clk_core     Runs with BENCH PASS       Decisions    Withdrawn   Other errors
+=================  ===========  =========================  ===========  ==========  ==========================================
+Revision A         1.000 ns     8 of 8                     589          0           none
+Revision B         1.000 ns     9 of 9                     601          0           none
+Revision C         1.000 ns     9 of 9                     601          0           none
+Six-lane           1.000 ns     10 of 10                   617          0           none
+Revision A         2.5 ns       7 of 8                     537          0           reg_reset: 19 tiles during register resets,
+                                                                                    at least 20 asked
+Revision B         2.5 ns       8 of 9                     549          0           the same
+Revision C         2.5 ns       8 of 9                     549          0           the same
+Six-lane           2.5 ns       9 of 10                    565          0           the same
+Revision A         4.3 ns       4 of 8                     \-           0           watchdogs in 3 runs, reg_reset 12 tiles
+Revision A         5.0 ns       4 of 8                     \-           1           watchdogs in 3 runs, reg_reset 12 tiles
+Revision A         10.0 ns      0 of 8                     \-           6           watchdogs, tile quota, STATUS read early
+=================  ===========  =========================  ===========  ==========  ==========================================
+
+At 2.5 ns (400 MHz) no decision of any design met a withdrawn request, and
+the one error of each list is the tile quota of the register reset test: its
+pixel traffic runs beside register accesses paced on clk_reg, and at 2.5 ns
+19 tiles finish in that time, where the test asks for at least 20. That run
+lost no tile and every checked beat matched the model. The withdrawn
+requests at 5.0 and 10.0 ns are all in the register reset run (97 and 116
+decisions there). That run lets a register reset fall 0.3 ns after reg_req
+rises, so its shortest request lasts three clk_reg cycles, and the assertion
+held there up to 4.3 ns. The plan's bound rests on the shortest request of
+two cycles, when the reset falls in the cycle before the request is sampled,
+which the bench does not make. Decisions are not given for the runs at 4.3 ns
+and above, most of which stopped early.
+
+13 Not run
+==========
+
+The bench is paced for the design periods. Its watchdogs are in ns and the
+register reset test's tile quota counts tiles finished during accesses timed
+on clk_reg, so below the design periods runs fail on these counts without a
+fault of the block, and at 2.5 ns the register reset run fails on its quota.
+This is listed in the Weidenbach-CMP Release Notes, Section 15. No gate-level
+run, no other seed and no period between 1.000 and 2.5 ns, or between 2.5
+and 4.3 ns, was run.

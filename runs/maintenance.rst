@@ -1,14 +1,16 @@
-=======================================================
-Weidenbach-CMP Maintenance Runs, Releases 1.7 and 1.7.1
-=======================================================
+========================================================
+Weidenbach-CMP Maintenance Runs, Release 1.7 and After
+========================================================
 
-Releases 1.7 and 1.7.1 change no design. The runs of release 1.7 (sections
+Releases 1.7 and 1.7.1 and the document corrections after them change no
+design. The runs of release 1.7 (sections
 1 to 5) show that the citations of the repository resolve, that the shared
 flow steps rebuild every layout and netlist of the seven designs unchanged,
 and how far the duplicate-code scan fell. Those of release 1.7.1 (sections
 6 to 9) check the release names, draw the grade's picture from a clean
 build, and show the name check of the hand-off views and the dry run of CI.
-They were made with the tools of tools/README.rst.
+Section 10 gives the corrections of the documents after release 1.7.1. The
+runs were made with the tools of tools/README.rst.
 
 1 Citation check
 ================
@@ -386,3 +388,69 @@ stops, after 1,581 lines with exit status 2, at portrait-merge-check. Its
 prerequisites are the portrait's hand-off views, which the phony hand-off
 target of the same make call writes and no rule names. This dry run was
 not asked of the release and is listed as open.
+
+10 Document corrections after release 1.7.1
+===========================================
+
+Ten statements of the documents were false, disagreed with another, or were
+missing where a reader had to guess. They were found in runs of revisions A,
+B and C and the six-lane derivative at 960 MHz, 1.0 GHz and 1.1 GHz, made
+outside this repository and given with their inputs and outputs in a problem
+report, and are corrected in the documents alone: no RTL, constraint, flow,
+layout or test changed. Each point was checked before its sentence was
+written, as the last column of the following table gives, and the lowest
+clk_core frequency also by run B3 (runs/bench.rst, sections 11 to
+13). The table names where each point now stands. Documents are named in it
+by their titles without the prefix Weidenbach-CMP.
+
+==  ==================================  ==========================================  ==========================================
+#   Point                               Now stated in                               Checked by
+==  ==================================  ==========================================  ==========================================
+1   Revision A applies the nonzero      README, opening paragraph; Interface        the action table of section 3.2 and the
+    overprint mode to converted tints,  Specification, Section 3.2; Integration     revision table of section 9 read against
+    which PDF does not; a PDF object    Notes, Section 10 refers to it              PDF's rule as the problem report quotes
+    maps onto overprint state 1                                                     it from ISO 32000-1:2008, section 8.6.7,
+                                                                                    which was not read here
+2   tile_valid may pause between beats  Block Implementation Specification,         cmp_flush read: reads in word order, the
+    only before edge L + 13             Section 7.1; Interface Specification,       hazard on stages E1 to E8, the four
+                                        Section 4                                   entries and the output stage
+3   The largest gap is 512 cycles,      Block Implementation Specification,         the workload test read (a one-pixel tile
+    with no margin, for short tiles     Section 7.1; Interface Specification,       after a tile still streaming) and its
+    back to back; 510 holds for a tile  Section 8; Design Review, R3                figure of 512 in every sign-off record;
+    whose predecessor has finished                                                  512 again in B3
+4   clk_core runs from 400 MHz          Integration Notes, Sections 1 and 2; Block  cmp_core_cmd and cmp_regs read (a table
+                                        Implementation Specification, Section 10    read samples the reply six cycles after
+                                                                                    the first sample; a register reset
+                                                                                    withdraws a request after two clk_reg
+                                                                                    cycles at the earliest); run B3
+5   An access that waits through a      Interface Specification, Section 5.1        cmp_core_cmd and cmp_regs read
+    core reset completes within 32
+    clk_reg cycles after rst_core_n
+    rises
+6   reg_ack falls at the first clk_reg  Interface Specification, Section 5.1        cmp_regs read (ack_held clears on reg_req
+    edge that samples reg_req low                                                   low)
+7   An acknowledge in flight may        Interface Specification, Sections 6 and     cmp_core_cmd and cmp_regs read (the core's
+    complete an access within 3         7.7                                         acknowledge stays high until the core's
+    clk_reg cycles after rst_core_n                                                 synchronized reset clears it)
+    falls
+8   CTRL written during the clear sets  Interface Specification, Section 7.5        cmp_core_cmd read (no wait on the clear)
+    ENABLE at once; pix_ready follows                                               and cmp_decoder read (pix_ready held low
+    the clear                                                                       while clearing)
+9   After a core reset the rasterizer   Integration Notes, Section 4; Interface     Interface Specification, sections 4 and 6
+    sends again every tile whose last   Specification, Section 6                    read: pix_ready rises while the last
+    beat was not transferred                                                        beats are still sent
+10  The clear's 128 cycles follow the   Interface Specification, Section 2.4        cmp_reset_sync and cmp_planes read (three
+    third clk_core edge after                                                       stages, then a 128-word count)
+    rst_core_n rises
+==  ==================================  ==========================================  ==========================================
+
+The earlier wording of point 3 gave a plan margin of two cycles, which the
+plan's own trace showed only for a tile whose predecessor had finished
+streaming. The earlier wording of point 4 gave only the design frequencies.
+Point 4's bound was first offered at 400 MHz by the problem report, which
+saw the assertion hold from 2.5 to 4.3 ns. The plan derives 350 MHz from the
+shortest request and keeps 400 MHz, and B3 saw the bench's own register
+reset run fail the assertion at 5.0 and 10.0 ns and hold at 2.5 and 4.3 ns.
+The reported inputs of points 1, 2 and 5 to 10 were not run again here, and
+their cycle-exact outputs are taken from the problem report and the RTL as
+read.
