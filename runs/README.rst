@@ -93,6 +93,7 @@ F26    sign-off    +62.7 / +33.7    0            +3.1       0           0       
 F27    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.7, --release, all seven
 F28    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.7.1, make signoff, clean clone, seven
 F29    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   release 1.7.1, --release, all seven
+F30    sign-off    +62.7 / +33.7    0            +3.1       0           0         53.9   document corrections, make signoff, clean clone
 =====  ==========  ===============  ===========  =========  ==========  ========  =====  ===========================
 
 Placement and routing WNS is given at the base period of 1.0417 ns and then
